@@ -159,6 +159,18 @@ module lbf_top (
   logic         r_valid;
   logic         r_ready;
   logic [265:0] r_slice_data;
+  logic         aw_pipe_valid;
+  logic         aw_pipe_ready;
+  logic [25:0]  aw_pipe_addr;
+  logic         w_pipe_valid;
+  logic         w_pipe_ready;
+  logic [256:0] w_pipe_data;
+  logic         ar_pipe_valid;
+  logic         ar_pipe_ready;
+  logic [32:0]  ar_pipe_data;
+  logic         r_edge_valid;
+  logic         r_edge_ready;
+  logic [265:0] r_edge_data;
 
   // PENDING TABLE
   logic        pt_write;
@@ -433,12 +445,39 @@ module lbf_top (
     .err_write  (err_write)
   );
 
-  lbf_axi_slice #(.WIDTH(26)) u_axi_aw (
+  // SPINE STAGES
+  // Each AXI channel that crosses the north arm has one register slice beside its unit in the
+  // spine and one at the north edge, so that no path runs the arm's length through logic (run t6:
+  // -2.03 ns from the arbiter's multiplexer and the W slice's enables, -1.63 ns from the
+  // scheduler into the AR slice).
+  lbf_axi_slice #(.WIDTH(26)) u_pipe_aw (
     .clk    (clk),
     .rst_n  (core_rst_n),
     .s_valid(aw_valid),
     .s_ready(aw_ready),
     .s_data (aw_addr),
+    .m_valid(aw_pipe_valid),
+    .m_ready(aw_pipe_ready),
+    .m_data (aw_pipe_addr)
+  );
+
+  lbf_axi_slice #(.WIDTH(257)) u_pipe_w (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .s_valid(w_valid),
+    .s_ready(w_ready),
+    .s_data ({w_last, w_data}),
+    .m_valid(w_pipe_valid),
+    .m_ready(w_pipe_ready),
+    .m_data (w_pipe_data)
+  );
+
+  lbf_axi_slice #(.WIDTH(26)) u_axi_aw (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .s_valid(aw_pipe_valid),
+    .s_ready(aw_pipe_ready),
+    .s_data (aw_pipe_addr),
     .m_valid(m_axi_awvalid),
     .m_ready(m_axi_awready),
     .m_data (m_aw_addr)
@@ -447,9 +486,9 @@ module lbf_top (
   lbf_axi_slice #(.WIDTH(257)) u_axi_w (
     .clk    (clk),
     .rst_n  (core_rst_n),
-    .s_valid(w_valid),
-    .s_ready(w_ready),
-    .s_data ({w_last, w_data}),
+    .s_valid(w_pipe_valid),
+    .s_ready(w_pipe_ready),
+    .s_data (w_pipe_data),
     .m_valid(m_axi_wvalid),
     .m_ready(m_axi_wready),
     .m_data ({m_axi_wlast, m_axi_wdata})
@@ -501,12 +540,23 @@ module lbf_top (
     .free_id      (free_id)
   );
 
-  lbf_axi_slice #(.WIDTH(33)) u_axi_ar (
+  lbf_axi_slice #(.WIDTH(33)) u_pipe_ar (
     .clk    (clk),
     .rst_n  (core_rst_n),
     .s_valid(ar_valid),
     .s_ready(ar_ready),
     .s_data ({ar_span, ar_id, ar_addr}),
+    .m_valid(ar_pipe_valid),
+    .m_ready(ar_pipe_ready),
+    .m_data (ar_pipe_data)
+  );
+
+  lbf_axi_slice #(.WIDTH(33)) u_axi_ar (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .s_valid(ar_pipe_valid),
+    .s_ready(ar_pipe_ready),
+    .s_data (ar_pipe_data),
     .m_valid(m_axi_arvalid),
     .m_ready(m_axi_arready),
     .m_data (m_ar_data)
@@ -539,6 +589,17 @@ module lbf_top (
     .s_valid(m_axi_rvalid),
     .s_ready(m_axi_rready),
     .s_data ({m_axi_rid, m_axi_rresp[1], m_axi_rlast, m_axi_rdata}),
+    .m_valid(r_edge_valid),
+    .m_ready(r_edge_ready),
+    .m_data (r_edge_data)
+  );
+
+  lbf_axi_slice #(.WIDTH(266)) u_pipe_r (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .s_valid(r_edge_valid),
+    .s_ready(r_edge_ready),
+    .s_data (r_edge_data),
     .m_valid(r_valid),
     .m_ready(r_ready),
     .m_data (r_slice_data)
