@@ -73,8 +73,11 @@ Top
    * - AXI port
      - register slice on each of the five channels, registered valid and
        ready both ways; R and B first capture every beat in flops at the
-       pins and keep three entries behind that stage
-     - flops, at the north edge
+       pins and keep three entries behind that stage. AW, W, AR and R have
+       a second two-entry slice in the spine, beside the unit that feeds or
+       takes the channel, so each crossing of the north arm is a flop-to-flop
+       path. It adds one cycle to each of these channels.
+     - flops, at the north edge and in the spine
    * - write arbiter
      - takes write bursts from the four groups in turn (round robin at
        burst boundaries, each group's bursts in its own order), forms
@@ -662,15 +665,16 @@ arm, and one partition in each quadrant.
      - AXI slices at the north edge
      - AXI4 on the north edge
    * - spine
-     - scheduler, open bursts and the pending-table macros at the centre with
-       their pins facing the scheduler, write arbiter and read-return
-       steering beside the partitions' burst pins, focal-point join at the
-       centre, sample and focal-sample buses running east-west
+     - scheduler, open bursts, write arbiter, read-return steering, the
+       spine slices and the core reset synchronizer in a fence at the
+       centre, focal-point join at the centre, the pending-table macros at
+       the east end with their output register in the channel between them,
+       sample and focal-sample buses running east-west
      - samples and focal indices at the west end, focal samples at the east
        end
    * - south arm, as wide as the north arm
-     - register block and its synchronizers, reset synchronizers, clock entry
-       and root, scan ports
+     - register block and its synchronizers, the register reset's
+       synchronizers, clock entry and root, scan ports
      - clocks, resets, register port and scan on the south edge
 
 The traffic from west to east (4 x 236 signals in, 449 out) and the AXI bus
@@ -708,6 +712,14 @@ now stand 17 x 151.2 = 2,570.40 um apart, the first multiple that leaves an
 arm of at least 700 um (789.60 um), and the write arbiter and read steering
 moved into the spine. The die is 4,408.80 x 3,528.00 um (aspect 1.250,
 15.55 mm2) with a 1,087.20 um spine.
+
+In run t6 the pending-table macros stood beside the centre and took a third of
+the spine's height where the two west partitions' write and return buses pass
+on their way to the arbiter and the steering. Global routing overflowed there.
+They now stand at the spine's east end, 60 um from the core edge, where only
+the focal samples run. The focal-sample pins keep clear of the macros' rows.
+The north arm's fence covers the arm's northern half, so that each edge slice
+stays beside its pins, and the port buffers join the fence of their arm.
 
 Each region's cell density is reported from the placed top and held by the
 floorplan check.

@@ -64,11 +64,17 @@ export RTLMP_ARGS = -halo_width 20 -halo_height 20 -target_util 0.9
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export TNS_END_PERCENT = 100
+# Electrical repair aims 20% inside the cells' slew and load limits: in run t6 a buf_2 drove 0.45 pF
+# of the reset net at 1.4 ns of slew.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
-export PRE_GLOBAL_PLACE_TCL = $(REPO)/flow/common/padding.tcl
+# Ports are buffered by the hook, so that the buffers at the arms' edges join the arms' fences.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_pre.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/place_dp.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/common/route_pre.tcl
@@ -98,6 +104,14 @@ export FASTROUTE_TCL = $(REPO)/flow/common/fastroute.tcl
 # write data of the west partitions pass the pending-table macros (3,848 after 10 iterations, run
 # t6). It is routed regardless, to see what detailed routing makes of it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Setup and hold are repaired after the tree. The incremental rerouting of a repair after global
+# routing stops on any overflow that the first pass leaves, so it is skipped as in the partition.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The antenna round runs in the hook with the trunks' non-default rules lifted (GRT-0183 otherwise),
+# and diodes under the Metal2 supply connectors are legalized before fill, as in the partition.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(REPO)/flow/common/route_post.tcl
+export PRE_FILLCELL_TCL = $(REPO)/flow/common/fill_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stage reports spent minutes a stage at the top in the power report's activity propagation,
 # so they are left out. Timing is reported by the hooks, make report-top and make timing-top.

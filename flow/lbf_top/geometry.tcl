@@ -34,13 +34,19 @@ set ::centre_y [expr {($::spine_y0 + $::spine_y1) / 2}]
 set ::group_keepout 10.0
 set ::sram_keepout 20.0
 
-# Units of each top region, by instance name. The pending table's own flops are left free, so
-# that they sit at the macro pins along the channel between the two macros.
-# The write arbiter and the read steering stand in the spine, where the partitions' burst pins
-# are: in the north arm, the four partitions' write data (1,024 nets) crowded into the arm's mouth
-# and global routing overflowed there (run t5).
+# Units of each top region, by instance name, in order: an instance joins the first region that
+# matches it. The pending-table macros stand at the east end of the spine (run t6 overflowed where
+# the west partitions' write data passed them beside the centre), and their output register in the
+# read steering sits in the channel between them. The write arbiter, the read steering and the
+# spine stage of each AXI channel stand in the spine, where the partitions' burst pins are: in the
+# north arm, the four partitions' write data (1,024 nets) crowded into the arm's mouth and global
+# routing overflowed there (run t5). The north arm's fence covers its northern half, so that the
+# edge slices stay beside their pins. The core reset's synchronizer stands in the spine, nearer the
+# 8,000 registers and four partitions that it clears (run t6: -0.63 ns recovery at the top's flops
+# and -1.57 ns to a partition's rst_n from the south arm).
 set ::region_units {
+  pending   {u_pending_table/* u_read_steer/table_q*}
   north_arm {u_axi_*}
-  spine     {u_scheduler/* u_focal_join/* u_write_arb/* u_read_steer/*}
+  spine     {u_scheduler/* u_focal_join/* u_write_arb/* u_read_steer/* u_pipe_* u_rst_core/*}
   south_arm {u_reg_block/* u_reg_core/* u_rst_*}
 }

@@ -17,9 +17,10 @@ foreach {name x y orient} $corners {
 }
 
 # PENDING-BURST TABLE
-# Both macros sit just west of the central corridor, stacked with their pin edges facing each other across a
-# 60 um channel that opens onto the scheduler at the spine centre. Origins on 1.68 um keep the macro grid's
-# Metal5 straps off the reserved lines.
+# Both macros sit at the east end of the spine, stacked with their pin edges facing each other across a
+# 60 um channel that opens westward onto the spine, 60 um short of the core's east edge. Beside the centre
+# (run t6) they halved the spine's height where the west partitions' memory buses pass and global routing
+# overflowed there. Origins on 1.68 um keep the macro grid's Metal5 straps off the reserved lines.
 set pending {}
 foreach inst [$::top_block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} { lappend pending [$inst getName] }
@@ -29,7 +30,7 @@ if {[llength $pending] != 2} { utl::error FLW 905 "expected two pending-table ma
 set master [[$::top_block findInst [lindex $pending 0]] getMaster]
 set width [um [$master getWidth]]
 set height [um [$master getHeight]]
-set x [expr {floor(($::arm_x0 - 20.0 - $width) / 0.48) * 0.48}]
+set x [expr {floor(($::core_x1 - 60.0 - $width) / 0.48) * 0.48}]
 set upper_y [expr {ceil(($::centre_y + 30.0) / 1.68) * 1.68}]
 set lower_y [expr {floor(($::centre_y - 30.0 - $height) / 1.68) * 1.68}]
 place_macro -macro_name [lindex $pending 0] -location [list $x $upper_y] -orientation R0

@@ -19,6 +19,14 @@ foreach region [$block getRegions] {
   puts "placement: fence $name released with $members cells"
 }
 
+# LONG WIRES
+# The flow's electrical repair left the wires from the west partitions' focal-sample pins to the
+# east edge, 3.5 mm each, with one buffer at the west end and 3.5 ns of slew at the pin (run t7).
+# Every wire is held to 1,400 um here, just under the length below which the resizer reports that
+# buffering adds delay (1,471 um, RSZ-0065).
+estimate_parasitics -placement
+repair_design -max_wire_length 1400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # SETUP REPAIR
 # Timing is repaired here, ahead of legalization, so that the placed database is the repaired one.
 estimate_parasitics -placement
