@@ -178,3 +178,20 @@ Later changes
      - The register side's view of the core reset is a reset synchronizer,
        asserted asynchronously, so ``reg_ack`` is 0 while ``rst_n`` is low.
      - ``+test=reset_core``
+   * - L5
+     - Every AXI channel crosses the 1.2 mm north arm in one cycle through
+       logic: the write arbiter's multiplexer into the W slice missed setup
+       by 2.03 ns and the scheduler into the AR slice by 1.63 ns (run t6).
+     - high
+     - A second two-entry slice on AW, W, AR and R stands in the spine
+       beside its unit, so each arm crossing runs flop to flop. Each of
+       these channels takes one more cycle.
+     - the twelve bench runs at both levels; run t8 timing
+   * - L6
+     - The pending-table macros beside the spine centre took a third of the
+       spine's height where the west partitions' memory buses pass, and
+       global routing overflowed there (2,751 after 10 iterations, run t6).
+     - high
+     - The macros stand at the spine's east end, with their output register
+       in the channel between them.
+     - run t7 global routing (135, all at the AXI pins), run t8

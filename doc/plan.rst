@@ -165,8 +165,9 @@ partitions' focal pins, and split the period between the partition and the top
 Size
 ~~~~
 
-Measured at the first synthesis, before timing changes. These figures are
-updated at RTL freeze.
+The first rows were measured at the first synthesis, before the timing
+changes. The last two are the frozen RTL in the flow's synthesis (runs f4 and
+t8).
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,14 @@ updated at RTL freeze.
      - flow synthesis, without ABC buffers (with them)
      - about 17,700 (19,503)
      - 3,105
+   * - partition, frozen RTL (bd65b5d)
+     - flow synthesis, without ABC buffers
+     - 43,254
+     - 6,098
+   * - top, frozen RTL (746739f), partition as a black box
+     - same
+     - 29,499
+     - 4,892
 
 ``WINDOW_DEPTH`` 8 is nearest the 17,000 estimate and is the planned value.
 The estimate was low because the window is not where most of the cells are.
@@ -206,6 +215,38 @@ mostly the two-entry AXI slices on five channels, of which the R and W slices
 carry 256-bit data (about 1,050 flops), the read-steering output register, the
 16 open bursts of 50 bits (800) and the 256 ID busy bits. The 50 bits are
 valid, buffer, 8-bit block, 32-bit mask and 8-bit deadline.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 746739f: the partition as of bd65b5d and the top
+with its spine slices. Later RTL changes need a reason from a report, a review
+or a failing test, and each is recorded in the run records.
+
+The outlines follow from the measured areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured area
+     - Rule
+     - Outline
+   * - partition
+     - 807,368 um2 of cells and 279,542 um2 of macros on the routed run f4,
+       52.09% of the 2,086,618 um2 core
+     - 52% utilization, 3:2, height a multiple of 1.68 um
+     - 1,780.80 x 1,191.12 um, 2.121 mm2
+   * - die
+     - four partitions and the top's cells (run t8)
+     - two partition columns 17 strap pairs apart, margins of 28.8 um,
+       aspect at most 1.25
+     - 4,408.80 x 3,528.00 um, 15.554 mm2, aspect 1.250
+
+The partition's outline was sized before the timing changes and came out at
+52.09% on the routed run, within a tenth of a point of the target, so it is
+kept. The die is set by the partitions, the arm width that global routing
+needs and the aspect limit, not by the top's own cells.
 
 Memories
 --------
@@ -701,7 +742,7 @@ partitions' TopMetal1 straps line up with the top's. The top's strap pattern
 is mirrored about the vertical centre line to match the MY and R180 copies.
 
 The partition outline at the first placement is 1,780.80 x 1,191.12 um (die),
-sized from the first RTL's area, and is fixed at RTL freeze. The partitions'
+sized from the first RTL's area, and is kept at RTL freeze (see RTL freeze). The partitions'
 TopMetal1 straps repeat every 75.6 um, so the mirrored copies must stand a
 multiple of 151.2 um apart to keep straps and pins on the top's grid. The
 first floorplan stood the columns 14 x 151.2 = 2,116.80 um apart, with arms

@@ -1,6 +1,9 @@
 include = "signoff/lbf_top.limits.toml"
 design = "designs/lbf_top.json"
 
+# The top covers 15.6 mm2 with four partitions inside, so every tool gets three times its time.
+patience = 3
+
 # The partition's hand-off views and layout from its flow run (make views-final-group). Another
 # run is judged with -D group_views=... -D group_results=...
 [vars]
@@ -83,3 +86,9 @@ name = "*"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# LAYOUT DECKS
+# The kit's extra rules are left out of the 15.6 mm2 top, as a release does above 10,000 cells;
+# the partition runs them on its own layout.
+[decks]
+extra_rules = false

@@ -1,0 +1,103 @@
+Top: spine slices, the pending table at the east end, and routing (runs t7 and t8)
+==================================================================================
+
+Run t6 missed setup by 2.03 ns after the clock tree and overflowed in global
+routing by 2,751 in the spine's west half. Runs t7 and t8 are the top of
+commit 746739f with ``make route-top TOP_VIEWS=build/lbf_group/f4/views
+NUM_CORES=8``, so the partition comes in through the routed hand-off views of
+run f4.
+
+Causes in t6
+------------
+
+We read the t6 clock-tree database with the flow's slow-corner libraries and
+a placement estimate. Of 2,911 failing endpoints, the worst groups were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - WNS (ns)
+     - Where
+   * - 257
+     - -2.02
+     - ``u_axi_w/m_data``: ``m_axi_wready`` through the W slice's enables,
+       and a ``nand3_1`` of the slice's multiplexer that drove 0.16 pF
+       across the arm
+   * - 680
+     - -1.63
+     - ``u_axi_r`` capture flops: the input buffer of ``m_axi_rdata[104]``
+       stood at (2,196, 1,056), 2.5 mm south of its pin
+   * - 66
+     - -1.63
+     - ``u_axi_ar``: from the scheduler's issue register through its logic
+       and 1.1 mm of wire into the AR slice
+   * - 4
+     - -1.57
+     - partitions' ``rst_n`` from the core reset synchronizer in the south
+       arm
+
+::
+
+   1    0.432    0.452    1.242   10.753 ^ m_axi_rdata[104] (in)
+   1    0.152    0.959    1.066   11.819 ^ input1282/X (sg13g2_buf_1)
+
+The flow buffers the ports just before global placement, and the placer
+keeps cells of no group out of every fence. So the buffers of the north-edge
+ports could not stay in the north arm's fence.
+
+Fixes
+-----
+
+- RTL (746739f): a second two-entry slice on AW, W, AR and R in the spine,
+  so every arm crossing is flop to flop.
+- The pending-table macros moved to the spine's east end, 60 um from the
+  core edge, with their output register in a small fence in the channel
+  between them. The focal-sample pins keep 20 um clear of the macros' rows.
+- The ports are buffered in the placement hook (``DONT_BUFFER_PORTS``), and
+  each buffer at a north-edge or south-edge port joins its arm's fence
+  (593 and 86 buffers).
+- The north arm's fence covers the arm's northern half, and the core reset
+  synchronizer stands in the spine fence.
+- Every wire is held to 1,400 um before the setup repair. In t7 the focal
+  samples of the west partitions crossed 3.5 mm to the east edge behind one
+  buffer, with 3.5 ns of slew at the pin.
+- t7 left 135 of overflow, all of it at the north edge between x 2,110 and
+  2,220 um, where the pin placer had packed the 706 AXI pins into 110 um.
+  t8 places those pins evenly over the arm's edge, channel by channel, on
+  Metal2 and Metal4 in turn.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner
+     - t6
+     - t7
+     - t8
+   * - placed and repaired, WNS (ns)
+     - -1.69
+     - -0.51 (``fout_data``)
+     - 
+   * - placed, TNS (ns)
+     - -1,458
+     - -71.3
+     - 
+   * - after the clock tree, WNS (ns)
+     - -2.03
+     - -0.82
+     - 
+   * - hold after the clock tree (ns)
+     - +0.05
+     - +0.05
+     - 
+   * - global-routing overflow
+     - 2,751 (10 iterations)
+     - 135 (20 iterations)
+     - 
+
+Region densities of the placed t7: the north arm's fence 0.355, the spine's
+0.188, the south arm's 0.026 and the pending table's channel 0.154, with no
+cell outside its fence.
