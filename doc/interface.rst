@@ -179,7 +179,10 @@ like any other.
 Write bursts: ``awlen`` 1, ``awsize`` 5, ``awburst`` INCR, ``awid`` 0,
 ``awlock`` 0, ``awcache`` 0011, ``awprot`` 000, ``awqos`` 0, ``wstrb`` all
 ones. Each group's bursts are issued in the order in which it finished them, and
-the groups take turns (round robin) at burst boundaries. Write data follows
+the groups take turns (round robin) at burst boundaries. After a burst of group
+``g`` the next burst comes from the first group in the order ``g + 1``,
+``g + 2``, ``g + 3``, ``g`` (modulo 4) that has one ready, also when no group
+had a burst ready for a while in between. Write data follows
 the order of the addresses, so every sample of a channel reaches memory in
 order. ``awvalid`` may precede or follow the first
 ``wvalid``. At most 16 writes are outstanding.

@@ -875,7 +875,9 @@ model.
        missed_slots`` (0) and gives the activity for power.
    * - ``+test=samples``
      - one set per 8 cycles per group for over 1,024 cycles with
-       ``smp_ready`` never low, every sample in memory once and in order
+       ``smp_ready`` never low, every sample in memory once and in order,
+       and the write turn passing to the next group with the four groups'
+       sets taken in the same cycles
    * - ``+test=returns``
      - 16-beat returns back to back into one group, and the largest single
        step at the chosen depth, with no beat lost and no miss

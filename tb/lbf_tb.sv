@@ -359,8 +359,12 @@ module lbf_tb;
   int           passed_over [GROUPS];
   int           passed_over_max;
   int           rr_checks;
+  bit           rr_lockstep;           // sets of all groups are taken in the same cycles
+  int           last_aw_group;         // -1 before the first write burst after a core reset
+  int           lockstep_bursts;
   int           ar_order_watch;        // 0 off, else read bursts seen since the release plus one
   int           ar_order_block;
+  localparam int AR_CHOSEN_EARLY = 5;   // AR slice entries plus the issue register
   int           spanned_overlaps;
   localparam int RR_MARGIN = 48;        // cycles from a block's last set to its first burst
 
@@ -473,6 +477,9 @@ module lbf_tb;
       endcase
     end
 
+    // lockstep
+    if (smp_skew_mode == 3) return 0;
+
     // Three groups finish each block within 4 cycles of each other and the
     // fourth 12 to 18 cycles later, so their requests meet near the issue.
     if (smp_skew_mode == 2) begin
@@ -501,7 +508,7 @@ module lbf_tb;
   // The window depth is a design parameter that the ports do not show.
   localparam int WINDOW_DEPTH  = 8;
   localparam int LARGEST_STEP  = WINDOW_DEPTH / 4 - 1;
-  localparam int FETCH_MARGIN  = 16;    // cycles from a burst's last beat to its use
+  localparam int FETCH_MARGIN  = 24;    // cycles from a burst's last beat at the pins to its use
 
   localparam int RETURNS_HOLD  = 0;
   localparam int RETURNS_TRAIL = 1;
@@ -764,6 +771,7 @@ module lbf_tb;
         end
       end
     last_arid = -1;
+    last_aw_group = -1;
     ar_order_watch = 0;
     for (int ch = 0; ch < CHANNELS; ch++) aw_blocks[ch] = 0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -1103,6 +1111,16 @@ module lbf_tb;
             end
           end
           bursts_granted[g] = bursts_granted[g] + 1;
+
+          // Groups in lockstep finish their bursts in the same cycle, so each burst goes to the
+          // group after the one before, also across an idle arbiter between blocks.
+          if (rr_lockstep && last_aw_group >= 0) begin
+            lockstep_bursts = lockstep_bursts + 1;
+            if (g != (last_aw_group + 1) % GROUPS)
+              fail($sformatf("write burst of group %0d after one of group %0d, with every group's burst ready in the same cycle",
+                             g, last_aw_group));
+          end
+          last_aw_group = g;
         end
       end
       if (wvalid && wready && wstrb != '1) fail($sformatf("wstrb %h", wstrb));
@@ -1159,11 +1177,12 @@ module lbf_tb;
         if (debug) $display("%0d AR id %0d addr %h buffer %0d block %0d group %0d len %0d", cycle, arid, araddr, k, b, offset[10:9], arlen);
         if (arlen > 15) merged_bursts = merged_bursts + 1;
 
-        // The first three bursts after the release were chosen before the others were open.
+        // The first five bursts after the release left the issue register before the others were
+        // open, since the two AR slices hold two bursts each.
         if (ar_order_watch > 0) begin
-          if (ar_order_watch > 4 && b < ar_order_block)
+          if (ar_order_watch > AR_CHOSEN_EARLY + 1 && b < ar_order_block)
             fail($sformatf("read of block %0d issued after block %0d while both were open", b, ar_order_block));
-          if (ar_order_watch >= 4) ar_order_block = b;
+          if (ar_order_watch >= AR_CHOSEN_EARLY + 1) ar_order_block = b;
           ar_order_watch = ar_order_watch + 1;
         end
         if (held_id >= 0 && !held_taken && int'(arid) == held_id) begin
@@ -1569,6 +1588,8 @@ module lbf_tb;
     write_latency = 30;
     configure(32'h8000_0000, int'(SAMPLES_M1_RESET), int'(POINTS_M1_RESET));
     enable(1);
+    smp_skew_mode = 3;
+    rr_lockstep = 1;
     start_samples(1, 8);
     smp_must_be_ready = 1;
     wait_cycles(2600);
@@ -1582,7 +1603,10 @@ module lbf_tb;
     wait_cycles(800);
     $display("samples: at most %0d write bursts of other groups passed a group with a finished burst", passed_over_max);
     check_writes_complete(400);
+    rr_lockstep = 0;
+    $display("samples: %0d write bursts checked for the round-robin turn", lockstep_bursts);
     if (model.blocks_written[0] < 9) fail($sformatf("only %0d blocks written", model.blocks_written[0]));
+    if (lockstep_bursts < 400) fail($sformatf("only %0d write bursts were checked for the round-robin turn", lockstep_bursts));
   endtask
 
   task automatic returns_trail_strict(input int step, input bit aligned, input int length, input string name);
@@ -1742,12 +1766,13 @@ module lbf_tb;
     // Samples have stopped and every complete block is readable. The points stand still until
     // every read has returned. Then a single point is offered that takes group 0 eight blocks
     // ahead while AR is held, so that the open bursts fill with the blocks of its new window and
-    // none arrive after the release. The window starts four blocks above a multiple of sixteen,
-    // so that its deadlines cross from bit 3 clear to bit 3 set.
+    // none arrive after the release. Its first five blocks are issued in request order, and the
+    // window starts two blocks above a multiple of sixteen, so that the deadlines of the three
+    // bursts still open cross from bit 3 clear to bit 3 set.
     // The point waits in the check stage with no point behind it.
     wait_cycles(200);
     last_block = min_sets() / 32 - 1;
-    first_block = (last_block - 20) / 16 * 16 + 4;
+    first_block = (last_block - 20) / 16 * 16 + 2;
     trail_rise = 0;
     trail_lag = 0;
     trail_offset = 16 * 32 * (first_block - 8);
@@ -1767,7 +1792,7 @@ module lbf_tb;
     hold_ar = 0;
     wait_cycles(400);
     $display("merge: %0d read bursts after the release of AR", ar_order_watch - 1);
-    if (ar_order_watch < 7) fail($sformatf("only %0d read bursts after the release of AR", ar_order_watch - 1));
+    if (ar_order_watch < AR_CHOSEN_EARLY + 4) fail($sformatf("only %0d read bursts after the release of AR", ar_order_watch - 1));
     ar_order_watch = 0;
     lead_offset = 0;
     drain_points(2000);
@@ -2104,6 +2129,11 @@ module lbf_tb;
     drain_points(2000);
     enable(0);
 
+    // Sets taken before ENABLE fell are still written, and a new BASE_ADDR would apply to their
+    // bursts, so the base moves only after every write and read has finished.
+    while (!((writes_done() && writes_outstanding == 0) || finished)) @(posedge clk);
+    wait_reads_settled(0);
+
     // writes torn by reg_rst_n are done fully or not at all
     old_base = 32'h4440_0000;
     for (int offset = 0; offset <= 2 * reg_transfer_cycles + 2; offset++) begin
@@ -2436,6 +2466,8 @@ module lbf_tb;
     aligned_waits = 0;
     aligned_long_waits = 0;
     rr_checks = 0;
+    rr_lockstep = 0;
+    lockstep_bursts = 0;
     passed_over_max = 0;
     spanned_overlaps = 0;
     held_id = -1;
