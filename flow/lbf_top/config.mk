@@ -112,7 +112,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(REPO)/flow/common/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_detail_pre.tcl
-export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_pre.tcl
+export PRE_FILLCELL_TCL = $(REPO)/flow/common/fill_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stage reports spent minutes a stage at the top in the power report's activity propagation,
 # so they are left out. Timing is reported by the hooks, make report-top and make timing-top.
