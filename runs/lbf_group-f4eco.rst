@@ -177,8 +177,7 @@ and the router then refused them all:
 The first diodes now go in after routing, and guides marked by an antenna
 round are made again unmarked. The detailed router on 6 threads went from
 20,435 violations after its iteration 0 to 86 after iteration 7, to 7 after
-iteration 13 and to 5 after iteration 18. It was still routing, 1 h 52 min in,
-when this record was written:
+iteration 13 and to 5 after iteration 18, 1 h 52 min in:
 
 ::
 
@@ -198,9 +197,12 @@ full route.
 Sign-off and what is open
 -------------------------
 
-The ECO had not finished its detailed routing when this record was written,
-so f4eco has no ``6_1_fill.odb`` or ``6_final.*`` yet, and neither the
-hand-off views nor the sign-off run were made. The misses of f4 stand until
+The run ended at 12:32 during iteration 19 of its detailed routing, with 5
+violations and no error in its log, when the session that had started it
+closed. So f4eco has no ``6_1_fill.odb`` or ``6_final.*``, and neither the
+hand-off views nor the sign-off run were made. It was not started again,
+because its routing alone would have outlasted the time left for the top's
+sign-off run. The top is therefore built on f4. The misses of f4 stand until
 then:
 
 .. list-table::

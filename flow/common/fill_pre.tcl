@@ -60,7 +60,11 @@ if { [llength $moved] > 0 } {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -verbose 1
+
+  # The router stops after 8 iterations. On the top, markers that it cannot clear kept it going
+  # for all 64, at up to 15 minutes each (run t8), while the new diodes' nets were clean by the
+  # third.
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
   check_antennas
   check_placement
 }
