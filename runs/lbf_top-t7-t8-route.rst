@@ -80,24 +80,90 @@ Results
    * - placed and repaired, WNS (ns)
      - -1.69
      - -0.51 (``fout_data``)
-     - 
+     - -0.63 (``fout_data``)
    * - placed, TNS (ns)
      - -1,458
      - -71.3
-     - 
+     - -106.5
    * - after the clock tree, WNS (ns)
      - -2.03
      - -0.82
-     - 
+     - -0.75
    * - hold after the clock tree (ns)
      - +0.05
      - +0.05
-     - 
+     - +0.05
    * - global-routing overflow
      - 2,751 (10 iterations)
      - 135 (20 iterations)
+     - 0
+   * - router markers at the end
      - 
+     - 
+     - 1
 
 Region densities of the placed t7: the north arm's fence 0.355, the spine's
 0.188, the south arm's 0.026 and the pending table's channel 0.154, with no
-cell outside its fence.
+cell outside its fence. On the routed t8 the own utilization script reads
+44.93% in the north arm, 26.59% in the spine, 19.16% in the pending channel
+and 3.61% in the south arm.
+
+Detailed routing
+----------------
+
+The first pass took 50 minutes to reach 3 to 4 markers at iteration 10 and
+then ran all 64 iterations without clearing them. The antenna round put in
+277 diodes and its pass ran another 64 iterations, ending with 4. Two of them
+were a short between ``reg_ack`` and ``reg_clk`` at the south edge:
+
+::
+
+   violation type: Short
+           srcs: net:reg_ack net:reg_clk
+           bbox = (2234.3000, 0.3200) - (2234.5000, 0.5200) on Layer Metal2
+
+The tree gives the ``reg_clk`` port net its double-spacing rule, and the pins
+stand one track apart. The flow now lifts that rule from the clock port nets
+ahead of detailed routing, after t8 had been routed. The nine diodes moved off
+the supply connectors before fill were rerouted in a pass capped at eight
+iterations, which left that one short.
+
+Timing of the routed top
+------------------------
+
+``make timing-top``, extracted, partitions by their routed views of f4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Hold failing endpoints
+   * - slow
+     - +0.051
+     - -0.641
+     - 46
+   * - fast
+     - +1.392
+     - -0.261
+     - 43
+
+Every hold miss is on a pending-table SRAM input (``A_DIN``, ``B_ADDR``). The
+macros' clock pins join the register tree after it is built and arrive at
+4.93 ns at the slow corner, against 4.52 to 5.02 ns at the top's flops, and
+no hold repair runs after routing. The flat timing across both levels with the
+flow's SPEF (own script) reads setup -0.874 ns and hold -0.595 ns at slow in
+the functional mode. Its check fails anyway, because 175 port drivers carry no
+parasitics in the flow's SPEF.
+
+Scan shift through the final netlists (``make scan-top GROUP_RUN=f4``)
+passes: 8 chains of 3,659 to 3,664 flops, each through the top's segment and
+the four partitions with its lockup latches, 29,284 scan flops in all.
+
+Not done
+--------
+
+- No ECO after routing: the SRAM hold misses, the short at the ``reg_clk``
+  pin and 8 antenna nets remain.
+- The top is built on the partition of f4, whose own misses stand.

@@ -158,10 +158,30 @@ flow's own, with both corners loaded in one session.
      - 3,848 after 10 iterations
      - not run
      - die 4,408.80 x 3,528.00 um
+   * - t7
+     - lbf_top
+     - 746739f / 2df8b6a without the spread AXI pins, partition views of f4
+     - global routing (stopped on the overflow)
+     - -0.51 placed, -0.82 clock tree
+     - -71.3 placed
+     - +0.05
+     - 135 after 20 iterations, all at the AXI pins
+     - not run
+     - die 4,408.80 x 3,528.00 um
+   * - t8
+     - lbf_top
+     - 746739f / 2df8b6a, partition views of f4
+     - GDS, sign-off run
+     - -0.63 placed, -0.75 clock tree
+     - -106.5 placed
+     - +0.05
+     - 0
+     - 1 router marker (a short at the reg_clk pin)
+     - die 4,408.80 x 3,528.00 um
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
-``lbf_top-t5-t6-floorplan.rst`` (t5, t6),
+``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
 ``lbf_top-t2-placement.rst`` (t2), ``bench-yosys-read.rst`` (mutation

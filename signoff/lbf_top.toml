@@ -54,6 +54,24 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers in each domain"
 
+# AXI FIELDS FIXED BY THE INTERFACE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid*", "m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_awlock",
+  "m_axi_awcache*", "m_axi_awprot*", "m_axi_awqos*", "m_axi_wstrb*", "m_axi_awaddr[0]",
+  "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+  "m_axi_arsize*", "m_axi_arburst*", "m_axi_arlock", "m_axi_arcache*", "m_axi_arprot*",
+  "m_axi_arqos*", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+  "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]",
+  "m_axi_arlen[0]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[6]",
+  "m_axi_arlen[7]"]
+reason = "the interface fixes these AXI fields: write bursts of two 32-byte beats at 64-byte aligned addresses with ID 0 and every strobe set, reads of 16 or more beats at 512-byte aligned addresses, INCR, cache 0011, no lock, protection or QoS"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid*", "m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "writes use ID 0 only, and of each response only bit 1 (SLVERR or DECERR) is kept"
+
 # SCAN
 [[allow]]
 what = "latch"

@@ -115,7 +115,7 @@ signoff-utilization:
 	  odb=$${run%%:*}; fences=$${run#*:}; log=$(SIGNOFF_WORK)/utilization/$$(echo $$odb | tr / _).log; \
 	  UTIL_ODB=$$odb UTIL_FENCES=$$fences UTIL_LIMIT=$(UTIL_LIMIT) UTIL_EDIT=$(UTIL_EDIT) \
 	    $(SIGNOFF_OPENROAD) flow/signoff/utilization.tcl >$$log 2>&1; \
-	  echo "$$odb:"; grep -E "^(FAIL|area|core|north_arm|spine|south_arm) " $$log | sed 's/^/  /'; \
+	  echo "$$odb:"; grep -E "^(FAIL|area|core|pending|north_arm|spine|south_arm) " $$log | sed 's/^/  /'; \
 	  grep -q "^CHECK PASSED" $$log || { status=1; grep -q "^CHECK FAILED" $$log || tail -5 $$log | sed 's/^/  /'; }; \
 	done; exit $$status
 

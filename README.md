@@ -31,69 +31,87 @@ sign-off reading.
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload`, bd65b5d | met |
 | missed output slots, same workload | 0 | 0 | bench `+test=workload`, bd65b5d | met |
-| testbench runs | 12 pass at each level | 12 pass | CI dry run of f7e227a | met |
-| coverage, lines and branches | 90% | partition 99.6% / 99.0%, top passes | CI dry run of f7e227a | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 22 and 20 | signoff `--only mutants` on the bench of this commit | partition met, top open |
+| testbench runs | 12 pass at each level | 12 pass, 16.4 s at the top | CI dry run of 3f28791 | met |
+| coverage, lines and branches | 90% | partition 99.6% / 99.0%, top 99.8% / 99.5% | CI dry run of 3f28791 | met |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 24 and 20 | signoff `--only mutants` on e0f2570 (partition), the same bench on 746739f (top) | partition met, top open |
 | partition setup at placement, repaired | -0.38 ns | -0.124 ns, TNS -0.19 ns | f4, bd65b5d | met |
 | partition setup after the clock tree | 0 ns | -0.212 ns, TNS -0.4 ns, 4 endpoints | f4, bd65b5d | open |
 | partition setup and hold, sign-off, slow corner | 0 ns | setup -1.834 ns (108 endpoints, SRAM read data), hold -0.587 ns (into the SRAM data pins), recovery -0.307 ns | f4 sign-off run, bd65b5d | open |
 | partition hold after the clock tree | 0 ns | +0.050 ns | f4, bd65b5d | flow figure |
-| top setup at placement, repaired | -0.38 ns | -1.69 ns, TNS -1,458 ns (write data into the W slice) | t6, bd65b5d | open |
-| top setup after the clock tree | 0 ns | -2.03 ns slow, hold +0.05 ns | t6, bd65b5d | open |
+| top setup at placement, repaired | -0.38 ns | -0.63 ns, TNS -106.5 ns (west partitions' focal samples to the east edge) | t8, 746739f | open |
+| top setup after the clock tree | 0 ns | -0.75 ns slow, hold +0.05 ns | t8, 746739f | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2), 52.09% routed | f4, bd65b5d | 0.09 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um, 1.250, margins 28.8 um | t6 | met |
-| scan chains | 8 per partition, 8 through the top | partition 8 of 762 or 763 flops, shift simulation passes on the final netlist; top 8 with 33 lockup latches, chain walk passes on the placed top | f4; t4 | partition met, top shift not simulated |
+| scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition global routing | no overflow | 0 (f3), 0 (f4 with wider horizontal capacity) | f3, f4 | met |
 | partition detailed routing, antennas | 0 | 0 router violations; 1 antenna violation (ratio 298 against 200 on Metal4) | f4, bd65b5d | antenna open |
-| top global routing | no overflow | 2,751 after 10 iterations | t6 | open |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | partition alone: 2.51 ns, skew 0.743 ns slow, 0.450 ns fast (f4, extracted); flat across levels not measured | f4, bd65b5d | skew open |
+| top global routing | no overflow | 0 | t8, 746739f | met |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (top flops 0.51 ns, partition flops 0.71 ns inside each); partition alone 2.51 ns, skew 0.743 ns (f4) | t8, f4 | skew open |
 | static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (typical corner, feed points every 151.2 um on the straps); top not routed | f4, bd65b5d | partition met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | 0; 16 trunk segments off the layers, 0 width or spacing faults; 9 padding faults (diodes) | f4, bd65b5d | open |
 | DRC, LVS | clean | partition DRC 4 markers (Metal4 and Metal5 minimum area) and LVS one open, all on the open clock net clknet_2_3_0_clk_regs; top not routed | f4 sign-off run, bd65b5d | open |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 17 checks pass (lock, design, size, equiv, rtl, crossings, grid, placement, macros, bench, coverage, mutants, power, corners, sdc, constrained, exceptions); fails structure (now allowed), antenna, ir (its pending row, now removed), parasitics, electrical, record; open gatesim, routing, drc, lvs, slack, clocks. Top: function checks only | f4 sign-off run, bd65b5d | open |
-| cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 22,681 top in the flow's synthesis | f4, t6 | within 1.5 times |
+| cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis | f4, t8 | within 1.5 times |
 
 ## Open items
 
 Each open item is also a row of `signoff/pending`.
 
+- RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
+  the partition at 1,780.80 x 1,191.12 um (2.121 mm2, 52.09% utilized on
+  f4) and the die at 4,408.80 x 3,528.00 um (15.554 mm2, aspect 1.250).
 - The partition is routed to GDS (run f4) with its hand-off LEF and Liberty
   per corner, and has had one whole sign-off run. It misses setup by 1.83 ns
   on the SRAM read path into the select stage and hold by 0.59 ns into the
-  SRAM data pins, because the repair after global routing was skipped and no
-  ECO has run yet. One clock net was left open by the rerouting after the
-  antenna round, which also fails LVS and parasitics. 218 slew and 120
-  capacitance limits are broken on high-fanout nets. Gate-level simulation
-  fails on a top-RTL assertion from random starts, not yet read.
-- The top reaches the clock tree at -2.03 ns. Its worst paths are the write
-  data from the arbiter in the spine to the W slice at the north edge and
-  the join loop through the partitions. Both need RTL changes (a register
-  stage on the W data and the join's hit and advance), so RTL freeze is not
-  declared.
-- The top's global routing still overflows in the spine's west half, where
-  the write data of the west partitions pass the pending-table macros. The
-  first pass is routed regardless.
-- Mutants: 22 of 30 at the top, against 26 (the partition catches 26). The
-  top's survivors show at the ports only as a lost cycle, in orders that the
-  specification leaves free, or not at all (registers reloaded every cycle,
-  a half that never arrives first).
+  SRAM data pins, because the repair after global routing was skipped and
+  routed wires near the macro channels carry up to four times their
+  estimate. One clock net was left open by the rerouting after the antenna
+  round, which also fails LVS and parasitics. 218 slew and 120 capacitance
+  limits are broken on high-fanout nets. An ECO stage (`make eco-group`)
+  reproduces sign-off's figures and repaired them in its session, but its
+  detailed routing had not ended when the run stopped (record
+  `runs/lbf_group-f4eco.rst`). Gate-level simulation fails on a top-RTL
+  assertion from random starts, not yet read.
+- The top (run t8) is routed to GDS on the views and GDS of f4. Extracted,
+  it meets setup at the slow corner (+0.051 ns) and misses hold by 0.641 ns
+  slow and 0.261 ns fast on 46 pending-table SRAM input pins, whose clock
+  joins the register tree after the tree is built and arrives 0.4 ns after
+  the flops that drive them. No hold repair ran after routing. One short
+  (`reg_ack` against `reg_clk` at the south edge) is left from detailed
+  routing: the tree's double-spacing rule on the `reg_clk` port net could not
+  keep its spacing to pins one track away. The flow now lifts that rule
+  before detailed routing, but t8 was routed before. 8 nets still break the
+  antenna ratio after one round of diodes.
+- Clock spread across the levels is 1.06 ns at the slow corner against
+  0.7 ns: each partition spreads its flops by 0.71 ns on its own, and the
+  top's tree starts the partitions' pins about 0.2 ns apart.
+- Placed, the top's worst paths were the west partitions' focal samples,
+  4.3 mm to the east edge against the 3.8 ns output budget. Moving the
+  partition's focal-sample pins to the arm end of its spine edge would halve
+  that distance; it needs a new partition run.
+- Mutants: 24 of 30 at the top, against 26 (the partition catches 26). The
+  six survivors are two registers reloaded every cycle, the first stage of
+  the core-side register-reset synchronizer, a slot half that never arrives
+  first, and a lost cycle in the read steering and in a clamped prefetch.
+  None shows at the ports within what the specification states.
+- The testbench's register master samples `reg_ack` in the cycle in which
+  it changes, so register timing in the runs depends on the simulator's
+  ordering (the Yosys-read RTL takes one `reg_clk` cycle longer per
+  transfer).
 - A 2,085-sample acquisition with jumps of about 300 samples between points
   kept points in the check stage for 800 to 5,700 cycles. The specification
   does not bound this, and the fetch path is worth a look.
-- A new testbench run (index dither) found a read-return lock-up: a window
-  kept requesting a half that was in use, which held off the beat writes that
-  the waiting point needed. Fixed in bd65b5d. The dither phases run at about
-  64 cycles a point, which the specification does not bound.
 - Size: the flow's synthesis gives 43,254 cells per partition against the
   locked 34,000 (1.27 times) and the specification's first estimate of
-  17,000. The plan gives the reason.
+  17,000, and 29,499 at the top against 27,000. The plan gives the reason.
 
 What does pass: the twelve testbench runs and coverage at both levels, the
 four-state Icarus check, both Murphi models (`make model`), the partition
 flow through global placement with its constraint, macro, supply and
 floorplan checks, the scan shift through the placed partition with its four
-bad chains, `signoff run --early` at both levels, and every own check's bad
-case (`make signoff-scripts-cases`, `make check-scan-top-cases`).
+bad chains and through the final top with its partitions, `signoff run
+--early` at both levels, and every own check's bad case (`make
+signoff-scripts-cases`, `make check-scan-top-cases`).
 
 ## Layout of the repository
 
