@@ -161,9 +161,52 @@ Scan shift through the final netlists (``make scan-top GROUP_RUN=f4``)
 passes: 8 chains of 3,659 to 3,664 flops, each through the top's segment and
 the four partitions with its lockup latches, 29,284 scan flops in all.
 
+Sign-off run
+------------
+
+``signoff run signoff/lbf_top.toml -D group_views=build/lbf_group/f4/views
+-D group_results=... --out build/signoff/lbf_top.t8 -j 8``, without the kit's
+extra rules. The DRC deck was still running when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - pass
+     - lock, design, size, bench, coverage, crossings, placement, power,
+       grid, macros, corners, clocks, exceptions, constrained
+   * - fail
+     - structure (103 constant AXI fields and 10 unread response bits, now
+       listed; ``--only structure`` then passes), sdc (scan ports without a
+       functional budget, now given), equiv and rtl (32 partition scan
+       inputs that scan stitching rewires, 1 undecided register), antenna
+       (8 nets), parasitics and electrical (53 slew, 17 capacitance), ir (its
+       drop is 1.40% on VDD, but a stale pending row failed)
+   * - open
+     - gatesim, mutants, routing, slack, lvs
+
+::
+
+   fail opens: 2 of 43387 signal nets open: clknet_1_0_2_clk_regs ..., clknet_2_0_3_clk_regs ...
+   fail setup/func/slow_1p08V_125C: -1.0561 ns (at least 0), u_write_arb/grant_q[1]$_DFFE_PN0P_/Q to u_pipe_w/m_data[223]$_DFFE_PN0P_/D; 1257 of 12082 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -2.5715 ns (at least 0), u_reg_block/xfer_req$_DFFE_PN0P_/Q to u_reg_core/u_req_sync/meta$_DFF_PN0_/D
+
+The two open clock nets carry the tree's rule and were rerouted in the
+antenna round with the rules lifted, as the partition's one open clock net
+of f4 was. Sign-off's own extraction reads setup 1.1 ns worse than the flow's
+at the slow corner, on the write arbiter's grant into the spine W slice, and
+it finds no functional hold miss where the flow's extraction found 46 at the
+pending-table SRAM inputs. The own flat timing, clock, rule and IR scripts
+(``make signoff-scripts GROUP_RUN=f4``) read: flat clock skew 0.973 ns at
+slow (0.519 ns fast), insertion at most 3.97 ns; rule report 0 reserved-track
+shapes, 40 trunk segments off Metal4 and Metal5, 10 padding faults; IR drop
+1.40% on VDD and 0.92% on VSS.
+
 Not done
 --------
 
-- No ECO after routing: the SRAM hold misses, the short at the ``reg_clk``
-  pin and 8 antenna nets remain.
+- No ECO after routing: the setup miss at sign-off, the shift-mode hold
+  misses, the two open clock nets, the short at the ``reg_clk`` pin and 8
+  antenna nets remain.
 - The top is built on the partition of f4, whose own misses stand.

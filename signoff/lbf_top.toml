@@ -89,6 +89,12 @@ reason = "the flow swaps in scan flops and stitches the top's chains through the
 # the 50 ns period outside, and the other ports keep at least their functional budget.
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]

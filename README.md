@@ -17,8 +17,9 @@ The picture shows the placed partition (run f2): the three SRAM macros at
 the outer end with their channels, the logic between them and the
 spine-facing edge, and the TopMetal1 straps.
 
-**The design is not signed off.** The state of each target is in the table
-below and the open items are listed after it.
+**The design is not signed off.** Both levels are routed to GDS and have had a
+whole sign-off run. RTL freeze is declared at commit 746739f. The state of each
+target is in the table below and the open items are listed after it.
 
 ## Targets and results
 
@@ -41,16 +42,16 @@ sign-off reading.
 | top setup at placement, repaired | -0.38 ns | -0.63 ns, TNS -106.5 ns (west partitions' focal samples to the east edge) | t8, 746739f | open |
 | top setup after the clock tree | 0 ns | -0.75 ns slow, hold +0.05 ns | t8, 746739f | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2), 52.09% routed | f4, bd65b5d | 0.09 points over |
-| top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um, 1.250, margins 28.8 um | t6 | met |
+| top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition global routing | no overflow | 0 (f3), 0 (f4 with wider horizontal capacity) | f3, f4 | met |
 | partition detailed routing, antennas | 0 | 0 router violations; 1 antenna violation (ratio 298 against 200 on Metal4) | f4, bd65b5d | antenna open |
-| top global routing | no overflow | 0 | t8, 746739f | met |
+| top global routing, detailed routing | no overflow, 0 markers | overflow 0; 1 router marker (a short between `reg_ack` and `reg_clk` at the south edge); 8 antenna nets | t8, 746739f | open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (top flops 0.51 ns, partition flops 0.71 ns inside each); partition alone 2.51 ns, skew 0.743 ns (f4) | t8, f4 | skew open |
-| static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (typical corner, feed points every 151.2 um on the straps); top not routed | f4, bd65b5d | partition met |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | 0; 16 trunk segments off the layers, 0 width or spacing faults; 9 padding faults (diodes) | f4, bd65b5d | open |
-| DRC, LVS | clean | partition DRC 4 markers (Metal4 and Metal5 minimum area) and LVS one open, all on the open clock net clknet_2_3_0_clk_regs; top not routed | f4 sign-off run, bd65b5d | open |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 17 checks pass (lock, design, size, equiv, rtl, crossings, grid, placement, macros, bench, coverage, mutants, power, corners, sdc, constrained, exceptions); fails structure (now allowed), antenna, ir (its pending row, now removed), parasitics, electrical, record; open gatesim, routing, drc, lvs, slack, clocks. Top: function checks only | f4 sign-off run, bd65b5d | open |
+| static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4); top VDD 1.399%, VSS 0.916% (t8); typical corner, feed points every 151.2 um on the straps | f4, t8, 746739f | met |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition 0; 16 off the layers, 0 width or spacing faults; 9 padding faults (diodes). Top 0; 40 off the layers, 0 width or spacing faults; 10 padding faults (diodes) | f4, t8 | open |
+| DRC, LVS | clean | partition DRC 4 markers (Metal4 and Metal5 minimum area) and LVS one open, all on the open clock net clknet_2_3_0_clk_regs (f4). Top LVS: two open clock nets (clknet_1_0_2_clk_regs, clknet_2_0_3_clk_regs) and one short (`reg_ack` to `reg_clk`); the top's DRC deck had not finished when this was committed | f4 and t8 sign-off runs, 746739f | open |
+| sign-off | SIGNOFF PASS at both levels | partition f4: SIGNOFF FAIL, 17 checks pass. Top t8 (run still in its DRC deck when committed): pass lock, design, size, bench, coverage, crossings, placement, power, grid, macros, corners, clocks, exceptions, constrained, ir (its drop; its stale pending row failed); fail structure and sdc (entries added after the run, both pass on a rerun of those checks), equiv and rtl (partition scan inputs, a `tool:` row), antenna (8 nets), parasitics and electrical; open gatesim, mutants, routing, slack, lvs | f4 and t8 sign-off runs, 746739f | open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis | f4, t8 | within 1.5 times |
 
 ## Open items
