@@ -13,6 +13,18 @@ module lbf_axi_slice #(
   output logic [WIDTH-1:0] m_data
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   if (!CAPTURE) begin : g_pair
 
     // TWO ENTRIES
@@ -127,7 +139,7 @@ module lbf_axi_slice #(
 
     // CHECKS
     // Each check fails only on a known 1, so unknown values before the first reset edge pass.
-    always @(posedge clk) begin
+    always @(posedge clk) if (checks_on) begin
       assert ((push & (kept == 2'd3)) !== 1'b1);
     end
 

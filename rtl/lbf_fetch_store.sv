@@ -28,6 +28,18 @@ module lbf_fetch_store #(
   output logic [127:0]                     refill_data
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // RETURN BUFFER
   logic                 take;
   logic                 beat_done;
@@ -280,7 +292,7 @@ module lbf_fetch_store #(
         mem_wdata[m][16*k +: 16] <= choice[pick];
       end
 
-      always @(posedge clk) begin
+      always @(posedge clk) if (checks_on) begin
         word_pick_state : assert ((pick != {read_pointer, progress[m][0]}) !== 1'b1);
       end
     end
@@ -313,7 +325,7 @@ module lbf_fetch_store #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     one_beat_per_two_cycles : assert ((take_q & take) !== 1'b1);
     no_overflow : assert ((take & (count == 2'd2) & !beat_done) !== 1'b1);
   end

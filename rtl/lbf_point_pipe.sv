@@ -28,6 +28,18 @@ module lbf_point_pipe (
   output logic                last_passed      // last point of an acquisition left the select stage
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // POINT COUNT
   // Takes are at least two cycles apart, so the next count and its end flag are registered in
   // the cycle after a take and the take itself only selects them.
@@ -273,24 +285,13 @@ module lbf_point_pipe (
     end
   end
 
-  // The copies only agree from the first reset on, also in a two-state simulation.
-  logic reset_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else begin
-      reset_seen <= reset_seen;
-    end
-  end
-
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     hit_path_latency : assert ((fresh_history[2] & !fout_valid) !== 1'b1);
     hit_path_take : assert ((fresh_advance & !take_history[1]) !== 1'b1);
     output_from_advance : assert ((fout_valid & !advance_history[2]) !== 1'b1);
     take_into_empty : assert ((fidx_take & s1_valid) !== 1'b1);
-    held_copies : assert ((reset_seen & ((s1_held != s1_valid) | (s2_held != s2_valid)
-                                    | (s1_valid_local != {8{s1_valid}}) | (s2_valid_local != {8{s2_valid}}))) !== 1'b1);
+    held_copies : assert (((s1_held != s1_valid) | (s2_held != s2_valid)
+                           | (s1_valid_local != {8{s1_valid}}) | (s2_valid_local != {8{s2_valid}})) !== 1'b1);
     advance_on_hit : assert ((fidx_adv & !(s2_valid & fidx_hit)) !== 1'b1);
   end
 

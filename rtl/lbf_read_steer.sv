@@ -29,6 +29,18 @@ module lbf_read_steer (
   output logic         err_read
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [41:0] table_q;             // macro output register
   logic        lookup_q;
   logic        entry_v_q;
@@ -129,7 +141,7 @@ module lbf_read_steer (
 
   // CHECKS
   // Each check fails only on a known 1, so unknown values before the first reset edge pass.
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     assert (((transfer & transfer_q) != 4'd0) !== 1'b1);
     assert (((rret_valid & (rret_valid - 4'd1)) != 4'd0) !== 1'b1);
   end

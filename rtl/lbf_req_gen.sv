@@ -30,6 +30,18 @@ module lbf_req_gen (
   output logic                clear
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // SLOT STATE
   logic [7:0][7:0] pending;
   logic            outstanding;
@@ -342,7 +354,7 @@ module lbf_req_gen (
   assign beat_pending = pending[beat_chan];
   assign beat_tags    = store_tag[beat_chan];
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     beat_for_pending_block : assert ((beat_done & !(beat_pending[beat_block[2:0]]
                                      & (beat_tags[beat_block[2:0]] == beat_block))) !== 1'b1);
     request_held : assert ((held_q & !(freq_valid & (freq_block == held_block_q)

@@ -29,6 +29,18 @@ module lbf_scheduler (
   input  logic [7:0]      free_id
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // REQUEST HOLDING REGISTERS
   logic [3:0]       hold_v_q;
   logic [3:0]       hold_buf_q;
@@ -392,7 +404,7 @@ module lbf_scheduler (
   // CHECKS
   // One merge decision a cycle, never on the entry that is moving to the issue register.
   // Each check fails only on a known 1, so unknown values before the first reset edge pass.
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     assert (((changed & changed_minus) != 16'd0) !== 1'b1);
     assert (((changed & sel_oh_q) != 16'd0) !== 1'b1);
     assert ((sel_v_q & iss_v_q) !== 1'b1);
@@ -401,7 +413,7 @@ module lbf_scheduler (
   // The registered compare agrees with a direct one for every held request.
   for (genvar g = 0; g < 4; g++) begin : g_same_check
     for (genvar i = 0; i < 16; i++) begin : g_entry
-      always @(posedge clk) begin
+      always @(posedge clk) if (checks_on) begin
         assert ((hold_v_q[g] & (same_q[g][i] != (ent_v_q[i] & (ent_buf_q[i] == hold_buf_q[g])
                                                    & (ent_block_q[i] == hold_block_q[g])))) !== 1'b1);
       end

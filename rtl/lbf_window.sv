@@ -37,6 +37,18 @@ module lbf_window #(
   output logic                          busy
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // HALF STATE
   // A slot holds halves of its own parity. The countdown runs 3, 2, 1 after a grant and the data
   // is written at 1, so a slot counts as present for a hit from 2 on through the write bypass.
@@ -286,7 +298,7 @@ module lbf_window #(
   assign low_intact  = (tag[s2_low[0]] == s2_low) & (valid[s2_low[0]] | writing[s2_low[0]]);
   assign high_intact = (tag[s2_high[0]] == s2_high) & (valid[s2_high[0]] | writing[s2_high[0]]);
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     refill_into_invalid : assert ((|(writing & valid)) !== 1'b1);
     bypass_at_write : assert ((bypass != writing) !== 1'b1);
     claim_while_idle : assert ((|(want_q & {countdown[1] != 2'd0, countdown[0] != 2'd0})) !== 1'b1);

@@ -33,6 +33,18 @@ module lbf_write_arb (
   output logic              err_write
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [1:0]       grant_q;
   logic             grant_v_q;
   logic             second_q;        // next beat is the second of the burst
@@ -140,7 +152,7 @@ module lbf_write_arb (
 
   // CHECKS
   // Each check fails only on a known 1, so unknown values before the first reset edge pass.
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     assert ((fire & (sel_last ^ second_q)) !== 1'b1);
     assert ((b_fire & (outstanding_q == 5'd0)) !== 1'b1);
   end

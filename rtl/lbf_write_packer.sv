@@ -26,6 +26,18 @@ module lbf_write_packer (
   output logic         buffer_wait
 );
 
+  // CHECK ENABLE
+  // The checks below hold from the first reset on. A gate-level run may start with every register
+  // at a random known value, so each check waits until reset has been low at a clock edge. The flag
+  // feeds the checks only, and synthesis removes it with them.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // INGRESS
   // The set on the port is registered first. Ready drops for the cycle after a take, so the
   // ready flop sees every take before it decides again. For the same reason the next sample
@@ -448,7 +460,7 @@ module lbf_write_packer (
     held_data_q <= wbst_data;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (checks_on) begin
     staging_slot_free : assert ((flush_end & (queued == 3'd4)) !== 1'b1);
     flush_select_state : assert ((flush_busy & (flush_select != {4{8'd1 << flush_chan}})) !== 1'b1);
     flush_wait_state : assert ((flush_wait != (flush_busy & (flush_chan != 3'd7))) !== 1'b1);

@@ -150,8 +150,13 @@ module lbf_axi_mem (
     return {8{32'hDEAD_BEEF}};
   endfunction
 
+  // The model acts from its first reset on. A gate-level run may start the block at random and let
+  // it run unreset for a while (the reset-both run), and what it drives then is no transfer.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen = 1'b1;
       aw_queue.delete();
       w_queue.delete();
       b_queue.delete();
@@ -178,7 +183,7 @@ module lbf_axi_mem (
       rlast <= 0;
       wr_done <= 0;
       b_done <= 0;
-    end else begin
+    end else if (reset_seen) begin
       now = now + 1;
       wr_done <= 0;
       b_done <= 0;

@@ -802,7 +802,10 @@ module lbf_tb;
 
   always @(negedge rst_n) begin
     if (model != null) begin
-      core_armed = 1;
+      // At power-on the core-side block arms itself at the first clock edge in reset and checks from
+      // the next one: simulation models clear a register on the falling edge of its clear input, and
+      // after a random start that input may already be low, so nothing is cleared before that edge.
+      if (cycle > 0) core_armed = 1;
       reg_core_armed = 1;
       core_restart();
     end
@@ -2404,11 +2407,20 @@ module lbf_tb;
   // MAIN
   initial begin : main
     int start_cycles;
-    rst_n = 0;
-    reg_rst_n = 0;
+    // Both resets start high and fall 1 ns later, ahead of the first clock edge. A gate-level run
+    // from a random start gives every net a random first value, so a reset that is low from time 0
+    // may never fall at a register's clear pin; a real falling edge reaches every one. The
+    // reset-both run keeps them high, since it lets the block run unreset first.
+    rst_n = 1;
+    reg_rst_n = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name != "reset_both") begin
+      #1;
+      rst_n = 0;
+      reg_rst_n = 0;
+    end
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     debug = $test$plusargs("debug");
     rng = seed * 32'h9E37_79B9 + 32'h1;
     errors = 0;
