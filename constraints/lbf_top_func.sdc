@@ -67,6 +67,12 @@ set_input_delay {*}$core -max 2.0 $scan_in
 set_input_delay {*}$core -min 0.0 $scan_in
 set_output_delay {*}$core -max 2.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The lockup latches at the ends of the top's segments drive the partitions' scan inputs, which only
+# the partitions' scan multiplexers read. With scan_en at 0 no partition register takes them: the
+# partition's equiv and rtl checks compare its layout with the RTL, which never reads scan_in, under
+# scan_en = 0 and a free scan_in, and pass. So these pins have no setup requirement at the
+# functional clock; the shift mode times them at its own, and their hold stays checked here.
+set_false_path -setup -to [get_pins u_group*/scan_in*]
 
 # REGISTER PORT
 set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]

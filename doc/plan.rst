@@ -532,6 +532,17 @@ The modes are functional and scan shift. In shift, ``scan_en`` and
 ``test_mode`` are 1 by case analysis and both clocks run at 20 MHz. The
 partition sees only ``clk``.
 
+Both clocks come from one tester source while shifting, so the shift mode
+times them together. The handshake's paths between them end on the functional
+``D`` pins of scan flops, which take their scan input while ``scan_en`` is 1,
+so the shift mode declares them false from each clock to the other clock's
+``D`` pins. The one shift path between the clocks, from the lockup latch after
+the ``reg_clk`` segment into the first core flop of chain 7, ends on a scan
+input and stays timed. In the functional mode the partitions' ``scan_in``
+pins have no setup requirement: only the partitions' scan multiplexers read
+them, and the partition's equiv and rtl checks show its function under
+``scan_en`` = 0 with ``scan_in`` free. Their hold stays checked.
+
 The only crossing is the register handshake. It is four-phase with two-flop
 synchronizers for the request and the acknowledge, and the address, write
 data and read data are held stable while the other side samples them. Each

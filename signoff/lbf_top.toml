@@ -10,11 +10,13 @@ patience = 3
 group_views = "build/lbf_group/flow/views"
 group_results = "build/lbf_group/flow/results/ihp-sg13g2/lbf_group/base"
 top_stage = "6_final"
+# The top's work folder: an ECO of the top (make eco-top) writes into a folder of its own.
+top_work = "build/lbf_top"
 
 [files]
-synth = "build/lbf_top/results/ihp-sg13g2/lbf_top/base/1_2_yosys.v"
-odb = "build/lbf_top/results/ihp-sg13g2/lbf_top/base/$top_stage.odb"
-gds = "build/lbf_top/results/ihp-sg13g2/lbf_top/base/6_final.gds"
+synth = "$top_work/results/ihp-sg13g2/lbf_top/base/1_2_yosys.v"
+odb = "$top_work/results/ihp-sg13g2/lbf_top/base/$top_stage.odb"
+gds = "$top_work/results/ihp-sg13g2/lbf_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -79,10 +81,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches at the scan-chain joins, one at each partition entry and one between the reg_clk and clk segments of chain 7, each transparent while its launching clock is low"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_group*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the top's chains through the partitions after placement"
+reason = "the flow swaps in scan flops and stitches the top's chains through the partitions after placement; the partitions' scan inputs, tied low in the RTL, then come from the lockup latches, and with scan_en at 0 each partition ignores them, which its own equiv and rtl checks prove"
 
 # PORT DRIVERS, LOADS AND SHIFT BUDGETS
 # The functional budgets are the specification's. While shifting, the scan ports have 10 ns of
