@@ -77,9 +77,11 @@ views-final-group: group-views
 # reroutes the open clock net and the antenna net of run f4 on top of what it changes.
 GROUP_ECO_FROM    ?= f4
 GROUP_ECO_RUN     ?= f4eco
-GROUP_ECO_CORES    = 6
+GROUP_ECO_CORES    = 8
 GROUP_ECO_SOURCE   = build/lbf_group/$(GROUP_ECO_FROM)/results/ihp-sg13g2/lbf_group/base
 GROUP_ECO_SPEF    ?= build/signoff/lbf_group.$(GROUP_ECO_FROM)/parasitics
+# GROUP_ECO_RESUME=1 goes on from the routed database of an earlier session of the same run.
+GROUP_ECO_RESUME ?=
 GROUP_ECO_REROUTE ?= clknet_2_3_0_clk_regs u_packer.stage_q[19]
 GROUP_ECO_WORK     = build/lbf_group/$(GROUP_ECO_RUN)
 GROUP_ECO_RESULTS  = $(GROUP_ECO_WORK)/results/ihp-sg13g2/lbf_group/base
@@ -89,17 +91,19 @@ GROUP_ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIG
 .PHONY: eco-group
 eco-group: group-views
 	@for file in $(GROUP_ECO_SOURCE)/6_final.odb $(GROUP_ECO_SOURCE)/1_2_yosys.v \
-	    $(GROUP_ECO_SPEF)/slow_1p08V_125C.spef $(GROUP_ECO_SPEF)/fast_1p32V_m40C.spef; do \
+	    $(GROUP_ECO_SPEF)/slow_1p08V_125C.spef $(GROUP_ECO_SPEF)/fast_1p32V_m40C.spef \
+	    $(GROUP_ECO_SPEF)/typ_1p20V_25C.spef; do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(GROUP_ECO_RESULTS)
 	rm -f $(GROUP_ECO_RESULTS)/6_1_fill.odb $(GROUP_ECO_RESULTS)/6_final.odb
 	cp $(addprefix $(GROUP_ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) \
 	  $(GROUP_ECO_RESULTS)/
-	ECO_ODB=$(GROUP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(GROUP_ECO_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
+	ECO_ODB=$(if $(GROUP_ECO_RESUME),$(GROUP_ECO_RESULTS)/6_0_eco_routed.odb,$(GROUP_ECO_SOURCE)/6_final.odb) \
+	  ECO_RESUME=$(GROUP_ECO_RESUME) ECO_SPEF_DIR=$(GROUP_ECO_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 ECO_CLOCK_PIN_SLEW=0.15 ECO_MAX_WIRE_LENGTH=500 \
 	  ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" ECO_REROUTE_NETS="$(GROUP_ECO_REROUTE)" \
-	  $(GROUP_ECO_ORFS) run RUN_SCRIPT=flow/lbf_group/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  $(GROUP_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS="slow fast typ"
 	test -f $(GROUP_ECO_RESULTS)/6_1_fill.odb
 	$(GROUP_ECO_ORFS) do-6_report do-gds
 	cp $(GROUP_ECO_RESULTS)/6_1_fill.sdc $(GROUP_ECO_RESULTS)/6_final.sdc

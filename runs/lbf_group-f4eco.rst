@@ -4,7 +4,7 @@ Partition: ECO on the routed database (run f4eco)
 Run f4eco is the final database of run f4 repaired in place and routed again
 where it changed, with ``make eco-group`` (``GROUP_ECO_FROM=f4``,
 ``GROUP_ECO_RUN=f4eco``, 6 threads). The script is
-``flow/lbf_group/eco.tcl``, and the flow's own final report and GDS steps
+``flow/common/eco.tcl`` (then ``flow/lbf_group/eco.tcl``), and the flow's own final report and GDS steps
 then write ``6_final.*`` into ``build/lbf_group/f4eco``. It is to be judged
 with ``signoff run signoff/lbf_group.toml -D group_run=f4eco --out
 build/signoff/lbf_group.f4eco -j 6``.

@@ -73,6 +73,45 @@ route-top: cts-top
 final-top: route-top $(GROUP_GDS)
 	$(TOP_FLOW) finish
 
+# ECO ON THE ROUTED TOP
+# As eco-group: the routed top is repaired in place from the parasitics that sign-off extracted from
+# it, and only what changed is routed again, into a work folder of its own. The two open clock nets
+# and the short between reg_clk and reg_ack of run t8 are routed afresh; reg_clk runs under the
+# default rule (route_detail_pre.tcl). Long nets are split at the placement's 1,400 um, since the
+# arms' nets are 3.5 mm long by design.
+TOP_ECO_FROM ?= build/lbf_top
+TOP_ECO_RUN ?= t8eco
+TOP_ECO_SPEF ?= build/signoff/lbf_top.t8/parasitics
+# TOP_ECO_RESUME=1 goes on from the routed database of an earlier session of the same run.
+TOP_ECO_RESUME ?=
+TOP_ECO_REROUTE ?= clknet_1_0_2_clk_regs clknet_2_0_3_clk_regs reg_clk reg_ack
+TOP_ECO_CORES = 6
+TOP_ECO_SOURCE = $(TOP_ECO_FROM)/results/ihp-sg13g2/lbf_top/base
+TOP_ECO_WORK = build/lbf_top_$(TOP_ECO_RUN)
+TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/ihp-sg13g2/lbf_top/base
+TOP_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
+  WORK_HOME=$(TOP_ECO_WORK) NUM_CORES=$(TOP_ECO_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
+
+.PHONY: eco-top
+eco-top: views-group
+	@for file in $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_SOURCE)/1_2_yosys.v $(GROUP_GDS) \
+	    $(TOP_ECO_SPEF)/slow_1p08V_125C.spef $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef $(TOP_ECO_SPEF)/typ_1p20V_25C.spef; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.odb
+	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) \
+	  $(TOP_ECO_RESULTS)/
+	ECO_ODB=$(abspath $(if $(TOP_ECO_RESUME),$(TOP_ECO_RESULTS)/6_0_eco_routed.odb,$(TOP_ECO_SOURCE)/6_final.odb)) \
+	  ECO_RESUME=$(TOP_ECO_RESUME) ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
+	  ECO_SDC=$(CURDIR)/constraints/lbf_top_func.sdc ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lbf_top/route_detail_pre.tcl \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 ECO_CLOCK_PIN_SLEW=0.15 ECO_MAX_WIRE_LENGTH=1400 \
+	  ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" ECO_REROUTE_NETS="$(TOP_ECO_REROUTE)" \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS="slow fast typ"
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
 # PLACED TOP
 # Functional timing at the slow corner, densities and outline of the placed top, and its picture.
 # Both read the database that place-top left and do not rebuild it.
