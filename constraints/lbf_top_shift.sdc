@@ -50,8 +50,14 @@ set_output_delay {*}$regs -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # FUNCTIONAL CROSSINGS
 # scan_en holds every scan flop on its scan input (SCD) here, so the functional paths between reg_clk
 # and clk, which end on the D pins of the register handshake and its synchronizers, carry nothing
-# while shifting. They are asynchronous in the functional mode, where the handshake times them. The
-# one shift path across the two clocks, from the lockup latch after the reg_clk segment into the
-# first core flop of chain 7, ends on a scan input and stays timed.
-set_false_path -from [get_clocks reg_clk] -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
-set_false_path -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock reg_clk -edge_triggered] -filter "lib_pin_name == D"]
+# while shifting. They keep the functional mode's bound of one core period regardless of clock
+# latency, and have no hold check: the two trees differ by about 3 ns of insertion, which the
+# tester's common source would otherwise count. The one shift
+# path across the two clocks, from the lockup latch after the reg_clk segment into the first core
+# flop of chain 7, ends on a scan input and keeps both checks.
+set core_d [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set regs_d [get_pins -of_objects [all_registers -clock reg_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_d
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to $regs_d
+set_false_path -hold -from [get_clocks reg_clk] -to $core_d
+set_false_path -hold -from [get_clocks clk] -to $regs_d

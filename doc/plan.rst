@@ -535,8 +535,9 @@ partition sees only ``clk``.
 Both clocks come from one tester source while shifting, so the shift mode
 times them together. The handshake's paths between them end on the functional
 ``D`` pins of scan flops, which take their scan input while ``scan_en`` is 1,
-so the shift mode declares them false from each clock to the other clock's
-``D`` pins. The one shift path between the clocks, from the lockup latch after
+so the shift mode keeps their functional bound of one core period
+(``set_max_delay -ignore_clock_latency``) and drops their hold check, from
+each clock to the other clock's ``D`` pins. The one shift path between the clocks, from the lockup latch after
 the ``reg_clk`` segment into the first core flop of chain 7, ends on a scan
 input and stays timed. In the functional mode the partitions' ``scan_in``
 pins have no setup requirement: only the partitions' scan multiplexers read
