@@ -82,6 +82,8 @@ GROUP_ECO_SOURCE   = build/lbf_group/$(GROUP_ECO_FROM)/results/ihp-sg13g2/lbf_gr
 GROUP_ECO_SPEF    ?= build/signoff/lbf_group.$(GROUP_ECO_FROM)/parasitics
 # GROUP_ECO_RESUME=1 goes on from the routed database of an earlier session of the same run.
 GROUP_ECO_RESUME ?=
+# A cap on the detailed router's iterations in each antenna round (empty: the router's own).
+GROUP_ECO_ANTENNA_ITERATIONS ?= 10
 GROUP_ECO_REROUTE ?= clknet_2_3_0_clk_regs u_packer.stage_q[19]
 GROUP_ECO_WORK     = build/lbf_group/$(GROUP_ECO_RUN)
 GROUP_ECO_RESULTS  = $(GROUP_ECO_WORK)/results/ihp-sg13g2/lbf_group/base
@@ -100,7 +102,7 @@ eco-group: group-views
 	cp $(addprefix $(GROUP_ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) \
 	  $(GROUP_ECO_RESULTS)/
 	ECO_ODB=$(if $(GROUP_ECO_RESUME),$(GROUP_ECO_RESULTS)/6_0_eco_routed.odb,$(GROUP_ECO_SOURCE)/6_final.odb) \
-	  ECO_RESUME=$(GROUP_ECO_RESUME) ECO_SPEF_DIR=$(GROUP_ECO_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
+	  ECO_RESUME=$(GROUP_ECO_RESUME) ECO_ANTENNA_ITERATIONS=$(GROUP_ECO_ANTENNA_ITERATIONS) ECO_SPEF_DIR=$(GROUP_ECO_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 ECO_CLOCK_PIN_SLEW=0.15 ECO_MAX_WIRE_LENGTH=500 \
 	  ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" ECO_REROUTE_NETS="$(GROUP_ECO_REROUTE)" \
 	  $(GROUP_ECO_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS="slow fast typ"

@@ -322,10 +322,11 @@ if { !$::lbf_eco_resume } {
 # DETAILED ROUTING
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
 # That net's wire is destroyed and the router run again, once per such stop.
-proc lbf_detailed_route {report} {
+proc lbf_detailed_route {report {iterations {}}} {
+  set limit [expr { $iterations eq "" ? {} : [list -droute_end_iter $iterations] }]
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if { ![catch { detailed_route -output_drc $report -verbose 1 } message] } {
+    if { ![catch { detailed_route -output_drc $report -verbose 1 {*}$limit } message] } {
       return
     }
     if { $attempt > 3 || ![string match *DRT-1231* $message] } { error $message }
@@ -445,7 +446,10 @@ if { !$::lbf_eco_resume } {
 }
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   lbf_repair_antennas
-  lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_antenna_$round.rpt
+  # The diodes' nets are clean within a few iterations; markers left elsewhere kept the partition's
+  # first routing going for all 64 (run f4eco), so ECO_ANTENNA_ITERATIONS may cap these rounds.
+  lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_antenna_$round.rpt \
+    [expr { [info exists ::env(ECO_ANTENNA_ITERATIONS)] ? $::env(ECO_ANTENNA_ITERATIONS) : "" }]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
