@@ -7,7 +7,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_GP = $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 
-.PHONY: views-group synth-top floorplan-top gp-top place-top cts-top route-top final-top early-top image-top \
+.PHONY: views-group synth-top floorplan-top gp-top place-top cts-top route-top final-top early-top image-top image-top-routed \
   report-top clean-top check-scan-top check-scan-top-cases timing-top
 
 # PARTITION VIEWS
@@ -153,6 +153,15 @@ image-top:
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/lbf_top/image.tcl >$(TOP_WORK)/image.log
 	klayout -zz -r flow/common/image.py -rd boxes=$(TOP_WORK)/floorplan_boxes.txt \
 	  -rd png=$(TOP_WORK)/lbf_top_placed.png
+
+# Routed picture: the flow's final report draws the routing of a finished run; it is reduced for
+# the repository (make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t8eco).
+TOP_IMAGE_WORK ?= $(TOP_WORK)
+image-top-routed:
+	@test -f $(TOP_IMAGE_WORK)/reports/ihp-sg13g2/lbf_top/base/final_routing.webp.png || \
+	  { echo "no final routing picture in $(TOP_IMAGE_WORK)"; exit 1; }
+	convert $(TOP_IMAGE_WORK)/reports/ihp-sg13g2/lbf_top/base/final_routing.webp.png -resize 800x -colors 64 \
+	  runs/lbf_top_routed.png
 
 # SCAN CHAINS
 # The checker walks every chain of the placed top, or of SCAN_ODB, and passes only on its own
