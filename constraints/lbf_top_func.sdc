@@ -71,8 +71,11 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # the partitions' scan multiplexers read. With scan_en at 0 no partition register takes them: the
 # partition's equiv and rtl checks compare its layout with the RTL, which never reads scan_in, under
 # scan_en = 0 and a free scan_in, and pass. So these pins have no setup requirement at the
-# functional clock; the shift mode times them at its own, and their hold stays checked here.
-set_false_path -setup -to [get_pins u_group*/scan_in*]
+# functional clock; the shift mode times them at its own, and their hold stays checked here. The
+# latches come with the flow's scan stitching: before it the pins are tied low and have no path.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  set_false_path -setup -to [get_pins u_group*/scan_in*]
+}
 
 # REGISTER PORT
 set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
