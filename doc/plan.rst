@@ -221,7 +221,10 @@ RTL freeze
 
 The RTL is frozen at commit 746739f: the partition as of bd65b5d and the top
 with its spine slices. Later RTL changes need a reason from a report, a review
-or a failing test, and each is recorded in the run records.
+or a failing test, and each is recorded in the run records. One has been
+made since: the RTL checks wait until reset has been low at a clock edge,
+after gate-level simulation from random starts failed on them (record
+``runs/rtl-check-enable.rst``). It touches no logic that synthesis keeps.
 
 The outlines follow from the measured areas:
 

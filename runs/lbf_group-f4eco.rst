@@ -251,3 +251,102 @@ Also open or unchecked:
   unmarking of congested guides have not run yet
 - the trunk sinks and the split clock roots change latencies by a leaf or
   less, which the hold repair saw, but the clock skew figures were not read
+
+The ECO run again, to GDS
+-------------------------
+
+The stage ran again from f4 with the shared script (``flow/common/eco.tcl``),
+8 threads and all three corners loaded, typical too. A first attempt stopped
+two minutes in with a Tcl parse error, because the script file was rewritten
+while OpenROAD was still reading it line by line; scripts are now replaced
+by a new file, never edited in place, while a run reads them.
+
+The session read sign-off's figures of f4 at all three corners (typical:
+setup +0.631 ns, hold -0.508 ns) and repaired as before: setup -0.146 ns at
+slow, hold +0.138 / +0.030 / +0.082 ns at slow, fast and typical, 13 slew
+and 84 capacitance pins, all with the new nets unrouted. Its first detailed
+routing of the 3,343 nets went from 20,681 violations to 1 in its 64
+iterations (about 2 h 05 min on 8 threads):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 20681.
+   [INFO DRT-0199]   Number of violations = 3858.
+   [INFO DRT-0199]   Number of violations = 151.
+   [INFO DRT-0199]   Number of violations = 76.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+
+Then that session was ended once it had written ``6_0_eco_routed.odb``, and
+the antenna rounds ran in a second session from that database
+(``GROUP_ECO_RESUME=1``), with a global route of its own and at most 10
+router iterations a round, so as to reach sign-off in the time left. The
+first round found 177 antenna nets and ended at 76 router markers, the second
+at 137 with no antenna net left, and the run went on to fill, the final
+report and the GDS with them. The hand-off views were written from it one
+corner a session (``make views-final-group GROUP_RUN=f4eco``).
+
+Sign-off of f4eco
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lbf_group.toml -j 7 -D group_run=f4eco --out
+build/signoff/lbf_group.f4eco``, on the RTL and bench of commit c2b811b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - f4
+     - f4eco
+   * - setup, slow (ns)
+     - -1.834 (108 endpoints)
+     - -1.694 (346 endpoints, ``u_packer.stage_q`` into the beat assembly)
+   * - hold, every corner
+     - -0.587 / -0.508 / -0.480
+     - met
+   * - recovery, slow (ns)
+     - -0.307
+     - -1.607 (``rst_n``, 145 endpoints)
+   * - output setup to ``scan_out[7]``, slow / typical (ns)
+     - met
+     - -2.466 / -0.188
+   * - slew / capacitance pins, slow
+     - 218 / 120
+     - 60 / 73
+   * - clock-pin slew, typical
+     - 427 ps on 3 pins
+     - 220 ps on 1 pin
+   * - antenna
+     - 1 net
+     - pass
+   * - routing
+     - 1 open net, 4 minimum-area markers
+     - 2 open nets (``clk`` at two diodes, ``clknet_2_3_0_clk_regs``), 9
+       spacing and minimum-area markers
+   * - LVS
+     - 1 net in 2 pieces
+     - 2 opens, 10 shorts
+
+Setup and recovery came out far from the session's -0.146 ns. The repair
+timed every net that it made or split with no wire (``EST-0027``), so a new
+repeater on a long net read as free. The worst sign-off path runs through
+seven of the ECO's ``sg13g2_buf_1`` repeaters (0.5 to 0.8 ns each) and
+through the buffer that the ECO put beside the ``scan_out[7]`` pin, since
+``insert_buffer -net`` hung every load of that net, the beat assembly's too,
+behind the buffer at the die edge:
+
+::
+
+   1  406.4153    1.2934    1.1890    3.4583 ^ u_packer.stage_q[60]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+   2   86.6013    0.5523    0.5269    4.6935 ^ wire12312/X (sg13g2_buf_1)
+   2  105.7878    0.3437    0.5833    7.5551 ^ port_buffer_scan_out_7_11862/X (sg13g2_buf_2)
+   1  104.3013    0.6622    0.7580    9.6688 ^ wire12299/X (sg13g2_buf_1)
+                  0.1225    0.0001   10.1358 ^ u_packer.beats[508]$_SDFFCE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                       -1.6942   slack (VIOLATED)
+
+An output port's buffer has to drive the port alone (``-load_pins``). The next round has to give the
+new nets an estimate from a global route before it repairs, and start from
+the ECO's own sign-off parasitics. The opens and shorts come from the capped
+antenna rounds: the clock net ``clknet_2_3_0_clk_regs`` was routed afresh
+in the first session and is open again after them.

@@ -178,13 +178,37 @@ flow's own, with both corners loaded in one session.
      - 0
      - 1 router marker (a short at the reg_clk pin)
      - die 4,408.80 x 3,528.00 um
+   * - f4eco
+     - lbf_group
+     - bd65b5d layout / ECO on f4 (script of 3d617c7, resumed with 77f243e), judged on the RTL of c2b811b
+     - GDS, sign-off run
+     - -0.146 in the ECO session, -1.694 at sign-off
+     - not read
+     - met at sign-off, every corner
+     - not run (ECO route of 3,343 nets)
+     - 1 router marker, then 137 after the capped antenna rounds; sign-off: 2 opens, 10 shorts
+     - die 1,780.80 x 1,191.12 um
+   * - t8eco
+     - lbf_top
+     - 746739f layout / ECO on t8 (3d617c7), partition of f4, judged on the RTL of c2b811b
+     - GDS, sign-off run (unfinished when recorded)
+     - -0.828 in the ECO session, -1.315 at sign-off
+     - -67.4 in the ECO session
+     - +0.228 slow; -0.018 fast in shift
+     - not run (ECO route of 1,406 nets)
+     - 0 router markers; 5 antenna nets
+     - die 4,408.80 x 3,528.00 um
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``rtl-check-enable.rst``
+(the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
 ``lbf_top-t2-placement.rst`` (t2), ``bench-yosys-read.rst`` (mutation
 runs). The pictures ``lbf_group_placed.png`` and ``lbf_top_placed.png`` are
 drawn by ``make image-group GROUP_RUN=f2`` and ``make image-top`` (KLayout,
-``flow/common/image.py``) from runs f2 and t2.
+``flow/common/image.py``) from runs f2 and t2; ``lbf_top_routed.png`` by ``make
+image-top-routed TOP_IMAGE_WORK=build/lbf_top_t8eco`` from the flow's final
+report of t8eco.

@@ -1,0 +1,190 @@
+Top: ECO on the routed database (run t8eco)
+===========================================
+
+Run t8eco is the final database of run t8 repaired in place and routed again
+where it changed, with ``make eco-top GROUP_RUN=f4
+TOP_VIEWS=build/lbf_group/f4/views`` (6 threads, script
+``flow/common/eco.tcl``, shared with the partition), into
+``build/lbf_top_t8eco``. It reads t8's ``6_final.odb``, the parasitics that
+sign-off extracted from t8 at each corner, all three corners' Liberty with the
+partition views of f4, and the functional SDC of commit 3e6ca6a (the
+partitions' scan inputs without a setup requirement, see below). The flow's
+final report and GDS steps then write ``6_final.*``; the GDS carries f4's
+partition layout.
+
+Constraint changes judged with it
+---------------------------------
+
+- Shift mode, t8's worst miss: hold -2.57 ns from ``u_reg_block/xfer_req``
+  (``reg_clk``, 0.65 ns of tree) into ``u_reg_core/u_req_sync/meta`` (``clk``,
+  3.6 ns of tree), both clocks from one tester source. These handshake paths
+  end on ``D`` pins of scan flops, which take their scan input while
+  ``scan_en`` is 1. They keep the one-period ``set_max_delay
+  -ignore_clock_latency`` and lose their hold check in shift mode. The shift
+  path from the lockup latch after the ``reg_clk`` segment into chain 7's
+  core segment ends on a scan input and keeps both checks. Read on t8 with
+  sign-off's parasitics (own STA session): worst shift hold at slow went from
+  -2.57 ns to +0.218 ns, and the lockup path holds with 22.99 ns. A first
+  version with plain false paths left those crossings unbounded, which
+  ``signoff run --early`` on t8's clock-tree database failed under
+  ``constrained``; a bound of 50 ns failed the locked 7.52 ns limit under
+  ``sdc``. The committed version passes both.
+- Functional mode: the lockup latches drive the partitions' ``scan_in``
+  pins, which only the partitions' scan multiplexers read. t8's second worst
+  path was one of them (-0.93 ns in the ECO session). They have no setup
+  requirement at 7.52 ns; their hold stays checked. The partition's equiv
+  and rtl checks, which compare its layout under ``scan_en`` = 0 and a free
+  ``scan_in`` with the RTL, are the proof; sign-off notes the false path as
+  one that needs the project's proof.
+- Top rtl and equiv: ``[[inserted]]`` now holds the partitions' scan inputs
+  at 0, the value the RTL ties them to. Both checks pass on t8 (``--only
+  rtl,equiv``, out ``build/signoff/lbf_top.t8tool2``), so their ``tool:``
+  rows are gone; the undecided register ``u_scheduler.sel_v_q`` was decided
+  too.
+
+ECO session
+-----------
+
+The session read sign-off's figures of t8 exactly before any change. Two
+sinks on trunk nets moved to leaf nets, 104 port nets got a buffer beside the
+pin, and no SRAM pin was over its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup slow (ns)
+     - TNS (ns)
+     - Hold slow / fast / typ (ns)
+     - Slew / capacitance / fanout
+   * - t8 as routed
+     - -1.056
+     - -329.4
+     - +0.218 / +0.035 / +0.107
+     - 53 / 17 / 1
+   * - port buffers and sink moves
+     - -1.056
+     - -329.3
+     - as above
+     - 17 / 17 / 1
+   * - ``repair_design`` (135 buffers)
+     - -1.048
+     - -328.9
+     - as above
+     - 12 / 17 / 1
+   * - ``repair_timing -setup`` (531 resized, 56 pin swaps)
+     - -0.828
+     - -67.4
+     - as above
+     - 12 / 16 / 1
+   * - ``repair_timing -hold``
+     - -0.828
+     - -67.4
+     - as above
+     - 12 / 16 / 1
+
+The setup repair inserted no buffer (``RSZ-0075 makeBufferedNet failed`` on
+the write arbiter's and the scheduler's wide selects) and stopped with 373
+endpoints short (``RSZ-0062``). Its last worst path is an input port into a
+partition, under the specification's 3.4 ns budget:
+
+::
+
+   Startpoint: fidx1_delay[47] (input port clocked by clk)
+   Endpoint: u_group1 (rising edge-triggered flip-flop clocked by clk)
+                            3.400    7.309 v input external delay
+     1    0.329    0.113    0.298    7.949 v wire11909/X (sg13g2_buf_16)
+     1    0.262    0.106    0.438    8.387 v wire9975/X (sg13g2_buf_16)
+     1    0.275    0.092    0.345    8.732 v wire10832/X (sg13g2_buf_16)
+                  0.252    0.119    8.851 v u_group1/fidx_delay[47] (lbf_group)
+                           -0.609    8.024   library setup time
+                                    -0.828   slack (VIOLATED)
+
+The focal-index inputs enter on the west edge and cross the die to the east
+partitions' spine-facing pins through three repeaters, 1.5 ns in all. No ECO
+shortens that wire; the pins' places or the budget split between the top and
+the partition decide it.
+
+Routing
+-------
+
+1,406 nets were routed again (1,165 wires destroyed, the rest new), among
+them the two open clock nets of t8 and the ``reg_clk`` and ``reg_ack`` nets,
+with ``reg_clk`` under the default rule. The first detailed routing went
+from 1,706 violations to 0 in 10 iterations (about 35 minutes). The antenna
+rounds then found 71 nets (106 diodes, 3 of them moved off the Metal2 rail
+connectors) and 10 nets (12 diodes), and each round's routing ended at 0
+violations; 5 nets remain over the flow's antenna check.
+
+A first session of the same ECO stopped after its second antenna round: the
+check after fill found diodes under the rail connectors (``DPL-0010``,
+``ERROR DPL-0033``). Each antenna round now legalizes such diodes at once,
+with every other cell held, before its routing.
+
+Sign-off
+--------
+
+``signoff run signoff/lbf_top.toml -D group_views=build/lbf_group/f4/views
+-D group_results=build/lbf_group/f4/results/ihp-sg13g2/lbf_group/base -D
+top_work=build/lbf_top_t8eco --out build/signoff/lbf_top.t8eco -j 7``, on
+the RTL and bench of commit c2b811b and the constraints above.
+
+Checks reported when this record was written (the DRC deck and the fast
+and typical timing sessions of some modes were still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - pass
+     - lock, design, size, structure, equiv, rtl, bench, coverage, crossings,
+       placement, power, grid
+   * - fail
+     - gatesim: all 24 runs pass, and only the stale pending row failed (now
+       removed)
+   * - open
+     - antenna (5 nets, worst ``cfg_samples_m1[8]`` at 542 on Metal2),
+       mutants (24 of 30, control 20 of 20)
+
+The timing reports already written read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - func, slow
+     - -1.315
+     - +0.228
+   * - func, typical
+     - +0.636
+     - +0.071
+   * - shift, slow
+     - +1.524
+     - +0.228
+   * - shift, fast
+     - +5.247
+     - -0.018 (3 endpoints, pending-table SRAM inputs)
+
+The worst setup path is new: the reset fan-out from ``u_rst_core`` into
+``u_group0/rst_n`` through a repeater that ``repair_design`` placed on the
+1,400 um limit, a ``sg13g2_buf_1`` that sign-off finds driving 259 fF at
+1.64 ns of slew. In the session that net had no wire, and so no delay:
+
+::
+
+   3  235.3882    0.0657    0.1639    5.3437 ^ max_cap4713/X (sg13g2_buf_16)
+   1  258.7674    1.6356    1.4084    6.7522 ^ wire12837/X (sg13g2_buf_1)
+                  1.6625    0.1770    6.9292 ^ u_group0/rst_n (lbf_group)
+                            -3.0520    5.6138   library setup time
+                                       -1.3154   slack (VIOLATED)
+
+The next focal-index input paths follow at -1.19 ns. Like the partition's
+ECO, this one has to time its new nets on an estimate before it repairs.
+The port-buffer step hangs every load of a port's net behind the new buffer
+beside the pin (``insert_buffer -net``); on an output whose driver also feeds
+logic inside, that sends the inside loads to the die edge and back, as on
+the partition's ``scan_out[7]``. Whether any of the top's 104 port buffers
+did so was not read.

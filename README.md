@@ -11,48 +11,54 @@ channels, three SRAM macros) and a top (`lbf_top`: AXI port, fetch scheduler,
 pending-burst table in two SRAM macros, read-return steering, focal-point join
 and register block).
 
-![Placed partition](runs/lbf_group_placed.png)
+![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the placed partition (run f2): the three SRAM macros at
-the outer end with their channels, the logic between them and the
-spine-facing edge, and the TopMetal1 straps.
+The picture shows the routed top (run t8eco, drawn by the flow's final
+report and reduced by `make image-top-routed`): the four partitions as
+blocks around the spine and arms, the AXI port at the north arm, the
+pending-table SRAMs at the spine's east end and the register port in the
+south arm. `runs/lbf_group_placed.png` shows the placed partition (run f2).
 
-**The design is not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run. RTL freeze is declared at commit 746739f. The state of each
-target is in the table below and the open items are listed after it.
+**The design is not signed off.** Both levels are routed to GDS and each has
+had a whole sign-off run on its latest layout: the partition's ECO run f4eco
+and the top's ECO run t8eco, which is built on the partition of run f4. RTL
+freeze is declared at commit 746739f; one later change (checks that wait for
+the first reset, no change to the logic) is recorded in
+`runs/rtl-check-enable.rst`. The state of each target is in the table below
+and the open items are listed after it.
 
 ## Targets and results
 
 Figures from the runs in `runs/runs.rst`; the commit is the RTL's. Setup is
-at the slow corner (1.08 V, 125 C) with 5% OCV and 0.23 ns uncertainty. The
-flow's figures load the slow and fast corners in one session and are not a
-sign-off reading.
+at the slow corner (1.08 V, 125 C) with 5% OCV and 0.23 ns uncertainty.
+Sign-off figures are `signoff run`'s, each corner in a session of its own;
+the flow's figures load the slow and fast corners in one session and are
+not a sign-off reading.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload`, bd65b5d | met |
-| missed output slots, same workload | 0 | 0 | bench `+test=workload`, bd65b5d | met |
-| testbench runs | 12 pass at each level | 12 pass, 16.4 s at the top | CI dry run of 3f28791 | met |
+| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload`, c2b811b | met |
+| missed output slots, same workload | 0 | 0 | bench `+test=workload`, c2b811b | met |
+| testbench runs | 12 pass at each level | 12 pass at each level (`make bench`) | c2b811b | met |
+| gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
 | coverage, lines and branches | 90% | partition 99.6% / 99.0%, top 99.8% / 99.5% | CI dry run of 3f28791 | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 24 and 20 | signoff `--only mutants` on e0f2570 (partition), the same bench on 746739f (top) | partition met, top open |
-| partition setup at placement, repaired | -0.38 ns | -0.124 ns, TNS -0.19 ns | f4, bd65b5d | met |
-| partition setup after the clock tree | 0 ns | -0.212 ns, TNS -0.4 ns, 4 endpoints | f4, bd65b5d | open |
-| partition setup and hold, sign-off, slow corner | 0 ns | setup -1.834 ns (108 endpoints, SRAM read data), hold -0.587 ns (into the SRAM data pins), recovery -0.307 ns | f4 sign-off run, bd65b5d | open |
-| partition hold after the clock tree | 0 ns | +0.050 ns | f4, bd65b5d | flow figure |
-| top setup at placement, repaired | -0.38 ns | -0.63 ns, TNS -106.5 ns (west partitions' focal samples to the east edge) | t8, 746739f | open |
-| top setup after the clock tree | 0 ns | -0.75 ns slow, hold +0.05 ns | t8, 746739f | open |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 24 and 20 | signoff `--only mutants` on e0f2570 (partition); t8eco sign-off (top) | partition met, top open |
+| partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
+| partition hold, sign-off, every corner and mode | 0 ns | met; f4 had -0.587 ns slow into the SRAM data pins | f4eco sign-off | met |
+| partition electrical, sign-off, slow | 0 pins | 60 slew, 73 capacitance (f4: 218, 120, 5 over fanout) | f4eco sign-off | open |
+| top setup, sign-off, slow, functional | 0 ns | -1.315 ns, reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF); then focal-index inputs into the east partitions, -1.19 ns; t8 had -1.056 ns | t8eco sign-off, 746739f layout | open |
+| top hold, sign-off | 0 ns | functional +0.228 ns slow, +0.071 ns typical; shift +0.228 ns slow, -0.018 ns fast on 3 pending-table SRAM inputs; the functional fast and shift typical sessions had not run when this was committed; t8 had -2.57 ns in shift | t8eco sign-off (timing reports, run unfinished) | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2), 52.09% routed | f4, bd65b5d | 0.09 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
-| partition global routing | no overflow | 0 (f3), 0 (f4 with wider horizontal capacity) | f3, f4 | met |
-| partition detailed routing, antennas | 0 | 0 router violations; 1 antenna violation (ratio 298 against 200 on Metal4) | f4, bd65b5d | antenna open |
-| top global routing, detailed routing | no overflow, 0 markers | overflow 0; 1 router marker (a short between `reg_ack` and `reg_clk` at the south edge); 8 antenna nets | t8, 746739f | open |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (top flops 0.51 ns, partition flops 0.71 ns inside each); partition alone 2.51 ns, skew 0.743 ns (f4) | t8, f4 | skew open |
-| static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4); top VDD 1.399%, VSS 0.916% (t8); typical corner, feed points every 151.2 um on the straps | f4, t8, 746739f | met |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition 0; 16 off the layers, 0 width or spacing faults; 9 padding faults (diodes). Top 0; 40 off the layers, 0 width or spacing faults; 10 padding faults (diodes) | f4, t8 | open |
-| DRC, LVS | clean | partition DRC 4 markers (Metal4 and Metal5 minimum area) and LVS one open, all on the open clock net clknet_2_3_0_clk_regs (f4). Top LVS: two open clock nets (clknet_1_0_2_clk_regs, clknet_2_0_3_clk_regs) and one short (`reg_ack` to `reg_clk`); the top's DRC deck had not finished when this was committed | f4 and t8 sign-off runs, 746739f | open |
-| sign-off | SIGNOFF PASS at both levels | partition f4: SIGNOFF FAIL, 17 checks pass. Top t8 (run still in its DRC deck when committed): pass lock, design, size, bench, coverage, crossings, placement, power, grid, macros, corners, clocks, exceptions, constrained, ir (its drop; its stale pending row failed); fail structure and sdc (entries added after the run, both pass on a rerun of those checks), equiv and rtl (partition scan inputs, a `tool:` row), antenna (8 nets), parasitics and electrical; open gatesim, mutants, routing, slack, lvs | f4 and t8 sign-off runs, 746739f | open |
-| cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis | f4, t8 | within 1.5 times |
+| partition routing | no overflow, 0 markers, antennas | f4eco: 2 open nets (`clk`, `clknet_2_3_0_clk_regs`), 10 shorts, 9 Metal2/Metal4 spacing and minimum-area markers; antennas pass (f4: 1 open net, 1 antenna net) | f4eco sign-off | open |
+| top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own script, not rerun on t8eco); partition f4eco clock-pin slew 220 ps at typical on 1 pin (limit 150 ps) | t8, f4eco | open |
+| static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script); top VDD 1.399%, VSS 0.916% (t8, own script); sign-off ir on t8eco: see its record | f4, t8 | met on t8 |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition 0; 16 off the layers, 0 width or spacing faults; 9 padding faults (diodes). Top 0; 40 off the layers, 0 width or spacing faults; 10 padding faults (diodes); not rerun on the ECO runs | f4, t8 | open |
+| DRC, LVS | clean | partition f4eco: LVS 2 opens and 10 shorts (the routing row); DRC see its record. Top t8eco: see its record (the DRC deck runs for hours on the 15.6 mm2 top) | f4eco and t8eco sign-off runs | open |
+| sign-off | SIGNOFF PASS at both levels | both fail; the passing and failing checks of each run are in `runs/lbf_group-f4eco.rst` and `runs/lbf_top-t8eco.rst` | f4eco and t8eco sign-off runs | open |
+| cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
 
@@ -61,35 +67,35 @@ Each open item is also a row of `signoff/pending`.
 - RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
   the partition at 1,780.80 x 1,191.12 um (2.121 mm2, 52.09% utilized on
   f4) and the die at 4,408.80 x 3,528.00 um (15.554 mm2, aspect 1.250).
-- The partition is routed to GDS (run f4) with its hand-off LEF and Liberty
-  per corner, and has had one whole sign-off run. It misses setup by 1.83 ns
-  on the SRAM read path into the select stage and hold by 0.59 ns into the
-  SRAM data pins, because the repair after global routing was skipped and
-  routed wires near the macro channels carry up to four times their
-  estimate. One clock net was left open by the rerouting after the antenna
-  round, which also fails LVS and parasitics. 218 slew and 120 capacitance
-  limits are broken on high-fanout nets. An ECO stage (`make eco-group`)
-  reproduces sign-off's figures and repaired them in its session, but its
-  detailed routing had not ended when the run stopped (record
-  `runs/lbf_group-f4eco.rst`). Gate-level simulation fails on a top-RTL
-  assertion from random starts, not yet read.
-- The top (run t8) is routed to GDS on the views and GDS of f4. Extracted,
-  it meets setup at the slow corner (+0.051 ns) and misses hold by 0.641 ns
-  slow and 0.261 ns fast on 46 pending-table SRAM input pins, whose clock
-  joins the register tree after the tree is built and arrives 0.4 ns after
-  the flops that drive them. No hold repair ran after routing. One short
-  (`reg_ack` against `reg_clk` at the south edge) is left from detailed
-  routing: the tree's double-spacing rule on the `reg_clk` port net could not
-  keep its spacing to pins one track away. The flow now lifts that rule
-  before detailed routing, but t8 was routed before. 8 nets still break the
-  antenna ratio after one round of diodes.
+- Both levels were repaired by ECO on their routed databases
+  (`make eco-group`, `make eco-top`, `flow/common/eco.tcl`), from the
+  parasitics that sign-off extracted. The ECOs mended what they were aimed
+  at: at the partition every hold miss and most slew and capacitance
+  misses, at the top the two open clock nets, the `reg_ack` short, three of
+  the eight antenna nets and the shift-mode hold (with the constraint
+  change). Setup did not follow. The repair saw the nets that it made or
+  split with no wire at all, so their delay read as nothing: the top's new
+  1,400 um repeater on the reset fan-out is a `sg13g2_buf_1` that drives
+  259 fF at sign-off (-1.315 ns), and the partition read -0.146 ns in the
+  ECO session and -1.694 ns at sign-off. The next round has to time new
+  nets on an estimate (a global route of the changed nets and their
+  estimated parasitics) before it repairs, and to start from the ECO's own
+  sign-off parasitics.
+- The partition's ECO routing left two open nets, among them a piece of the
+  `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
+  database in a second session (`GROUP_ECO_RESUME=1`), with a global route
+  of its own and at most 10 router iterations each. The first round ended
+  at 76 router markers and the second at 137, with no antenna net left, and
+  the run went on to fill and GDS with them; the session before had ended
+  its first routing at 1 marker.
+- The focal-index inputs cross the die from the west edge to the east
+  partitions' spine-facing pins through three repeaters (1.5 ns), against
+  the specification's 3.4 ns input budget and the partition's own budget.
+  No ECO shortens that wire: the pins' places or the budget split decide it.
 - Clock spread across the levels is 1.06 ns at the slow corner against
-  0.7 ns: each partition spreads its flops by 0.71 ns on its own, and the
-  top's tree starts the partitions' pins about 0.2 ns apart.
-- Placed, the top's worst paths were the west partitions' focal samples,
-  4.3 mm to the east edge against the 3.8 ns output budget. Moving the
-  partition's focal-sample pins to the arm end of its spine edge would halve
-  that distance; it needs a new partition run.
+  0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
+  its own, and the top's tree starts the partitions' pins about 0.2 ns
+  apart.
 - Mutants: 24 of 30 at the top, against 26 (the partition catches 26). The
   six survivors are two registers reloaded every cycle, the first stage of
   the core-side register-reset synchronizer, a slot half that never arrives
@@ -105,6 +111,12 @@ Each open item is also a row of `signoff/pending`.
 - Size: the flow's synthesis gives 43,254 cells per partition against the
   locked 34,000 (1.27 times) and the specification's first estimate of
   17,000, and 29,499 at the top against 27,000. The plan gives the reason.
+- The own flat-timing, clock, rule and IR scripts (`make signoff-scripts`)
+  have not been run on f4eco and t8eco; their figures above are those of f4
+  and t8.
+- `make signoff` rebuilds both levels from a clean checkout through the
+  flow alone; the ECO stages need a source run and its sign-off parasitics
+  and are run by hand (`runs/lbf_group-f4eco.rst`, `runs/lbf_top-t8eco.rst`).
 
 What does pass: the twelve testbench runs and coverage at both levels, the
 four-state Icarus check, both Murphi models (`make model`), the partition
@@ -132,7 +144,7 @@ signoff-scripts-cases`, `make check-scan-top-cases`).
 
 The project needs the installed tools only: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Rumur for the protocol
+KLayout, ImageMagick for the routed picture, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Rumur for the protocol
 models, and the `signoff` command, which is the project's sign-off. Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
@@ -147,6 +159,8 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make model` | Murphi models (outside CI) |
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
 | `make final-group`, `views-final-group` | partition to GDS, and its hand-off LEF and Liberty one corner a session |
+| `make eco-group`, `make eco-top` | ECO on a routed run from its sign-off parasitics, into a run folder of its own (`GROUP_ECO_RESUME=1` or `TOP_ECO_RESUME=1` goes on from the ECO's routed database) |
+| `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
