@@ -350,3 +350,14 @@ new nets an estimate from a global route before it repairs, and start from
 the ECO's own sign-off parasitics. The opens and shorts come from the capped
 antenna rounds: the clock net ``clknet_2_3_0_clk_regs`` was routed afresh
 in the first session and is open again after them.
+
+The run ended ``SIGNOFF FAIL lbf_group (not signed off): 20 passed; failed:
+antenna; open: routing, drc, lvs, parasitics, slack, clocks, electrical,
+record``. Antenna failed only on its pending row, which is gone; ir,
+gatesim (24 of 24 runs), mutants, crossings, exceptions and constrained
+pass. DRC found 7 markers: M2.b (2) and M4.b (3) and M4.e (1) beside the
+SRAM ``u_store.g_macro_port[1]`` around (985, 790) um, and M4.d (1) on the
+open clock net. The own rule report reads 0 reserved-track shapes, 16 trunk
+segments off Metal4 and Metal5, 0 width or spacing faults and 17 padding
+faults (diodes); utilization is 52.86% against 52% (``make signoff-rules
+signoff-utilization GROUP_RUN=f4eco``).
