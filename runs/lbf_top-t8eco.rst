@@ -188,3 +188,14 @@ beside the pin (``insert_buffer -net``); on an output whose driver also feeds
 logic inside, that sends the inside loads to the die edge and back, as on
 the partition's ``scan_out[7]``. Whether any of the top's 104 port buffers
 did so was not read.
+
+DRC deck: its three parts ended after 77 to 96 minutes (front-end and well
+tables with no marker). The back-end tables found 12,288
+``metal1_pin_Offgrid`` points, all between x = 2,700 and 3,300 um, in the
+rows of the SRAMs of ``u_group1`` (FN) and ``u_group3`` (S), the two
+partitions that are mirrored in x; the partitions placed unmirrored in x
+(``u_group0`` N, ``u_group2`` FS) show none, and the partition's own run
+checks its SRAMs as black boxes. The partitions' and the SRAMs' origins are
+on the 5 nm grid (DEF of t8eco and f4), so points of the SRAMs' Metal1 pin
+layer land 1 nm off the grid once mirrored. The cause inside the kit's SRAM
+layout was not read further.
