@@ -129,8 +129,14 @@ Sign-off
 top_work=build/lbf_top_t8eco --out build/signoff/lbf_top.t8eco -j 7``, on
 the RTL and bench of commit c2b811b and the constraints above.
 
-Checks reported when this record was written (the DRC deck and the fast
-and typical timing sessions of some modes were still running):
+The run did not finish: 41 minutes in, with the kit's DRC deck (three
+tables at once, 13.6, 8.9 and 5.6 GB), its timing sessions and the
+partition's ECO running beside it, the kernel's out-of-memory killer ended
+its main process (``Out of memory: Killed process 7136 (python3)``, 12.3 GB
+resident; the run's status 137). Its DRC deck and some timing sessions went
+on to write their reports, but the run wrote no verdict for the checks it
+had not printed. On this machine (47 GB) a top sign-off run needs the
+machine to itself, or fewer cores. Checks printed before it ended:
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +153,7 @@ and typical timing sessions of some modes were still running):
      - antenna (5 nets, worst ``cfg_samples_m1[8]`` at 542 on Metal2),
        mutants (24 of 30, control 20 of 20)
 
-The timing reports already written read:
+The timing reports that its sessions wrote read:
 
 .. list-table::
    :header-rows: 1
