@@ -205,3 +205,21 @@ checks its SRAMs as black boxes. The partitions' and the SRAMs' origins are
 on the 5 nm grid (DEF of t8eco and f4), so points of the SRAMs' Metal1 pin
 layer land 1 nm off the grid once mirrored. The cause inside the kit's SRAM
 layout was not read further.
+
+Timing and electrical checks again
+----------------------------------
+
+``signoff run signoff/lbf_top.toml --only slack,electrical,parasitics,clocks``
+on t8eco with the same variables, 4 cores, out folder
+``build/signoff/lbf_top.t8eco_timing``:
+
+- parasitics: every loaded net annotated at every corner, so t8's two open
+  clock nets are closed; only its stale pending row failed (removed).
+- slack: 32 of 36 items pass. Setup -1.315 ns at slow in func (625 of
+  12,050 endpoints, the path above), output setup -0.690 ns at slow (the
+  west partitions' ``fout_data`` to the east edge, 7 endpoints), hold
+  -0.018 ns at fast in func and in shift (3 pending-table SRAM inputs from
+  ``u_pipe_r`` and ``u_scheduler``). Recovery and every other hold pass.
+- electrical: 86 pins over their slew limit at slow (antenna diodes on long
+  nets, worst ``ANTENNA_199/A`` 6.31 ns against 2.51 ns), 15 over
+  capacitance (worst 353 fF); t8 had 53 and 17.
