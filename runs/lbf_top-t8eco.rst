@@ -223,3 +223,9 @@ on t8eco with the same variables, 4 cores, out folder
 - electrical: 86 pins over their slew limit at slow (antenna diodes on long
   nets, worst ``ANTENNA_199/A`` 6.31 ns against 2.51 ns), 15 over
   capacitance (worst 353 fF); t8 had 53 and 17.
+- clocks: 16 of 16 items pass (clock-pin slew at typical, registers on
+  port paths near the mean arrival at every corner).
+
+That run ended ``SIGNOFF FAIL lbf_top (not signed off): 1 passed; failed:
+parasitics; open: slack, electrical``, parasitics failing only on its stale
+pending row.
