@@ -15,3 +15,6 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 source [file join [file dirname [info script]] padding.tcl]
+
+# The repair after global routing starts from the same cells as the earlier repairs.
+source flow/common/repair_cells.tcl

@@ -76,6 +76,8 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_pre.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
+# Partition output pins get their own buffers ahead of the electrical repair.
+export PRE_RESIZE_TCL = $(TOP_DIR)/place_resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/place_dp.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/common/route_pre.tcl
 # Routability-driven placement read the fully blocked partition abstracts as congestion, inflated

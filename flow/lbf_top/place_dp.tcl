@@ -1,4 +1,5 @@
 source flow/common/padding.tcl
+source flow/common/repair_cells.tcl
 
 # FENCES AFTER GLOBAL PLACEMENT
 # The detailed placer of this build crashes (signal 11 in placeGroups2) on any fenced group,
