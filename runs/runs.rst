@@ -198,11 +198,21 @@ flow's own, with both corners loaded in one session.
      - not run (ECO route of 1,406 nets)
      - 0 router markers; 5 antenna nets
      - die 4,408.80 x 3,528.00 um
+   * - t9
+     - lbf_top
+     - c2b811b / buffers at the partition outputs, no buf_1 in repairs, partition views of f4
+     - global routing (detailed routing not run)
+     - -0.32 placed, -0.75 clock tree, -0.386 on the global route's parasitics
+     - -4.96 placed, -120.0 clock tree
+     - +0.05
+     - 0
+     - not run
+     - die 4,408.80 x 3,528.00 um
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
