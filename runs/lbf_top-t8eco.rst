@@ -229,3 +229,62 @@ on t8eco with the same variables, 4 cores, out folder
 That run ended ``SIGNOFF FAIL lbf_top (not signed off): 1 passed; failed:
 parasitics; open: slack, electrical``, parasitics failing only on its stale
 pending row.
+
+Whole sign-off run, alone (t8full)
+----------------------------------
+
+The same command with ``--out build/signoff/lbf_top.t8full -j 4``, from a
+clean worktree of commit 90852ff (RTL and bench of c2b811b), with no other
+heavy job beside it until its DRC tables had ended. It ran 2 h 42 min
+(21:51 to 00:33); its largest DRC table reached 18 GB and the machine
+4 GB from its 47 GB. Verdict::
+
+   SIGNOFF FAIL lbf_top (not signed off): 22 passed; failed: routing, record;
+   open: mutants, antenna, drc, lvs, slack, electrical, levels;
+   not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - pass
+     - lock, design, size, structure, equiv, rtl, coverage, bench, gatesim
+       (24 of 24), placement, crossings, grid, power, ir, parasitics,
+       corners, macros, clocks (16 of 16), constrained, exceptions, sdc,
+       goals
+   * - fail
+     - routing: all 6 of its own items pass; only the pending row written for
+       the earlier, unfinished run failed (now removed). record: no row of
+       ``runs/signoff.csv`` for the top (now a pending row, as for the
+       partition)
+   * - open
+     - antenna, mutants, drc, lvs, slack, electrical, levels (below)
+
+Open items, in the tool's words:
+
+::
+
+   fail nets: 5 nets break an antenna rule: fidx1_delay[123] on Metal3 at
+     wire11960/A (ratio 240.10, at most 200.00), cfg_samples_m1[8] on Metal2
+     at wire12910/A (ratio 542.29, at most 200.00), smp0_data[88] on Metal5
+     at input1684/A (ratio 219.19, at most 200.00) and 2 more
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   fail slew/func/slow_1p08V_125C: 86 pins over; worst ANTENNA_199/A 6.314 ns
+   fail capacitance/func/slow_1p08V_125C: 15 pins over; worst wire12934/X 353.4 fF
+   fail setup/func/slow_1p08V_125C: -1.3154 ns, u_rst_core/sync$_DFF_PN0_/Q to
+     u_group0/rst_n; 625 of 12050 endpoints miss, by 124.6 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.68973 ns, u_group2/fout_data[52]
+     to fout_data[276]; 7 of 819 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.017841 ns, u_pipe_r/m_data[264] to
+     u_pending_table/u_low/u_macro/B_ADDR[6]; 3 of 12074 endpoints miss
+   fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid'
+   error inside/lbf_group: nothing shows that this macro is clean
+   fail lbf_group: build/signoff/lbf_group.f4/report.json says FAIL
+
+So at the top, DRC reduces to the off-grid Metal1 pin points over the SRAMs
+of the x-mirrored partitions (3 of 4 items pass), and LVS to the partition
+that no clean run yet vouches for (11 of 12 items pass: the top's own
+comparison matches). Slack, electrical and antenna figures equal those of
+the earlier run of those checks alone. IR drop passes (static, supplies at
+the 58 VSS and 59 VDD pin shapes on TopMetal1).

@@ -47,19 +47,19 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
 | partition hold, sign-off, every corner and mode | 0 ns | met; f4 had -0.587 ns slow into the SRAM data pins | f4eco sign-off | met |
 | partition electrical, sign-off, slow | 0 pins | 60 slew, 73 capacitance (f4: 218, 120, 5 over fanout) | f4eco sign-off | open |
-| top setup, sign-off, slow, functional | 0 ns | -1.315 ns (625 endpoints), the reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF), then focal-index inputs into the east partitions (-1.19 ns); output setup -0.690 ns (`fout_data`); t8 had -1.056 ns | t8eco, `signoff run --only slack,electrical,parasitics,clocks` | open |
+| top setup, sign-off, slow, functional | 0 ns | -1.315 ns (625 endpoints), the reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF), then focal-index inputs into the east partitions (-1.19 ns); output setup -0.690 ns (`fout_data`); t8 had -1.056 ns | t8eco, whole sign-off run t8full | open |
 | top hold, sign-off | 0 ns | -0.018 ns at fast in func and shift on 3 pending-table SRAM inputs; met at slow and typical; t8 had -2.57 ns in shift | t8eco, same run | open |
 | top electrical, sign-off, slow | 0 pins | 86 slew (antenna diodes on long nets, worst 6.31 ns), 15 capacitance; t8 had 53 and 17 | t8eco, same run | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 52.09% routed (f4), 52.86% after the ECO's buffers (f4eco, own script) | f4, f4eco | 0.86 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f4eco: 2 open nets (`clk`, `clknet_2_3_0_clk_regs`), 10 shorts, 9 Metal2/Metal4 spacing and minimum-area markers; antennas pass (f4: 1 open net, 1 antenna net) | f4eco sign-off | open |
-| top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations, and sign-off's parasitics check finds no open net; 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
+| top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f4eco clock-pin slew 220 ps at typical on 1 pin (limit 150 ps) | t8, t8eco, f4eco | open |
 | static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script), sign-off ir passes on f4eco; top VDD 1.399%, VSS 0.916% (t8, own script) | f4, f4eco, t8 | met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f4eco: 0 reserved; 16 trunk segments off the layers, 0 width or spacing faults; 17 padding faults (diodes). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f4eco, t8eco (own script) | open |
-| DRC, LVS | clean | partition f4eco: DRC 7 markers (Metal2 and Metal4 spacing beside an SRAM, 1 minimum area on the open clock net), LVS 2 opens and 10 shorts. Top t8eco: the kit's deck found no front-end or well marker and 12,288 off-grid Metal1 pin points over the SRAMs of the two x-mirrored partitions; sign-off gave no verdict (run ended for memory) | f4eco and t8eco sign-off runs | open |
-| sign-off | SIGNOFF PASS at both levels | partition f4eco: SIGNOFF FAIL, 20 checks pass (ir, gatesim, mutants, crossings, exceptions among them), antenna failed only on its stale pending row, open routing, drc, lvs, parasitics, slack, clocks, electrical, record. Top t8eco: the run was ended by the out-of-memory killer 41 minutes in, after 12 checks had passed (`runs/lbf_top-t8eco.rst`) | f4eco and t8eco sign-off runs | open |
+| DRC, LVS | clean | partition f4eco: DRC 7 markers (Metal2 and Metal4 spacing beside an SRAM, 1 minimum area on the open clock net), LVS 2 opens and 10 shorts. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points over the SRAMs of the two x-mirrored partitions; LVS 11 of 12 items pass (the top's own comparison matches; no clean partition run vouches for `lbf_group` inside) | f4eco sign-off; t8eco whole sign-off run t8full | open |
+| sign-off | SIGNOFF PASS at both levels | partition f4eco: SIGNOFF FAIL, 20 checks pass (ir, gatesim, mutants, crossings, exceptions among them), antenna failed only on its stale pending row, open routing, drc, lvs, parasitics, slack, clocks, electrical, record. Top t8eco (whole run t8full, 2 h 42 min alone on the machine): SIGNOFF FAIL, 22 checks pass (routing's own items, ir, clocks, parasitics, gatesim, equiv, crossings among them); failed only routing's stale pending row and record; open antenna, mutants, drc, lvs, slack, electrical, levels (`runs/lbf_top-t8eco.rst`) | f4eco sign-off; t8full | open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
