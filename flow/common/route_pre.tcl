@@ -4,14 +4,18 @@
 # Metal3, run f1 overflowed around the macros. Run f4 still overflowed at the west mouth of a
 # macro channel, by 65 with 0.55 and 0.4 and by 5 with 0.5 and 0.3, where the clock nets above
 # the leaves leave horizontally on Metal5 alone. The incremental routing of the later repairs
-# fails on any overflow, so the horizontal layers keep more of their tracks.
+# fails on any overflow, so the horizontal layers keep more of their tracks. Run f5 overflowed
+# there again, on Metal3 (19) and Metal5 (28), the two horizontal layers, so they keep more still.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 
 # CLOCK LAYERS
 # Clock nets above the leaves stay on Metal4 and Metal5.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 source [file join [file dirname [info script]] padding.tcl]
+
+# The repair after global routing starts from the same cells as the earlier repairs.
+source flow/common/repair_cells.tcl

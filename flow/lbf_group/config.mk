@@ -64,6 +64,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export PRE_RESIZE_TCL        = $(SHARE_DIR)/repair_cells.tcl
 export POST_RESIZE_TCL       = $(SHARE_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS     ?= 100
 export PRE_DETAIL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
@@ -81,10 +82,16 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(SHARE_DIR)/route_pre.tcl
-# With a residual overflow the incremental routing inside the repair after global routing ran for
-# over 15 minutes without an end (run f4), so that repair is left out and timing is closed after
-# the tree and by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# With the layer adjustments of route_pre.tcl run f5 routed without overflow. A residual overflow
+# is left to detailed routing rather than stopping the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Setup and hold are repaired again on the global route's parasitics, which see the detours around
+# the SRAMs and through the crowded channels. Run f4 left this repair out, after its incremental
+# routing had run for over 15 minutes on a residual overflow; its sign-off read -1.83 ns where the
+# placement estimate read -0.19 ns, and a two-pin net of 160 um spread, estimated at 31 fF, was
+# extracted at 142 fF. Run f5 read -1.37 ns of setup and -1.20 ns of hold on the global route
+# before this repair.
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(SHARE_DIR)/route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

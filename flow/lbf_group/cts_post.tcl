@@ -6,6 +6,7 @@ lbf_clock_trunk clk
 set ::clock_tree_built 1
 read_sdc $::env(LBF_SDC)
 estimate_parasitics -placement
+source flow/common/repair_cells.tcl
 repair_timing_helper
 
 source flow/common/padding.tcl
