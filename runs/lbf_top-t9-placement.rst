@@ -107,5 +107,9 @@ and the last trunk stage drives 0.6 pF to the two east partitions with
 parasitics these paths pass, and the W slice's capture flops
 (``u_axi_w/m_data``) at -0.386 ns are the worst.
 
-t9 was not routed in this round. Its detailed routing and sign-off are the
-next step for the top.
+Detailed routing of t9 (the flow's ``finish`` target, 4 threads, with the
+partition's views of f4) ended its first pass with no marker at its 5th
+iteration (6,371 s, a pause included). The antenna round that follows put
+in its diodes and went from 2,941 markers to 2 and stayed there through its
+43rd iteration when this record was written; the run ends with the session,
+before fill and GDS. t9 has no sign-off run; its routing and sign-off are the next step for the top.

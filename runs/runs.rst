@@ -201,18 +201,28 @@ flow's own, with both corners loaded in one session.
    * - t9
      - lbf_top
      - c2b811b / buffers at the partition outputs, no buf_1 in repairs, partition views of f4
-     - global routing (detailed routing not run)
+     - detailed routing: 0 markers at its 5th iteration, then 2 through the 43rd of the antenna round's reroute (ended with the session)
      - -0.32 placed, -0.75 clock tree, -0.386 on the global route's parasitics
      - -4.96 placed, -120.0 clock tree
      - +0.05
      - 0
-     - not run
+     - 2 router markers when the run ended
      - die 4,408.80 x 3,528.00 um
+   * - f5
+     - lbf_group
+     - c2b811b / repair on the global route, more horizontal routing capacity, no buf_1 in repairs (c660cc4)
+     - detailed routing: 0 markers at its 21st iteration, then 2 markers through the 60th iteration of the antenna round's reroute (ended with the session)
+     - -0.06 placed, -0.13 clock tree, -0.639 on the global route, -0.160 after its repair
+     - -0.06 placed
+     - -1.188 on the global route, +0.05 after its repair
+     - 0
+     - 2 router markers when stopped
+     - 53% at global routing
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

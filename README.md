@@ -43,7 +43,7 @@ not a sign-off reading.
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
 | coverage, lines and branches | 90% | partition 99.6% / 99.0%, top 99.8% / 99.5% | CI dry run of 3f28791 | met |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 24 and 20 | signoff `--only mutants` on e0f2570 (partition); t8eco sign-off (top) | partition met, top open |
-| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition -0.124 ns (f4); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f4, bd65b5d; t9, c2b811b (flow of 4604f31) | met |
+| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition -0.124 ns (f4), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f4, bd65b5d; f5 and t9, c2b811b (flows of c660cc4 and 4604f31) | met |
 | partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
 | partition hold, sign-off, every corner and mode | 0 ns | met; f4 had -0.587 ns slow into the SRAM data pins | f4eco sign-off | met |
 | partition electrical, sign-off, slow | 0 pins | 60 slew, 73 capacitance (f4: 218, 120, 5 over fanout) | f4eco sign-off | open |
@@ -83,6 +83,16 @@ Each open item is also a row of `signoff/pending`.
   nets on an estimate (a global route of the changed nets and their
   estimated parasitics) before it repairs, and to start from the ECO's own
   sign-off parasitics.
+- Runs f5 (partition) and t9 (top) carry the fixes that the sign-off runs
+  of f4 and t8 called for: the partition's repair on the global route's
+  parasitics (f5 read -0.639 ns of setup and -1.188 ns of hold there before
+  it, -0.160 ns and met after; f4 went to routing with both), buffers at the
+  partition output pins at the top (t9 placed at -0.32 ns), and no
+  `sg13g2_buf_1` in the repairs. Both first detailed routes ended with no
+  marker; both antenna rounds after routing stalled at 2 router markers and
+  were still running when this was written, so neither run has fill, GDS or
+  a sign-off run (`runs/lbf_group-f5-route.rst`,
+  `runs/lbf_top-t9-placement.rst`).
 - The partition's ECO routing left two open nets, among them a piece of the
   `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
   database in a second session (`GROUP_ECO_RESUME=1`), with a global route
@@ -94,6 +104,9 @@ Each open item is also a row of `signoff/pending`.
   partitions' spine-facing pins through three repeaters (1.5 ns), against
   the specification's 3.4 ns input budget and the partition's own budget.
   No ECO shortens that wire: the pins' places or the budget split decide it.
+  In run t9 these paths miss by 0.75 ns after the tree on the placement
+  estimate and pass on the global route's parasitics
+  (`runs/lbf_top-t9-placement.rst`); sign-off on a routed t9 will tell.
 - Clock spread across the levels is 1.06 ns at the slow corner against
   0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
   its own, and the top's tree starts the partitions' pins about 0.2 ns
