@@ -97,11 +97,12 @@ Results
    * - antenna round after routing
      - 
      - 85 antenna nets, 150 diodes; the reroute went from 2,505 markers to
-       2 by its 8th iteration and stayed at 2 through its 60th, 7 minutes an
-       iteration at the end
+       2 by its 8th iteration and stayed at 2 through its 64th and last;
+       6 antenna nets (8 pins) were left. The routing stage took 3 h 20 min
+       in all (7,908 s of it in the antenna round)
 
-The run was still there when this record was written; it ends with the
-session, before fill and GDS, and has no sign-off run. What it shows: on the global route's parasitics the
+The run was in its fill stage when this record was written; it ends with
+the session, before GDS, and has no sign-off run. What it shows: on the global route's parasitics the
 partition misses setup by 0.64 ns and hold by 1.19 ns before repair (f4 went
 on to routing with both), and the repair there meets hold and leaves
 -0.16 ns of setup, on a global route with no overflow.

@@ -89,9 +89,9 @@ Each open item is also a row of `signoff/pending`.
   it, -0.160 ns and met after; f4 went to routing with both), buffers at the
   partition output pins at the top (t9 placed at -0.32 ns), and no
   `sg13g2_buf_1` in the repairs. Both first detailed routes ended with no
-  marker; both antenna rounds after routing stalled at 2 router markers and
-  were still running when this was written, so neither run has fill, GDS or
-  a sign-off run (`runs/lbf_group-f5-route.rst`,
+  marker; both antenna rounds after routing stalled at 2 router markers (f5
+  ended its 64 iterations with 2 markers and 6 antenna nets), and neither
+  run reached GDS or a sign-off run (`runs/lbf_group-f5-route.rst`,
   `runs/lbf_top-t9-placement.rst`).
 - The partition's ECO routing left two open nets, among them a piece of the
   `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
