@@ -101,8 +101,8 @@ Results
        6 antenna nets (8 pins) were left. The routing stage took 3 h 20 min
        in all (7,908 s of it in the antenna round)
 
-The run was in its fill stage when this record was written; it ends with
-the session, before GDS, and has no sign-off run. What it shows: on the global route's parasitics the
+Fill, the final report and the GDS stream then finished (6_final.gds);
+the run has no whole sign-off run yet. What it shows: on the global route's parasitics the
 partition misses setup by 0.64 ns and hold by 1.19 ns before repair (f4 went
 on to routing with both), and the repair there meets hold and leaves
 -0.16 ns of setup, on a global route with no overflow.

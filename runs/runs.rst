@@ -211,7 +211,7 @@ flow's own, with both corners loaded in one session.
    * - f5
      - lbf_group
      - c2b811b / repair on the global route, more horizontal routing capacity, no buf_1 in repairs (c660cc4)
-     - detailed routing: 0 markers at its 21st iteration, then 2 markers after the 64 iterations of the antenna round's reroute, 6 antenna nets; fill stage (ended with the session)
+     - detailed routing: 0 markers at its 21st iteration, then 2 markers after the 64 iterations of the antenna round's reroute, 6 antenna nets; fill and GDS
      - -0.06 placed, -0.13 clock tree, -0.639 on the global route, -0.160 after its repair
      - -0.06 placed
      - -1.188 on the global route, +0.05 after its repair

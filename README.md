@@ -90,8 +90,8 @@ Each open item is also a row of `signoff/pending`.
   partition output pins at the top (t9 placed at -0.32 ns), and no
   `sg13g2_buf_1` in the repairs. Both first detailed routes ended with no
   marker; both antenna rounds after routing stalled at 2 router markers (f5
-  ended its 64 iterations with 2 markers and 6 antenna nets), and neither
-  run reached GDS or a sign-off run (`runs/lbf_group-f5-route.rst`,
+  ended its 64 iterations with 2 markers and 6 antenna nets and went on to
+  GDS; t9 was still routing), and neither run has a sign-off run (`runs/lbf_group-f5-route.rst`,
   `runs/lbf_top-t9-placement.rst`).
 - The partition's ECO routing left two open nets, among them a piece of the
   `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
