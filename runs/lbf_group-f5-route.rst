@@ -113,3 +113,33 @@ marker and then stall at 2 markers in the antenna round's reroute
 of the antenna repair in the global-routing stage (150 and 6 in f5) leave
 85 nets to the round after routing. The next step is to read those two
 markers and to move the round's repair ahead of the first detailed route.
+
+Sign-off of slack, electrical, parasitics and clocks
+----------------------------------------------------
+
+``signoff run signoff/lbf_group.toml -D group_run=f5 --only
+slack,electrical,parasitics,clocks --out build/signoff/lbf_group.f5_timing
+-j 6`` (5 minutes). Every net is annotated (parasitics fails only on the
+pending row for f4eco's open nets). The repair on the global route did not
+carry to sign-off:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -2.5193 ns, u_store.refill_data[96]$_DFF_P_/Q
+     to u_points.s3_first[16]$_DFF_P_/D; 69 of 12445 endpoints miss, by 18.33 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.21052 ns, u_store.mem_wdata[49]$_DFF_P_/Q
+     to u_store.g_macro_port[0].u_sram.u_macro/A_DIN[49]; 81 of 12445 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.24718 ns; 14 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 54 pins over; worst
+     u_store.refill_data[96]$_DFF_P_/Q 460.6 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 98 pins over; worst 4.166 ns
+   fail slew/func/typ_1p20V_25C (clocks): 520.11 ps (at most 150),
+     u_store.refill_data[61]$_DFF_P_/CLK; 6 of 6098 pins over
+
+Fewer endpoints fail than in f4eco (69 against 346) but the worst is
+worse (-2.52 ns against -1.69 ns): the fetched-burst store's refill-data
+flops drive 400 to 460 fF of routed wire to the eight windows, far more
+than the global route gave them. Whether the antenna round's two hours of
+rerouting grew these nets, or the global route under-counts them, is not
+read yet. The whole sign-off run of f5 was started and had not ended when
+this was written.

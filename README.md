@@ -91,7 +91,12 @@ Each open item is also a row of `signoff/pending`.
   `sg13g2_buf_1` in the repairs. Both first detailed routes ended with no
   marker; both antenna rounds after routing stalled at 2 router markers (f5
   ended its 64 iterations with 2 markers and 6 antenna nets and went on to
-  GDS; t9 was still routing), and neither run has a sign-off run (`runs/lbf_group-f5-route.rst`,
+  GDS; t9 was still routing). Sign-off of f5's slack alone reads -2.52 ns
+  of setup (69 endpoints; f4eco -1.69 ns, 346) through the refill-data
+  flops of the fetched-burst store, which drive 400 to 460 fF of routed
+  wire, and -0.21 to -0.25 ns of hold into the SRAM data pins, so the repair
+  on the global route did not carry to sign-off; neither run has a whole
+  sign-off run (`runs/lbf_group-f5-route.rst`,
   `runs/lbf_top-t9-placement.rst`).
 - The partition's ECO routing left two open nets, among them a piece of the
   `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
