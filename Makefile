@@ -179,9 +179,10 @@ early: placed-group
 
 # RELEASE BUILD
 # From a clean checkout: the partition to GDS and its hand-off views, the top on those views to
-# GDS with the partition's layout merged, the sign-off command at both levels, the scan shift and
-# the own checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_STEPS = final-group views-final-group final-top scan-group scan-top signoff-scripts
+# GDS with the partition's layout merged, both levels' views for chip integration and their check,
+# the sign-off command at both levels, the scan shift and the own checks. Every step runs, and the
+# target fails at the end if any failed.
+SIGNOFF_STEPS = final-group views-final-group final-top views scan-group scan-top signoff-scripts
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -197,3 +198,4 @@ signoff:
 include tb/scan/scan.mk
 include flow/signoff/signoff.mk
 include flow/lbf_top/top.mk
+include flow/views/views.mk
