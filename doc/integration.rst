@@ -4,10 +4,103 @@ Integration notes
 Zaurak-LBF is delivered as one hard block, ``lbf_top``, which contains four
 placed copies of the hardened partition ``lbf_group``. The chip sees only the
 top's ports. Their meaning and timing are given in the Interface
-specification, and the design itself in the Design plan.
+specification, and the design itself in the Design plan. These notes give
+what the engineer who places the block in the chip needs. Figures are from
+the views build of the partition run f4eco and the top run t8eco (run record
+"Hand-off views of f4eco and t8eco") unless a row names another run. The
+block is not signed off (see Open items).
 
-Clocks and resets
------------------
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline (um)
+     - Area
+     - Signal pins
+     - Supply pins
+   * - ``lbf_top``
+     - 4,408.80 x 3,528.00, origin at the lower left corner
+     - 15.554 mm2
+     - 2,204
+     - ``VDD``, ``VSS`` on TopMetal1
+   * - ``lbf_group``
+     - 1,780.80 x 1,191.12
+     - 2.121 mm2
+     - 978, all on the south edge on Metal2 and Metal4
+     - ``VDD``, ``VSS`` on TopMetal1
+
+The chip must place ``lbf_top`` with its origin on a multiple of 1.68 um in y,
+so that the reserved Metal5 tracks below line up with the chip's. The height
+is 2,100 x 1.68 um, so the block may also be mirrored in x.
+
+Every signal pin sits on the block edge and is 0.2 um wide. Budgets are the
+delay allowed outside the block, counted from the mean clock arrival at the
+block's registers, in the functional mode. The minimum delay outside is 0 ns
+for every port, which the block's hold repair assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 12 32
+
+   * - Ports
+     - Pins
+     - Edge, layer, span (um)
+     - Clock
+     - Budget outside (ns)
+   * - ``m_axi_*`` (AXI4 master)
+     - 706
+     - north, Metal2 and Metal4 in turn, x 1,824 to 2,584, by channel W, AW,
+       B, AR, R from west to east
+     - ``clk``
+     - 4.9 in, 4.9 out
+   * - ``smp<g>_valid``, ``smp<g>_data``, ``smp<g>_ready``
+     - 392
+     - west, Metal3, y 1,301 to 2,221
+     - ``clk``
+     - 3.0 in, 3.0 out
+   * - ``fidx<g>_valid``, ``fidx<g>_delay``, ``fidx<g>_ready``
+     - 552
+     - west, Metal3, y 1,220 to 2,308
+     - ``clk``
+     - 3.4 in, 3.4 out
+   * - ``fout_valid``, ``fout_data``
+     - 449
+     - east, Metal3, y 1,483 to 2,045
+     - ``clk``
+     - 3.8 out
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 83
+     - south, Metal2, x 2,194 to 2,234
+     - ``reg_clk``
+     - 12.0 in, 12.0 out
+   * - ``clk``, ``reg_clk``
+     - 2
+     - south, Metal2, x 1,813.3 and 2,233.8
+     - 
+     - see Clocks
+   * - ``rst_n``, ``reg_rst_n``
+     - 2
+     - south, Metal2, x 2,225.2 and 2,206.5
+     - none
+     - asynchronous, see Resets
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - south, Metal2, x 1,809 to 1,818
+     - ``clk``
+     - 2.0 in, 2.0 out functional, 10.0 in and out in shift
+
+The west edge carries 944 Metal3 pins in about 1,090 um, one on almost every
+other track, so the chip's sample and index buses need their channel to reach
+it on Metal3. Ten inputs drive nothing inside (``m_axi_bid`` and bit 0 of
+``m_axi_bresp`` and ``m_axi_rresp``), and their antenna gate area is 0. In the
+partition the same holds for bits 3 to 7 of ``rret_block``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -24,31 +117,90 @@ Clocks and resets
      - 33 MHz
      - 20 MHz
      - register port only, asynchronous to ``clk``
-   * - ``rst_n``
-     - active low
-     - held high
-     - core and AXI reset, synchronized inside
-   * - ``reg_rst_n``
-     - active low
-     - held high
-     - register-domain reset, synchronized inside
 
-The chip should bring the block up in this order:
+Insertion delay from the clock pin to the registers, as written in each
+Liberty view's clock-tree paths (no OCV derate; earliest to latest register,
+rise and fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``lbf_top``, ``clk``, to the top's and the partitions' flops
+     - 2.57 to 3.80
+     - 1.80 to 2.59
+     - 1.36 to 1.90
+   * - ``lbf_top``, ``reg_clk``
+     - 0.55 to 0.64
+     - 0.37 to 0.44
+     - 0.27 to 0.32
+   * - ``lbf_group``, ``clk`` (for the top only)
+     - 1.34 to 2.18
+     - 0.88 to 1.50
+     - 0.62 to 1.13
+
+The top's tree reaches the four partition clock pins at 1.09 to 1.27 ns at
+slow and 0.63 to 0.76 ns at fast (earliest to latest with 5% OCV).
+
+The chip's tree ends at the block's ``clk`` and ``reg_clk`` pins and must
+treat each as a sink with the insertion above. The port budgets count from
+the mean arrival at the block's registers, so the chip's registers that talk
+to the AXI, sample, index and output ports should be clocked about 3.2 ns
+(slow) after the block's ``clk`` pin, and the register master's about 0.6 ns
+after ``reg_clk``. The two clocks need no balancing against each other in the
+functional mode. In shift both come from one tester source, and the shift
+constraints time them together.
+
+Note that the top's ``clk`` view was written by our own step. The timing
+model tool gives the latest register as a partition pin without that
+partition's own tree (0.73 ns at fast against 1.90 ns), so the clock-tree
+paths are measured again with the partitions' internal latency and written
+into the view.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Active
+     - Minimum length
+     - Scan shift
+   * - ``rst_n``
+     - low
+     - 200 ns, and at least 24 ``clk`` and 6 ``reg_clk`` cycles, with both
+       clocks running
+     - held high
+   * - ``reg_rst_n``
+     - low
+     - the same
+     - held high
+
+Both resets may be asserted and released asynchronously. The release goes
+through a two-flop synchronizer in each domain, and each domain also sees the
+other's reset, which is why the minimum length counts cycles of both clocks
+(Design plan, section Minimum reset length). The chip should bring the block
+up in this order:
 
 1. Start both clocks.
 2. Assert ``rst_n`` together with the memory controller's reset, and
-   ``reg_rst_n``. Assertion may be asynchronous.
-3. Hold both for at least 200 ns, and at least 24 ``clk`` and 6 ``reg_clk``
-   cycles, with both clocks running. The release may come in either order.
+   ``reg_rst_n``.
+3. Hold both for the minimum length. The releases of ``rst_n``,
+   ``reg_rst_n`` and the controller's reset may come in any order.
 4. Write ``BASE_ADDR``, ``ACQ_SAMPLES`` and ``ACQ_POINTS``, then set
-   ``CTRL.ENABLE``. Samples and focal indices are taken only from then on.
+   ``CTRL.ENABLE``. Samples and focal indices are taken only from then on, and
+   the block starts no AXI transfer before it, so the controller must be out
+   of reset by then.
 
 A reset of either domain alone is allowed at any time and follows the same
 minimum length. ``rst_n`` must never be asserted without the memory
 controller's reset, because the block gives no guarantee for an AXI transfer
-cut on one side.
-
-``scan_en`` and ``test_mode`` are tied to 0 in functional use.
+cut on one side. ``scan_en`` and ``test_mode`` are tied to 0 in functional
+use.
 
 Memory controller
 -----------------
@@ -68,14 +220,13 @@ The controller must:
 
 Reads and writes each use up to a quarter of the port's peak in the
 full-aperture workload. The two 512 KB buffers take 1 MB from ``BASE_ADDR``,
-and no burst crosses a 4 KB boundary. The AXI port has 4.9 ns outside the
-block each way, and the block's port flops sit at its north edge.
+and no burst crosses a 4 KB boundary. The block's AXI flops sit at its north
+edge.
 
 Register port
 -------------
 
-The register port is a four-phase request and acknowledge on ``reg_clk``. The
-chip has 12 ns of the period outside the block for inputs and for outputs.
+The register port is a four-phase request and acknowledge on ``reg_clk``.
 
 1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``.
@@ -88,50 +239,181 @@ An access takes a few cycles of both clocks. The port does not acknowledge
 while either domain is in reset, and a write interrupted by ``reg_rst_n`` must
 be repeated after the reset.
 
-Physical view
--------------
+Supplies and IR drop
+--------------------
 
-Pin sides:
+``VDD`` and ``VSS`` are the block's TopMetal1 straps. They run north to south,
+2.2 um wide, 58 of each net, from y 26.9 to 3,502.0 um. Their left edges are
+at:
+
+- ``VSS``: x = 48.7 + 75.6 k um, k = 0 to 57
+- ``VDD``: x = 86.5 + 75.6 k um, k = 0 to 56, and one more at x = 4,341.48 um
+
+The chip's grid lands on these straps from above, with TopMetal2 straps
+running east to west over the block and TopVia2 onto every TopMetal1 strap
+they cross. The block's abstract gives every strap as a pin. TopMetal1 holds
+nothing else in the block.
+
+The block's static IR budget is 3% of 1.2 V (36 mV) per rail from the
+straps down, 1.5% for the partition and 1.5% for the top, since the two add.
+The chip's grid must hold the straps at 1.2 V within the chip's own budget,
+which comes on top of the block's 3%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Ports
-   * - north
-     - ``m_axi_*``
-   * - west
-     - ``smp<g>_*``, ``fidx<g>_*``
-   * - east
-     - ``fout_valid``, ``fout_data``
-   * - south
-     - clocks, resets, register port, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
+   * - Level
+     - VDD drop
+     - VSS rise
+     - Run
+   * - partition
+     - 0.864%
+     - 1.165%
+     - f4, own script; sign-off ``ir`` passes on f4eco
+   * - top
+     - 1.399%
+     - 0.916%
+     - t8, own script
+   * - sum
+     - 2.263%
+     - 2.081%
+     - 
 
-- Signals use Metal1 to Metal5 inside the block.
-- On Metal5, the tracks at multiples of 1.68 um from the block's origin (one
-  in four of the 0.42 um tracks) are kept free over the whole block for chip
-  routing. The chip must place the block with its origin on a multiple of
-  1.68 um in y for its own Metal5 tracks to match. The block's height is
-  also a multiple of 1.68 um, so that the block may be mirrored.
+What the runs leave of the 3% (0.74% on VDD, 0.92% on VSS) is margin for the
+final runs, not a share for the chip.
+
+Routing over the block
+----------------------
+
+- Metal1 to Metal4 are obstructed over the whole outline. The pins are reached
+  from outside the edge.
+- On Metal5 the tracks at y = 1.68 k um from the block's origin (k = 0 to
+  2,100, one in four of the 0.42 um tracks) are kept free over the whole
+  block for chip routing. No Metal5 shape of the block lies within 0.31 um of
+  their centres, and the abstract obstructs Metal5 in strips from 0.31 to
+  1.37 um above each of them. The chip's router must see Metal5 tracks at
+  these y positions.
+- TopMetal1 is open between the straps.
 - TopMetal2 is not used in the block and is left to the chip, which then
   meets the kit's TM2.bR spacing over the block.
-- Power and ground pins are the TopMetal1 straps, and the chip connects to
-  them from above. The block's 3% static IR budget starts at these straps.
-- Metal5 fill inside the block keeps off the reserved tracks.
+- The block needs no halo of its own beyond its outline. Its layout has no
+  metal fill, and fill inside the outline is an open item. Any fill over the
+  block must keep off the reserved Metal5 tracks.
 
-Deliverables
-------------
+Scan
+----
 
-For both the top ``lbf_top`` and the partition ``lbf_group`` we deliver:
+There are 8 chains. Chain ``k`` runs from ``scan_in[k]`` through the top's
+segment ``k``, then through chain ``k`` of ``u_group0`` to ``u_group3``, to
+``scan_out[k]``, with a lockup latch at each join (33 in all). The chains hold
+3,659 to 3,664 flops each, 29,284 in all (runs t8 and f4). The register-domain
+flops form their own segment of chain 7.
 
-- GDS and LEF
-- Liberty timing models at the slow and fast corners
-- the gate-level netlist
-- SPEF from the routed layout
-- SDC for the functional and scan shift modes
+The chip's test controller connects ``scan_in[7:0]``, ``scan_out[7:0]``,
+``scan_en`` and ``test_mode`` on the south edge. In shift, ``scan_en`` and
+``test_mode`` are 1, both resets are held high, and ``clk`` and ``reg_clk``
+run at 20 MHz from one source. ``test_mode`` forces the clock gates on and
+takes the resets straight from their pins.
 
-The Makefile builds every view from a clean checkout. Area, timing, IR drop
-and rule figures are filled in from the runs of that build, and the README
-gives the targets against the measured results and whether the block is
-signed off.
+Views
+-----
+
+``make views`` builds both levels' views from the final routed and filled
+databases, one corner an OpenROAD session, into ``build/views/lbf_top`` and
+``build/views/lbf_group``, and runs their check. ``make signoff`` runs it
+after the top's final stage. Each folder's ``sources.txt`` names the run and
+the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Carries
+   * - ``<block>.gds``
+     - the final layout; the top's holds the partition's layout, merged by the
+       top flow, and the pending-table SRAMs
+   * - ``<block>.lef``
+     - outline, signal pins with ``ANTENNAGATEAREA`` on inputs (gate area of
+       the cells each drives inside) and ``ANTENNADIFFAREA`` on outputs
+       (diffusion of the driver, and of diodes on inputs), supply pins with
+       every TopMetal1 strap, obstructions on Metal1 to Metal5 with the
+       reserved tracks open, nothing on TopMetal1 or TopMetal2
+   * - ``<block>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C),
+       from the routed layout's parasitics with propagated clocks; clock-tree
+       paths with the insertion above; area equal to the outline; ``VDD`` and
+       ``VSS`` as supply pins on the corner's voltage
+   * - ``<block>.v``
+     - the final netlist, without physical cells
+   * - ``<block>.pg.v``
+     - the netlist with supplies and every cell, as LVS needs it
+   * - ``<block>.spef``
+     - the flow's extraction of the routed layout. The kit's extraction rules
+       carry one corner, so this one file serves every timing corner.
+   * - ``constraints/<block>_func.sdc``, ``_shift.sdc``
+     - the constraints by mode. The partition's also read ``lbf_group.sdc``,
+       the flow's constraints, from which its timing views were written. They
+       take their port budgets from the sign-off's mean-arrival procedure
+       (``at_mean_arrival``), which the chip's timer must provide.
+   * - ``<block>.limits.toml``
+     - the locked limits of the level
+
+The top's timing views time the partitions by the views that the top's flow
+ran on. They are written in the functional mode with ``scan_en`` left free,
+as in the flow, so the scan pins keep their arcs.
+
+The check (``make check-views``) passes only on its own closing line. It
+reads every view and fails when:
+
+- the LEF, the three Liberty views, both netlists, the SPEF and the GDS
+  labels do not hold the same pins, or a pin's direction differs
+- the LEF outline differs from the GDS boundary, or a Liberty area from the
+  outline
+- a signal pin is off its specified edge or layer, a supply pin is off
+  TopMetal1, an input lacks its gate area (0 only for an input the netlist
+  connects to nothing), or an output its diffusion area
+- an obstruction covers a reserved Metal5 track, a layer from Metal1 to
+  Metal4 has no obstruction, or the Metal5 strips leave part of the rest open
+- a Metal5 shape of the layout lies on a reserved track, a TopMetal1 shape
+  lies outside the supply pins, or any TopMetal2 is present
+- a clock pin lacks its clock-tree paths, or the partition cell in the top's
+  layout differs from the partition's GDS in its count of shapes on any layer
+  or of instances
+
+``make check-views-cases`` shows it rejecting the kept bad case, which drops
+a pin from the abstract, obstructs the first reserved track and puts the cells'
+area in the slow view.
+
+Open items
+----------
+
+- Sign-off fails at both levels: partition run f4eco with 20 checks passing,
+  top run t8eco with 22. The figures below are from those sign-off runs.
+- Top setup -1.315 ns at slow (625 endpoints, the reset fan-out into
+  ``u_group0/rst_n`` and the focal-index inputs into the east partitions),
+  output setup -0.690 ns on ``fout_data``, and hold -0.018 ns at fast on 3
+  pending-table SRAM inputs. Partition setup -1.694 ns, recovery -1.607 ns on
+  ``rst_n`` and -2.466 ns to ``scan_out[7]``. The port budgets above are met
+  only once these close.
+- Electrical: 86 pins over their slew limit and 15 over capacitance at the
+  top, 60 and 73 in the partition.
+- Partition routing has 2 open nets (among them a piece of the ``clk``
+  trunk) and 10 shorts, so its LVS fails, and its DRC has 7 markers. The top's
+  DRC has 12,288 off-grid Metal1 pin points over the SRAMs of the two
+  x-mirrored partitions, and its LVS passes 11 of 12 items.
+- The top has 5 antenna nets over the ratio (worst 542 on Metal2,
+  ``cfg_samples_m1[8]``). The partition abstracts that the top's flow read
+  carried no antenna areas. The hand-off abstracts do.
+- Clock spread: the top's ``clk`` view spans 1.23 ns at slow against the
+  0.7 ns skew target (t8 read 1.06 ns flat with our own script).
+- Top t8eco was built on partition run f4 and holds f4's layout and timing,
+  not f4eco's, so its views do not yet agree with the partition's views of
+  f4eco. The check reports that, and passes when it compares the top with
+  f4's GDS. The views of the final closure runs will be rebuilt by the same
+  target from one partition run.
+- The layout has no metal fill (see Routing over the block).
+- Mutants: 24 of 30 caught at the top against 26.
+- The focal-index inputs cross the die from the west edge to the east
+  partitions through 1.5 ns of wire against the 3.4 ns budget. Run t9 passes
+  these paths on its global route, and sign-off of a routed t9 will tell.

@@ -144,7 +144,9 @@ flow through global placement with its constraint, macro, supply and
 floorplan checks, the scan shift through the placed partition with its four
 bad chains and through the final top with its partitions, `signoff run
 --early` at both levels, and every own check's bad case (`make
-signoff-scripts-cases`, `make check-scan-top-cases`).
+signoff-scripts-cases`, `make check-scan-top-cases`, `make check-views-cases`). The
+hand-off views of f4eco and t8eco agree with each other, apart from the top
+holding f4's partition layout (`runs/views-f4eco-t8eco.rst`).
 
 ## Layout of the repository
 
@@ -184,5 +186,6 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
+| `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels and the own checks (outside CI) |
 | `make early` | `signoff run --early` at both levels |
