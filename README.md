@@ -166,7 +166,7 @@ holding f4's partition layout (`runs/views-f4eco-t8eco.rst`).
 
 The project needs the installed tools only: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout, ImageMagick for the routed picture, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Rumur for the protocol
+KLayout with its Python module (`$PYTHON_EXE`, for the views check), ImageMagick for the routed picture, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Rumur and a C compiler for the protocol
 models, and the `signoff` command, which is the project's sign-off. Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
@@ -175,10 +175,10 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
-| `make bench` | `signoff run ... --only lock,design,bench` at both levels |
+| `make bench` | `signoff run ... --only lock,design,bench` at both levels, about 9 minutes; each level ends in `SIGNOFF PARTIAL`, since `--only` leaves the other checks out |
 | `tb/run_bench.sh` | the twelve testbench runs in Verilator, with a verdict per run |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
-| `make model` | Murphi models (outside CI) |
+| `make model` | Murphi models (outside CI), about a minute at 4 threads |
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
 | `make final-group`, `views-final-group` | partition to GDS, and its hand-off LEF and Liberty one corner a session |
 | `make eco-group`, `make eco-top` | ECO on a routed run from its sign-off parasitics, into a run folder of its own (`GROUP_ECO_RESUME=1` or `TOP_ECO_RESUME=1` goes on from the ECO's routed database) |
