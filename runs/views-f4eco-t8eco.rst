@@ -8,8 +8,8 @@ run f4eco and the top run t8eco, read in place, with
 TOP_VIEWS=build/lbf_group/f4/views``
 
 at 4 threads, into ``build/views``. The top's timing views time the
-partitions by f4's views, which t8eco was built on. The whole target took
-4 min: three sessions of the partition's timing views (``views-final-group``),
+partitions by f4's views, which t8eco was built on. The whole target takes
+about 4 min: three sessions of the partition's timing views (``views-final-group``),
 three of the top's (about 80 s each, 1.9 GB), one netlist session a level and
 the check.
 

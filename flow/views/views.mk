@@ -1,8 +1,6 @@
 # HAND-OFF VIEWS
-# Every view of both levels for chip integration, from the final routed and filled databases:
-# the partition's timing views from views-final-group, the top's one corner a session, the
-# abstracts post-processed for the reserved tracks and antenna areas, and copies of the layout,
-# netlists, parasitics, constraints and limits. The check then compares the views with each other.
+# Both levels' views for chip integration, from the final routed and filled databases. The
+# partition's timing views come from views-final-group.
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -12,7 +10,6 @@ VIEWS_GROUP_LEFS = $(VIEWS_CELL_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRA
 VIEWS_TOP_LEFS = $(VIEWS_CELL_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(VIEWS_DIR)/lbf_group/lbf_group.lef
 VIEWS_GROUP = $(VIEWS_DIR)/lbf_group
-VIEWS_TOP = $(VIEWS_DIR)/lbf_top
 VIEWS_TOP_ODB = $(TOP_RESULTS)/6_final.odb
 # The top's layout holds the partition that its flow merged. The check compares that cell with
 # this GDS.
