@@ -1296,6 +1296,13 @@ module lbf_tb;
   end
 
   // REGISTER MASTER
+  // The master acts on the values sampled just before each reg_clk edge, as a flop would. A task
+  // that reads a port after @(posedge reg_clk) may see the value that the same edge has just
+  // written, depending on the simulator's order of processes.
+  clocking reg_cb @(posedge reg_clk);
+    input reg_ack, reg_rdata, reg_req, reg_rst_n;
+  endclocking
+
   // When hold is 0 the master is reset with reg_rst_n: it drops the request
   // and reports the transfer as not done, so the caller repeats it.
   task automatic reg_transfer(input bit we, input logic [15:0] addr, input logic [31:0] data,
@@ -1303,25 +1310,25 @@ module lbf_tb;
     int waited;
     done = 0;
     result = 0;
-    @(posedge reg_clk);
-    while (!reg_rst_n && !hold) @(posedge reg_clk);
+    @(reg_cb);
+    while (!reg_cb.reg_rst_n && !hold) @(reg_cb);
     reg_we <= we;
     reg_addr <= addr;
     reg_wdata <= data;
-    @(posedge reg_clk);
+    @(reg_cb);
     reg_req <= 1;
     if (we && addr == ADDR_CTRL) enable_state = 2;
     waited = 0;
     forever begin
-      @(posedge reg_clk);
+      @(reg_cb);
       waited = waited + 1;
-      if (!reg_rst_n && !hold) begin
+      if (!reg_cb.reg_rst_n && !hold) begin
         reg_req <= 0;
         if (we && addr == ADDR_CTRL) enable_state = 2;
         return;
       end
-      if (reg_ack) begin
-        result = reg_rdata;
+      if (reg_cb.reg_ack) begin
+        result = reg_cb.reg_rdata;
         break;
       end
       if (waited > 300) begin
@@ -1344,8 +1351,8 @@ module lbf_tb;
     end
     waited = 0;
     forever begin
-      @(posedge reg_clk);
-      if (!reg_ack || !reg_rst_n) break;
+      @(reg_cb);
+      if (!reg_cb.reg_ack || !reg_cb.reg_rst_n) break;
       waited = waited + 1;
       if (waited > 300) begin
         fail("reg_ack stayed high after the request fell");
@@ -1393,6 +1400,11 @@ module lbf_tb;
   endtask
 
   // SEQUENCING HELPERS
+  // Ports that a task judges are sampled before the edge, as for the register master.
+  clocking core_cb @(posedge clk);
+    input smp_ready, arvalid;
+  endclocking
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -1816,8 +1828,8 @@ module lbf_tb;
     wait_cycles(20);
     settled = cycle;
     while (!finished && cycle - settled < 120) begin
-      @(posedge clk);
-      if (reads_outstanding() != outstanding || arvalid) settled = cycle;
+      @(core_cb);
+      if (reads_outstanding() != outstanding || core_cb.arvalid) settled = cycle;
     end
   endtask
 
@@ -2045,8 +2057,8 @@ module lbf_tb;
 
   // Asserts the register reset at a chosen register cycle of an open transfer.
   task automatic reg_reset_during(input int offset, input real length);
-    do @(posedge reg_clk); while (!reg_req);
-    repeat (offset) @(posedge reg_clk);
+    do @(reg_cb); while (!reg_cb.reg_req);
+    repeat (offset) @(reg_cb);
     #(random_range(10, 140) / 10.0);
     pulse_reg_reset(length);
   endtask
@@ -2064,7 +2076,7 @@ module lbf_tb;
       fork
         reg_read(ADDR_POINTS_OUT, value);
         begin
-          do @(posedge reg_clk); while (!reg_req);
+          do @(reg_cb); while (!reg_cb.reg_req);
           pulse_core_reset(200.0);
         end
       join
@@ -2175,8 +2187,8 @@ module lbf_tb;
       fork
         reg_transfer(trial % 2, ADDR_BASE, 32'h2220_0000, value, done, trial % 4 == 1);
         begin
-          do @(posedge reg_clk); while (!reg_req);
-          repeat (trial) @(posedge reg_clk);
+          do @(reg_cb); while (!reg_cb.reg_req);
+          repeat (trial) @(reg_cb);
           #(random_range(10, 140) / 10.0);
           case (order)
             0: begin
@@ -2240,7 +2252,8 @@ module lbf_tb;
     wait_cycles(100);
     for (int g = 0; g < GROUPS; g++)
       if (model.sets_taken[g] != unsigned'(2 * samples)) fail($sformatf("group %0d took %0d sets past a busy buffer", g, model.sets_taken[g]));
-    if (smp_ready != 0) fail($sformatf("smp_ready %b while both buffers are busy", smp_ready));
+    @(core_cb);
+    if (core_cb.smp_ready != 0) fail($sformatf("smp_ready %b while both buffers are busy", core_cb.smp_ready));
     reg_read(ADDR_STATUS, value);
     if (value[8] != 1 || value[1:0] != 2'd2 || value[5:4] != 2'd0)
       fail($sformatf("STATUS %h while waiting for a buffer, expected written 2, read 0, waiting 1", value));
