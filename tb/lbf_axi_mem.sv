@@ -63,6 +63,7 @@ module lbf_axi_mem (
   input  logic         hold_r,
   input  int           write_latency,
   input  int           read_latency,
+  input  int           read_gap,             // idle cycles at the pins between read bursts
   input  int           latency_jitter,
   input  logic         out_of_order,
   input  int           burst_batch,
@@ -107,6 +108,7 @@ module lbf_axi_mem (
   burst_t r_burst;
   bit     r_active;
   int     r_beat;
+  longint r_end;
 
   logic [31:0] rng;
   longint      now;
@@ -163,6 +165,7 @@ module lbf_axi_mem (
       r_queue.delete();
       r_active = 0;
       r_beat = 0;
+      r_end = 0;
       rng = seed ^ 32'hA5A5_0F0F;
       now = 0;
       bresp_injected = bresp_inject_count;
@@ -278,6 +281,7 @@ module lbf_axi_mem (
       if (rvalid && rready) begin
         if (r_beat == r_burst.len) begin
           r_active = 0;
+          r_end = now;
           r_bursts = r_bursts + 1;
           if (r_burst.resp != 0) rresp_errors = rresp_errors + 1;
         end
@@ -301,7 +305,7 @@ module lbf_axi_mem (
           end
           seen[r_queue[i].id] = 1;
         end
-        start = eligible.size() > 0;
+        start = eligible.size() > 0 && now - r_end >= longint'(read_gap);
         if (burst_batch > 0 && eligible.size() < burst_batch && oldest_wait < 96) start = 0;
         if (start) begin
           int pick;
@@ -345,6 +349,7 @@ module lbf_axi_mem (
     protocol_errors = 0;
     r_active = 0;
     r_beat = 0;
+    r_end = 0;
     rng = 32'h1;
     now = 0;
     bresp_injected = 0;

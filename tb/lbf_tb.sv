@@ -165,6 +165,7 @@ module lbf_tb;
   logic         hold_r;
   int           write_latency;
   int           read_latency;
+  int           read_gap;
   int           latency_jitter;
   logic         out_of_order;
   int           burst_batch;
@@ -237,6 +238,7 @@ module lbf_tb;
     .hold_r            (hold_r),
     .write_latency     (write_latency),
     .read_latency      (read_latency),
+    .read_gap          (read_gap),
     .latency_jitter    (latency_jitter),
     .out_of_order      (out_of_order),
     .burst_batch       (burst_batch),
@@ -360,6 +362,7 @@ module lbf_tb;
   int           passed_over_max;
   int           rr_checks;
   bit           rr_lockstep;           // sets of all groups are taken in the same cycles
+  bit           rr_backed_up;          // a set has waited since, so the groups may have left lockstep
   int           last_aw_group;         // -1 before the first write burst after a core reset
   int           lockstep_bursts;
   int           ar_order_watch;        // 0 off, else read bursts seen since the release plus one
@@ -378,6 +381,23 @@ module lbf_tb;
   int           held_return_count;
   longint       last_ar_edge;
   longint       held_idle;
+
+  // read-return pace
+  localparam int PACE_IDLE = 36;        // cycles with no beat at the pins before a measured burst
+  bit           pace_check;
+  longint       pace_first_edge;       // -1 between bursts
+  longint       pace_last_end;
+  bit           pace_gapless;
+  bit           pace_quiet;
+  bit           pace_idle;
+  int           pace_bursts [GROUPS];  // bursts checked, by number of groups less one
+
+  // refills after a jump
+  logic [16:0]  jump_delay [CHANNELS];
+  int           jump_held [CHANNELS][2];
+  int           point_refills [int unsigned];
+  int           jump_points;
+  int           jump_worst [9];        // slowest latency by the channels of a group that refill
 
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
@@ -504,6 +524,7 @@ module lbf_tb;
   localparam int PATTERN_STREAM  = 3;
   localparam int PATTERN_DITHER  = 4;
   localparam int PATTERN_SWAP    = 5;
+  localparam int PATTERN_JUMP    = 6;
 
   // The window depth is a design parameter that the ports do not show.
   localparam int WINDOW_DEPTH  = 8;
@@ -722,6 +743,7 @@ module lbf_tb;
           pt_delay[ch] = 17'(16 * (32 * block + 4 + 3 * (ch % 8)) + (5 * ch) % 16);
         end
       end
+      PATTERN_JUMP: pt_delay = jump_delay;
       default: begin
         q = int'(p % unsigned'(points));
         for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -772,6 +794,8 @@ module lbf_tb;
       end
     last_arid = -1;
     last_aw_group = -1;
+    pace_first_edge = -1;
+    point_refills.delete();
     ar_order_watch = 0;
     for (int ch = 0; ch < CHANNELS; ch++) aw_blocks[ch] = 0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -856,6 +880,7 @@ module lbf_tb;
         if (smp_ready[g] && smp_took_prev[g]) fail($sformatf("smp%0d_ready high in the cycle after a take", g));
         if (smp_mode != 0 && smp_must_be_ready && smp_v[g] && !smp_ready[g] && !smp_took_prev[g] && enable_state == 1)
           fail($sformatf("smp%0d_ready low with a set offered in sustained traffic", g));
+        if (rr_lockstep && smp_v[g] && !smp_ready[g] && !smp_took_prev[g]) rr_backed_up = 1;
         smp_took_prev[g] = took;
         if (took) begin
           int unsigned n;
@@ -968,6 +993,7 @@ module lbf_tb;
         if (debug) $display("%0d take point %0d delay ch0 %0d+%0d/16 ch8 %0d ch31 %0d%s", cycle, model.points_taken,
                             pt_delay[0][16:4], pt_delay[0][3:0], pt_delay[8][16:4], pt_delay[31][16:4], strict ? " strict" : "");
         if (lead_check) check_lead(acq, pt_delay);
+        if (pattern == PATTERN_JUMP) point_refills[model.points_taken] = jump_refills(pt_delay);
         model.take_point(pt_delay, cycle, strict, pt_tag);
         last_take_edge = cycle;
         pt_active = 0;
@@ -1030,6 +1056,17 @@ module lbf_tb;
           end
           prev_out_number = int'(point.number);
           prev_out_edge = cycle;
+          if (point_refills.exists(point.number)) begin
+            int refills;
+            refills = point_refills[point.number];
+            point_refills.delete(point.number);
+            jump_points = jump_points + 1;
+            if (latency > jump_worst[refills]) jump_worst[refills] = int'(latency);
+            if (debug) $display("%0d jump point %0d latency %0d, %0d refills in a group", cycle, point.number, latency, refills);
+            if (latency > refill_latency(refills))
+              fail($sformatf("point %0d left %0d cycles after its take, with at most %0d channels of a group refilling one parity (bound %0d)",
+                             point.number, latency, refills, refill_latency(refills)));
+          end
           if (point.tag == TAG_SWEEP) sweep_stall_cycles = sweep_stall_cycles + (latency - 5);
           if (point.tag == TAG_ALIGNED) begin
             aligned_points = aligned_points + 1;
@@ -1116,8 +1153,10 @@ module lbf_tb;
           bursts_granted[g] = bursts_granted[g] + 1;
 
           // Groups in lockstep finish their bursts in the same cycle, so each burst goes to the
-          // group after the one before, also across an idle arbiter between blocks.
-          if (rr_lockstep && last_aw_group >= 0) begin
+          // group after the one before, also across an idle arbiter between blocks. Once a set has
+          // waited for staging room, each group drains its staging at its own pace, so the turn
+          // is judged only before that.
+          if (rr_lockstep && last_aw_group >= 0 && !rr_backed_up) begin
             lockstep_bursts = lockstep_bursts + 1;
             if (g != (last_aw_group + 1) % GROUPS)
               fail($sformatf("write burst of group %0d after one of group %0d, with every group's burst ready in the same cycle",
@@ -1207,11 +1246,21 @@ module lbf_tb;
           for (int g = int'(offset[10:9]); g <= int'(offset[10:9]) + int'(arlen) / 16 && g < GROUPS; g++)
             reads_out[k][b][g] = reads_out[k][b][g] + 1;
       end
+      if (pace_first_edge >= 0) begin
+        if (!rvalid) pace_gapless = 0;
+        if (model.in_flight.size() != 0) pace_quiet = 0;
+      end
       if (rvalid && rready) begin
         if (!id_busy[rid]) begin
           fail($sformatf("read data for idle ID %0d", rid));
         end else begin
           if (rlast != (id_beats[rid] == int'(id_len[rid]))) fail($sformatf("RLAST %0d on beat %0d of ID %0d", rlast, id_beats[rid], rid));
+          if (id_beats[rid] == 0) begin
+            pace_first_edge = cycle;
+            pace_gapless = 1;
+            pace_quiet = model.in_flight.size() == 0;
+            pace_idle = cycle - pace_last_end >= PACE_IDLE;
+          end
           id_beats[rid] = id_beats[rid] + 1;
           if (debug && (rlast || id_beats[rid] == 1)) $display("%0d R id %0d beat %0d%s", cycle, rid, id_beats[rid] - 1, rlast ? " last" : "");
           if (rlast) begin
@@ -1237,6 +1286,10 @@ module lbf_tb;
               held_return_count = ar_count - held_ar_count;
               held_idle = cycle - last_ar_edge;
             end
+            if (pace_check && pace_first_edge >= 0 && pace_gapless && pace_quiet && pace_idle)
+              check_pace(int'(id_len[rid]) / 16 + 1, cycle - pace_first_edge);
+            pace_first_edge = -1;
+            pace_last_end = cycle;
             id_busy[rid] = 0;
           end
         end
@@ -1459,6 +1512,7 @@ module lbf_tb;
     r_valid_pct = 100;
     write_latency = 16;
     read_latency = 40;
+    read_gap = 0;
     latency_jitter = 8;
     out_of_order = 1;
     burst_batch = 0;
@@ -1474,6 +1528,7 @@ module lbf_tb;
     r_valid_pct = ready_pct;
     write_latency = 8;
     read_latency = 20;
+    read_gap = 0;
     latency_jitter = jitter;
     out_of_order = 1;
   endtask
@@ -1522,6 +1577,56 @@ module lbf_tb;
     start_samples(1, 4);
     start_trail(8, lag);
   endtask
+
+  // READ-RETURN PACE
+  function automatic int pace_bound(int groups);
+    return 46 * groups - 9;
+  endfunction
+
+  function automatic void check_pace(int groups, longint duration);
+    pace_bursts[groups - 1] = pace_bursts[groups - 1] + 1;
+    if (debug) $display("%0d pace: burst of %0d groups, last beat %0d cycles after the first", cycle, groups, duration);
+    if (duration > pace_bound(groups))
+      fail($sformatf("read burst of %0d groups took %0d cycles at the pins from its first beat to its last, bound %0d",
+                     groups, duration, pace_bound(groups)));
+  endfunction
+
+  // REFILLS AFTER A JUMP
+  localparam int HALF_SAMPLES = WINDOW_DEPTH / 2;
+
+  function automatic int refill_latency(int refills);
+    if (refills == 0) return 5;
+    return 5 + 2 * ((refills + 3) / 2);
+  endfunction
+
+  // Counts, for the point on offer, the halves that its window lacks in each group and parity, and
+  // moves the window as the point will: the halves of both taps, and the next half as a prefetch
+  // when both taps lie in one half below the last.
+  function automatic int jump_refills(logic [16:0] delay [CHANNELS]);
+    int need [GROUPS][2];
+    int most;
+    int last;
+    last = model.samples - 1;
+    for (int g = 0; g < GROUPS; g++) need[g] = '{0, 0};
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int f;
+      int low;
+      int high;
+      f = int'(delay[ch][16:4]);
+      low = (f < last ? f : last) / HALF_SAMPLES;
+      high = (f < last ? f + 1 : last) / HALF_SAMPLES;
+      if (jump_held[ch][low % 2] != low) need[ch / 8][low % 2] = need[ch / 8][low % 2] + 1;
+      if (high != low && jump_held[ch][high % 2] != high) need[ch / 8][high % 2] = need[ch / 8][high % 2] + 1;
+      jump_held[ch][low % 2] = low;
+      jump_held[ch][high % 2] = high;
+      if (high == low && low < last / HALF_SAMPLES) jump_held[ch][(low + 1) % 2] = low + 1;
+    end
+    most = 0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int parity = 0; parity < 2; parity++)
+        if (need[g][parity] > most) most = need[g][parity];
+    return most;
+  endfunction
 
   // TESTS
   function automatic void show_workload_figures();
@@ -1602,6 +1707,13 @@ module lbf_tb;
     b_valid_pct = 70;
     write_latency = 30;
     configure(32'h8000_0000, int'(SAMPLES_M1_RESET), int'(POINTS_M1_RESET));
+
+    // With no point in the block, every channel fetches blocks 0 to 7 as they become readable.
+    // AR is held meanwhile, so that the four groups' requests for a block merge, and the bursts
+    // then return one at a time with no gap between their beats.
+    hold_ar = 1;
+    read_gap = 40;
+    pace_check = 1;
     enable(1);
     smp_skew_mode = 3;
     rr_lockstep = 1;
@@ -1609,6 +1721,7 @@ module lbf_tb;
     smp_must_be_ready = 1;
     wait_cycles(2600);
     smp_must_be_ready = 0;
+    hold_ar = 0;
 
     // W is held for 1200 cycles, so that every group has bursts waiting at the arbiter when it is
     // released
@@ -1621,7 +1734,11 @@ module lbf_tb;
     rr_lockstep = 0;
     $display("samples: %0d write bursts checked for the round-robin turn", lockstep_bursts);
     if (model.blocks_written[0] < 9) fail($sformatf("only %0d blocks written", model.blocks_written[0]));
-    if (lockstep_bursts < 400) fail($sformatf("only %0d write bursts were checked for the round-robin turn", lockstep_bursts));
+    if (lockstep_bursts < 250) fail($sformatf("only %0d write bursts were checked for the round-robin turn", lockstep_bursts));
+    pace_check = 0;
+    $display("samples: read bursts checked for their pace, by groups spanned: %0d %0d %0d %0d",
+             pace_bursts[0], pace_bursts[1], pace_bursts[2], pace_bursts[3]);
+    if (pace_bursts[3] < 4) fail($sformatf("only %0d read bursts of four groups were checked for their pace", pace_bursts[3]));
   endtask
 
   task automatic returns_trail_strict(input int step, input bit aligned, input int length, input string name);
@@ -1738,6 +1855,48 @@ module lbf_tb;
     returns_trail_strict(8, 1, 1500, "eight aligned channels at half a sample per point");
     returns_trail_strict(16 * LARGEST_STEP, 0, 1500, "four channels crossing together at one sample per point");
     check_writes_complete(400);
+
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    run_jumps(44, 32'h0130_0000);
+  endtask
+
+  // A 44-sample acquisition fits the store whole, so once its two blocks are fetched a point that
+  // jumps waits only for the window halves that it lacks. Points are offered one at a time and
+  // jump between sample 5 and the clamp, whose half (10) is even. Either one channel of every
+  // group jumps, or all eight.
+  task automatic set_jump(input int chosen, input bit clamped, input int samples);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (clamped && (chosen == 8 || ch % 8 == chosen)) jump_delay[ch] = 17'(16 * (samples + 2) + ch % 16);
+      else jump_delay[ch] = 17'(16 * 5 + ch % 16);
+    end
+    pt_limit = model.points_taken + 1;
+    pt_enable = 1;
+    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+    wait_cycles(24);
+  endtask
+
+  task automatic run_jumps(input int samples, input logic [31:0] base);
+    configure(base, samples - 1, 1023);
+    enable(1);
+    pattern = PATTERN_JUMP;
+    smp_limit = samples;
+    start_samples(2, 1);
+    while (!(blocks_readable(model.blocks_per_acq() - 1) || finished)) @(posedge clk);
+    wait_reads_settled(0);
+    for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+    jump_points = 0;
+    for (int round = 0; round < 2; round++)
+      for (int chosen = 0; chosen <= 8; chosen++) begin
+        set_jump(chosen, 0, samples);
+        set_jump(chosen, 1, samples);
+      end
+    $display("returns: %0d points jumped; slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             jump_points, jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
+             jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
+    if (jump_points < 36) fail($sformatf("only %0d points of the jumps were checked", jump_points));
+    pattern = PATTERN_TRAIL;
   endtask
 
   task automatic test_merge();
@@ -2478,6 +2637,12 @@ module lbf_tb;
     figures_shown = 0;
     lead_check = 0;
     lead_least = 64'd1_000_000_000;
+    pace_check = 0;
+    pace_first_edge = -1;
+    pace_last_end = -1000;
+    for (int g = 0; g < GROUPS; g++) pace_bursts[g] = 0;
+    jump_points = 0;
+    for (int n = 0; n <= 8; n++) jump_worst[n] = 0;
     sweep_stall_cycles = 0;
     pt_tag = 0;
     returns_aligned = 0;
@@ -2492,6 +2657,7 @@ module lbf_tb;
     aligned_long_waits = 0;
     rr_checks = 0;
     rr_lockstep = 0;
+    rr_backed_up = 0;
     lockstep_bursts = 0;
     passed_over_max = 0;
     spanned_overlaps = 0;
@@ -2562,7 +2728,7 @@ module lbf_tb;
     case (test_name)
       "workload":   begin max_cycles = 9000;  test_workload();   end
       "samples":    begin max_cycles = 8000;  test_samples();    end
-      "returns":    begin max_cycles = 18000; test_returns();    end
+      "returns":    begin max_cycles = 22000; test_returns();    end
       "merge":      begin max_cycles = 60000; test_merge();      end
       "axi":        begin max_cycles = 12000; test_axi();        end
       "regs":       begin max_cycles = 14000; test_regs();       end

@@ -35,6 +35,9 @@ runs=(
   "+test=join"
   "+test=stream +seed=2"
 )
+if [ -n "${BENCH_RUN:-}" ]; then
+  runs=("$BENCH_RUN")
+fi
 failed=0
 total=0
 for run in "${runs[@]}"; do
