@@ -197,9 +197,9 @@ Focal indices and points
 The four groups' indices of one point are taken in the same cycle.
 ``fidx<g>_ready`` is the same registered signal for all groups. Points are
 taken and leave the check stage only in slot cycles, which are every other
-cycle, so between two core resets every take (and every ``fout_valid``) falls
-on a cycle of the same parity. ``fidx<g>_ready`` is high for a single slot
-cycle, the first one that follows a cycle in which all four ``fidx<g>_valid``
+cycle, so between two core resets every take falls on a cycle of one parity and
+every ``fout_valid`` on a cycle of the other. ``fidx<g>_ready`` is high for a
+single slot cycle, the first one that follows a cycle in which all four ``fidx<g>_valid``
 were high, provided that the point pipeline has room. Because the ready is
 registered, room is judged in the cycle before the slot: there is none when,
 in that cycle, a point waits in the check stage with another point queued
@@ -256,6 +256,31 @@ The design uses ``WINDOW_DEPTH`` 8, so the largest single step is 1 sample.
 Indices may go backwards; such a point misses until the window has been
 reloaded.
 
+Refill after a jump
+-------------------
+
+After a core reset, and until a point is taken, every channel fetches blocks 0
+to 7 of the first acquisition as they become readable. An acquisition of at
+most 256 samples (eight blocks) then stays whole in the fetched-burst store
+until the read side moves to the next acquisition, so a point that jumps waits
+only for the window halves that it lacks.
+
+Half ``h`` of a channel holds samples ``h WINDOW_DEPTH / 2`` to ``(h + 1)
+WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
+``h``. A point needs the halves of its two taps after the clamp (``x0`` and
+``x1`` above). When both taps lie in one half ``h`` below the half of sample
+``L - 1``, the window also fetches half ``h + 1`` in the cycles after the point,
+and keeps it unless a later point needs another half of that parity.
+
+Each group refills one half of each parity a cycle. Let ``n`` be the largest
+number of channels of one group that lack a half of one parity. A point that
+is taken at least 24 cycles after the point before it left (``fout_valid``)
+leaves 5 cycles after its take when ``n`` is 0, and otherwise at most
+``5 + 2 ceil((n + 2) / 2)`` cycles after it (9 cycles for one half, 15 for all
+eight channels of a group). The refill request is registered, the store is
+read in the next cycle, and the half serves the hit check in the cycle after
+that, which gives the ``n + 2``. The point then leaves in the next slot cycle.
+
 Memory reads
 ------------
 
@@ -282,6 +307,19 @@ the block does not accept read data interleaving. A read error response sets
 then in a three-entry slice, and ``m_axi_rready`` falls early enough that the
 slice never overflows. Beats wait in the slice while the group that the next
 beat goes to can take no beat, so the slice fills and ``m_axi_rready`` falls. A group takes at most one beat every two cycles.
+
+While no point is in the block (every point taken has left on ``fout_valid``),
+no window refill holds the returns back. A group then takes a beat of a channel
+that asked every three cycles, because its ready is registered, and a beat of a
+channel that did not ask is dropped in one cycle. The first beat for the next
+group of a burst is passed on in the cycle after the last beat for the group
+before it, so each group's part of a burst takes 46 cycles. The pin stage and
+the slices take the first beats of a burst at one a cycle, which saves 9 cycles
+once. A burst that returns while no point is in the block, whose beats the
+memory offers with no gap, and whose first beat comes at least 36 cycles after
+the last beat of the burst before, therefore has its last beat taken at the
+pins at most ``46 n - 9`` cycles after its first, where ``n`` is the number of
+groups that it spans. The bound is met exactly when every channel asked.
 
 Where requests meet
 -------------------
@@ -316,6 +354,23 @@ Where requests meet
        acknowledged and ignored
    * - several read-return beats for one group
      - in the order of the AXI read data, one every two cycles at most
+   * - a write to ``STALL_CYCLES`` or ``POINTS_OUT`` in a cycle with a stall or
+       an output
+     - the register is cleared first and the event is counted, so it reads 1
+   * - a write to ``ERR`` in the cycle of an error response
+     - the new error's bit stays set
+   * - a read of a counter or of ``STATUS`` during traffic
+     - the value in one core cycle between the rise of ``reg_req`` and the rise
+       of ``reg_ack``
+   * - ``BASE_ADDR`` written while ``CTRL.ENABLE`` is 0 and bursts are still
+       queued
+     - a burst whose address handshake is still to come may use either base, so
+       the master writes ``BASE_ADDR`` only once every write response and every
+       read has returned
+   * - ``ACQ_SAMPLES`` or ``ACQ_POINTS`` written after samples or points were
+       taken
+     - not defined, since the counts from reset do not restart. They are
+       written after a core reset and before ``CTRL.ENABLE`` is first set
 
 Registers
 ---------
@@ -385,8 +440,12 @@ Register access
 The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises
 ``reg_req``, and holds all four until ``reg_ack`` is high. It then lowers
 ``reg_req``, and ``reg_ack`` falls. For a read, ``reg_rdata`` is valid while
-``reg_ack`` is high. The access itself is done in the core domain, so an
-access takes a few cycles of both clocks. A write is done exactly once; it is
+``reg_ack`` is high. ``reg_rdata`` changes only in the ``reg_clk`` cycle in
+which ``reg_ack`` rises, also for a write, and is 0 while ``reg_rst_n`` is low.
+Both change just after a ``reg_clk`` edge, apart from the fall of ``reg_ack``
+when ``rst_n`` is asserted, so the master samples them at the edge. The access
+itself is done in the core domain, so an access takes a few cycles of both
+clocks. A write is done exactly once; it is
 never torn by a reset of either domain. A write that a reset of the register
 domain interrupts is done either fully or not at all, and the master repeats
 it after the reset.
