@@ -359,7 +359,7 @@ Where requests meet
      - the register is cleared first and the event is counted, so it reads 1
    * - a write to ``ERR`` in the cycle of an error response
      - the new error's bit stays set
-   * - a read of a counter or of ``STATUS`` during traffic
+   * - a read of a counter, ``ERR`` or ``STATUS`` during traffic
      - the value in one core cycle between the rise of ``reg_req`` and the rise
        of ``reg_ack``
    * - ``BASE_ADDR`` written while ``CTRL.ENABLE`` is 0 and bursts are still
