@@ -39,10 +39,10 @@ not a sign-off reading.
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload`, c2b811b | met |
 | missed output slots, same workload | 0 | 0 | bench `+test=workload`, c2b811b | met |
-| testbench runs | 12 pass at each level | 12 pass at each level (`make bench`) | c2b811b | met |
+| testbench runs | 12 pass at each level | 12 pass at each level (`make bench`, bench of 73cdf11) | c2b811b | met |
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
 | coverage, lines and branches | 90% | partition 99.6% / 99.0%, top 99.8% / 99.5% | CI dry run of 3f28791 | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 24 and 20 | signoff `--only mutants` on e0f2570 (partition); t8eco sign-off (top) | partition met, top open |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 26 and 20 (t8eco sign-off had 24 and 20) | signoff `--only mutants` runs lbf_group.mut and lbf_top.mut, bench of 73cdf11, c2b811b | met |
 | placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition -0.124 ns (f4), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f4, bd65b5d; f5 and t9, c2b811b (flows of c660cc4 and 4604f31) | met |
 | partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
 | partition hold, sign-off, every corner and mode | 0 ns | met; f4 had -0.587 ns slow into the SRAM data pins | f4eco sign-off | met |
@@ -116,15 +116,6 @@ Each open item is also a row of `signoff/pending`.
   0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
   its own, and the top's tree starts the partitions' pins about 0.2 ns
   apart.
-- Mutants: 24 of 30 at the top, against 26 (the partition catches 26). The
-  six survivors are two registers reloaded every cycle, the first stage of
-  the core-side register-reset synchronizer, a slot half that never arrives
-  first, and a lost cycle in the read steering and in a clamped prefetch.
-  None shows at the ports within what the specification states.
-- The testbench's register master samples `reg_ack` in the cycle in which
-  it changes, so register timing in the runs depends on the simulator's
-  ordering (the Yosys-read RTL takes one `reg_clk` cycle longer per
-  transfer).
 - A 2,085-sample acquisition with jumps of about 300 samples between points
   kept points in the check stage for 800 to 5,700 cycles. The specification
   does not bound this, and the fetch path is worth a look.
@@ -138,13 +129,25 @@ Each open item is also a row of `signoff/pending`.
   flow alone; the ECO stages need a source run and its sign-off parasitics
   and are run by hand (`runs/lbf_group-f4eco.rst`, `runs/lbf_top-t8eco.rst`).
 
-What does pass: the twelve testbench runs and coverage at both levels, the
+What does pass: the twelve testbench runs, coverage and mutants at both
+levels, the bench's bad cases (`tb/run_bench_cases.sh`), the
 four-state Icarus check, both Murphi models (`make model`), the partition
 flow through global placement with its constraint, macro, supply and
 floorplan checks, the scan shift through the placed partition with its four
 bad chains and through the final top with its partitions, `signoff run
 --early` at both levels, and every own check's bad case (`make
 signoff-scripts-cases`, `make check-scan-top-cases`).
+
+The top's four surviving mutants cannot show at the ports in functional use.
+Two registers (`last_point` of one partition and `point_last` in the point
+pipeline of another) are loaded in every cycle, so they and what they feed are
+right again two clock edges into a reset, and the core reset synchronizer holds
+every reset for at least two edges. The core domain's view of the register
+reset, with its first stage stuck high, releases the core side one `clk` cycle
+early, while a request needs at least four `reg_clk` edges after the same
+release to cross.
+A slot half marked as written too early matters only when half 1 of a slot
+arrives before half 0, which the beat order of an AXI burst rules out.
 
 ## Layout of the repository
 
@@ -174,7 +177,8 @@ models, and the `signoff` command, which is the project's sign-off. Only
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
 | `make bench` | `signoff run ... --only lock,design,bench` at both levels |
-| `tb/run_bench.sh` | the twelve testbench runs in Verilator, with a verdict per run |
+| `tb/run_bench.sh` | the twelve testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
+| `tb/run_bench_cases.sh` | the bench's bad cases: each `tests/cases/bench_*.patch` puts one defect into a copy of the RTL, and the named run must fail on it |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
 | `make model` | Murphi models (outside CI) |
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
