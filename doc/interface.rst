@@ -269,17 +269,19 @@ Half ``h`` of a channel holds samples ``h WINDOW_DEPTH / 2`` to ``(h + 1)
 WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
 ``h``. A point needs the halves of its two taps after the clamp (``x0`` and
 ``x1`` above). When both taps lie in one half ``h`` below the half of sample
-``L - 1``, the window also fetches half ``h + 1`` in the cycles after the point,
-and keeps it unless a later point needs another half of that parity.
+``L - 1``, the window also fetches half ``h + 1`` while the point is in the
+block, and keeps it unless a later point needs another half of that parity.
 
 Each group refills one half of each parity a cycle. Let ``n`` be the largest
 number of channels of one group that lack a half of one parity. A point that
 is taken at least 24 cycles after the point before it left (``fout_valid``)
 leaves 5 cycles after its take when ``n`` is 0, and otherwise at most
 ``5 + 2 ceil((n + 2) / 2)`` cycles after it (9 cycles for one half, 15 for all
-eight channels of a group). The refill request is registered, the store is
-read in the next cycle, and the half serves the hit check in the cycle after
-that, which gives the ``n + 2``. The point then leaves in the next slot cycle.
+eight channels of a group). A refill is asked for while the point is in the
+index stage, registered and granted in the next cycle, read from the store in
+the cycle after, and serves the hit check one cycle later, so the last of ``n``
+refills of one parity serves it ``n + 2`` cycles after the index stage. The
+point then leaves in the next slot cycle.
 
 Memory reads
 ------------
