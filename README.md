@@ -41,7 +41,7 @@ not a sign-off reading.
 | missed output slots, same workload | 0 | 0 | bench `+test=workload`, c2b811b | met |
 | testbench runs | 12 pass at each level | 12 pass at each level (`make bench`, bench of 73cdf11) | c2b811b | met |
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
-| coverage, lines and branches | 90% | partition 99.6% / 99.0%, top 99.8% / 99.5% | CI dry run of 3f28791 | met |
+| coverage, lines and branches | 90% | partition 99.7% / 99.6%, top 99.8% / 99.5% | signoff `--only coverage` runs lbf_group.cov and lbf_top.cov, bench of 73cdf11, c2b811b | met |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 26 and 20 (t8eco sign-off had 24 and 20) | signoff `--only mutants` runs lbf_group.mut and lbf_top.mut2, bench of 73cdf11, c2b811b | met |
 | placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition -0.124 ns (f4), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f4, bd65b5d; f5 and t9, c2b811b (flows of c660cc4 and 4604f31) | met |
 | partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
