@@ -90,19 +90,23 @@ if { $utilization < 40.0 || $utilization > 52.0 } {
 }
 
 # MACROS AND KEEP-OUTS
-# Three macros in R0 at the north end, one column, pins (south edges) facing the logic, with a
-# channel of at least 40 um under each, and no row within 4 um of a macro.
+# Three macros in R0 with their pins (south edges) facing the logic: the two fetched-burst macros
+# side by side on the north edge, the staging macro at least 100 um above the south edge. A
+# channel of at least 40 um under each, no row within 4 um of a macro, and each macro's port
+# flops in the 24 um under its pins.
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } { lappend macros $inst }
 }
 if { [llength $macros] != 3 } { fault "[llength $macros] macros, three expected" }
-set lowest [um [$core yMax]]
 foreach inst $macros {
   set box [$inst getBBox]
   if { [$inst getOrient] ne "R0" } { fault "macro [$inst getName] in [$inst getOrient], R0 expected" }
-  if { [um [$box yMax]] < [um [$core yMin]] + 0.5 * [um [$core dy]] } { fault "macro [$inst getName] is not in the north half" }
-  set lowest [expr { min($lowest, [um [$box yMin]]) }]
+  if { [string match u_store.* [$inst getName]] } {
+    if { [um [$core yMax]] - [um [$box yMax]] > 1.68 } { fault "macro [$inst getName] is not on the north edge" }
+  } elseif { [um [$box yMin]] - [um [$core yMin]] < 100.0 } {
+    fault "macro [$inst getName] is less than 100 um above the south edge"
+  }
   foreach other $macros {
     if { $other eq $inst } { continue }
     set obox [$other getBBox]
@@ -110,6 +114,23 @@ foreach inst $macros {
     set below [expr { [$box yMin] - [$obox yMax] }]
     if { $overlap_x && $below >= 0 && [um $below] < 40.0 } {
       fault [format "channel of %.2f um under macro %s" [um $below] [$inst getName]]
+    }
+    if { $overlap_x && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+      fault "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 3 } { continue }
+    foreach port [$net getITerms] {
+      set flop [$port getInst]
+      if { $flop eq $inst || ![regexp {^sg13g2_s?df} [[$flop getMaster] getName]] } { continue }
+      if { [[$port getMTerm] getName] ni {D Q} } { continue }
+      set fbox [$flop getBBox]
+      if { [$fbox yMax] > [$box yMin] || [um [$box yMin]] - [um [$fbox yMin]] > 24.0 ||
+           [$fbox xMax] < [$box xMin] || [$fbox xMin] > [$box xMax] } {
+        fault "port flop [$flop getName] of macro [$inst getName] is not under its pins"
+      }
     }
   }
   set keepout [expr { round(4.0 * $dbu) - 1 }]

@@ -19,3 +19,17 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # The repair after global routing starts from the same cells as the earlier repairs.
 source flow/common/repair_cells.tcl
+
+# ANTENNA MARGIN
+# Diodes placed on the global route's estimate left 150 violations to the round after detailed
+# routing (run f5), whose reroute then took over two hours. Repairs at this stage keep a margin on
+# the ratio, so the detailed route's longer wires stay within it.
+if { [info commands ::lbf_repair_antennas_stock] eq "" } {
+  rename ::repair_antennas ::lbf_repair_antennas_stock
+  proc ::repair_antennas { args } {
+    if { [lsearch -exact $args -ratio_margin] < 0 } {
+      lappend args -ratio_margin 20
+    }
+    return [::lbf_repair_antennas_stock {*}$args]
+  }
+}

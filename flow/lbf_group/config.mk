@@ -49,6 +49,8 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 4 4
+export LBF_MACRO_PLAN     ?= row
+export LBF_STAGING_Y      ?= 300
 export TAPCELL_TCL    = $(FLOW_DIR)/rows.tcl
 export PDN_TCL        = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL   = $(FLOW_DIR)/pdn_post.tcl
@@ -63,7 +65,7 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PRE_RESIZE_TCL        = $(SHARE_DIR)/repair_cells.tcl
 export POST_RESIZE_TCL       = $(SHARE_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS     ?= 100
@@ -77,6 +79,8 @@ export CTS_BUF_DISTANCE  = 120
 export PRE_CTS_TCL  = $(SHARE_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM clock pins are fed 0.5 ns ahead of the flops.
+export LBF_MACRO_CLOCK_EARLY = 0.5
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

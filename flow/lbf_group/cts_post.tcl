@@ -1,3 +1,10 @@
+source flow/common/macro_clock.tcl
+lbf_macro_clock_taps clk $::env(LBF_MACRO_CLOCK_EARLY)
+source flow/common/clock_fanout.tcl
+lbf_split_clock_fanout 8
+source flow/common/port_buffers.tcl
+lbf_buffer_ports clk
+
 source flow/common/clock_trunk.tcl
 lbf_clock_trunk clk
 

@@ -42,30 +42,61 @@ set core_uy [expr { [$core yMax] / double($dbu) }]
 
 # Macro corners sit on the site grid in x and on the reserved-track pitch in y, so the macro
 # straps fall between the reserved tracks.
-set x [expr { $core_lx + floor(($core_ux - $width - $core_lx) / $site_width) * $site_width }]
-set top [expr { $core_uy }]
-foreach inst [concat $staging $fetch] {
-  set y [expr { floor(($top - $height) / $strap_pitch) * $strap_pitch }]
+set ::lbf_macro_grid [list $core_lx $site_width $strap_pitch]
+proc lbf_site_x { x } {
+  lassign $::lbf_macro_grid core_lx site_width
+  return [expr { $core_lx + floor(($x - $core_lx) / $site_width) * $site_width }]
+}
+proc lbf_strap_y { y } {
+  lassign $::lbf_macro_grid core_lx site_width strap_pitch
+  return [expr { floor($y / $strap_pitch) * $strap_pitch }]
+}
+proc lbf_place_macro { inst x y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient R0
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus FIRM
   puts [format "Macro %s at (%.2f, %.2f) R0" [$inst getName] $x $y]
-  set top [expr { $y - $channel }]
+}
+
+set plan $::env(LBF_MACRO_PLAN)
+set channel_macros {}
+if { $plan eq "stack" } {
+  # One column at the middle of the north edge, so each channel opens at both ends.
+  set x [lbf_site_x [expr { $core_lx + ($core_ux - $core_lx - $width) / 2.0 }]]
+  set top $core_uy
+  foreach inst [concat $staging $fetch] {
+    set y [lbf_strap_y [expr { $top - $height }]]
+    lbf_place_macro $inst $x $y
+    set top [expr { $y - $channel }]
+  }
+  set channel_macros [lrange [concat $staging $fetch] 0 end-1]
+} elseif { $plan eq "row" } {
+  # The fetched-burst macros side by side along the north edge, their pins facing the windows, and
+  # the staging macro low in the middle, facing the partition pins across a wide channel.
+  set y [lbf_strap_y [expr { $core_uy - $height }]]
+  lbf_place_macro [lindex $fetch 0] [lbf_site_x $core_lx] $y
+  lbf_place_macro [lindex $fetch 1] [lbf_site_x [expr { $core_ux - $width }]] $y
+  lbf_place_macro $staging [lbf_site_x [expr { $core_lx + ($core_ux - $core_lx - $width) / 2.0 }]] \
+    [lbf_strap_y $::env(LBF_STAGING_Y)]
+} else {
+  utl::error FLW 903 "LBF_MACRO_PLAN is $plan, stack or row expected"
 }
 
 # CHANNEL BLOCKAGES
-# The placer filled the channels under the pin edges with logic. A soft blockage keeps placed
-# cells off the lower 42 um of each channel, next to the macro below, and leaves that part to
-# routing and repair buffers. The 30 um under the pins stays open for the capture flops. The
-# detailed placer took a partial blockage at 30% density as a full one and could not legalize
-# the cells that global placement had left inside (DPL-0034, run f2).
+# The placer filled the channels between stacked macros with window flops, whose nets then left
+# through the channel's mouth and came back (run f5: a 242 um net routed over 2.2 mm). The
+# channels are kept for routing. The strip under each macro's pins is blocked as well while the
+# placer runs, and takes the macro's port flops after it (place_post.tcl).
 set halo [expr { round(4.0 * $dbu) }]
-set x_lo [expr { round($x * $dbu) - $halo }]
-set x_hi [expr { round(($x + $width) * $dbu) + $halo }]
-set open_strip [expr { round(30.0 * $dbu) }]
-foreach inst [lrange [concat $staging $fetch] 0 end-1] {
-  set y_hi [expr { [lindex [$inst getLocation] 1] - $halo - $open_strip }]
-  set y_lo [expr { [lindex [$inst getLocation] 1] - round($channel * $dbu) + $halo }]
-  set blockage [odb::dbBlockage_create $block $x_lo $y_lo $x_hi $y_hi]
-  $blockage setSoft
+set strip [expr { round(20.0 * $dbu) }]
+foreach inst $srams {
+  lassign [$inst getLocation] x_macro y_macro
+  set x_lo [expr { $x_macro - $halo }]
+  set x_hi [expr { $x_macro + [$master getWidth] + $halo }]
+  odb::dbBlockage_create $block $x_lo [expr { $y_macro - $halo - $strip }] $x_hi [expr { $y_macro - $halo }]
+  if { [lsearch $channel_macros $inst] >= 0 } {
+    odb::dbBlockage_create $block $x_lo [expr { $y_macro - round($channel * $dbu) + $halo }] \
+      $x_hi [expr { $y_macro - $halo - $strip }]
+  }
 }
