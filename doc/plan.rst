@@ -790,14 +790,25 @@ of macros give 719,500 um2, and 719,500 / 0.52 = 1.38 mm2, or about 1,440 x
 960 um. That estimate came from the 17,000-cell partition. The first placement
 uses 1,780.80 x 1,191.12 um from the first RTL's measured area (see Size).
 
-- One 784 um macro fits across the width but two do not. So the three macros
-  are stacked at the outer end, away from the spine, towards the arm end. Their
-  pins face the spine, with 80 um channels at every pin edge. The 30 um under
-  each pin edge take the capture flops, and a soft blockage keeps placed cells
-  off the rest of the channel, which is left to routing. With 44 um channels
-  full of logic, global routing overflowed at the channels' mouths.
-- The logic lies between the macros and the spine-facing edge and in the
-  656 um strip beside the stack.
+- Two 784 um macros fit side by side across the width but three do not. The
+  two fetched-burst macros stand side by side on the outer edge, away from the
+  spine, with their pins facing the windows across the open core. The staging
+  macro stands low in the middle, its pins about 300 um above the
+  spine-facing edge, where the sample pins come in and the write bursts go
+  out. Every macro pin edge thus faces open core, and the port flops of each
+  macro are placed under its pins after global placement.
+- In runs f1 to f5 the three macros were stacked in one column at the outer
+  end, with 80 um channels between them. Metal4 cannot cross a macro, so each
+  channel was a dead end with a single mouth. The placer put window flops in
+  the channels, and their refill nets went out through the mouth and back in
+  (f5: a 242 um net routed over 2.2 mm, 460 fF on a refill flop). On the global
+  route the side-by-side placement needs 2.7% less wire, meets setup after the
+  repair where the stack was 0.16 ns short, and needs 13 hold buffers where the
+  stack needed 339 (runs f5 and f6r).
+- Each half of a window is refilled by one fetched-burst macro, so the window
+  halves gather under their own macro and the window's sample select spans the
+  gap between the two.
+- The logic lies between the macros in the open core.
 - Every pin is on the spine-facing edge, about 980 in all on Metal2 and Metal4.
   The join pins (``fidx_hit``, ``fidx_adv``, ``fidx_take``) sit at the arm
   end, nearest the join, then the memory pins, then the sample and focal pins,
@@ -852,6 +863,17 @@ clock net above the leaves is routed on Metal4 and Metal5 only, so none uses
 a reserved track (they are blocked for the router).
 Insertion delay is at most 5.1 ns and skew at most 0.7 ns, measured flat
 across both levels. ``reg_clk`` has a small tree of its own in the south arm.
+
+The partition's SRAM clock pins run 0.5 ns ahead of its flops. The tree
+builder balanced them against the flops with delay chains, and after routing
+they arrived 1.1 ns late (run f5). The SRAM needs its inputs held 0.98 ns
+after its clock at the slow corner, so every input then needed hold buffers,
+and its read path (5.15 ns clock to output, 7.52 ns period) lost the same
+1.1 ns. Each SRAM clock pin now has a buffer of its own fed from the register
+tree where the clock arrives 0.65 ns before the flops' mean. On the global
+route of run f6, estimated at the slow corner, the SRAM inputs then keep at
+least 5.6 ns of setup slack and 0.19 ns of hold slack, and the flops that
+capture the read data 1.8 ns of setup slack.
 
 Scan
 ----

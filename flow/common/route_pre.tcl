@@ -22,13 +22,15 @@ source flow/common/repair_cells.tcl
 
 # ANTENNA MARGIN
 # Diodes placed on the global route's estimate left 150 violations to the round after detailed
-# routing (run f5), whose reroute then took over two hours. Repairs at this stage keep a margin on
-# the ratio, so the detailed route's longer wires stay within it.
-if { [info commands ::lbf_repair_antennas_stock] eq "" } {
+# routing (run f5), whose reroute then took over two hours. Where LBF_ANTENNA_MARGIN is set, the
+# repairs at this stage keep that margin on the ratio, so the detailed route's longer wires stay
+# within it. At the top, the diodes of such a repair failed the placement check (DPL-0010, run
+# t10), so the top keeps the stock repair.
+if { [info exists ::env(LBF_ANTENNA_MARGIN)] && [info commands ::lbf_repair_antennas_stock] eq "" } {
   rename ::repair_antennas ::lbf_repair_antennas_stock
   proc ::repair_antennas { args } {
     if { [lsearch -exact $args -ratio_margin] < 0 } {
-      lappend args -ratio_margin 20
+      lappend args -ratio_margin $::env(LBF_ANTENNA_MARGIN)
     }
     return [::lbf_repair_antennas_stock {*}$args]
   }

@@ -97,6 +97,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # before this repair.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export LBF_ANTENNA_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(SHARE_DIR)/route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FILLCELL_TCL = $(SHARE_DIR)/fill_pre.tcl
