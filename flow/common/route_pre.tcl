@@ -20,18 +20,23 @@ source [file join [file dirname [info script]] padding.tcl]
 # The repair after global routing starts from the same cells as the earlier repairs.
 source flow/common/repair_cells.tcl
 
-# ANTENNA MARGIN
+# ANTENNA REPAIR
 # Diodes placed on the global route's estimate left 150 violations to the round after detailed
 # routing (run f5), whose reroute then took over two hours. Where LBF_ANTENNA_MARGIN is set, the
 # repairs at this stage keep that margin on the ratio, so the detailed route's longer wires stay
-# within it. At the top, the diodes of such a repair failed the placement check (DPL-0010, run
-# t10), so the top keeps the stock repair.
-if { [info exists ::env(LBF_ANTENNA_MARGIN)] && [info commands ::lbf_repair_antennas_stock] eq "" } {
+# within it. At the top, diodes of the stock repair broke the padding and blocked-layer checks of
+# the placement (DPL-0010 and DPL-0011, run t10), so every repair is followed by a legalization
+# with the moved diodes' nets routed again.
+if { [info commands ::lbf_repair_antennas_stock] eq "" } {
   rename ::repair_antennas ::lbf_repair_antennas_stock
   proc ::repair_antennas { args } {
-    if { [lsearch -exact $args -ratio_margin] < 0 } {
+    if { [info exists ::env(LBF_ANTENNA_MARGIN)] && [lsearch -exact $args -ratio_margin] < 0 } {
       lappend args -ratio_margin $::env(LBF_ANTENNA_MARGIN)
     }
-    return [::lbf_repair_antennas_stock {*}$args]
+    set result [::lbf_repair_antennas_stock {*}$args]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    return $result
   }
 }
