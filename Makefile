@@ -166,6 +166,18 @@ image-group: placed-group
 	klayout -zz -r flow/common/image.py -rd boxes=$(GROUP_WORK)/floorplan_boxes.txt \
 	  -rd png=$(GROUP_WORK)/lbf_group_floorplan.png
 
+# Flight lines of the SRAM nets, runs/lbf_group_sram_nets_<run>.png. FLIGHT_WORK takes the
+# coordinate dump.
+FLIGHT_ODB  ?= $(GROUP_RESULTS)/5_1_grt.odb
+FLIGHT_WORK ?= $(GROUP_WORK)
+.PHONY: image-flight-lines
+image-flight-lines:
+	@mkdir -p $(FLIGHT_WORK)
+	FLIGHT_ODB=$(FLIGHT_ODB) FLIGHT_DUMP=$(FLIGHT_WORK)/sram_nets.txt \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/lbf_group/flight_lines.tcl >$(FLIGHT_WORK)/sram_nets.log
+	klayout -zz -r flow/lbf_group/flight_lines.py -rd dump=$(FLIGHT_WORK)/sram_nets.txt \
+	  -rd png=runs/lbf_group_sram_nets_$(GROUP_RUN).png -rd title="Run $(GROUP_RUN), SRAM nets on $(notdir $(FLIGHT_ODB))"
+
 # SIGN-OFF
 SIGNOFF_LEVELS = $(wildcard signoff/lbf_group.toml signoff/lbf_top.toml)
 
