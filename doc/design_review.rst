@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice, each time by working concrete cases through it.
-Every finding below was fixed, and the Design plan and the Interface
-specification carry the result. Later findings that changed the architecture
-are listed after the reviews.
+Every finding of the two reviews was fixed, and the Design plan and the
+Interface specification carry the result. Later findings that changed the
+architecture are listed after the reviews, and the open findings on the
+partition's macro placement close the document.
 
 First review
 ------------
@@ -195,3 +196,211 @@ Later changes
      - The macros stand at the spine's east end, with their output register
        in the channel between them.
      - run t7 global routing (135, all at the AXI pins), run t8
+
+Partition macro placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run f6r places the two fetched-burst macros side by side on the north edge
+and the staging macro in the middle at y = 299.04 um, facing the partition
+pins. Each macro's port flops are moved under its pins after global placement,
+and the SRAM clock pins are tapped ahead of the flops. Run f5 stacked the three
+macros in one column at the east end of the north edge. We read the
+global-routing database of each run in OpenROAD with the global route's
+parasitics, at the slow corner unless a fast figure is given, and drew the
+SRAM nets as flight lines (``make image-flight-lines``). A bright line runs
+from an SRAM pin to a cell on its net, and a dim line from a port flop's other
+side, through buffers, to the logic it meets.
+
+.. figure:: ../runs/lbf_group_sram_nets_f5.png
+
+   SRAM nets of run f5 on its global-routing database.
+
+.. figure:: ../runs/lbf_group_sram_nets_f6r.png
+
+   SRAM nets of run f6r on its global-routing database.
+
+Run f6r has no detailed route and no sign-off yet, so every f6r figure is an
+estimate. Note that on its refill path run f5 read +0.64 ns on the global route
+and -2.52 ns at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Global route, slow corner
+     - f5
+     - f6r
+   * - SRAM clock pins against the flops' mean arrival (ns)
+     - 0.29 to 0.94 later
+     - 0.55 earlier
+   * - SRAM read into the refill flops, slack (ns)
+     - +0.013
+     - +1.875
+   * - clock-to-output on that path (ns)
+     - 5.77
+     - 5.46
+   * - refill flop to its loads, mean flight line, port 0 and 1 (um)
+     - 586 and 461
+     - 629 and 751
+   * - refill tree wire per bit, mean and largest (fF)
+     - 448 and 793
+     - 385 and 712
+   * - largest single net in a refill tree (fF)
+     - 412
+     - 414
+   * - refill flop to the select register, slack (ns)
+     - +0.639
+     - +2.066
+   * - refill claim to the macro address flops, slack (ns)
+     - +0.429
+     - +0.004
+   * - nets into the write-data and address flops, mean and largest (fF)
+     - 27 and 138
+     - 107 and 200
+   * - worst hold into an SRAM pin, slow and fast (ns)
+     - +0.215 and +0.045
+     - +0.075 and +0.057
+   * - SRAM pin connections through a hold buffer
+     - 124 of 420
+     - 193 of 441
+   * - staging macro output nets, mean and largest (fF)
+     - 205 and 371
+     - 25 and 129
+   * - sample pin to its first flop, mean (um)
+     - 524
+     - 177
+   * - focal index inputs, worst setup (ns)
+     - +0.086
+     - -0.066
+   * - scan outputs, worst setup (ns)
+     - +1.131
+     - +0.383
+   * - partition, worst setup (ns)
+     - -0.159
+     - -0.066
+
+Three paths gained and show no risk:
+
+- The SRAM read path gained 1.86 ns from the early clock and the short output
+  nets.
+- On the sample path the staging output register feeds the beat assembly with
+  +4.76 ns, and the write-burst outputs leave with +2.22 ns (f5: +1.53 ns).
+- Returned beats reach the input buffer over 165 um on average (f5: 214 um),
+  and ``rret_valid`` meets the buffer's clock gates with +0.377 ns (f5: +0.292
+  ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Each of the 128 refill bits is captured under its macro pin on the
+       north edge and fans out to all eight windows, which lie in one band
+       from x = 218 to 1,409 um. The broadcast is as wide as in f5 (lines up
+       to 1,564 um, trees up to 712 fF, one net of 414 fF), and these nets
+       failed f5's sign-off by 2.52 ns.
+     - high
+     - Open. We propose a second capture flop per refill bit, each copy next
+       to one group of four windows. The read path's 1.9 ns of slack pays for
+       the longer output net, and the change needs an RTL reason under the
+       freeze. Placing each window half beside the macro that refills it is
+       the alternative.
+     - sign-off setup and capacitance of a routed run, not run yet
+   * - M2
+     - The refill claim reaches the macro address flops with +0.004 ns. The
+       arbitration cells stand in the middle of the die (x = 636 to 1,036 um,
+       y = 550 to 603 um), and the address flops of the two macros now stand
+       at both ends of the north edge, 1 mm apart. A ``sg13g2_nand3_1`` drives
+       156 fF over about 870 um into ``u_store.mem_addr[9]`` at 2.12 ns slew.
+     - high
+     - Open. We propose timing-driven global placement (it is off) and a
+       stronger last stage, then the loop's slack on the global route again.
+       Moving the arbitration towards one macro lengthens the grant's way
+       back to the windows (claim to tag +0.707 ns).
+     - global-route and sign-off setup of the loop, not run yet
+   * - M3
+     - The word multiplexer of the beat writes stays beside the return
+       buffer at the south edge, and the write-data flops now stand under the
+       pins on the north edge. Each bit crosses the die behind one
+       ``sg13g2_a22oi_1`` (1,378 um on average for port 0, round the staging
+       macro, and 984 um for port 1), with slews up to 2.63 ns against the
+       2.51 ns limit at ``u_store.mem_wdata[82]``. Setup has +1.18 ns.
+     - medium
+     - Open. We propose a maximum wire length in repair, so that buffers
+       rather than the multiplexer gate drive the crossing.
+     - slew and capacitance checks on the global route and at sign-off
+   * - M4
+     - The clock step of f6r logged a tap chosen by tree depth ("depth 8 of
+       15"), which the committed macro clock script cannot print. The
+       committed script chooses by arrival and aims 0.65 ns ahead of the
+       flops' mean. It has not run, so the 0.55 ns lead belongs to another
+       version.
+     - medium
+     - Open. The clock step of f6r is run again with the committed script,
+       and its lead and tap distances (243 to 481 um in f6r) are read.
+     - the clock step's log and the clock arrivals of that run
+   * - M5
+     - The port flops now stand next to the pins, so their data arrives early,
+       and a lead of 0.55 ns at slow (about 0.18 ns at fast) does not cover the
+       macro's hold time of 0.975 ns at slow. Hold into the SRAM pins still
+       rests on 193 hold buffers.
+     - low
+     - Open. We propose a lead of about 0.9 ns at slow. The paths into the
+       SRAM pins have 5.7 ns of setup slack, and the read path gains as well.
+     - hold at both corners and the count of hold buffers on SRAM pins
+   * - M6
+     - The four rows under each macro's halo take its port flops, their tie
+       cells, the hold buffers and the macro clock buffer. On the
+       global-routing database 48 port flops lie outside the 24 um that the
+       floorplan check allows, up to 49 um from their pins. The check reads
+       only the global placement, where f6r passes.
+     - low
+     - Open. We propose a wider strip or tie cells and hold buffers outside
+       it, and the port-flop rule on the routed database as well.
+     - floorplan check, run here on both databases of f6r
+   * - M7
+     - A sign-extended sample bit is one staging write-data flop driving five
+       macro pins. Such nets have more than three pins, so the port-flop move
+       and the check leave them out, and their flops stand up to 216 um from
+       the pins. The worst hold into an SRAM pin (``A_DIN[27]`` of the staging
+       macro) is on one of them.
+     - low
+     - Open. We propose moving these flops to the centre of their pins and
+       including them in the check.
+     - floorplan check
+   * - M8
+     - At least three scan chains end at port flops on the north edge
+       (``u_store.mem_addr[13]``, ``mem_wdata[26]`` and ``refill_data[35]``),
+       so their scan outputs cross the die to the pins at the south-west
+       corner. These wires hang on functional SRAM nets (411 fF on
+       ``mem_addr[13]``), and ``scan_out[1]`` has +0.383 ns under its 4.0 ns
+       output budget.
+     - medium
+     - Open. We propose ending each chain at a flop near its scan output
+       when the chains are stitched.
+     - global-route and sign-off setup of the scan outputs
+   * - M9
+     - The focal index and focal output pins (x = 331 to 849 um) lie under
+       the west half of the staging macro (x = 498 to 1,282 um), and the
+       point pipeline sits north of it. The partition's worst path is
+       ``fidx_delay[46]`` to ``u_points.s1_delay[46]`` at -0.066 ns, a
+       ``sg13g2_nor2_1`` driving 160 fF, and ``fout_data[61]`` leaves through
+       a ``sg13g2_buf_1`` that drives 234 fF round the macro (+0.505 ns).
+     - medium
+     - Open. We propose moving the staging macro east over its own
+       write-burst pins (x = 862 to 1,481 um) and measuring what the beat
+       path of port 1 then loses.
+     - global-route and sign-off setup of the focal ports
+
+The following were not read:
+
+- detailed routing, antenna repair and sign-off of f6r
+- the clock trunk from the pin at x = 890 um to the partition centre, which
+  passes the staging macro where Metal4 cannot cross, and the partition's skew
+- the 200 um pocket between the two fetched-burst macros, which is open only to
+  the south

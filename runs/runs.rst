@@ -231,4 +231,6 @@ runs). The pictures ``lbf_group_placed.png`` and ``lbf_top_placed.png`` are
 drawn by ``make image-group GROUP_RUN=f2`` and ``make image-top`` (KLayout,
 ``flow/common/image.py``) from runs f2 and t2; ``lbf_top_routed.png`` by ``make
 image-top-routed TOP_IMAGE_WORK=build/lbf_top_t8eco`` from the flow's final
-report of t8eco.
+report of t8eco. ``lbf_group_sram_nets_f5.png`` and ``lbf_group_sram_nets_f6r.png``
+show the flight lines of the SRAM nets on the global-routing databases of runs
+f5 and f6r, drawn by ``make image-flight-lines GROUP_RUN=f5`` and ``GROUP_RUN=f6r``.
