@@ -110,6 +110,46 @@ eco-group: group-views
 	$(GROUP_ECO_ORFS) do-6_report do-gds
 	cp $(GROUP_ECO_RESULTS)/6_1_fill.sdc $(GROUP_ECO_RESULTS)/6_final.sdc
 
+# ROUTED TIMING AGAINST SIGN-OFF
+# A routed run is timed with the parasitics that sign-off extracted from it, one corner a session,
+# and each corner's WNS and ten worst endpoints must match sign-off's own within 50 ps.
+SPEF_TIMING_RUN     ?= $(GROUP_ECO_FROM)
+SPEF_TIMING_ODB     ?= build/lbf_group/$(SPEF_TIMING_RUN)/results/ihp-sg13g2/lbf_group/base/6_final.odb
+SPEF_TIMING_SIGNOFF ?= build/signoff/lbf_group.$(SPEF_TIMING_RUN)
+SPEF_TIMING_WORK     = build/lbf_group/spef_timing/$(SPEF_TIMING_RUN)
+SPEF_CORNER_slow     = slow_1p08V_125C
+SPEF_CORNER_typ      = typ_1p20V_25C
+SPEF_CORNER_fast     = fast_1p32V_m40C
+
+.PHONY: spef-timing-group spef-timing-group-slow spef-timing-group-typ spef-timing-group-fast \
+  spef-timing-group-cases
+spef-timing-group: spef-timing-group-slow spef-timing-group-typ spef-timing-group-fast
+
+spef-timing-group-slow spef-timing-group-typ spef-timing-group-fast: spef-timing-group-%: group-views
+	@mkdir -p $(SPEF_TIMING_WORK)
+	@rm -f $(SPEF_TIMING_WORK)/$*.tsv
+	TIMING_LIBS="$(SIGNOFF_LIBS_$*)" TIMING_ODB=$(SPEF_TIMING_ODB) \
+	  TIMING_SPEF=$(SPEF_TIMING_SIGNOFF)/parasitics/$(SPEF_CORNER_$*).spef TIMING_SDC=constraints/lbf_group_func.sdc \
+	  TIMING_OUT=$(SPEF_TIMING_WORK)/$*.tsv timeout 1800 openroad -no_splash -threads 1 -exit flow/common/spef_timing.tcl \
+	  >$(SPEF_TIMING_WORK)/$*.log 2>&1 || { tail -20 $(SPEF_TIMING_WORK)/$*.log; exit 1; }
+	@python3 flow/common/compare_timing.py --flow $(SPEF_TIMING_WORK)/$*.tsv --corner $(SPEF_CORNER_$*) \
+	  --signoff $(SPEF_TIMING_SIGNOFF)/timing/func/$(SPEF_CORNER_$*)/sta.tsv >$(SPEF_TIMING_WORK)/$*.txt; \
+	  status=$$?; cat $(SPEF_TIMING_WORK)/$*.txt; exit $$status
+
+# The comparison must reject another corner's table and a table whose session did not finish.
+spef-timing-group-cases:
+	@test -f $(SPEF_TIMING_WORK)/slow.tsv || { echo "$(SPEF_TIMING_WORK)/slow.tsv is missing: run make spef-timing-group"; exit 1; }
+	@head -n -1 $(SPEF_TIMING_WORK)/slow.tsv >$(SPEF_TIMING_WORK)/unfinished.tsv
+	@for case in $(SPEF_TIMING_SIGNOFF)/timing/func/$(SPEF_CORNER_fast)/sta.tsv:$(SPEF_TIMING_WORK)/slow.tsv \
+	    $(SPEF_TIMING_SIGNOFF)/timing/func/$(SPEF_CORNER_slow)/sta.tsv:$(SPEF_TIMING_WORK)/unfinished.tsv; do \
+	  if python3 flow/common/compare_timing.py --signoff $${case%%:*} --flow $${case#*:} --corner case \
+	     >$(SPEF_TIMING_WORK)/case.txt 2>&1; then \
+	    echo "compare_timing passed the bad case $$case"; exit 1; \
+	  elif grep -q "^FAIL" $(SPEF_TIMING_WORK)/case.txt; then \
+	    echo "compare_timing rejects $$case:"; grep "^FAIL" $(SPEF_TIMING_WORK)/case.txt | head -3 | sed 's/^/  /'; \
+	  else echo "compare_timing did not run on $$case"; cat $(SPEF_TIMING_WORK)/case.txt; exit 1; fi; \
+	done
+
 # CHECKS ON THE PLACED PARTITION
 # The checks read the database that gp-group left and do not rebuild it.
 .PHONY: placed-group
