@@ -110,6 +110,41 @@ eco-group: group-views
 	$(GROUP_ECO_ORFS) do-6_report do-gds
 	cp $(GROUP_ECO_RESULTS)/6_1_fill.sdc $(GROUP_ECO_RESULTS)/6_final.sdc
 
+# ECO ROUNDS ON ROUTED PARASITICS
+# Each round edits and repairs a routed run with its extracted parasitics, times what it changed
+# on an incremental global route and repairs again, routes the changes in detail to no marker,
+# repairs antennas, fills and extracts. Rounds go on while they improve, up to ECO_ROUNDS. The
+# first round reads sign-off's parasitics of the source run, later rounds the flow's extraction.
+ECO_FROM          ?= f5
+ECO_RUN           ?= f5eco
+ECO_ROUNDS        ?= 2
+ECO_SOURCE         = build/lbf_group/$(ECO_FROM)/results/ihp-sg13g2/lbf_group/base
+ECO_SOURCE_SPEF   ?= build/signoff/lbf_group.$(ECO_FROM)/parasitics
+# The two router markers that run f5 left, on nets that cross the macro rows.
+ECO_REROUTE       ?= net8831 net8970
+ECO_WORK           = build/lbf_group/$(ECO_RUN)
+ECO_RESULTS        = $(ECO_WORK)/results/ihp-sg13g2/lbf_group/base
+ECO_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(GROUP_CONFIG) \
+                     WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) $(GROUP_FLAGS)
+
+.PHONY: eco-round-group
+eco-round-group: group-views
+	@for file in $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE_SPEF)/slow_1p08V_125C.spef \
+	    $(ECO_SOURCE_SPEF)/fast_1p32V_m40C.spef $(ECO_SOURCE_SPEF)/typ_1p20V_25C.spef; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	cp $(addprefix $(ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) $(ECO_RESULTS)/
+	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SOURCE_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
+	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_REPAIR_PASSES=2 ECO_REROUTE_NETS="$(ECO_REROUTE)" \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
+	  ECO_MAX_WIRE_LENGTH=1000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS="slow fast typ"
+	grep -q "^ECO ROUNDS FINISHED" $(ECO_WORK)/logs/ihp-sg13g2/lbf_group/base/6_0_eco.log
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
 # ROUTED TIMING AGAINST SIGN-OFF
 # A routed run is timed with the parasitics that sign-off extracted from it, one corner a session,
 # and each corner's WNS and ten worst endpoints must match sign-off's own within 50 ps.

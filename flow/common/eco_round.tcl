@@ -1,0 +1,684 @@
+# INPUTS
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::lbf_spef_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set ::lbf_cap_scales [dict create slow 1.12 typ 1.0 fast 0.88]
+set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
+file mkdir $::lbf_work
+
+proc lbf_read_parasitics {folder} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $folder/[dict get $::lbf_spef_names $corner].spef
+  }
+}
+
+# The port budgets ask for arrivals, so the parasitics are read before the SDC and again after it.
+lbf_read_parasitics $::env(ECO_SPEF_DIR)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+lbf_read_parasitics $::env(ECO_SPEF_DIR)
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair_cells.tcl]
+
+# Estimates take the layer values of the platform, scaled at each corner as sign-off scales its
+# extracted capacitance, so that an estimated net and an extracted one are alike.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $stream] \n] {
+  if { ![regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads] } {
+    continue
+  }
+  foreach corner $::env(CORNERS) {
+    set_layer_rc -corner $corner -layer $layer -resistance $ohms \
+      -capacitance [expr { $farads * [dict get $::lbf_cap_scales $corner] }]
+  }
+}
+close $stream
+
+# ROUTING SETTINGS
+remove_fillers
+source [file join [file dirname [info script]] route_pre.tcl]
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# REPORTS
+proc lbf_clock_slew {} {
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $worst } { set worst $slew }
+  }
+  return $worst
+}
+
+proc lbf_fanout_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } { continue }
+    set loads 0
+    foreach bterm [$net getBTerms] { incr loads [expr { [$bterm getIoType] eq "OUTPUT" }] }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } { incr loads }
+    }
+    incr count [expr { $loads > 8 }]
+  }
+  return $count
+}
+
+proc lbf_report {stage} {
+  set line "ECO $stage:"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    append line [format " %s setup %.3f hold %.3f," $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  append line " slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  append line " fanout [lbf_fanout_nets] clock-pin slew [format %.3f [lbf_clock_slew]]"
+  puts $line
+  report_tns -digits 3
+  return $line
+}
+
+# SNAPSHOT
+proc lbf_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+proc lbf_snapshot {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } { dict set nets [$net getName] [lbf_net_pins $net] }
+  }
+  return [list $insts $nets]
+}
+
+# Nets whose pins changed, appeared or moved since the snapshot.
+proc lbf_touched {snapshot} {
+  lassign $snapshot insts nets
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $insts $name] && [dict get $insts $name] eq $now } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] 1 }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } { continue }
+    set name [$net getName]
+    if { ![dict exists $nets $name] || [dict get $nets $name] ne [lbf_net_pins $net] } { dict set touched $name 1 }
+  }
+  return [dict keys $touched]
+}
+
+proc lbf_clear_routes {names} {
+  set cleared 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] } { continue }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  }
+  return $cleared
+}
+
+# LEGALIZATION
+# Cells that kept their master and place are locked, so only new and resized cells move. The
+# padding of the routing settings serves legalization only, because the placement check reads it
+# too and would flag cells that earlier repairs placed without it.
+proc lbf_legalize {snapshot} {
+  set insts [lindex $snapshot 0]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts $name] } { continue }
+    if { [lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName] } { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  lbf_unpad
+  check_placement -verbose
+}
+
+proc lbf_unpad {} {
+  set_placement_padding -global -left 0 -right 0
+  foreach master $::lbf_padded_masters {
+    if { [[ord::get_db] findMaster $master] ne "NULL" } {
+      set_placement_padding -masters $master -left 0 -right 0
+    }
+  }
+}
+
+# Every net without a wire must have guides for the detailed router.
+proc lbf_check_guides {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { ![llength [$net getGuides]] } { lappend missing [$net getName] }
+  }
+  return $missing
+}
+
+proc lbf_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# CLOCK SINKS ON TRUNK NETS
+# A register that the tree builder left on a net above the leaves sees the trunk's wire at its
+# clock pin (520 ps at typical in run f5, a trunk that runs around an SRAM). It moves to the
+# nearest leaf net below that trunk that has room, so its latency becomes that of a leaf register.
+proc lbf_move_trunk_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew < $::env(ECO_CLOCK_PIN_SLEW) } { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || [string match *lgcp* [$master getName]] } { continue }
+    set trunk [$iterm getNet]
+    if { [string match *leaf* [$trunk getName]] } {
+      dict set ::lbf_slow_leaves [$trunk getName] 1
+      continue
+    }
+    set leaves {}
+    foreach load [$trunk getITerms] {
+      if { [$load isOutputSignal] || ![string match clkbuf_leaf_* [[$load getInst] getName]] } { continue }
+      set leaf [[[$load getInst] findITerm X] getNet]
+      if { [llength [$leaf getITerms]] <= 8 } { lappend leaves $leaf }
+    }
+    if { ![llength $leaves] } {
+      puts "Clock sink [[$iterm getInst] getName] on [$trunk getName] has no leaf net with room"
+      dict set ::lbf_slow_leaves [$trunk getName] 1
+      continue
+    }
+    lassign [lbf_centre $iterm] x y
+    set nearest ""
+    foreach leaf $leaves {
+      foreach load [$leaf getITerms] {
+        if { [$load isOutputSignal] } {
+          lassign [lbf_centre $load] leaf_x leaf_y
+          set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        }
+      }
+      if { $nearest eq "" || $distance < $best } {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    puts "Clock sink [[$iterm getInst] getName] moves from [$trunk getName] to [$nearest getName]"
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved
+  }
+  puts "Clock sinks moved off trunk nets: $moved"
+}
+
+# CLOCK FANOUT
+# A clock buffer that drives more than 8 loads breaks the kit's fanout limit, which holds on
+# clocks too, and a leaf net whose sinks see too much slew has too much wire for one buffer. The
+# buffer is cloned beside itself on the same input and the loads are split by position, so both
+# halves keep the branch's depth.
+set ::lbf_slow_leaves [dict create]
+proc lbf_split_clock_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach root [$block getInsts] {
+    if { ![string match clkbuf_* [$root getName]] } { continue }
+    set net [[$root findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } { lappend loads $iterm }
+    }
+    if { [llength $loads] <= 8 && !([dict exists $::lbf_slow_leaves [$net getName]] && [llength $loads] > 1) } {
+      continue
+    }
+    if { [$block findInst [$root getName]_split] ne "NULL" } { continue }
+    set clone [odb::dbInst_create $block [$root getMaster] [$root getName]_split]
+    set clone_net [odb::dbNet_create $block [$net getName]_split]
+    $clone_net setSigType [$net getSigType]
+    if { [$net getNonDefaultRule] ne "NULL" } { $clone_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$clone findITerm A] connect [[$root findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    lassign [$root getLocation] root_x root_y
+    $clone setOrient [$root getOrient]
+    $clone setLocation $root_x $root_y
+    $clone setPlacementStatus PLACED
+
+    set xs [lmap load $loads { lindex [lbf_centre $load] 0 }]
+    set ys [lmap load $loads { lindex [lbf_centre $load] 1 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set ranked [lsort -integer -index 0 [lmap load $loads { list [lindex [lbf_centre $load] $axis] $load }]]
+    foreach entry [lrange $ranked [expr { [llength $ranked] / 2 }] end] {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $clone_net
+    }
+    puts "Clock net [$net getName] split: [llength $loads] loads over [$root getName] and [$clone getName]"
+    incr split
+  }
+  puts "Clock nets split for fanout: $split"
+}
+
+# PORT BUFFERS
+# An input port that meets logic directly gets its own buffer beside the pin. Outputs are only
+# listed: a buffer on the net would put every internal load behind it too.
+proc lbf_meets_logic {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master getType] eq "CORE_ANTENNACELL" } { continue }
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if { $cell eq "" || ![$cell is_buffer] } { return 1 }
+  }
+  return 0
+}
+
+proc lbf_buffer_ports {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk" || ![lbf_meets_logic $net] } { continue }
+    if { [$bterm getIoType] ne "INPUT" } {
+      puts "Output port [$bterm getName] meets logic without a buffer"
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -location [list $x $y] -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    incr buffered
+  }
+  puts "Input ports buffered: $buffered"
+}
+
+# DIODES ON LONG NETS
+# A long net gets repeaters, not diodes. Diodes of nets that span more than the wire length bound
+# are removed here, so that repair_design splits those nets and the antenna rounds see the pieces.
+proc lbf_drop_long_diodes {} {
+  set block [ord::get_db_block]
+  set limit [expr { $::env(ECO_MAX_WIRE_LENGTH) * [$block getDbUnitsPerMicron] }]
+  set removed 0
+  set nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] eq "CLOCK" } { continue }
+    set diodes {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } {
+        lappend diodes $inst
+        continue
+      }
+      lassign [lbf_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if { ![llength $diodes] || [llength $xs] < 2 } { continue }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $limit } { continue }
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+    incr removed [llength $diodes]
+    incr nets
+  }
+  puts "Diodes removed from long nets: $removed on $nets nets"
+}
+
+# MACRO PIN BUFFERS
+# An SRAM output over its capacitance or slew limit gets a strong buffer just below the macro,
+# in front of the pin, since the SRAM pins all lie on its south edge.
+proc lbf_buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if { [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal] } { lappend names $name }
+  }
+  set buffered 0
+  foreach name [lsort -unique $names] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    if { [$pin_box yMin] - [$macro_box yMin] > $dbu } {
+      puts "Macro pin $name is not on the south edge and keeps its wire"
+      continue
+    }
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+    set y [expr { [$macro_box yMin] / double($dbu) - 3.0 }]
+    incr buffered
+    insert_buffer -net [get_nets -of_objects [get_pins $name]] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name macro_buffer_eco_$buffered
+  }
+  puts "Macro outputs buffered: $buffered"
+}
+
+# DETAILED ROUTING
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched;
+# that net's wire is destroyed and the router runs again. Markers that the router leaves are not
+# accepted: the nets in them lose their wires and are routed afresh, up to three times.
+proc lbf_marker_nets {report} {
+  if { ![file exists $report] } { return {} }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+    if { $name ni {VDD VSS} } { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
+
+proc lbf_marker_count {report} {
+  if { ![file exists $report] } { return 0 }
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc lbf_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
+      if { $attempt > 4 || ![string match *DRT-1231* $message] } { error $message }
+      set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+      set names {}
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } { lappend names [[$iterm getNet] getName] }
+      }
+      if { ![lbf_clear_routes $names] } { error $message }
+      puts "DRT-1231: wires of [llength $names] nets destroyed"
+      global_route -allow_congestion -congestion_iterations 30
+      continue
+    }
+    set markers [lbf_marker_count $report]
+    puts "Detailed routing attempt $attempt: $markers markers"
+    if { $markers == 0 } { return }
+    if { $attempt > 3 } { utl::error FLW 951 "detailed routing left $markers markers after $attempt attempts" }
+    set names [lbf_marker_nets $report]
+    puts "Nets in markers, routed afresh: $names"
+    lbf_clear_routes $names
+    global_route -allow_congestion -congestion_iterations 30
+  }
+}
+
+# ANTENNA ROUNDS
+# The antenna repair reroutes its diodes with the global router, which stops on nets under
+# non-default rules (GRT-0183, run f4), so the rules are lifted for the repair and given back
+# before the router runs. Diodes dropped under a Metal2 rail connector are legalized again with
+# every other cell held (DPL-0010 otherwise stops the check after fill). Nets that gained a diode
+# or whose cells shifted lose their wires, and congested guides are made again unmarked, or the
+# router refuses them (DRT-0352).
+proc lbf_diodes_off_connectors {} {
+  set block [ord::get_db_block]
+  set connectors {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal2" } { continue }
+        lappend connectors [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } { continue }
+    set box [$inst getBBox]
+    foreach connector $connectors {
+      lassign $connector x0 y0 x1 y1
+      if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+        dict set moved $inst 1
+        break
+      }
+    }
+  }
+  puts "Diodes under supply connectors: [dict size $moved]"
+  if { [dict size $moved] == 0 } { return }
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  lbf_unpad
+}
+
+proc lbf_repair_antennas {} {
+  set block [ord::get_db_block]
+  set before [lbf_snapshot]
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule ne "NULL" } {
+      lappend ruled [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  repair_antennas
+  foreach pair $ruled {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  lbf_diodes_off_connectors
+
+  set touched [lbf_touched $before]
+  set cleared [lbf_clear_routes $touched]
+  puts "Antenna repair: [llength $touched] nets changed, $cleared wires destroyed"
+  global_route -allow_congestion -congestion_iterations 30
+  set unmarked 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if { ![$guide isCongested] } { continue }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr unmarked
+    }
+  }
+  puts "Congested guides made again: $unmarked"
+}
+
+# EXTRACTION
+# The kit's pattern rules at one nominal corner, as the flow's final report extracts, and a copy
+# for each corner with the capacitance unit scaled as sign-off scales it.
+proc lbf_extract {folder} {
+  file mkdir $folder
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $folder/nominal.spef
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::lbf_cap_scales $corner]
+    set in [open $folder/nominal.spef]
+    set out [open $folder/[dict get $::lbf_spef_names $corner].spef w]
+    while { [gets $in line] >= 0 } {
+      if { [regexp {^\*C_UNIT 1 PF} $line] } { set line "*C_UNIT $scale PF" }
+      puts $out $line
+    }
+    close $in
+    close $out
+  }
+  file delete $folder/nominal.spef
+}
+
+# ROUNDS
+set round_limit $::env(ECO_ROUNDS)
+set spef_dir $::env(ECO_SPEF_DIR)
+set previous ""
+set records {}
+set stamp [clock seconds]
+proc lbf_stage {name} {
+  set now [clock seconds]
+  puts [format "ECO TIME %s: %d min %02d s" $name [expr { ($now - $::stamp) / 60 }] [expr { ($now - $::stamp) % 60 }]]
+  set ::stamp $now
+}
+
+# Changed nets are routed globally in an incremental window, and every net without a wire must
+# have guides for the detailed router afterwards.
+proc lbf_route_changes {snapshot extra} {
+  set touched [lsort -unique [concat [lbf_touched $snapshot] $extra]]
+  set cleared [lbf_clear_routes $touched]
+  global_route -end_incremental
+  puts "Nets changed: [llength $touched], wires destroyed: $cleared"
+  set missing [lbf_check_guides]
+  if { [llength $missing] } {
+    puts "Nets without wire or guide after the incremental route: [llength $missing]; routed globally"
+    global_route -allow_congestion -congestion_iterations 30
+    set missing [lbf_check_guides]
+    if { [llength $missing] } { utl::error FLW 953 "[llength $missing] nets have neither wire nor guide" }
+  }
+}
+
+# Every net is estimated on its global route, and the nets that kept their wires since the
+# round's start read their extracted parasitics back, so only the changed ones are timed on the
+# estimate.
+proc lbf_estimate {snapshot extra spef_dir list} {
+  set touched [lsort -unique [concat [lbf_touched $snapshot] $extra]]
+  set stream [open $list w]
+  puts $stream [join $touched \n]
+  close $stream
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    set name [dict get $::lbf_spef_names $corner]
+    puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $spef_dir/$name.spef --nets $list \
+      --out $::lbf_work/kept_$name.spef]
+    read_spef -corner $corner $::lbf_work/kept_$name.spef
+    file delete $::lbf_work/kept_$name.spef
+  }
+  puts "Nets on their global route: [llength $touched]"
+}
+
+for {set round 1} {$round <= $round_limit} {incr round} {
+  lappend records [lbf_report "round $round, start"]
+  lbf_stage "round $round reading"
+  set round_start [lbf_snapshot]
+
+  # EDITS ON THE ROUTED DATABASE
+  global_route -start_incremental
+  lbf_move_trunk_sinks
+  lbf_split_clock_nets
+  lbf_buffer_ports
+  lbf_drop_long_diodes
+  lbf_buffer_macro_outputs
+  set reroute {}
+  if { $round == 1 } {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
+      lappend reroute $name
+    }
+  }
+  lbf_legalize $round_start
+  lbf_route_changes $round_start $reroute
+  lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
+  lappend records [lbf_report "round $round, edits on their global route"]
+  lbf_stage "round $round edits"
+
+  # REPAIR
+  # The repairs time the nets they change on placement estimates, never as bare pins, and the
+  # changes are then routed globally and timed on that route before the next pass. Routed wires
+  # here carry more than their global route (458 fF against 283 fF estimated on one refill net of
+  # run f5), so the repairs keep margins.
+  for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+    est::set_parasitics_src placement
+    global_route -start_incremental
+    set before [lbf_snapshot]
+    repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
+      -cap_margin $::env(ECO_CAP_MARGIN)
+    lappend records [lbf_report "round $round pass $pass, repair_design"]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    lappend records [lbf_report "round $round pass $pass, setup repair"]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    lappend records [lbf_report "round $round pass $pass, hold repair"]
+    lbf_legalize $before
+    lbf_route_changes $before {}
+    lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_$pass.txt
+    lappend records [lbf_report "round $round pass $pass, on the global route"]
+    lbf_stage "round $round repair pass $pass"
+  }
+  write_db $::lbf_work/round_${round}_placed.odb
+
+  # ROUTING
+  lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+  lbf_stage "round $round detailed route"
+  for {set pass 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_${round}_$pass.log]} {incr pass} {
+    if { $pass > 3 } { utl::error FLW 954 "antenna violations left after three rounds of repair" }
+    lbf_repair_antennas
+    lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_${round}_antenna_$pass.rpt
+    lbf_stage "round $round antenna pass $pass"
+  }
+
+  # FILL
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
+  write_db $::lbf_work/round_$round.odb
+  lbf_stage "round $round fill"
+
+  # EXTRACTED TIMING
+  set spef_dir $::lbf_work/round_$round
+  lbf_extract $spef_dir
+  lbf_read_parasitics $spef_dir
+  set result [lbf_report "round $round, extracted"]
+  lappend records $result
+  lbf_stage "round $round extraction"
+
+  regexp {slow setup (\S+) hold (\S+),} $result -> setup hold
+  set worst_hold 0
+  foreach {match value} [regexp -all -inline {hold (\S+),} $result] { set worst_hold [expr { min($worst_hold, $value) }] }
+  regexp {slew (\d+) capacitance (\d+) fanout (\d+)} $result -> slews caps fanouts
+  set electrical [expr { $slews + $caps + $fanouts }]
+  puts "Round $round result: setup $setup ns, worst hold $worst_hold ns, $electrical electrical misses"
+  if { $setup >= 0 && $worst_hold >= 0 && $electrical == 0 } { break }
+  if { $previous ne "" && $setup <= [lindex $previous 0] && $worst_hold <= [lindex $previous 1] } {
+    puts "Round $round did not improve on the round before it: rounds end"
+    break
+  }
+  set previous [list $setup $worst_hold]
+  remove_fillers
+}
+
+puts "ECO SUMMARY"
+foreach line $records { puts "  $line" }
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO ROUNDS FINISHED"
