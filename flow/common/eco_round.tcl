@@ -9,9 +9,12 @@ set ::lbf_cap_scales [dict create slow 1.12 typ 1.0 fast 0.88]
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
 
+# Extracted nets are read reduced. The resizer estimates again every net that has no reduced
+# model, even one it leaves alone, and so had replaced the 358 fF of the SRAM's last clock stage
+# with a placement estimate and met hold there that the global route then missed (run f5eco).
 proc lbf_read_parasitics {folder} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $folder/[dict get $::lbf_spef_names $corner].spef
+    read_spef -reduce -corner $corner $folder/[dict get $::lbf_spef_names $corner].spef
   }
 }
 
@@ -580,7 +583,7 @@ proc lbf_estimate {snapshot extra spef_dir list} {
     set name [dict get $::lbf_spef_names $corner]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $spef_dir/$name.spef --nets $list \
       --out $::lbf_work/kept_$name.spef]
-    read_spef -corner $corner $::lbf_work/kept_$name.spef
+    read_spef -reduce -corner $corner $::lbf_work/kept_$name.spef
     file delete $::lbf_work/kept_$name.spef
   }
   puts "Nets on their global route: [llength $touched]"
@@ -617,18 +620,23 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   # changes are then routed globally and timed on that route before the next pass. Routed wires
   # here carry more than their global route (458 fF against 283 fF estimated on one refill net of
   # run f5), so the repairs keep margins.
+  # The setup repair's rebuffering stopped on a net whose loaded route misses a pin (GRT-0703,
+  # run f5eco), so it runs again without buffering if it stops.
   for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
     est::set_parasitics_src placement
-    global_route -start_incremental
     set before [lbf_snapshot]
     repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
       -cap_margin $::env(ECO_CAP_MARGIN)
     lappend records [lbf_report "round $round pass $pass, repair_design"]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
+      puts "Setup repair stopped ($message); it runs again without buffering"
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+    }
     lappend records [lbf_report "round $round pass $pass, setup repair"]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     lappend records [lbf_report "round $round pass $pass, hold repair"]
     lbf_legalize $before
+    global_route -start_incremental
     lbf_route_changes $before {}
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_$pass.txt
     lappend records [lbf_report "round $round pass $pass, on the global route"]
