@@ -124,24 +124,31 @@ ECO_SOURCE_SPEF   ?= build/signoff/lbf_group.$(ECO_FROM)/parasitics
 ECO_REROUTE       ?= net8831 net8970
 ECO_WORK           = build/lbf_group/$(ECO_RUN)
 ECO_RESULTS        = $(ECO_WORK)/results/ihp-sg13g2/lbf_group/base
+# ECO_RESUME=N goes on after round N of the same run, from its database and extraction.
+ECO_RESUME        ?=
+ECO_START_ODB      = $(if $(ECO_RESUME),$(ECO_RESULTS)/eco_rounds/round_$(ECO_RESUME).odb,$(ECO_SOURCE)/6_final.odb)
+ECO_START_SPEF     = $(if $(ECO_RESUME),$(ECO_RESULTS)/eco_rounds/round_$(ECO_RESUME),$(ECO_SOURCE_SPEF))
+ECO_FIRST_ROUND    = $(if $(ECO_RESUME),$(shell echo $$(($(ECO_RESUME) + 1))),1)
 ECO_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(GROUP_CONFIG) \
                      WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) $(GROUP_FLAGS)
 
 .PHONY: eco-round-group
 eco-round-group: group-views
-	@for file in $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE_SPEF)/slow_1p08V_125C.spef \
-	    $(ECO_SOURCE_SPEF)/fast_1p32V_m40C.spef $(ECO_SOURCE_SPEF)/typ_1p20V_25C.spef; do \
+	@for file in $(ECO_START_ODB) $(ECO_SOURCE)/1_2_yosys.v $(ECO_START_SPEF)/slow_1p08V_125C.spef \
+	    $(ECO_START_SPEF)/fast_1p32V_m40C.spef $(ECO_START_SPEF)/typ_1p20V_25C.spef; do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	cp $(addprefix $(ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) $(ECO_RESULTS)/
-	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SOURCE_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
-	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_REPAIR_PASSES=2 ECO_REROUTE_NETS="$(ECO_REROUTE)" \
+	ECO_ODB=$(ECO_START_ODB) ECO_SPEF_DIR=$(ECO_START_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
+	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) ECO_REPAIR_PASSES=2 \
+	  ECO_REROUTE_NETS="$(if $(ECO_RESUME),,$(ECO_REROUTE))" \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
 	  ECO_MAX_WIRE_LENGTH=1000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS="slow fast typ"
-	grep -q "^ECO ROUNDS FINISHED" $(ECO_WORK)/logs/ihp-sg13g2/lbf_group/base/6_0_eco.log
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_FIRST_ROUND) \
+	  CORNERS="slow fast typ"
+	grep -q "^ECO ROUNDS FINISHED" $(ECO_WORK)/logs/ihp-sg13g2/lbf_group/base/6_0_eco_$(ECO_FIRST_ROUND).log
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
@@ -151,6 +158,8 @@ eco-round-group: group-views
 SPEF_TIMING_RUN     ?= $(GROUP_ECO_FROM)
 SPEF_TIMING_ODB     ?= build/lbf_group/$(SPEF_TIMING_RUN)/results/ihp-sg13g2/lbf_group/base/6_final.odb
 SPEF_TIMING_SIGNOFF ?= build/signoff/lbf_group.$(SPEF_TIMING_RUN)
+# The parasitics default to sign-off's own; an ECO run's own extraction can be compared instead.
+SPEF_TIMING_PARASITICS ?= $(SPEF_TIMING_SIGNOFF)/parasitics
 SPEF_TIMING_WORK     = build/lbf_group/spef_timing/$(SPEF_TIMING_RUN)
 SPEF_CORNER_slow     = slow_1p08V_125C
 SPEF_CORNER_typ      = typ_1p20V_25C
@@ -164,7 +173,7 @@ spef-timing-group-slow spef-timing-group-typ spef-timing-group-fast: spef-timing
 	@mkdir -p $(SPEF_TIMING_WORK)
 	@rm -f $(SPEF_TIMING_WORK)/$*.tsv
 	TIMING_LIBS="$(SIGNOFF_LIBS_$*)" TIMING_ODB=$(SPEF_TIMING_ODB) \
-	  TIMING_SPEF=$(SPEF_TIMING_SIGNOFF)/parasitics/$(SPEF_CORNER_$*).spef TIMING_SDC=constraints/lbf_group_func.sdc \
+	  TIMING_SPEF=$(SPEF_TIMING_PARASITICS)/$(SPEF_CORNER_$*).spef TIMING_SDC=constraints/lbf_group_func.sdc \
 	  TIMING_OUT=$(SPEF_TIMING_WORK)/$*.tsv timeout 1800 openroad -no_splash -threads 1 -exit flow/common/spef_timing.tcl \
 	  >$(SPEF_TIMING_WORK)/$*.log 2>&1 || { tail -20 $(SPEF_TIMING_WORK)/$*.log; exit 1; }
 	@python3 flow/common/compare_timing.py --flow $(SPEF_TIMING_WORK)/$*.tsv --corner $(SPEF_CORNER_$*) \
