@@ -9,9 +9,8 @@ set ::lbf_cap_scales [dict create slow 1.12 typ 1.0 fast 0.88]
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
 
-# Extracted nets are read reduced. The resizer estimates again every net that has no reduced
-# model, even one it leaves alone, and so had replaced the 358 fF of the SRAM's last clock stage
-# with a placement estimate and met hold there that the global route then missed (run f5eco).
+# Extracted nets are read reduced. The resizer estimates a net again wherever it finds no reduced
+# model, and would replace the extraction of a net that it did not change.
 proc lbf_read_parasitics {folder} {
   foreach corner $::env(CORNERS) {
     read_spef -reduce -corner $corner $folder/[dict get $::lbf_spef_names $corner].spef
@@ -288,8 +287,9 @@ proc lbf_split_clock_nets {} {
 }
 
 # PORT BUFFERS
-# An input port that meets logic directly gets its own buffer beside the pin. Outputs are only
-# listed: a buffer on the net would put every internal load behind it too.
+# A port that meets logic directly gets its own buffer beside the pin. An output's buffer drives
+# the port alone, since a buffer on the whole net would put every internal load behind it too
+# (scan_out[7] in run f4eco).
 proc lbf_meets_logic {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -306,18 +306,26 @@ proc lbf_buffer_ports {} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { $net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk" || ![lbf_meets_logic $net] } { continue }
-    if { [$bterm getIoType] ne "INPUT" } {
-      puts "Output port [$bterm getName] meets logic without a buffer"
+    set box [$bterm getBBox]
+    set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+      set port_net [odb::dbNet_create $block ${name}_net]
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+      $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      $buffer setPlacementStatus PLACED
+      incr buffered
       continue
     }
-    set box [$bterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
-      -location [list $x $y] -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+      -location [list $x $y] -buffer_name $name
     incr buffered
   }
-  puts "Input ports buffered: $buffered"
+  puts "Ports buffered: $buffered"
 }
 
 # DIODES ON LONG NETS
@@ -572,80 +580,123 @@ proc lbf_route_changes {snapshot extra} {
 
 # Every net is estimated on its global route, and the nets that kept their wires since the
 # round's start read their extracted parasitics back, so only the changed ones are timed on the
-# estimate.
+# estimate. The estimate leaves a net out where its route misses a pin (EST-0350), which left
+# most changed nets bare in run f5eco, so those nets take a placement estimate instead.
 proc lbf_estimate {snapshot extra spef_dir list} {
   set touched [lsort -unique [concat [lbf_touched $snapshot] $extra]]
   set stream [open $list w]
   puts $stream [join $touched \n]
   close $stream
+  estimate_parasitics -placement -spef_file $::lbf_work/placement.spef
   estimate_parasitics -global_routing
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set bare [dict create]
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if { $name eq "" || [string match Found* $name] } { continue }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if { $bterm ne "NULL" } {
+      if { [$bterm getNet] ne "NULL" } { dict set bare [string map {\\ {}} [[$bterm getNet] getName]] 1 }
+      continue
+    }
+    set pin [lindex [get_pins -quiet $name] 0]
+    if { $pin eq "" } {
+      puts "Driver $name in the annotation report is not in the design"
+      continue
+    }
+    set net [$pin net]
+    if { $net ne "NULL" } { dict set bare [get_full_name $net] 1 }
+  }
+  set stream [open $list.bare w]
+  puts $stream [join [dict keys $bare] \n]
+  close $stream
+
+  # A second read_spef at a corner replaces the first one's nets, so the extracted nets and the
+  # placement estimates go into one file.
   foreach corner $::env(CORNERS) {
     set name [dict get $::lbf_spef_names $corner]
+    puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $::lbf_work/placement_$corner.spef \
+      --nets $list.bare --keep --out $::lbf_work/bare_$name.spef]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $spef_dir/$name.spef --nets $list \
-      --out $::lbf_work/kept_$name.spef]
+      --add $::lbf_work/bare_$name.spef --out $::lbf_work/kept_$name.spef]
     read_spef -reduce -corner $corner $::lbf_work/kept_$name.spef
-    file delete $::lbf_work/kept_$name.spef
+    file delete $::lbf_work/kept_$name.spef $::lbf_work/bare_$name.spef $::lbf_work/placement_$corner.spef
   }
-  puts "Nets on their global route: [llength $touched]"
+  set plain_touched [lmap name $touched { string map {\\ {}} $name }]
+  set placed [llength [lmap name [dict keys $bare] { if { $name in $plain_touched } { set name } else { continue } }]]
+  puts "Changed nets: [llength $touched], on a placement estimate for want of a global route: $placed,\
+    other nets without a global route: [expr { [dict size $bare] - $placed }]"
 }
 
-for {set round 1} {$round <= $round_limit} {incr round} {
-  lappend records [lbf_report "round $round, start"]
-  lbf_stage "round $round reading"
-  set round_start [lbf_snapshot]
+set first_round $::env(ECO_FIRST_ROUND)
+# ECO_ROUTE_ONLY=1 takes ECO_ODB as the database that a round wrote before its routing, and the
+# first round goes on from its routing.
+set route_only [expr { [info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY) }]
+for {set round $first_round} {$round < $first_round + $round_limit} {incr round} {
+  if { $route_only && $round == $first_round } {
+    lbf_stage "round $round reading its placed database"
+  } else {
+    lappend records [lbf_report "round $round, start"]
+    lbf_stage "round $round reading"
+    set round_start [lbf_snapshot]
 
-  # EDITS ON THE ROUTED DATABASE
-  global_route -start_incremental
-  lbf_move_trunk_sinks
-  lbf_split_clock_nets
-  lbf_buffer_ports
-  lbf_drop_long_diodes
-  lbf_buffer_macro_outputs
-  set reroute {}
-  if { $round == 1 } {
-    foreach name $::env(ECO_REROUTE_NETS) {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
-      lappend reroute $name
-    }
-  }
-  lbf_legalize $round_start
-  lbf_route_changes $round_start $reroute
-  lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
-  lappend records [lbf_report "round $round, edits on their global route"]
-  lbf_stage "round $round edits"
-
-  # REPAIR
-  # The repairs time the nets they change on placement estimates, never as bare pins, and the
-  # changes are then routed globally and timed on that route before the next pass. Routed wires
-  # here carry more than their global route (458 fF against 283 fF estimated on one refill net of
-  # run f5), so the repairs keep margins.
-  # The setup repair's rebuffering stopped on a net whose loaded route misses a pin (GRT-0703,
-  # run f5eco), so it runs again without buffering if it stops.
-  for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
-    est::set_parasitics_src placement
-    set before [lbf_snapshot]
-    repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
-      -cap_margin $::env(ECO_CAP_MARGIN)
-    lappend records [lbf_report "round $round pass $pass, repair_design"]
-    if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
-      puts "Setup repair stopped ($message); it runs again without buffering"
-      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
-    }
-    lappend records [lbf_report "round $round pass $pass, setup repair"]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    lappend records [lbf_report "round $round pass $pass, hold repair"]
-    lbf_legalize $before
+    # EDITS ON THE ROUTED DATABASE
     global_route -start_incremental
-    lbf_route_changes $before {}
-    lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_$pass.txt
-    lappend records [lbf_report "round $round pass $pass, on the global route"]
-    lbf_stage "round $round repair pass $pass"
+    lbf_move_trunk_sinks
+    lbf_split_clock_nets
+    lbf_buffer_ports
+    lbf_drop_long_diodes
+    lbf_buffer_macro_outputs
+    set reroute {}
+    if { $round == $first_round } {
+      foreach name $::env(ECO_REROUTE_NETS) {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
+        lappend reroute $name
+      }
+    }
+    lbf_legalize $round_start
+    lbf_route_changes $round_start $reroute
+    lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
+    lappend records [lbf_report "round $round, edits on their global route"]
+    lbf_stage "round $round edits"
+
+    # REPAIR
+    # The repairs time the nets they change on placement estimates, never as bare pins, and the
+    # changes are then routed globally and timed on that route before the next pass. Routed wires
+    # here carry more than their global route (458 fF against 283 fF estimated on one refill net of
+    # run f5), so the repairs keep margins.
+    # The setup repair's rebuffering stopped on a net whose loaded route misses a pin (GRT-0703,
+    # run f5eco), so it runs again without buffering if it stops.
+    for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
+      est::set_parasitics_src placement
+      set before [lbf_snapshot]
+      repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
+        -cap_margin $::env(ECO_CAP_MARGIN)
+      lappend records [lbf_report "round $round pass $pass, repair_design"]
+      if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
+        puts "Setup repair stopped ($message); it runs again without buffering"
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+      }
+      lappend records [lbf_report "round $round pass $pass, setup repair"]
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+      lappend records [lbf_report "round $round pass $pass, hold repair"]
+      lbf_legalize $before
+      global_route -start_incremental
+      lbf_route_changes $before {}
+      lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_$pass.txt
+      lappend records [lbf_report "round $round pass $pass, on the global route"]
+      lbf_stage "round $round repair pass $pass"
+    }
+    write_db $::lbf_work/round_${round}_placed.odb
   }
-  write_db $::lbf_work/round_${round}_placed.odb
 
   # ROUTING
   lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+  write_db $::lbf_work/round_${round}_routed.odb
   lbf_stage "round $round detailed route"
   for {set pass 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_${round}_$pass.log]} {incr pass} {
     if { $pass > 3 } { utl::error FLW 954 "antenna violations left after three rounds of repair" }
