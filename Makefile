@@ -125,13 +125,18 @@ ECO_REROUTE       ?= net8831 net8970
 ECO_WORK           = build/lbf_group/$(ECO_RUN)
 ECO_RESULTS        = $(ECO_WORK)/results/ihp-sg13g2/lbf_group/base
 # ECO_RESUME=N goes on after round N of the same run, from its database and extraction.
-# ECO_ROUTE_FROM=N goes on with round N from its routing, from the database written before it.
+# ECO_ROUTE_FROM=N goes on with round N from its routing, from the database written before it,
+# and ECO_ANTENNA_FROM=N from its antenna rounds, from the database written after its routing.
 ECO_RESUME        ?=
 ECO_ROUTE_FROM    ?=
+ECO_ANTENNA_FROM  ?=
+ECO_PICK_UP        = $(ECO_ROUTE_FROM)$(ECO_ANTENNA_FROM)
+ECO_START          = $(if $(ECO_ROUTE_FROM),route,$(if $(ECO_ANTENNA_FROM),antenna,edits))
 ECO_START_ODB      = $(if $(ECO_ROUTE_FROM),$(ECO_RESULTS)/eco_rounds/round_$(ECO_ROUTE_FROM)_placed.odb,$(if \
-                     $(ECO_RESUME),$(ECO_RESULTS)/eco_rounds/round_$(ECO_RESUME).odb,$(ECO_SOURCE)/6_final.odb))
+                     $(ECO_ANTENNA_FROM),$(ECO_RESULTS)/eco_rounds/round_$(ECO_ANTENNA_FROM)_routed.odb,$(if \
+                     $(ECO_RESUME),$(ECO_RESULTS)/eco_rounds/round_$(ECO_RESUME).odb,$(ECO_SOURCE)/6_final.odb)))
 ECO_START_SPEF     = $(if $(ECO_RESUME),$(ECO_RESULTS)/eco_rounds/round_$(ECO_RESUME),$(ECO_SOURCE_SPEF))
-ECO_FIRST_ROUND    = $(if $(ECO_ROUTE_FROM),$(ECO_ROUTE_FROM),$(if $(ECO_RESUME),$(shell echo $$(($(ECO_RESUME) + 1))),1))
+ECO_FIRST_ROUND    = $(if $(ECO_PICK_UP),$(ECO_PICK_UP),$(if $(ECO_RESUME),$(shell echo $$(($(ECO_RESUME) + 1))),1))
 ECO_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(GROUP_CONFIG) \
                      WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) $(GROUP_FLAGS)
 
@@ -146,7 +151,7 @@ eco-round-group: group-views
 	cp $(addprefix $(ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) $(ECO_RESULTS)/
 	ECO_ODB=$(ECO_START_ODB) ECO_SPEF_DIR=$(ECO_START_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
 	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) ECO_REPAIR_PASSES=2 \
-	  ECO_REROUTE_NETS="$(if $(ECO_RESUME),,$(ECO_REROUTE))" ECO_ROUTE_ONLY=$(if $(ECO_ROUTE_FROM),1,0) \
+	  ECO_REROUTE_NETS="$(if $(ECO_RESUME),,$(ECO_REROUTE))" ECO_START=$(ECO_START) \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
 	  ECO_MAX_WIRE_LENGTH=1000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_FIRST_ROUND) \

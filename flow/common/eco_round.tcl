@@ -492,6 +492,7 @@ proc lbf_diodes_off_connectors {} {
   lbf_unpad
 }
 
+set ::lbf_antenna_call [clock seconds]
 proc lbf_repair_antennas {} {
   set block [ord::get_db_block]
   set before [lbf_snapshot]
@@ -503,6 +504,18 @@ proc lbf_repair_antennas {} {
       $net setNonDefaultRule NULL
     }
   }
+  # The repair names its diodes ANTENNA_<n> from a count of its own, and stops on a name that is
+  # taken (signal 11 in setDiodeLoc, run f5eco, after the edits had removed diodes). Diodes
+  # already placed are renamed out of its way first.
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^ANTENNA_\d+$} [$inst getName]] } {
+      $inst rename [$inst getName]_placed_$::lbf_antenna_call
+      incr renamed
+    }
+  }
+  incr ::lbf_antenna_call
+  puts "Diodes renamed ahead of antenna repair: $renamed"
   repair_antennas
   foreach pair $ruled {
     lassign $pair net rule
@@ -632,12 +645,12 @@ proc lbf_estimate {snapshot extra spef_dir list} {
 }
 
 set first_round $::env(ECO_FIRST_ROUND)
-# ECO_ROUTE_ONLY=1 takes ECO_ODB as the database that a round wrote before its routing, and the
-# first round goes on from its routing.
-set route_only [expr { [info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY) }]
+# ECO_START=route takes ECO_ODB as the database that a round wrote before its routing, and
+# ECO_START=antenna the one it wrote after; the first round goes on from there.
+set start_stage [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "edits" }]
 for {set round $first_round} {$round < $first_round + $round_limit} {incr round} {
-  if { $route_only && $round == $first_round } {
-    lbf_stage "round $round reading its placed database"
+  if { $round == $first_round && $start_stage ne "edits" } {
+    lbf_stage "round $round reading its database, from $start_stage"
   } else {
     lappend records [lbf_report "round $round, start"]
     lbf_stage "round $round reading"
@@ -695,9 +708,11 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   }
 
   # ROUTING
-  lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
-  write_db $::lbf_work/round_${round}_routed.odb
-  lbf_stage "round $round detailed route"
+  if { $round != $first_round || $start_stage ne "antenna" } {
+    lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+    write_db $::lbf_work/round_${round}_routed.odb
+    lbf_stage "round $round detailed route"
+  }
   for {set pass 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_${round}_$pass.log]} {incr pass} {
     if { $pass > 3 } { utl::error FLW 954 "antenna violations left after three rounds of repair" }
     lbf_repair_antennas
