@@ -769,6 +769,8 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   }
 
   # FILL
+  # The padding of the routing settings serves legalization only; the check after fill reads it.
+  lbf_unpad
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
