@@ -218,11 +218,21 @@ flow's own, with both corners loaded in one session.
      - 0
      - 2 router markers when stopped
      - 53% at global routing
+   * - f5eco
+     - lbf_group
+     - c2b811b / ECO round on f5 from sign-off's parasitics (``make eco-round-group``, script of 7ffbb60 for the edits and repairs, routed with c29e6fc, filled with 9111514)
+     - GDS, one ECO round; its antenna round was lost, so 61 antenna nets stand
+     - -1.187 on the flow's extraction and at sign-off
+     - -2.21 on the flow's extraction
+     - -0.019 fast, +0.079 slow, the same at sign-off
+     - not run (ECO route of 1,430 nets)
+     - 0 router markers; sign-off: 1 open (clk), 9,876 spacing and minimum-area markers
+     - die 1,780.80 x 1,191.12 um
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), "Partition: ECO rounds on routed parasitics (run f5eco)", ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
