@@ -26,13 +26,15 @@ The net from ``u_store.refill_data[96]`` to its repair buffer ``fanout7941``
 spans 242 um, and was routed over about 2.2 mm. Metal4 cannot cross the
 SRAMs, and the 80 um channel between the two fetched-burst SRAMs is open only
 at its west mouth (x = 990 um), so the wire leaves under the SRAM, runs 650 um
-west on Metal5 and comes back east along the channel. The global route of f5
-had given that net 283 fF where the extraction gives 458 fF, so the repair on
-the global route could not see it.
+west on Metal5 and comes back east along the channel. Estimated on f5's
+global route with the platform's layer values, the net carries 283 fF, where
+sign-off extracted 409 fF before its slow-corner scale of 1.12 (458 fF after
+it), so the repair on the global route could not see it.
 
 Hold missed by 0.21 ns at fast and 0.25 ns at slow into the data pins of the
-SRAM ``u_store.g_macro_port[0]``, whose clock arrives 1.1 ns after the flops'
-clock and whose hold time at slow is 0.98 ns. Sign-off also found 98 slew and
+SRAM ``u_store.g_macro_port[0]``, whose clock comes through a chain of
+delay buffers (1.39 ns at fast, against 0.82 ns at the launching flop, in the
+ECO session) and whose hold time at fast is 0.41 ns. Sign-off also found 98 slew and
 54 capacitance pins at slow, two gated-clock buffers with 16 loads, six
 clock pins over 150 ps of slew at typical (520 ps at ``u_store.refill_data[61]``
 on a trunk that runs around the SRAM) and seven scan ports without a buffer.
@@ -114,7 +116,9 @@ finds no reduced model. Then:
 - two repair passes, each ``repair_design`` (wire length 1,000 um, 20% slew
   and capacitance margins), ``repair_timing -setup`` (0.1 ns margin) and
   ``repair_timing -hold`` (0.05 ns margin, all three corners), then the same
-  global route and estimate
+  global route and estimate; since round 1, a net still over its slew or
+  capacitance limit after ``repair_design`` gets an ``sg13g2_buf_8`` beside
+  its driver
 - detailed routing of the changed nets; markers are not accepted, and the
   nets in them are routed afresh, up to three times
 - antenna check, diodes with the trunks' rules lifted, diodes under rail
@@ -127,8 +131,9 @@ Rounds go on while they improve setup or hold, up to ``ECO_ROUNDS``.
 How f5eco ran
 -------------
 
-The round's database came out of five sessions, because three faults of the
-script only showed in the run:
+The database of f5eco came out of three sessions (edits and repairs, routing,
+fill and extraction), after three faults of the script that only showed in
+the run:
 
 - The setup repair, run inside a window of incremental global routing,
   stopped with ``GRT-0703`` (no segment of a net's loaded route reaches a
@@ -140,17 +145,17 @@ script only showed in the run:
   drops a net whose route misses a pin (``EST-0350``, over 1,000 warnings),
   and ``report_parasitic_annotation`` counted 1,734 drivers without
   parasitics in a separate session on the same database. The repairs
-  themselves ran on placement estimates for those nets, so their figures
-  below are the ones to read; the passes' "global route" figures are not (hold
-  -0.216 ns at fast there, on wires timed as zero). The script now gives such
+  themselves timed those nets on placement estimates, but the passes'
+  "global route" figures in the log are wrong (hold -0.216 ns at fast there,
+  on wires timed as zero). The script now gives such
   nets a placement estimate, merged with the extraction into one SPEF for
   each corner, because a second ``read_spef`` at a corner replaces the
   first one's nets. That version has not run a round yet.
 - ``repair_antennas`` crashed twice (signal 11 in ``setDiodeLoc``). It names
-  its diodes ``ANTENNA_<n>`` from a count of the diodes present, and the
-  edits had removed 35 of them, so its first name was taken and
-  ``dbInst::create`` returned nothing. The script now renames the placed
-  diodes first. The first crash cost the session's routing, so the database
+  its diodes ``ANTENNA_<n>`` from a count of the diodes present (271), which
+  fell below the highest number in use (306) once the edits had removed 35
+  diodes, so its first name was taken and ``dbInst::create`` returned
+  nothing. The first crash cost the session's routing, so the database
   is now written after routing, and a round can go on from its routing
   (``ECO_ROUTE_FROM=1``) or from its antenna rounds (``ECO_ANTENNA_FROM=1``).
 
