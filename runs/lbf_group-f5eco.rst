@@ -223,7 +223,10 @@ Sign-off of f5eco
 
 ``signoff run signoff/lbf_group.toml --only
 slack,electrical,parasitics,clocks,routing,antenna -D group_run=f5eco --out
-build/signoff/lbf_group.f5eco_timing -j 4``, about 10 min.
+build/signoff/lbf_group.f5eco_timing -j 4``, 13 min. It ended ``SIGNOFF
+FAIL lbf_group (not signed off): 0 passed; failed: antenna; open: routing,
+parasitics, slack, clocks, electrical``. Parasitics fails only on the ``clk``
+open, and the clock skew reads 0.743 ns (0.654 ns on f5).
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +258,8 @@ build/signoff/lbf_group.f5eco_timing -j 4``, about 10 min.
        ``g_window[1].u_window.g_half[0]`` whose leaf was split; 170 ps before)
    * - ports without a buffer
      - 7
-     - 5 scan inputs buffered; that version only listed the outputs
-       ``scan_out[0]``, ``scan_out[6]`` and ``scan_out[7]``
+     - 1 (``scan_out[0]``); the round buffered 5 scan inputs, and that
+       version of the script only listed the outputs
    * - router markers
      - 2
      - 0 in the ECO's router; sign-off: 1 open net (``clk``), 2 Metal2
