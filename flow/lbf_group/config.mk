@@ -62,11 +62,17 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:*
 # PLACEMENT
 # Density follows the measured cell area: its lower bound plus a fifth of the free space.
 export PLACE_DENSITY_LB_ADDON = 0.2
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps the refill arbitration's far ends together (review M2).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PRE_RESIZE_TCL        = $(SHARE_DIR)/repair_cells.tcl
+# The repairs leave a fifth of the slew and capacitance limits to the routed wire, which grew
+# past the global route's estimate on the refill nets (run f5), and split nets at 800 um.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+export LBF_MAX_WIRE_LENGTH = 800
 export POST_RESIZE_TCL       = $(SHARE_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS     ?= 100
 export PRE_DETAIL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
@@ -79,8 +85,9 @@ export CTS_BUF_DISTANCE  = 120
 export PRE_CTS_TCL  = $(SHARE_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The SRAM clock pins are fed 0.5 ns ahead of the flops.
-export LBF_MACRO_CLOCK_EARLY = 0.5
+# The SRAM clock pins are fed 0.9 ns ahead of the flops, against the SRAM's 0.98 ns input hold
+# time at slow. Its inputs had 5.6 ns of setup slack with 0.5 ns (run f6).
+export LBF_MACRO_CLOCK_EARLY = 0.9
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

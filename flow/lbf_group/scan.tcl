@@ -1,8 +1,9 @@
 # SCAN CHAINS
 # Eight chains are stitched by location once the cells are placed: the flops are cut into eight
-# vertical strips of equal count, and each chain snakes through its strip from the south edge,
-# where its scan_in and scan_out pins are. The scan ports stand in the RTL with scan_out tied low,
-# so the stitch moves each scan_out from its tie to the last flop of its chain.
+# vertical strips of equal count, and each chain snakes up the west half of its strip from the
+# south edge, where its scan_in and scan_out pins are, and back down the east half. The scan
+# ports stand in the RTL with scan_out tied low, so the stitch moves each scan_out from its tie to
+# the last flop of its chain.
 set block [ord::get_db_block]
 set chains 8
 
@@ -32,6 +33,27 @@ proc lbf_output_net { block iterm name } {
   return $net
 }
 
+# Snake through flops in bands one row pitch apart, from the south (upward 1) or the north.
+proc lbf_snake { flops upward } {
+  set flops [lsort -integer -index 1 {*}[expr { $upward ? {} : {-decreasing} }] $flops]
+  set ordered {}
+  set band {}
+  set band_y ""
+  set east 1
+  foreach flop $flops {
+    set y [lindex $flop 1]
+    if { $band_y ne "" && $y != $band_y } {
+      lappend ordered {*}[lsort -integer -index 0 {*}[expr { $east ? {} : {-decreasing} }] $band]
+      set east [expr { !$east }]
+      set band {}
+    }
+    set band_y $y
+    lappend band $flop
+  }
+  lappend ordered {*}[lsort -integer -index 0 {*}[expr { $east ? {} : {-decreasing} }] $band]
+  return $ordered
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { [lbf_iterm $inst SCD] ne "NULL" && [lbf_iterm $inst SCE] ne "NULL" } {
@@ -48,24 +70,12 @@ set lengths {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $total / $chains }]
   set last [expr { ($chain + 1) * $total / $chains - 1 }]
-  set strip [lsort -integer -index 1 [lrange $flops $first $last]]
+  set strip [lrange $flops $first $last]
 
-  # snake through the strip in bands one row pitch apart
-  set ordered {}
-  set band {}
-  set band_y ""
-  set upward 1
-  foreach flop $strip {
-    set y [lindex $flop 1]
-    if { $band_y ne "" && $y != $band_y } {
-      lappend ordered {*}[lsort -integer -index 0 {*}[expr { $upward ? {} : {-decreasing} }] $band]
-      set upward [expr { !$upward }]
-      set band {}
-    }
-    set band_y $y
-    lappend band $flop
-  }
-  lappend ordered {*}[lsort -integer -index 0 {*}[expr { $upward ? {} : {-decreasing} }] $band]
+  # up the strip's west half and down its east half, so that both ends are at the south edge
+  set half [expr { [llength $strip] / 2 }]
+  set ordered [concat [lbf_snake [lrange $strip 0 [expr { $half - 1 }]] 1] \
+    [lbf_snake [lrange $strip $half end] 0]]
 
   set previous [lbf_port_net $block "scan_in\[$chain\]"]
   set index 0
