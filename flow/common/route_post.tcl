@@ -13,8 +13,30 @@ foreach net [$block getNets] {
 }
 puts "Rules lifted for antenna repair: [llength $ruled] nets"
 
+# The reroute after the diodes stalled at two markers through its last 40 iterations in runs f5
+# and f6, a signal wire against a supply strap on Metal2, and took up to two hours. It stops at 20
+# iterations, and the signal nets of any marker left are routed again from their guides.
 if { [repair_antennas] } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna.rpt -verbose 1
+  set report $::env(REPORTS_DIR)/5_route_drc_antenna.rpt
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
+  set marked {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach source [regexp -all -inline {net:[^ ]+} $line] {
+      set net [$block findNet [string range $source 4 end]]
+      if { $net ne "NULL" && ![$net isSpecial] && [lsearch $marked $net] < 0 } { lappend marked $net }
+    }
+  }
+  close $file
+  if { [llength $marked] > 0 } {
+    puts "Nets routed again for the markers left: [join [lmap net $marked {$net getName}] { }]"
+    global_route -start_incremental
+    foreach net $marked {
+      if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
 }
 foreach pair $ruled {
   lassign $pair net rule

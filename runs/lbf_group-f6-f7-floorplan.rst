@@ -1,0 +1,103 @@
+Partition: macro placement, SRAM clocks and repair margins (runs f6 and f7)
+==========================================================================
+
+Run f5 met setup on the global route after its repair (-0.160 ns) and missed
+it by 2.52 ns at sign-off. Runs f6r, f6 and f7 are the partition of the RTL
+of commit c2b811b, with the flows of this record.
+
+Cause
+-----
+
+We read f5's routed database (``6_final.def``) and sign-off's SPEF. The worst
+path starts at ``u_store.refill_data[96]``, a ``sg13g2_sdfrbpq_1`` that drives
+460 fF:
+
+::
+
+   1  460.5933  2.8945  2.2249  4.3048 ^ u_store.refill_data[96]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   6  478.8326  1.5099  1.8739  6.1787 ^ fanout7941/X (sg13g2_buf_2)
+   ...
+   1  319.1148  4.1339  3.0586 10.6522 ^ _43269_/Y (sg13g2_a22oi_1)
+                                       -2.5193   slack (VIOLATED)
+
+The flop sits at (1421, 648) um, just under the bottom SRAM of the stack,
+and its only load, the repair buffer ``fanout7941``, at (1361, 829) um in the
+80 um channel between the two fetched-burst SRAMs. The net spans 242 um and
+is routed over 2.2 mm: down on Metal4, 650 um west on Metal5, up at x = 690
+um and back east along the channel on Metal3. Metal4 cannot cross an SRAM and
+the stack was flush with the east edge, so each channel was a dead end with
+its mouth at x = 990 um, and the placer had put window flops into it. The
+SRAM clock pins arrived 1.1 ns after the flops (the tree builder's delay
+chains, the last stage into 463 fF), which cost the read path (5.15 ns clock
+to output at slow) that time and left every SRAM input 0.25 ns short of the
+SRAM's 0.98 ns hold time at sign-off.
+
+Fixes
+-----
+
+- Floorplan ``row`` (``LBF_MACRO_PLAN``): the two fetched-burst SRAMs side by
+  side on the north edge, the staging SRAM at y = 299 um in the middle, every
+  pin edge facing open core. A hard blockage keeps the strip under each pin
+  edge free while the placer runs, and the SRAM's port flops are moved into it
+  afterwards (``place_post.tcl``). The centred stack (``stack``, run f6s)
+  stopped in detailed placement (DPL-0010 on the bottom SRAM).
+- Each SRAM clock pin gets a buffer of its own, fed from the register tree
+  where the clock arrives ``LBF_MACRO_CLOCK_EARLY`` plus 0.15 ns before the
+  flops' mean, and the delay chains are removed (``macro_clock.tcl``): 0.5 ns
+  in f6, 0.9 ns in f7.
+- A buffer at every port that meets logic directly (14, the scan ports
+  among them), and a twin for each clock buffer over the fanout limit.
+- Antenna repair on the global route keeps a 20% margin on the ratio and is
+  followed by an incremental legalization.
+- f7 only: timing-driven global placement, repairs with a fifth of the slew
+  and capacitance limits left (``CAP_MARGIN``, ``SLEW_MARGIN``) and nets split
+  at 800 um, scan chains that come back down their strip to the scan pins.
+
+The fresh review of the new placement is in the Design review, section
+Partition macro placement (rows M1 to M9), with the flight-line pictures
+``runs/lbf_group_sram_nets_f5.png`` and ``runs/lbf_group_sram_nets_f6r.png``.
+
+Results
+-------
+
+Flow figures, slow corner. f6r is f6 with the first version of the clock
+taps, which picked by tree depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - f5
+     - f6r
+     - f6
+     - f7
+   * - placed, after repair (ns)
+     - -0.06
+     - -0.80
+     - -0.80
+     - +0.06
+   * - after the tree (ns)
+     - -0.13
+     - -0.40
+     - -0.43
+     - +0.01
+   * - global route, before repair (ns)
+     - -0.639
+     - -1.202
+     - -1.240
+     - -0.736
+   * - global route, after repair (ns)
+     - -0.160
+     - +0.004
+     - -0.069
+     - +0.021
+   * - hold buffers on the global route
+     - 339
+     - 13
+     - 15
+     - 79
+   * - global-route wire (m), overflow
+     - 4.49, 0
+     - 4.37, 0
+     - 4.37, 0
+     - 3.89, 0
