@@ -29,6 +29,8 @@ puts "Diodes under supply connectors: [llength $moved]"
 
 if { [llength $moved] > 0 } {
   source [file join [file dirname [info script]] route_pre.tcl]
+  source [file join [file dirname [info script]] ndr_lift.tcl]
+  set ruled [lbf_lift_rules]
   global_route -start_incremental
 
   # Only the diodes move: every other cell is held FIRM while they are legalized.
@@ -65,6 +67,7 @@ if { [llength $moved] > 0 } {
   # for all 64, at up to 15 minutes each (run t8), while the new diodes' nets were clean by the
   # third.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
+  lbf_restore_rules $ruled
   check_antennas
   check_placement
 }
