@@ -30,6 +30,7 @@ puts "Diodes under supply connectors: [llength $moved]"
 if { [llength $moved] > 0 } {
   source [file join [file dirname [info script]] route_pre.tcl]
   source [file join [file dirname [info script]] ndr_lift.tcl]
+  set saved [lbf_save_port_wires]
   set ruled [lbf_lift_rules]
   global_route -start_incremental
 
@@ -68,6 +69,7 @@ if { [llength $moved] > 0 } {
   # third.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
   lbf_restore_rules $ruled
+  lbf_restore_port_wires $saved
   check_antennas
   check_placement
 }
