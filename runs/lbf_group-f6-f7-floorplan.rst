@@ -101,3 +101,32 @@ taps, which picked by tree depth.
      - 4.37, 0
      - 4.37, 0
      - 3.89, 0
+
+Routing
+-------
+
+- f6: the first detailed route ended with no marker at its 9th iteration
+  (about 50 minutes on 8 threads). The antenna round found 60 violations and
+  put in 120 diodes, and its reroute went through all 64 iterations at 2
+  Metal2 spacing markers (1 h 37 min for the stage), 1 antenna net left. The
+  fill stage's ECO route then dropped the pin segment of ``clk`` (a Metal4
+  stub from the port at x = 890.4 um up to y = 4.62 um), so the final report
+  stopped on the SPEF (``STA-1670``, a net with an empty connection list).
+  Lifting the non-default rules around that route did not help. The fill
+  stage now keeps the wires of port nets under a rule aside and puts them
+  back after its route.
+- f7: the first detailed route ended with no marker after 57 minutes on 6
+  threads. The antenna round found 39 violations and put in 63 diodes. Its
+  reroute, now stopped at 20 iterations, ended at 2 markers in 14 minutes,
+  and the reroute of the marked net from its guides ended at 4 markers (1 h 32
+  min for the stage), 1 antenna net left:
+
+  ::
+
+     violation type: Metal Spacing
+       srcs: net:g_window\[0\].u_window.s2_first\[9\] net:VDD
+       bbox = (740.7400, 563.9150) - (740.8000, 564.2050) on Layer Metal2
+
+  Run f5 stalled on the same kind of marker at x = 741.0 um (``net8831``
+  against ``VDD``), so a supply shape near x = 741 um on Metal2 is the likely
+  cause in both. It was not read further.
