@@ -127,6 +127,7 @@ Routing
        srcs: net:g_window\[0\].u_window.s2_first\[9\] net:VDD
        bbox = (740.7400, 563.9150) - (740.8000, 564.2050) on Layer Metal2
 
-  Run f5 stalled on the same kind of marker at x = 741.0 um (``net8831``
-  against ``VDD``), so a supply shape near x = 741 um on Metal2 is the likely
-  cause in both. It was not read further.
+  The supply shape is a Metal2 connector of the grid at x = 740.80 to 741.00
+  um (y = 561.2 to 569.0 um), and run f5 stalled on the same kind of marker
+  at x = 741.0 um (``net8831`` against ``VDD``). Why the router cannot keep
+  clear of that connector there was not read further.
