@@ -228,11 +228,61 @@ flow's own, with both corners loaded in one session.
      - not run (ECO route of 1,430 nets)
      - 0 router markers; sign-off: 1 open (clk), 9,876 spacing and minimum-area markers
      - die 1,780.80 x 1,191.12 um
+   * - f6r
+     - lbf_group
+     - c2b811b / floorplan row, port flops under the SRAM pins, SRAM clock taps by tree depth (ba7f190)
+     - global routing
+     - -0.80 placed, -0.40 clock tree, -1.202 on the global route, +0.004 after its repair
+     - -1.16 placed
+     - +0.05 after the repair (13 hold buffers)
+     - 0
+     - not run
+     - 46.0% at global placement (floorplan check)
+   * - f6s
+     - lbf_group
+     - c2b811b / floorplan stack: the three SRAMs in one column at the middle of the north edge (ba7f190)
+     - detailed placement stopped (DPL-0010, blocked layers, on the bottom SRAM)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - f6
+     - lbf_group
+     - c2b811b / f6r with the SRAM clock taps by arrival, 0.5 ns ahead (699df71, fill stage of a4ba56b)
+     - GDS after a third fill stage: the first two dropped the clock port's pin segment in their ECO route
+     - -0.80 placed, -0.43 clock tree, -1.240 on the global route, -0.069 after its repair
+     - -1.16 placed
+     - +0.05 after the repair (15 hold buffers)
+     - 0
+     - 2 router markers and 1 antenna net after the 64 iterations of the antenna round
+     - see the sign-off record
+   * - f7
+     - lbf_group
+     - c2b811b / f6 with SRAM clocks 0.9 ns ahead, timing-driven placement, repair margins of 20% and 800 um, scan chains back to their pins, the capped antenna reroute (53fd7af)
+     - GDS
+     - +0.06 placed, +0.01 clock tree, -0.736 on the global route, +0.021 after its repair
+     - 0.00 placed
+     - +0.05 after the repair (79 hold buffers)
+     - 0
+     - 4 router markers (Metal2 against a supply connector) and 1 antenna net
+     - see the sign-off record
+   * - t10
+     - lbf_top
+     - c2b811b / partition views of f5, antenna repair followed by legalization (699df71)
+     - global routing; detailed routing stopped by hand
+     - -0.15 placed, -1.28 clock tree (``u_group1/fidx_delay[14]``)
+     - not read
+     - +0.05 after the tree
+     - 0
+     - not run
+     - die 4,408.80 x 3,528.00 um
 
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), "Partition: ECO rounds on routed parasitics (run f5eco)", ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
