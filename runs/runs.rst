@@ -250,7 +250,7 @@ flow's own, with both corners loaded in one session.
      - not reached
    * - f6
      - lbf_group
-     - c2b811b / f6r with the SRAM clock taps by arrival, 0.5 ns ahead (699df71, fill stage of a4ba56b)
+     - c2b811b / f6r with the SRAM clock taps by arrival, 0.5 ns ahead (699df71, fill stage of 338d382)
      - GDS after a third fill stage: the first two dropped the clock port's pin segment in their ECO route
      - -0.80 placed, -0.43 clock tree, -1.240 on the global route, -0.069 after its repair
      - -1.16 placed
