@@ -43,6 +43,11 @@ proc lbf_buffer_ports { clock_port } {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $inner
     } else {
+      # The port keeps its net's name, so that the netlist writes no second driver onto the port.
+      if { [$net getName] eq [$bterm getName] } {
+        $net rename lbf_port_source_$added
+        $inner rename [$bterm getName]
+      }
       $bterm disconnect
       $bterm connect $inner
       [$buffer findITerm A] connect $net
