@@ -3,15 +3,8 @@
 # heap underflow, run f4), as it does on nets under non-default rules. The router has finished by
 # then, so the rules are lifted for one round of diodes here and given back afterwards.
 set block [ord::get_db_block]
-set ruled {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" } {
-    lappend ruled [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "Rules lifted for antenna repair: [llength $ruled] nets"
+source [file join [file dirname [info script]] ndr_lift.tcl]
+set ruled [lbf_lift_rules]
 
 # The reroute after the diodes stalled at two markers through its last 40 iterations in runs f5
 # and f6, a signal wire against a supply strap on Metal2, and took up to two hours. It stops at 20
@@ -38,8 +31,5 @@ if { [repair_antennas] } {
     detailed_route -output_drc $report -verbose 1
   }
 }
-foreach pair $ruled {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
-}
+lbf_restore_rules $ruled
 check_antennas
