@@ -700,6 +700,21 @@ Paths to watch
 - The hit check: a 13-bit clamp compare and the half lookup for eight channels.
 - The core reset release to every flop of the four partitions, as a recovery
   path.
+- The refill broadcast from the two fetched-burst macros to the eight windows
+  of a partition, up to 1.5 mm of wire a bit.
+
+Long wires
+~~~~~~~~~~
+
+At the slow corner the average signal wire has 2.07 ohm and 0.173 fF per um.
+A ``sg13g2_buf_4`` (about 1.5 kohm of drive) reaches half of the 2.51 ns slew
+limit, so 1.25 ns, where 2.2 (1.5 kohm x 0.173 fF x L + 0.5 x 2.07 ohm x
+0.173 fF x L^2) = 1.25 ns, at L of about 1,200 um. The repairs split nets at
+800 um, which leaves a third of that to the router's detours, and keep a
+fifth of the slew and capacitance limits in reserve (run f7), because the
+routed wire of the long nets outgrew the global route's estimate (run f5).
+A weaker driver is held to the 300 fF capacitance limit first, about 1,700 um
+of wire less its loads.
 
 Floorplan
 ---------
