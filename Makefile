@@ -265,6 +265,14 @@ image-group: placed-group
 # coordinate dump.
 FLIGHT_ODB  ?= $(GROUP_RESULTS)/5_1_grt.odb
 FLIGHT_WORK ?= $(GROUP_WORK)
+# The routed partition as the flow's final report draws it, reduced for the repository.
+.PHONY: image-group-routed
+image-group-routed:
+	@test -f $(GROUP_WORK)/reports/ihp-sg13g2/lbf_group/base/final_routing.webp.png || \
+	  { echo "no final routing picture in $(GROUP_WORK)"; exit 1; }
+	convert $(GROUP_WORK)/reports/ihp-sg13g2/lbf_group/base/final_routing.webp.png -resize 800x -colors 64 \
+	  runs/lbf_group_routed.png
+
 .PHONY: image-flight-lines
 image-flight-lines:
 	@mkdir -p $(FLIGHT_WORK)
