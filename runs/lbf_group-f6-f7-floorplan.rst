@@ -131,3 +131,52 @@ Routing
   um (y = 561.2 to 569.0 um), and run f5 stalled on the same kind of marker
   at x = 741.0 um (``net8831`` against ``VDD``). Why the router cannot keep
   clear of that connector there was not read further.
+
+Sign-off of f7
+--------------
+
+``signoff run signoff/lbf_group.toml -D group_run=f7 -j 4`` (whole run, about
+an hour beside the sign-off run of f6 and the CI run):
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.52035 ns (at least 0),
+     g_last[1].window_copy[7]$_DFF_PN1_/Q to g_window[1].u_window.refill_claim[1]$_DFF_PN0_/D;
+     24 of 12445 endpoints miss, by 3.416 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.017626 ns, u_points.fidx_hit$_DFF_PN0_/Q to fidx_hit
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place16367/X 344.2 fF (at most 300)
+   fail nets: 1 nets break an antenna rule: g_window[0].u_window.refill_data[68] on Metal2
+     at fanout17782/A (ratio 255.02, at most 200.00)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - f5 (checks of slack alone)
+     - f7 (whole run)
+   * - setup, slow, functional (ns)
+     - -2.519, 69 endpoints
+     - -0.520, 24 endpoints
+   * - setup, typical and fast (ns)
+     - +0.661, +0.869
+     - +0.454, +0.718
+   * - hold, slow / typical / fast (ns)
+     - -0.247 / -0.222 / -0.211
+     - +0.071 / +0.029 / +0.009
+   * - slew, capacitance, fanout pins at slow
+     - 98, 54, 2
+     - 0, 1, 0
+   * - open nets (parasitics)
+     - 0
+     - 0
+   * - antenna nets
+     - 6
+     - 1
+   * - LVS
+     - not run
+     - the comparison matches
+
+The flow's final report read -0.10 ns of setup with both corners in one
+session. The worst paths are the refill claim from a window's copy of its
+last index into its claim register, which the review named (M2), and the
+sample path into the packer's slot registers.

@@ -17,15 +17,21 @@ The picture shows the routed top (run t8eco, drawn by the flow's final
 report and reduced by `make image-top-routed`): the four partitions as
 blocks around the spine and arms, the AXI port at the north arm, the
 pending-table SRAMs at the spine's east end and the register port in the
-south arm. `runs/lbf_group_placed.png` shows the placed partition (run f2).
+south arm.
 
-**The design is not signed off.** Both levels are routed to GDS and each has
-had a whole sign-off run on its latest layout: the partition's ECO run f4eco
-and the top's ECO run t8eco, which is built on the partition of run f4. RTL
-freeze is declared at commit 746739f; one later change (checks that wait for
-the first reset, no change to the logic) is recorded in
-`runs/rtl-check-enable.rst`. The state of each target is in the table below
-and the open items are listed after it.
+**The design is not signed off.** Both levels are routed to GDS. The
+partition's latest whole sign-off run is f7, on the macro placement of runs
+f6 and f7, and the top's is t8full, on the ECO run t8eco built on the
+partition of run f4. RTL freeze is declared at commit 746739f; one later
+change (checks that wait for the first reset, no change to the logic) is
+recorded in `runs/rtl-check-enable.rst`. The state of each target is in the
+table below and the open items are listed after it.
+
+![Routed partition](runs/lbf_group_routed.png)
+
+The routed partition of run f7 (`make image-group-routed GROUP_RUN=f7`): the
+two fetched-burst SRAMs along the outer edge, the staging SRAM low in the
+middle, and the pins on the spine-facing edge at the bottom.
 
 ## Targets and results
 
@@ -43,17 +49,17 @@ not a sign-off reading.
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
 | coverage, lines and branches | 90% | partition 99.7% / 99.6%, top 99.8% / 99.5% | signoff `--only coverage` runs lbf_group.cov and lbf_top.cov, bench of 73cdf11, c2b811b | met |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 26 and 20 (t8eco sign-off had 24 and 20) | signoff `--only mutants` runs lbf_group.mut and lbf_top.mut2, bench of 73cdf11, c2b811b | met |
-| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition -0.124 ns (f4), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f4, bd65b5d; f5 and t9, c2b811b (flows of c660cc4 and 4604f31) | met |
-| partition setup, sign-off, slow corner | 0 ns | -1.694 ns (346 endpoints, staging read data into the beat assembly), recovery -1.607 ns (`rst_n`), scan output -2.466 ns; f4 had -1.834 ns | f4eco sign-off, bd65b5d layout | open |
-| partition hold, sign-off, every corner and mode | 0 ns | met; f4 had -0.587 ns slow into the SRAM data pins | f4eco sign-off | met |
-| partition electrical, sign-off, slow | 0 pins | 60 slew, 73 capacitance (f4: 218, 120, 5 over fanout) | f4eco sign-off | open |
+| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition +0.06 ns (f7, new floorplan and timing-driven placement), -0.80 ns (f6), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f7 and f6, c2b811b (flows of 53fd7af and 699df71); t9, c2b811b (flow of 4604f31) | met |
+| partition setup, sign-off, slow corner | 0 ns | -0.520 ns (24 of 12,445 endpoints, 3.42 ns in all: the refill claim into `g_window[1]`, then the sample path into `u_packer.slot_block`), output setup -0.018 ns (`fidx_hit`), recovery met; typical and fast met; f5 had -2.52 ns and f4eco -1.69 ns | f7 whole sign-off run, c2b811b | open |
+| partition hold, sign-off, every corner and mode | 0 ns | met: +0.071 ns slow, +0.029 ns typical, +0.009 ns fast; f5 had -0.25 ns into the SRAM data pins | f7 whole sign-off run | met |
+| partition electrical, sign-off, slow | 0 pins | 0 slew, 1 capacitance (`place16367/X`, 344 fF against 300 fF), 0 fanout; f5 had 98, 54 and 2 | f7 whole sign-off run | open |
 | top setup, sign-off, slow, functional | 0 ns | -1.315 ns (625 endpoints), the reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF), then focal-index inputs into the east partitions (-1.19 ns); output setup -0.690 ns (`fout_data`); t8 had -1.056 ns | t8eco, whole sign-off run t8full | open |
 | top hold, sign-off | 0 ns | -0.018 ns at fast in func and shift on 3 pending-table SRAM inputs; met at slow and typical; t8 had -2.57 ns in shift | t8eco, same run | open |
 | top electrical, sign-off, slow | 0 pins | 86 slew (antenna diodes on long nets, worst 6.31 ns), 15 capacitance; t8 had 53 and 17 | t8eco, same run | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 52.09% routed (f4), 52.86% after the ECO's buffers (f4eco, own script) | f4, f4eco | 0.86 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
-| partition routing | no overflow, 0 markers, antennas | f4eco: 2 open nets (`clk`, `clknet_2_3_0_clk_regs`), 10 shorts, 9 Metal2/Metal4 spacing and minimum-area markers; antennas pass (f4: 1 open net, 1 antenna net) | f4eco sign-off | open |
+| partition routing | no overflow, 0 markers, antennas | f7: no overflow; the router ended at 4 Metal2 spacing markers against a supply connector at x = 740.8 um; sign-off routing and parasitics pass (no open net); 1 antenna net (ratio 255 against 200 on `refill_data[68]`) | f7 whole sign-off run | antenna open |
 | top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f4eco clock-pin slew 220 ps at typical on 1 pin (limit 150 ps) | t8, t8eco, f4eco | open |
 | static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script), sign-off ir passes on f4eco; top VDD 1.399%, VSS 0.916% (t8, own script) | f4, f4eco, t8 | met |
@@ -69,49 +75,48 @@ Each open item is also a row of `signoff/pending`.
 - RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
   the partition at 1,780.80 x 1,191.12 um (2.121 mm2, 52.09% utilized on
   f4) and the die at 4,408.80 x 3,528.00 um (15.554 mm2, aspect 1.250).
-- Both levels were repaired by ECO on their routed databases
-  (`make eco-group`, `make eco-top`, `flow/common/eco.tcl`), from the
-  parasitics that sign-off extracted. The ECOs mended what they were aimed
-  at: at the partition every hold miss and most slew and capacitance
-  misses, at the top the two open clock nets, the `reg_ack` short, three of
-  the eight antenna nets and the shift-mode hold (with the constraint
-  change). Setup did not follow. The repair saw the nets that it made or
-  split with no wire at all, so their delay read as nothing: the top's new
-  1,400 um repeater on the reset fan-out is a `sg13g2_buf_1` that drives
-  259 fF at sign-off (-1.315 ns), and the partition read -0.146 ns in the
-  ECO session and -1.694 ns at sign-off. The next round has to time new
-  nets on an estimate (a global route of the changed nets and their
-  estimated parasitics) before it repairs, and to start from the ECO's own
-  sign-off parasitics.
-- Runs f5 (partition) and t9 (top) carry the fixes that the sign-off runs
-  of f4 and t8 called for: the partition's repair on the global route's
-  parasitics (f5 read -0.639 ns of setup and -1.188 ns of hold there before
-  it, -0.160 ns and met after; f4 went to routing with both), buffers at the
-  partition output pins at the top (t9 placed at -0.32 ns), and no
-  `sg13g2_buf_1` in the repairs. Both first detailed routes ended with no
-  marker; both antenna rounds after routing stalled at 2 router markers (f5
-  ended its 64 iterations with 2 markers and 6 antenna nets and went on to
-  GDS; t9 was still routing). Sign-off of f5's slack alone reads -2.52 ns
-  of setup (69 endpoints; f4eco -1.69 ns, 346) through the refill-data
-  flops of the fetched-burst store, which drive 400 to 460 fF of routed
-  wire, and -0.21 to -0.25 ns of hold into the SRAM data pins, so the repair
-  on the global route did not carry to sign-off; neither run has a whole
-  sign-off run (`runs/lbf_group-f5-route.rst`,
-  `runs/lbf_top-t9-placement.rst`).
-- The partition's ECO routing left two open nets, among them a piece of the
-  `clk` trunk, and 10 shorts. Its antenna rounds ran from the routed
-  database in a second session (`GROUP_ECO_RESUME=1`), with a global route
-  of its own and at most 10 router iterations each. The first round ended
-  at 76 router markers and the second at 137, with no antenna net left, and
-  the run went on to fill and GDS with them; the session before had ended
-  its first routing at 1 marker.
+- The partition's macros were moved (runs f6 and f7, plan section
+  Partition floorplan, review rows M1 to M9). In runs f1 to f5 the three
+  SRAMs were stacked at the outer end with dead-end channels between them,
+  and f5's refill nets were routed around the stack (a 242 um net over
+  2.2 mm, 460 fF on a refill flop, -2.52 ns at sign-off). Now the two
+  fetched-burst SRAMs stand side by side on the outer edge and the staging
+  SRAM low in the middle, each SRAM's port flops sit under its pins, the SRAM
+  clocks run 0.9 ns ahead of the flops (their delay chains had left them
+  1.1 ns late), and the repairs keep 20% of the slew and capacitance limits
+  and split nets at 800 um. Run f7 placed at +0.06 ns, met setup after the
+  global route's repair (+0.021 ns) and read -0.10 ns in the flow's final
+  report (`runs/lbf_group-f6-f7-floorplan.rst`).
+- The review's open rows: each refill bit still reaches all eight windows
+  (up to 1.5 mm, M1), the refill claim to the address flops across the
+  north edge (M2), beat write data across the die (M3), and the focal pins
+  under the staging SRAM (M9). A register stage among the windows, an RTL
+  change, is the fix if a buffered broadcast can't hold the cycle.
+- Routing of f7 ended at 4 Metal2 spacing markers between one signal net and
+  a supply connector of the grid at x = 740.8 um, where f5 also stalled, and
+  1 antenna net. The antenna round after routing now stops its reroute at 20
+  iterations and routes the marked nets again, which did not clear them.
+  The fill stage's ECO route dropped the clock port's pin segment in f6 (and
+  f4eco), so it now keeps the port nets' wires aside.
+- The ECO rounds on routed parasitics (`make eco-round-group`) time a routed
+  run as sign-off does (agreement to the picosecond, `make
+  spef-timing-group`). Their one round on f5 (f5eco) took setup from -2.52 to
+  -1.19 ns and met hold at slow and typical (-0.019 ns at fast), but its
+  antenna round was lost and sign-off found 60 antenna nets, a `clk` open and
+  9,874 minimum-area markers (`runs/lbf_group-f5eco.rst`). The ECO is not yet
+  a step of `make signoff`, and it has not run on f7.
+- The top has not been rerun on the new partition. Its latest whole sign-off
+  run is t8full on t8eco, built on f4. Run t10 (the top on f5's views) placed
+  at -0.15 ns and read -1.28 ns after the tree on the focal-index inputs into
+  `u_group1`, and was stopped after global routing.
 - The focal-index inputs cross the die from the west edge to the east
   partitions' spine-facing pins through three repeaters (1.5 ns), against
   the specification's 3.4 ns input budget and the partition's own budget.
   No ECO shortens that wire: the pins' places or the budget split decide it.
   In run t9 these paths miss by 0.75 ns after the tree on the placement
   estimate and pass on the global route's parasitics
-  (`runs/lbf_top-t9-placement.rst`); sign-off on a routed t9 will tell.
+  (`runs/lbf_top-t9-placement.rst`), and in t10 they miss by 1.28 ns after
+  the tree.
 - Clock spread across the levels is 1.06 ns at the slow corner against
   0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
   its own, and the top's tree starts the partitions' pins about 0.2 ns
@@ -126,8 +131,10 @@ Each open item is also a row of `signoff/pending`.
   f4eco and t8eco; the flat timing, clock and IR figures above are those of
   f4 and t8.
 - `make signoff` rebuilds both levels from a clean checkout through the
-  flow alone; the ECO stages need a source run and its sign-off parasitics
-  and are run by hand (`runs/lbf_group-f4eco.rst`, `runs/lbf_top-t8eco.rst`).
+  flow and the hand-off views; the ECO stages need a source run and its
+  sign-off parasitics and are run by hand (`runs/lbf_group-f4eco.rst`,
+  `runs/lbf_group-f5eco.rst`, `runs/lbf_top-t8eco.rst`). It has not been run
+  whole in one session.
 
 What does pass: the twelve testbench runs, coverage and mutants at both
 levels, the bench's bad cases (`tb/run_bench_cases.sh`), the
