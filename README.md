@@ -61,7 +61,7 @@ not a sign-off reading.
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f7: no overflow; the router ended at 4 Metal2 spacing markers against a supply connector at x = 740.8 um; sign-off routing and parasitics pass (no open net); 1 antenna net (ratio 255 against 200 on `refill_data[68]`) | f7 whole sign-off run | antenna open |
 | top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f4eco clock-pin slew 220 ps at typical on 1 pin (limit 150 ps) | t8, t8eco, f4eco | open |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f7: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design; f4eco had 220 ps of clock-pin slew on 1 pin | t8, t8eco, f7 | open |
 | static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script), sign-off ir passes on f4eco; top VDD 1.399%, VSS 0.916% (t8, own script) | f4, f4eco, t8 | met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f4eco: 0 reserved; 16 trunk segments off the layers, 0 width or spacing faults; 17 padding faults (diodes). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f4eco, t8eco (own script) | open |
 | DRC, LVS | clean | partition f4eco: DRC 7 markers (Metal2 and Metal4 spacing beside an SRAM, 1 minimum area on the open clock net), LVS 2 opens and 10 shorts. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points over the SRAMs of the two x-mirrored partitions; LVS 11 of 12 items pass (the top's own comparison matches; no clean partition run vouches for `lbf_group` inside) | f4eco sign-off; t8eco whole sign-off run t8full | open |
