@@ -176,7 +176,12 @@ an hour beside the sign-off run of f6 and the CI run):
      - not run
      - the comparison matches
 
-The flow's final report read -0.10 ns of setup with both corners in one
-session. The worst paths are the refill claim from a window's copy of its
+The sign-off run of f6, the same floorplan with the SRAM clocks 0.5 ns
+ahead and without f7's timing-driven placement and repair margins, read
+-1.159 ns of setup on 92 endpoints (the word-pick register into the SRAM
+address flop across the north edge), 100 slew and 14 capacitance pins at
+slow, hold -0.011 ns at fast on 2 scan inputs and 1 antenna net (ratio
+209). The flow's final report of f7 read -0.10 ns of setup with both
+corners in one session. The worst paths are the refill claim from a window's copy of its
 last index into its claim register, which the review named (M2), and the
 sample path into the packer's slot registers.

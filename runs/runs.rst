@@ -256,8 +256,8 @@ flow's own, with both corners loaded in one session.
      - -1.16 placed
      - +0.05 after the repair (15 hold buffers)
      - 0
-     - 2 router markers and 1 antenna net after the 64 iterations of the antenna round
-     - see the sign-off record
+     - 2 router markers and 1 antenna net after the 64 iterations of the antenna round; sign-off setup -1.159 ns (92 endpoints), hold -0.011 ns fast, 100 slew and 14 capacitance pins
+     - see the record
    * - f7
      - lbf_group
      - c2b811b / f6 with SRAM clocks 0.9 ns ahead, timing-driven placement, repair margins of 20% and 800 um, scan chains back to their pins, the capped antenna reroute (53fd7af)
@@ -266,8 +266,8 @@ flow's own, with both corners loaded in one session.
      - 0.00 placed
      - +0.05 after the repair (79 hold buffers)
      - 0
-     - 4 router markers (Metal2 against a supply connector) and 1 antenna net
-     - see the sign-off record
+     - 4 router markers (Metal2 against a supply connector) and 1 antenna net; sign-off setup -0.520 ns (24 endpoints), hold met, 1 capacitance pin, LVS matches
+     - see the record
    * - t10
      - lbf_top
      - c2b811b / partition views of f5, antenna repair followed by legalization (699df71)
