@@ -135,8 +135,11 @@ Routing
 Sign-off of f7
 --------------
 
-``signoff run signoff/lbf_group.toml -D group_run=f7 -j 4`` (whole run, about
-an hour beside the sign-off run of f6 and the CI run):
+``signoff run signoff/lbf_group.toml -D group_run=f7 -j 4`` (a whole run
+beside the sign-off run of f6 and a CI run). It was ended after 4,426 s,
+with the sign-off run of f6, before its drc and mutants checks reported.
+The DRC decks that had finished (front, back, wells and the six extra decks)
+wrote no marker. The checks that reported:
 
 ::
 
