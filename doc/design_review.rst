@@ -318,11 +318,11 @@ Three paths gained and show no risk:
        at both ends of the north edge, 1 mm apart. A ``sg13g2_nand3_1`` drives
        156 fF over about 870 um into ``u_store.mem_addr[9]`` at 2.12 ns slew.
      - high
-     - Open. We propose timing-driven global placement (it is off) and a
-       stronger last stage, then the loop's slack on the global route again.
-       Moving the arbitration towards one macro lengthens the grant's way
-       back to the windows (claim to tag +0.707 ns).
-     - global-route and sign-off setup of the loop, not run yet
+     - Timing-driven global placement in run f7. The loop is still the worst
+       path at sign-off (-0.520 ns into ``g_window[1].u_window.refill_claim[1]``),
+       so it stays open. Moving the arbitration towards one macro lengthens
+       the grant's way back to the windows (claim to tag +0.707 ns).
+     - sign-off setup of run f7
    * - M3
      - The word multiplexer of the beat writes stays beside the return
        buffer at the south edge, and the write-data flops now stand under the
@@ -331,9 +331,10 @@ Three paths gained and show no risk:
        macro, and 984 um for port 1), with slews up to 2.63 ns against the
        2.51 ns limit at ``u_store.mem_wdata[82]``. Setup has +1.18 ns.
      - medium
-     - Open. We propose a maximum wire length in repair, so that buffers
-       rather than the multiplexer gate drive the crossing.
-     - slew and capacitance checks on the global route and at sign-off
+     - The repairs split nets at 800 um and keep a fifth of the slew and
+       capacitance limits (run f7). Sign-off of f7 finds no pin over its slew
+       limit and one over its capacitance limit.
+     - slew and capacitance checks at sign-off, run f7
    * - M4
      - The clock step of f6r logged a tap chosen by tree depth ("depth 8 of
        15"), which the committed macro clock script cannot print. The
@@ -341,18 +342,19 @@ Three paths gained and show no risk:
        flops' mean. It has not run, so the 0.55 ns lead belongs to another
        version.
      - medium
-     - Open. The clock step of f6r is run again with the committed script,
-       and its lead and tap distances (243 to 481 um in f6r) are read.
-     - the clock step's log and the clock arrivals of that run
+     - Run again with the committed script in f6 (taps at 1.42 to 1.54 ns
+       against the flops' mean of 2.13 ns) and f7.
+     - the clock step's logs of f6 and f7
    * - M5
      - The port flops now stand next to the pins, so their data arrives early,
        and a lead of 0.55 ns at slow (about 0.18 ns at fast) does not cover the
        macro's hold time of 0.975 ns at slow. Hold into the SRAM pins still
        rests on 193 hold buffers.
      - low
-     - Open. We propose a lead of about 0.9 ns at slow. The paths into the
-       SRAM pins have 5.7 ns of setup slack, and the read path gains as well.
-     - hold at both corners and the count of hold buffers on SRAM pins
+     - A lead of 0.9 ns in run f7. Hold meets at every corner at sign-off
+       (+0.009 ns at fast); the global route's repair still put in 79 hold
+       buffers.
+     - sign-off hold of run f7
    * - M6
      - The four rows under each macro's halo take its port flops, their tie
        cells, the hold buffers and the macro clock buffer. On the
@@ -381,9 +383,9 @@ Three paths gained and show no risk:
        ``mem_addr[13]``), and ``scan_out[1]`` has +0.383 ns under its 4.0 ns
        output budget.
      - medium
-     - Open. We propose ending each chain at a flop near its scan output
-       when the chains are stitched.
-     - global-route and sign-off setup of the scan outputs
+     - Each chain now runs up the west half of its strip and back down the
+       east half (run f7). Sign-off of f7 finds no scan output late.
+     - sign-off output setup of run f7
    * - M9
      - The focal index and focal output pins (x = 331 to 849 um) lie under
        the west half of the staging macro (x = 498 to 1,282 um), and the
