@@ -19,7 +19,6 @@ foreach inst [$block getInsts] {
 }
 puts "Diodes renamed: $renamed"
 set ::lbf_spef_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
-set ::lbf_cap_scales [dict create slow 1.12 typ 1.0 fast 0.88]
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
 
@@ -38,22 +37,11 @@ source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 lbf_read_parasitics $::env(ECO_SPEF_DIR)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] repair_cells.tcl]
 
-# Estimates take the layer values of the platform, scaled at each corner as sign-off scales its
-# extracted capacitance, so that an estimated net and an extracted one are alike.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $stream] \n] {
-  if { ![regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads] } {
-    continue
-  }
-  foreach corner $::env(CORNERS) {
-    set_layer_rc -corner $corner -layer $layer -resistance $ohms \
-      -capacitance [expr { $farads * [dict get $::lbf_cap_scales $corner] }]
-  }
-}
-close $stream
+# Estimates take the layer and wire values of the platform, scaled at each corner as sign-off scales
+# its extracted capacitance (stage_setup.tcl, through repair_cells.tcl above).
 
 # ROUTING SETTINGS
 remove_fillers

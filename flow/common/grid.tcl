@@ -58,11 +58,17 @@ proc lbf_via_m5_boxes { sbox } {
 # pdngen drops a via stack from every Metal1 rail to each TopMetal1 strap. A stack whose Metal5
 # pad comes within 0.31 um of a reserved track is removed with its patches. Where a rail then
 # crosses a strap without a stack, a Metal2 connector beside the strap joins it to the nearest
-# same-net rail, two or four rows away, that keeps its stack.
+# same-net rail, two or four rows away, that keeps its stack. The connector stands on a Metal2
+# track: 0.6 um from the strap's edge it fell between two tracks and left neither usable, and the
+# router's reroute after the antenna diodes ended at 4 Metal2 spacing markers against one such
+# connector at x = 740.80 um, beside a diode that had no other way out (runs f5 and f7).
 proc lbf_repair_stacks { } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set metal2 [$tech findLayer Metal2]
+  set tracks [$block findTrackGrid $metal2]
+  if { $tracks eq "NULL" } { utl::error FLW 912 "no Metal2 tracks to place the grid's connectors on" }
+  lassign [$tracks getGridPatternX 0] track_origin track_count track_step
   set via1 [$tech findVia Via1_XY]
   set reach [lbf_dbu 7.56]
   set gap [lbf_dbu 0.6]
@@ -124,6 +130,7 @@ proc lbf_repair_stacks { } {
           if { $y < $strap_ly - 2 * $reach || $y > $strap_uy + 2 * $reach } { continue }
           if { [dict exists $stacks $x,$y] } { set joined 1; continue }
           set column [expr { $x + $half_strap + $gap }]
+          set column [expr { $track_origin + int(ceil(double($column - $track_origin) / $track_step)) * $track_step }]
           foreach step {1 -1 2 -2} {
             set other [expr { $y + $step * $reach }]
             if { ![dict exists $stacks $x,$other] } { continue }

@@ -1,3 +1,8 @@
+# CELLS AND WIRE VALUES
+# Every hook before a placement, the tree or global routing sources this file, so the stage's
+# repairs and estimates are set here too.
+source [file join [file dirname [info script]] stage_setup.tcl]
+
 # CELL PADDING
 # One site on each side of every cell with five or more signal pins. The list is read from the
 # cell LEF, so it follows the kit, and the padding is set again before each legalization because

@@ -1,11 +1,5 @@
-# CELLS FOR REPAIR
-# The resizer built fanout trees and repeater chains from sg13g2_buf_1, at 0.3 to 0.66 ns a stage,
-# and the setup repair left them there. In the partition's sign-off of run f4, a buf_1 drove
-# 517 fF of the reset net at 3.26 ns of slew and another 291 fF into 18 loads on the worst path
-# (-1.83 ns); on the placed top t8, five in a row on the write data into u_pipe_w (-0.39 ns) and
-# two on the reset to u_group1 (-0.51 ns). Every repair starts from sg13g2_buf_2. Synthesis is not
-# affected.
-set_dont_use [get_lib_cells sg13g2_buf_1]
+# CELLS AND WIRE VALUES FOR REPAIR
+source [file join [file dirname [info script]] stage_setup.tcl]
 
 # REPAIR WIRE LENGTH
 # Where LBF_MAX_WIRE_LENGTH is set, the design repair splits longer nets. At the slow corner a

@@ -7,10 +7,16 @@ source [file join [file dirname [info script]] ndr_lift.tcl]
 set ruled [lbf_lift_rules]
 
 # The reroute after the diodes stalled at two markers through its last 40 iterations in runs f5
-# and f6, a signal wire against a supply strap on Metal2, and took up to two hours. It stops at 20
-# iterations, and the signal nets of any marker left are routed again from their guides.
-if { [repair_antennas] } {
-  set report $::env(REPORTS_DIR)/5_route_drc_antenna.rpt
+# and f6, a signal wire against a supply connector on Metal2, and took up to two hours. It stops at
+# 20 iterations, and the signal nets of any marker left are routed again from their guides.
+# The repair keeps the same ratio margin as the one before routing, and runs again while the
+# check finds a net: in run f7 one pass left one net at a ratio of 255 against 200, on a wire the
+# reroute had lengthened.
+set margin [expr { [info exists ::env(LBF_ANTENNA_MARGIN)] ? $::env(LBF_ANTENNA_MARGIN) : 0 }]
+set report $::env(REPORTS_DIR)/5_route_drc_antenna.rpt
+set passes 0
+while { $passes < 3 && [repair_antennas -ratio_margin $margin] } {
+  incr passes
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
   set marked {}
   set file [open $report]
@@ -30,6 +36,7 @@ if { [repair_antennas] } {
     global_route -end_incremental
     detailed_route -output_drc $report -verbose 1
   }
+  puts "Antenna pass $passes done"
 }
 lbf_restore_rules $ruled
 check_antennas

@@ -68,10 +68,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(SHARE_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PRE_RESIZE_TCL        = $(SHARE_DIR)/repair_cells.tcl
-# The repairs leave a fifth of the slew and capacitance limits to the routed wire, which grew
-# past the global route's estimate on the refill nets (run f5), and split nets at 800 um.
+# The repairs leave a fifth of the capacitance limit to the routed wire, which grew past the global
+# route's estimate on the refill nets (run f5), and split nets at 800 um. Two of the worst sign-off
+# paths of run f7 ran through drivers at 1.48 and 1.98 ns of slew, inside a fifth of the 2.51 ns
+# limit (an sg13g2_nor2_1 took 1.63 ns into 156 fF), so the slew repair keeps two fifths.
 export CAP_MARGIN  = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 40
 export LBF_MAX_WIRE_LENGTH = 800
 export POST_RESIZE_TCL       = $(SHARE_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS     ?= 100
@@ -89,7 +91,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # time at slow. Its inputs had 5.6 ns of setup slack with 0.5 ns (run f6).
 export LBF_MACRO_CLOCK_EARLY = 0.9
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# The repair on the global route met setup in run f7 (+0.021 ns), and sign-off read -0.520 ns on
+# the routed wires; it now aims 0.15 ns above the limit.
+export SETUP_SLACK_MARGIN = 0.15
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(SHARE_DIR)/route_pre.tcl
@@ -104,7 +108,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # before this repair.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export LBF_ANTENNA_MARGIN = 20
+# Ratio margin of the antenna repairs before and after detailed routing: with 20%, run f7's round
+# after routing still found 39 nets.
+export LBF_ANTENNA_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(SHARE_DIR)/route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FILLCELL_TCL = $(SHARE_DIR)/fill_pre.tcl
