@@ -21,10 +21,13 @@ set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers. Ports that face the top's west or
-# east pins carry the top's budget plus 1.2 ns for 2.5 mm of buffered top wire. Ports that
-# only meet top logic get half of the period after 0.75 ns of wire. The samples of the east
-# partitions cross the die from the west pins, 1.75 ns of repaired wire in the placed top (run
-# t2), so the sample ports carry the top's 3.0 ns plus 1.9 ns.
+# east pins carry the top's budget plus the top's wire. Ports that only meet top logic get half
+# of the period after 0.75 ns of wire. The samples of the east partitions cross the die from the
+# west pins, 1.75 ns of repaired wire in the placed top (run t2), so the sample ports carry the
+# top's 3.0 ns plus 1.9 ns. The focal indices and focal points have their first and last
+# registers at the pins, and carry the top's 3.4 and 3.8 ns plus 2.2 and 2.0 ns of wire: their
+# top paths missed by 1.28 ns (indices into the east partitions, run t10) and 0.69 ns (points
+# from the west partitions, run t8eco) with 1.2 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -34,11 +37,11 @@ set_input_delay {*}$outside -min 0.0 $samples_in
 set_output_delay {*}$outside -max 4.9 [get_ports smp_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
 
-set_input_delay {*}$outside -max 4.6 [get_ports {fidx_delay[*]}]
+set_input_delay {*}$outside -max 5.6 [get_ports {fidx_delay[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {fidx_delay[*]}]
 
 set focal_out [get_ports {fout_valid fout_data[*]}]
-set_output_delay {*}$outside -max 5.0 $focal_out
+set_output_delay {*}$outside -max 5.8 $focal_out
 set_output_delay {*}$outside -min 0.0 $focal_out
 
 # The hit flag goes to the AND of the four groups in the top and returns as fidx_adv in the

@@ -650,7 +650,11 @@ Ports
 
 Partition port budgets are the top's budget plus the top wire to the
 partition pin. The constraints count every delay from the mean clock arrival
-at the registers. About 2.5 mm of buffered top wire costs 1.2 ns.
+at the registers. About 2.5 mm of buffered top wire was planned at 1.2 ns;
+the routed and placed tops took longer on the focal ports, which now carry
+the wire measured there, and their first or last registers stand at the
+partition pins, in a band of 16 rows along the spine-facing edge, fixed
+through global placement.
 
 .. list-table::
    :header-rows: 1
@@ -664,11 +668,15 @@ at the registers. About 2.5 mm of buffered top wire costs 1.2 ns.
      - 3.0 top budget plus 1.9 wire, since the east partitions' samples
        cross the die (1.75 ns in the placed top, run t2)
    * - ``fidx_delay``, in
-     - 4.6
-     - 3.4 top budget plus 1.2 wire
+     - 5.6
+     - 3.4 top budget plus 2.2 wire, since the east partitions' indices
+       missed by 1.28 ns with 1.2 (run t10); the first register stands at
+       the pin
    * - ``fout_*``, out
-     - 5.0
-     - 3.8 top budget plus 1.2 wire
+     - 5.8
+     - 3.8 top budget plus 2.0 wire, since the west partitions' points
+       missed by 0.69 ns with 1.2 (run t8eco); the last register stands at
+       the pin
    * - ``fidx_hit``, out
      - 6.0
      - join loop, below

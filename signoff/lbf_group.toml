@@ -50,7 +50,7 @@ load_ff = 10
 [[timing.port]]
 name = "fidx_delay*"
 modes = ["func", "shift"]
-input_ns = [0.0, 4.6]
+input_ns = [0.0, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -71,7 +71,7 @@ load_ff = 10
 [[timing.port]]
 name = "fout_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

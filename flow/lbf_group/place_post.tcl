@@ -1,3 +1,10 @@
+# REGISTERS AT THE FOCAL PINS
+# place_pre.tcl fixed them through global placement; the legalizer may move them again.
+if { [info exists ::lbf_pin_registers] } {
+  foreach flop $::lbf_pin_registers { $flop setPlacementStatus PLACED }
+  puts "Registers at the focal pins released: [llength $::lbf_pin_registers]"
+}
+
 # MACRO PORT FLOPS
 # Each flop that drives a macro input or takes a macro output is moved under its pin, into the
 # strip that macro_place.tcl kept free of other cells. The strip's blockage is lifted so that the
