@@ -144,6 +144,26 @@ foreach inst $macros {
   }
 }
 
+# FOCAL REGISTERS
+# The first register behind each focal-index pin and the last before each focal-point pin stand
+# in the band of 16 rows along the south edge, within 60 um of the pin in x. After the placer's
+# repairs up to four gates may stand between pin and register.
+source flow/lbf_group/pin_registers.tcl
+set focal_ports [lbf_focal_ports $block]
+if { [llength $focal_ports] != 250 } { fault "[llength $focal_ports] focal pins, 250 expected" }
+foreach bterm $focal_ports {
+  set flop [lbf_port_register $bterm 4]
+  if { $flop eq "" } { fault "no register behind focal pin [$bterm getName]"; continue }
+  set fbox [$flop getBBox]
+  set pbox [$bterm getBBox]
+  set dx [um [expr { abs(([$fbox xMin] + [$fbox xMax]) / 2 - ([$pbox xMin] + [$pbox xMax]) / 2) }]]
+  set dy [um [expr { [$fbox yMin] - [$core yMin] }]]
+  if { $dx > 60.0 || $dy > 16 * 3.78 } {
+    fault [format "register %s of focal pin %s is %.1f um off in x and %.1f um above the edge" \
+      [$flop getName] [$bterm getName] $dx $dy]
+  }
+}
+
 # PINS
 # All on the south edge, on Metal2 or Metal4. From the east: join, memory, then sample and
 # focal, then the rest; the clock at the middle.

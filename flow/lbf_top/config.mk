@@ -64,9 +64,10 @@ export RTLMP_ARGS = -halo_width 20 -halo_height 20 -target_util 0.9
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export TNS_END_PERCENT = 100
-# Electrical repair aims 20% inside the cells' slew and load limits: in run t6 a buf_2 drove 0.45 pF
-# of the reset net at 1.4 ns of slew.
-export SLEW_MARGIN = 20
+# Electrical repair aims 20% inside the cells' load limits (in run t6 a buf_2 drove 0.45 pF of the
+# reset net at 1.4 ns of slew) and half inside the slew limit, since the antenna diodes on long
+# nets left 86 pins over it at sign-off (t8eco, worst 6.31 ns).
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # PLACEMENT
@@ -96,7 +97,7 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -106,9 +107,12 @@ export FASTROUTE_TCL = $(REPO)/flow/common/fastroute.tcl
 # write data of the west partitions pass the pending-table macros (3,848 after 10 iterations, run
 # t6). It is routed regardless, to see what detailed routing makes of it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Setup and hold are repaired after the tree. The incremental rerouting of a repair after global
-# routing stops on any overflow that the first pass leaves, so it is skipped as in the partition.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired again on the global route's parasitics, 0.1 ns above the limit. The
+# incremental rerouting of that repair stops on any overflow; run t10 routed without overflow, and
+# the focal-index paths that missed after the tree had passed on the global route in run t9.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Ratio margin of the antenna repairs before and after detailed routing: t8eco left 5 antenna nets.
+export LBF_ANTENNA_MARGIN = 30
 # The antenna round runs in the hook with the trunks' non-default rules lifted (GRT-0183 otherwise),
 # and diodes under the Metal2 supply connectors are legalized before fill, as in the partition.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
