@@ -279,6 +279,9 @@ flow's own, with both corners loaded in one session.
      - not run
      - die 4,408.80 x 3,528.00 um
 
+The misses of the deciding runs of each level (f4 to f7, t8 to t10), class
+by class and by reader, are in ``burndown.rst``.
+
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),

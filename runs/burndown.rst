@@ -1,0 +1,231 @@
+Burn-down by class
+==================
+
+The tables below give what each deciding run of a level still misses, class by
+class, as the run records, the runs table and the README give it. Nothing
+here was run again and no figure is derived from another. Each figure carries
+its reader:
+
+- ``signoff run`` (S), each corner in a session of its own
+- the flow's own report or the ECO session (F), with the corners loaded
+  together, which is not a sign-off reading
+- one of the own scripts (O): ``make signoff-scripts``, ``signoff-rules`` or
+  ``signoff-utilization``
+
+"not run" means that no record shows the check run on that database, and "not
+read" that it ran but no record gives the figure. There is no
+``runs/signoff.csv`` yet, so no figure comes from one. Setup, slew and
+capacitance are at the slow corner, clock-pin slew at the typical corner, and
+hold is given slow / typical / fast where all three were read.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - f4
+     - f4eco
+     - f5
+     - f5eco
+     - f6
+     - f7
+   * - sign-off run
+     - whole run, 17 checks passed
+     - whole run, 20 checks passed
+     - slack, electrical, parasitics and clocks only
+     - slack, electrical, parasitics, clocks, routing and antenna only
+     - ended together with f7's run, checks that ran not recorded
+     - whole run, ended after 4,426 s before drc and mutants reported
+   * - setup, worst and endpoints
+     - -1.834 ns, 108 (S); -0.212 ns after the tree (F)
+     - -1.694 ns, 346 (S); output ``scan_out[7]`` -2.466 ns (S); -0.146 ns in
+       the ECO session (F)
+     - -2.519 ns, 69 (S); -0.160 ns after the global route's repair (F)
+     - -1.187 ns, 7 (S, and F on the ECO's extraction)
+     - -1.159 ns, 92 (S); -0.069 ns after the global route's repair (F)
+     - -0.520 ns, 24 of 12,445 (S); output ``fidx_hit`` -0.018 ns (S);
+       +0.021 ns after the global route's repair, -0.10 ns in the final
+       report (F)
+   * - hold, worst
+     - -0.587 / -0.508 / -0.480 ns (S)
+     - met at every corner (S)
+     - -0.247 / -0.222 / -0.211 ns (S)
+     - +0.079 / +0.055 / -0.019 ns, 2 endpoints at fast (S)
+     - -0.011 ns at fast, 2 scan inputs (S)
+     - +0.071 / +0.029 / +0.009 ns (S)
+   * - recovery
+     - -0.307 ns (S)
+     - -1.607 ns, 145 endpoints on ``rst_n`` (S)
+     - not read
+     - not read
+     - not read
+     - met (S)
+   * - slew pins
+     - 218 (S)
+     - 60 (S)
+     - 98 (S)
+     - 15 (S)
+     - 100 (S)
+     - 0 (S)
+   * - capacitance pins
+     - 120 (S)
+     - 73 (S)
+     - 54 (S)
+     - 20 (S)
+     - 14 (S)
+     - 1, ``place16367/X`` 344 fF (S)
+   * - clock-pin slew
+     - 427 ps on 3 pins (S)
+     - 220 ps on 1 pin (S)
+     - 520 ps, 6 pins over 150 ps (S)
+     - 507 ps, 4 pins over 150 ps (S)
+     - not run
+     - clocks check passes (S)
+   * - skew
+     - 0.743 ns slow, 0.450 ns fast, partition alone (O)
+     - not read
+     - 0.654 ns (S)
+     - 0.743 ns (S)
+     - not run
+     - clocks check passes (S); own script not run
+   * - antenna nets
+     - 1, ratio 298 (S); 1 (F)
+     - passes (S)
+     - 6 (F); not run (S)
+     - 60, worst ratio 654 (S); 61 before the lost antenna round (F)
+     - 1, ratio 209 (S); 1 (F)
+     - 1, ratio 255 (S); 1 (F)
+   * - router markers, DRC
+     - router 0 (F); 1 open net, DRC 4 minimum-area markers on it (S)
+     - router 137 after the capped antenna rounds (F); 2 open nets, 9
+       spacing and minimum-area markers, DRC 7 markers (S)
+     - router 2 (F); DRC not run
+     - router 0 (F); 1 open (``clk``), 2 spacing and 9,874 minimum-area
+       markers (S); DRC not run
+     - router 2 (F); DRC not run
+     - router 4, Metal2 against a supply connector (F); no open net (S); DRC
+       did not report, the decks that finished wrote no marker (S)
+   * - LVS
+     - 1 net in 2 pieces (S)
+     - 2 opens, 10 shorts (S)
+     - not run
+     - not run
+     - not run
+     - matches (S)
+   * - rule report: reserved tracks, trunk off layers, padding faults
+     - 0, 16, 9 (O)
+     - 0, 16, 17 (O)
+     - not run
+     - not run
+     - not run
+     - not run
+
+We read the partition's progress as follows:
+
+- f7 leaves setup (-0.520 ns on the refill claim), one capacitance pin, one
+  antenna net and four router markers. Its DRC verdict was not read, so no
+  partition run has a clean DRC verdict.
+- f5's six antenna nets are the flow's own check, because its sign-off run
+  left antenna out.
+- f5eco's antenna count differs by reader: 61 nets in the flow's check on the
+  routed database before its lost antenna round, 60 at sign-off.
+- f6's sign-off run was ended with f7's, and its record names only the
+  setup, hold, electrical and antenna figures.
+- f7's recovery, clock-pin slew and skew come from the README, since the run
+  record gives no line for them. The rule report has not run since f4eco.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - t8
+     - t8eco (sign-off run t8full)
+     - t9
+     - t10
+   * - sign-off run
+     - whole run without the kit's extra rules, DRC still running when
+       recorded
+     - whole run, 22 checks passed
+     - none
+     - none
+   * - setup, worst and endpoints
+     - -1.056 ns, 1,257 of 12,082 (S); -0.75 ns after the tree, +0.051 ns on
+       the flow's extraction (F); -0.874 ns flat across both levels (O)
+     - -1.315 ns, 625 of 12,050 (S); output ``fout_data`` -0.690 ns, 7 of
+       819 (S); -0.828 ns in the ECO session (F)
+     - -0.75 ns after the tree, -0.386 ns and 256 endpoints on the global
+       route (F)
+     - -1.28 ns after the tree, ``u_group1/fidx_delay[14]`` (F)
+   * - hold, worst
+     - -2.571 ns in shift at slow (S); -0.641 ns slow, -0.261 ns fast on the
+       flow's extraction (F); -0.595 ns flat (O)
+     - -0.018 ns at fast in func and shift, 3 endpoints (S)
+     - +0.05 ns after the tree (F)
+     - +0.05 ns after the tree (F)
+   * - recovery
+     - not read
+     - passes (S)
+     - not run
+     - not run
+   * - slew pins
+     - 53 (S)
+     - 86, worst 6.31 ns (S)
+     - not run
+     - not run
+   * - capacitance pins
+     - 17 (S)
+     - 15, worst 353 fF (S)
+     - not run
+     - not run
+   * - clock-pin slew
+     - clocks check passes (S)
+     - clocks check passes, 16 of 16 (S)
+     - not run
+     - not run
+   * - skew
+     - flat 0.973 ns slow, 0.519 ns fast (O); spread across both levels
+       1.06 ns (O, README)
+     - clocks check passes (S); own script not run
+     - not run
+     - not run
+   * - antenna nets
+     - 8 (S)
+     - 5, worst ratio 542 (S); 5 (F)
+     - not read
+     - not read
+   * - router markers, DRC
+     - router 1, a short at the ``reg_clk`` pin (F); 2 open clock nets (S);
+       DRC not read
+     - router 0 (F); routing's own items pass, no open net (S); DRC 3 of 4
+       items, 12,288 off-grid Metal1 pin points (S)
+     - router 2 through the 43rd iteration of the antenna reroute (F); DRC
+       not run
+     - detailed routing stopped by hand, markers not read; DRC not run
+   * - LVS
+     - open (S), figure not read
+     - 11 of 12 items, the top's own comparison matches (S)
+     - not run
+     - not run
+   * - rule report: reserved tracks, trunk off layers, padding faults
+     - 0, 40, 10 (O)
+     - 0, 36, 12 (O, README)
+     - not run
+     - not run
+
+We read the top's progress as follows:
+
+- t8eco is the only top run with a finished sign-off, and it is built on the
+  partition of f4. It leaves setup on the reset fan-out and the focal-index
+  inputs, output setup, hold at fast, 86 slew and 15 capacitance pins, 5
+  antenna nets, the off-grid pin points and the partition inside LVS.
+- t9 and t10 reached no sign-off. t10 has no run record, so its figures are
+  the runs table's and the README's.
+- The own flat timing, clock and IR scripts were not run again on t8eco, and
+  its rule report is given by the README only.

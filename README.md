@@ -170,7 +170,7 @@ arrives before half 0, which the beat order of an AXI burst rules out.
 | `designs/`, `signoff/` | design descriptions and sign-off configuration; the locked limits |
 | `tests/` | the floorplan and flow checks' bad cases |
 | `doc/` | specification (plan, interface), design review, integration notes, models |
-| `runs/` | runs table, run records, layout picture |
+| `runs/` | runs table, run records, burn-down by class (`runs/burndown.rst`), layout pictures |
 
 ## Tools
 
