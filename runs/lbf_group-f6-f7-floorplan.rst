@@ -161,7 +161,7 @@ wrote no marker. The checks that reported:
      - -2.519, 69 endpoints
      - -0.520, 24 endpoints
    * - setup, typical and fast (ns)
-     - +0.661, +0.869
+     - +0.661, +0.869 (output ``fidx_hit``; register paths +0.927, +1.447)
      - +0.454, +0.718
    * - hold, slow / typical / fast (ns)
      - -0.247 / -0.222 / -0.211

@@ -191,7 +191,7 @@ flow's own, with both corners loaded in one session.
    * - t8eco
      - lbf_top
      - 746739f layout / ECO on t8 (3d617c7), partition of f4, judged on the RTL of c2b811b
-     - GDS, sign-off run (unfinished when recorded)
+     - GDS, whole sign-off run t8full
      - -0.828 in the ECO session, -1.315 at sign-off
      - -67.4 in the ECO session
      - +0.228 slow; -0.018 fast in shift
