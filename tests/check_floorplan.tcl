@@ -150,7 +150,7 @@ foreach inst $macros {
 # repairs up to four gates may stand between pin and register.
 source flow/lbf_group/pin_registers.tcl
 set focal_ports [lbf_focal_ports $block]
-if { [llength $focal_ports] != 250 } { fault "[llength $focal_ports] focal pins, 250 expected" }
+if { [llength $focal_ports] != 249 } { fault "[llength $focal_ports] focal pins, 249 expected" }
 foreach bterm $focal_ports {
   set flop [lbf_port_register $bterm 4]
   if { $flop eq "" } { fault "no register behind focal pin [$bterm getName]"; continue }

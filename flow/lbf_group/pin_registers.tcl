@@ -49,7 +49,7 @@ proc lbf_port_register { bterm { gates 2 } } {
 proc lbf_focal_ports { block } {
   set ports {}
   foreach bterm [$block getBTerms] {
-    if { [regexp {^(fidx_delay\[|fout_data\[|fout_valid$|fidx_hit$)} [$bterm getName]] } { lappend ports $bterm }
+    if { [regexp {^(fidx_delay\[|fout_data\[|fout_valid$)} [$bterm getName]] } { lappend ports $bterm }
   }
   return $ports
 }

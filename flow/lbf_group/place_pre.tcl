@@ -2,12 +2,13 @@ source flow/common/padding.tcl
 
 # REGISTERS AT THE FOCAL PINS
 # The first register behind each focal-index input and the last register before each focal-point
-# output and the hit flag stand at their pins on the spine-facing edge, in a band of rows along it,
-# fixed through global placement so that the placer builds the rest around them. In run f7 these
-# registers lay 420 um from their pins on average (745 um at most): fidx_delay[107] used 2.2 ns of
-# its budget inside the partition, fidx_hit missed its output budget by 0.018 ns behind three
-# sg13g2_buf_16, and the top's paths into these pins missed by up to 1.28 ns (run t10), since the
-# top's wire from the die's west edge gets what the partition leaves of the period.
+# output stand at their pins on the spine-facing edge, in a band of rows along it, fixed through
+# global placement so that the placer builds the rest around them. In run f7 these registers lay
+# 420 um from their pins on average (745 um at most), fidx_delay[107] used 2.2 ns of its budget
+# inside the partition, and the top's paths into these pins missed by up to 1.28 ns (run t10),
+# since the top's wire from the die's west edge gets what the partition leaves of the period.
+# The hit flag's register is left to the placer: its pin is 900 um east of the hit logic, and
+# fixed there it missed by 0.29 ns from the index registers on the global route (first try of f8).
 # place_post.tcl releases them for legalization.
 set block [ord::get_db_block]
 set ::lbf_pin_registers {}
