@@ -400,8 +400,9 @@ Open items
   top, 60 and 73 in the partition.
 - Partition routing has 2 open nets (among them a piece of the ``clk``
   trunk) and 10 shorts, so its LVS fails, and its DRC has 7 markers. The top's
-  DRC has 12,288 off-grid Metal1 pin points over the SRAMs of the two
-  x-mirrored partitions, and its LVS passes 11 of 12 items.
+  DRC has 12,288 off-grid Metal1 pin points over the SRAMs of all four
+  partitions, from a pin box 1 nm off the grid inside the kit's SRAM layout,
+  and its LVS passes 11 of 12 items.
 - The top has 5 antenna nets over the ratio (worst 542 on Metal2,
   ``cfg_samples_m1[8]``). The partition abstracts that the top's flow read
   carried no antenna areas. The hand-off abstracts do.

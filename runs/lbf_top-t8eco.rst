@@ -197,14 +197,11 @@ did so was not read.
 
 DRC deck: its three parts ended after 77 to 96 minutes (front-end and well
 tables with no marker). The back-end tables found 12,288
-``metal1_pin_Offgrid`` points, all between x = 2,700 and 3,300 um, in the
-rows of the SRAMs of ``u_group1`` (FN) and ``u_group3`` (S), the two
-partitions that are mirrored in x; the partitions placed unmirrored in x
-(``u_group0`` N, ``u_group2`` FS) show none, and the partition's own run
-checks its SRAMs as black boxes. The partitions' and the SRAMs' origins are
-on the 5 nm grid (DEF of t8eco and f4), so points of the SRAMs' Metal1 pin
-layer land 1 nm off the grid once mirrored. The cause inside the kit's SRAM
-layout was not read further.
+``metal1_pin_Offgrid`` points, 3,072 over the SRAMs of each of the four
+partitions, mirrored or not, and the partition's own run checks its SRAMs as
+black boxes. They come from one Metal1 pin box drawn 1 nm off the 5 nm grid in
+the bit-line driver of the kit's SRAM layout (run record "Top: the off-grid
+Metal1 pin points of t8full").
 
 Timing and electrical checks again
 ----------------------------------
@@ -283,7 +280,7 @@ Open items, in the tool's words:
    fail lbf_group: build/signoff/lbf_group.f4/report.json says FAIL
 
 So at the top, DRC reduces to the off-grid Metal1 pin points over the SRAMs
-of the x-mirrored partitions (3 of 4 items pass), and LVS to the partition
+of the partitions (3 of 4 items pass), and LVS to the partition
 that no clean run yet vouches for (11 of 12 items pass: the top's own
 comparison matches). Slack, electrical and antenna figures equal those of
 the earlier run of those checks alone. IR drop passes (static, supplies at

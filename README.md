@@ -64,7 +64,7 @@ not a sign-off reading.
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f7: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design; f4eco had 220 ps of clock-pin slew on 1 pin | t8, t8eco, f7 | open |
 | static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script), sign-off ir passes on f4eco; top VDD 1.399%, VSS 0.916% (t8, own script) | f4, f4eco, t8 | met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f4eco: 0 reserved; 16 trunk segments off the layers, 0 width or spacing faults; 17 padding faults (diodes). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f4eco, t8eco (own script) | open |
-| DRC, LVS | clean | partition f7: LVS matches; the sign-off run was ended after 74 minutes before its DRC check reported, and the decks that had finished (front, back, wells and six extra decks) wrote no marker. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points over the SRAMs of the two x-mirrored partitions; LVS 11 of 12 items pass (the top's own comparison matches; no clean partition run vouches for `lbf_group` inside) | f7 sign-off run; t8eco whole sign-off run t8full | open |
+| DRC, LVS | clean | partition f7: LVS matches; the sign-off run was ended after 74 minutes before its DRC check reported, and the decks that had finished (front, back, wells and six extra decks) wrote no marker. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points over the SRAMs of all four partitions, from one pin box 1 nm off the grid in the kit's SRAM layout; LVS 11 of 12 items pass (the top's own comparison matches; no clean partition run vouches for `lbf_group` inside) | f7 sign-off run; t8eco whole sign-off run t8full | open |
 | sign-off | SIGNOFF PASS at both levels | partition f7 (whole run, ended after 74 minutes): 19 checks pass (ir, gatesim, bench, coverage, structure, equiv, crossings, placement, grid, macros, power, corners, sdc, exceptions among them), and lvs, parasitics, routing and clocks failed only on their stale pending rows, which are gone; open slack and electrical, failed antenna (1 net); drc and mutants did not report. Top t8eco (whole run t8full, 2 h 42 min alone on the machine): SIGNOFF FAIL, 22 checks pass; failed only routing's stale pending row and record; open antenna, drc, lvs, slack, electrical, levels (`runs/lbf_top-t8eco.rst`); mutants now pass (26 of 30, run lbf_top.mut2) | f7 sign-off run; t8full | open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
