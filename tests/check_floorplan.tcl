@@ -158,7 +158,7 @@ foreach bterm $focal_ports {
   set pbox [$bterm getBBox]
   set dx [um [expr { abs(([$fbox xMin] + [$fbox xMax]) / 2 - ([$pbox xMin] + [$pbox xMax]) / 2) }]]
   set dy [um [expr { [$fbox yMin] - [$core yMin] }]]
-  if { $dx > 60.0 || $dy > 16 * 3.78 } {
+  if { $dx > 60.0 || $dy > 15 * 3.78 + 0.01 } {
     fault [format "register %s of focal pin %s is %.1f um off in x and %.1f um above the edge" \
       [$flop getName] [$bterm getName] $dx $dy]
   }

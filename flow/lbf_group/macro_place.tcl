@@ -77,8 +77,8 @@ if { $plan eq "stack" } {
   set y [lbf_strap_y [expr { $core_uy - $height }]]
   lbf_place_macro [lindex $fetch 0] [lbf_site_x $core_lx] $y
   lbf_place_macro [lindex $fetch 1] [lbf_site_x [expr { $core_ux - $width }]] $y
-  lbf_place_macro $staging [lbf_site_x [expr { $core_lx + ($core_ux - $core_lx - $width) / 2.0 }]] \
-    [lbf_strap_y $::env(LBF_STAGING_Y)]
+  set x [expr { [info exists ::env(LBF_STAGING_X)] ? $::env(LBF_STAGING_X) : $core_lx + ($core_ux - $core_lx - $width) / 2.0 }]
+  lbf_place_macro $staging [lbf_site_x $x] [lbf_strap_y $::env(LBF_STAGING_Y)]
 } else {
   utl::error FLW 903 "LBF_MACRO_PLAN is $plan, stack or row expected"
 }
