@@ -5,7 +5,7 @@ The plan was reviewed twice, each time by working concrete cases through it.
 Every finding of the two reviews was fixed, and the Design plan and the
 Interface specification carry the result. Later findings that changed the
 architecture are listed after the reviews, and the open findings on the
-partition's macro placement close the document.
+partition's macro placement and its focal registers close the document.
 
 First review
 ------------
@@ -406,3 +406,211 @@ The following were not read:
   passes the staging macro where Metal4 cannot cross, and the partition's skew
 - the 200 um pocket between the two fetched-burst macros, which is open only to
   the south
+
+Focal registers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run f8 fixes the first register behind each ``fidx_delay`` pin and the last
+register before each ``fout_data`` and ``fout_valid`` pin at its pin, in the
+16 rows along the spine-facing edge, through global placement. The partition
+budgets of these ports become 5.6 ns (in) and 5.8 ns (out), and the
+``fidx_hit`` register is left to the placer. Run f7 is the same partition
+without the band. We read the placed, clock-tree and global-routing databases
+of both runs in OpenROAD and routed each global-routing database again in the
+session, with the layer adjustments of the flow's routing hook and the
+per-corner capacitance scale of its stage setup (1.12 at slow, 0.88 at fast).
+We call this our global route. On f8 it reads -0.313 ns where the flow's own
+report reads -0.27 ns. On f7 it reads -0.386 ns where f7's flow read
++0.02 ns. f7 was built and repaired without that scale, which came in with
+14084c9, so its slacks here are lower than its own flow's. The same
+commit also changed the repair cells and margins, so f7 against f8 is not a
+change of the band alone. Distances are from pin centre to register centre,
+and wire is the sum of the net bounding boxes behind a pin or a register
+output, through buffers. Time used in the partition is the 7.29 ns left after
+uncertainty, less the budget and the slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Global-routing databases, slacks on our global route, slow corner
+       unless fast is given
+     - f7
+     - f8
+   * - ``fidx_delay`` and ``fout`` budgets (ns)
+     - 4.6 and 5.0
+     - 5.6 and 5.8
+   * - pin to register, mean and largest, ``fidx_delay`` (um)
+     - 598 and 1,121
+     - 42 and 106
+   * - pin to register, mean and largest, ``fout_data`` (um)
+     - 446 and 1,447
+     - 50 and 113
+   * - ``fidx_delay`` in, worst slack (ns) and time used in the partition
+     - -0.142 and 2.83
+     - -0.009 and 1.70
+   * - delay cells on ``fidx_delay`` inputs, after the tree and on the
+       global route
+     - 1 and 1
+     - 87 and 76
+   * - ``fidx_delay`` in, worst hold at fast (ns)
+     - +0.077
+     - +0.055
+   * - ``fout`` out, worst slack (ns) and time used in the partition
+     - +0.075 and 2.22
+     - +0.456 and 1.03
+   * - wire per index bit, pin side and ``s1_delay`` side, mean (um)
+     - 258 and 212
+     - 125 and 763
+   * - buffers behind the 136 ``s1_delay`` outputs
+     - 99
+     - 176
+   * - ``u_points`` cells north of the staging macro, of 2,145
+     - 1,697
+     - 1,234
+   * - ``s1_delay`` to ``fidx_hit`` register, slack (ns)
+     - +0.488
+     - -0.313
+   * - ``fidx_adv`` to ``fidx_hit`` register, slack (ns)
+     - -0.386
+     - -0.219
+   * - ``fidx_hit`` register to its pin, slack (ns)
+     - -0.048
+     - +0.299
+   * - ``s1_delay`` to the refill claims, slack (ns)
+     - -0.299
+     - +0.009
+   * - endpoints under 0 ns
+     - 86
+     - 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M10
+     - The index inputs do not fit their new share. At slow, 3.4 ns of top
+       budget and 2.2 ns of top wire leave the partition 7.29 - 5.6 =
+       1.69 ns. On our global route ``fidx_delay[8]`` uses 1.70 ns (-0.009
+       ns): 0.15 ns of capture clock (``s1_delay[8]`` at 1.990 ns against the
+       mean of 2.137 ns with the early derate), 0.20 ns of pin and input
+       buffer, 0.68 ns in a ``sg13g2_dlygate4sd3_1``, 0.28 ns in the load
+       enable and 0.38 ns of setup. The delay cell comes from hold at fast.
+       The band registers clock up to 0.12 ns after the mean there
+       (``s1_delay[94]`` at 0.932 ns against 0.814 ns), the pin reaches D in
+       0.13 ns, and the minimum input delay is 0.0 ns, so the tree's hold
+       repair put a delay cell on 87 of the 136 inputs (f7 on one). The two
+       gates of the load enable are free as well, and on the placement
+       estimate ``fidx_delay[96]`` misses by 0.174 ns through a
+       ``sg13g2_nor2_1`` at x = 630.7 um driving 57 fF to its
+       ``sg13g2_a21oi_1`` at x = 897.6 um. The derivation does not close
+       either. The plan's t10 figures give 1.2 + 1.28 = 2.48 ns of top wire
+       with f5's inputs at their whole share, 0.28 ns more than budgeted, and the routed top t8eco measured 1.54 ns
+       (three ``sg13g2_buf_16`` into ``u_group1``).
+     - medium
+     - Open. We propose taking the top wire from the routed top (t8eco) and
+       naming t10's figure as an estimate after the tree without repair,
+       giving the index inputs a minimum input delay that the top delivers,
+       so that hold is paid on the west copies' short top wires and not by
+       all four copies inside the partition, and fixing the two enable gates
+       beside their register.
+     - sign-off input setup and hold of a routed f8, not run yet
+   * - M11
+     - The band splits the hit check across the staging macro. The
+       ``s1_delay`` registers now stand at y = 6 to 70 um, and the hit logic
+       and the windows (2,562 of 2,744 window cells) stay north of the macro
+       (y 299 to 418 um). ``s1_delay[91]`` at (779.5, 28.4) drives a
+       ``sg13g2_buf_16`` at (1258.1, 35.9) past the macro's east end, the hit
+       logic at y = 452 to 497 um, an ``sg13g2_a221oi_1`` at (229.0, 379.9)
+       past its west end, and ends on the ``fidx_hit`` register at
+       (572.2, 255.2) below it. The flow's report reads -0.14 ns
+       (``s1_delay[89]``), our global route -0.313 ns, where f7 had +0.488 ns
+       on the same estimate. Each index bit now carries 888 um of wire where
+       it carried 470 um, and no budget moves a path between two registers.
+     - high
+     - Open. An extra index stage would break the five-cycle hit path. We
+       propose moving the staging macro east, as M9 proposes, so that the
+       pins, the band and the point pipeline lie on one side of it. Taking
+       the index registers out of the band again, with the output registers
+       kept in it, brings back the index inputs' share of f7 (2.2 ns for
+       ``fidx_delay[107]`` as given with the change, 2.83 ns on our global
+       route). With t8eco's 1.54 ns of top wire that fits at 2.2 ns
+       (7.14 ns) but not at 2.83 ns (7.77 ns).
+     - global-route report of f8, sign-off setup of a routed f8, not run yet
+   * - M12
+     - The freed ``fidx_hit`` register stands below the staging macro at
+       (572.2, 255.2), and its logic above it, so the hit loop crosses the
+       macro twice inside the partition. ``fidx_adv`` reaches its input
+       buffer at (679.7, 232.5), a ``sg13g2_nand2_2`` at (661.4, 255.2)
+       drives 148 fF at 0.73 ns of slew up to the hit logic at y = 425 um
+       (0.55 and 0.61 ns in two gates), and a ``sg13g2_nand2b_2`` at
+       (568.3, 425.2) drives 87 fF back down to the register's D
+       (0.42 ns). The flow's report reads -0.27 ns against the 4.09 ns that
+       the 3.2 ns ``fidx_adv`` budget leaves. On our global route the two
+       partition legs of the loop use 0.99 ns (register to pin) and 4.31 ns,
+       5.30 ns of the 5.38 ns that the split gives them.
+     - medium
+     - Open. We propose fixing the ``fidx_hit`` register beside its last
+       gate, on the side of its logic, and then splitting the loop between
+       its two legs from measured figures, because the register's output leg
+       then takes the crossing (f7 missed there by 0.018 ns).
+     - global-route report of f8
+   * - M13
+     - The floorplan check reads only the global placement, where the
+       registers still stand where the placement hook put them, and it
+       accepts a 17th row. After legalization six focal registers stand in
+       row 16, 60.48 um above the core edge, and pass because the check fails
+       only above 16 x 3.78 um. On the global-routing database six stand
+       61.7 to 84.2 um off their pins in x (``fout_data[28]`` at 84.2 um),
+       which the check finds when it is pointed there.
+     - low
+     - Open. We propose failing from row 16 on and running the focal
+       registers' rule on the legalized database as well.
+     - floorplan check, run here on the three databases of f8
+   * - M14
+     - The focal outputs were checked and hold. At slow 3.8 ns of top budget
+       and 2.0 ns of top wire leave 1.49 ns, and f8 uses 1.03 ns
+       (``fout_data[57]``, +0.456 ns on our global route) where f7 used
+       2.22 ns. t8eco's miss gives 1.2 + 0.69 = 1.89 ns of top wire, within
+       the 2.0 ns, if f4's outputs used their whole share there. Hold at fast is +0.166 ns, the paths into the output
+       registers keep +0.644 ns, and the ``fidx_hit`` output keeps
+       +0.299 ns. The budgets are the same in ns at fast, where every leg is
+       shorter, so fast is a hold case only (M10).
+     - none
+     - none needed
+     - global-route figures above
+   * - M15
+     - The band was checked against the staging macro, the pins, scan and
+       the four copies, and holds. The registers take x = 300.0 to 909.6 um in rows
+       0 to 15, 209 um below the staging macro's port-flop strip (y = 275 um). The band's
+       rectangle is 76.5% full after legalization and 88.7% on the
+       global-routing database (f7 72.9%), and global routing reports no
+       overflow. The 96 sample data pins under the band (x = 432.5 to 828.0 um)
+       have their first flops 271 um away on average (f7 204 um) and keep
+       +0.197 ns on the placement estimate. The chains hold 762 and 763
+       flops, the scan hops out of the focal registers are 26.6 um on
+       average (95.9 um at most, f7 38.3 and 174.7 um), and hold into the index
+       registers' scan inputs is +0.113 ns at fast. The band lies along the partition's
+       own south edge, which faces the spine in every orientation, so all
+       four copies carry it alike. The budgets serve the worst copy of each
+       port, the east copies for the indices and the west copies for the
+       points.
+     - none
+     - none needed
+     - global-route figures above, floorplan check
+
+The following were not read for M10 to M15:
+
+- detailed routing and sign-off of f8, so every f8 figure is an estimate
+- the flow's own global route of f8 beyond its report, since our global route
+  is a second routing of the same database
+- the top on f8's views, the top's hold on the west copies' index inputs, and
+  the top's wire for the points, which M14 takes from t8eco's miss without
+  f4's own output figure
+- the shift mode's port budgets and the typical corner
+- the supply and IR drop of the band's rows
