@@ -364,6 +364,72 @@ proc lbf_drop_long_diodes {} {
   puts "Diodes removed from long nets: $removed on $nets nets"
 }
 
+# DIODES BESIDE SUPPLY CONNECTORS
+# In run f7 the router left 4 Metal2 spacing markers between g_window[0].u_window.s2_first[9] and
+# the grid connector at x = 740.80 um, whose column the net's diode ANTENNA_203 adjoined, and the
+# same net routed again from its guides kept them. A diode of a net that is routed again here and
+# lies within 2 um of a Metal2 connector, or a row above or below it, is moved out of that column.
+# The column is blocked while only those diodes are legalized, so they cannot settle back into it.
+proc lbf_diodes_off_columns {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr { 2 * $dbu }]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set columns {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal2" } { continue }
+        lappend columns [list [expr { [$sbox xMin] - $clearance }] [expr { [$sbox yMin] - $row_height }] \
+          [expr { [$sbox xMax] + $clearance }] [expr { [$sbox yMax] + $row_height }]]
+      }
+    }
+  }
+  set moved [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } { continue }
+      set box [$inst getBBox]
+      foreach column $columns {
+        lassign $column x0 y0 x1 y1
+        if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+          dict set moved $inst $column
+          break
+        }
+      }
+    }
+  }
+  puts "Diodes beside supply connectors on nets routed again: [dict size $moved]"
+  if { ![dict size $moved] } { return }
+
+  set blockages [lmap column [dict values $moved] { odb::dbBlockage_create $block {*}$column }]
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  lbf_unpad
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+
+  dict for {inst column} $moved {
+    lassign $column x0 y0 x1 y1
+    set box [$inst getBBox]
+    if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+      utl::error FLW 956 "diode [$inst getName] is still beside a supply connector"
+    }
+    puts [format "Diode %s moved to %.2f %.2f um" [$inst getName] \
+      [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  }
+}
+
 # MACRO PIN BUFFERS
 # An SRAM output over its capacitance or slew limit gets a strong buffer just below the macro,
 # in front of the pin, since the SRAM pins all lie on its south edge.
@@ -575,12 +641,24 @@ proc lbf_repair_antennas {} {
 
 # EXTRACTION
 # The kit's pattern rules at one nominal corner, as the flow's final report extracts, and a copy
-# for each corner with the capacitance unit scaled as sign-off scales it.
-proc lbf_extract {folder} {
+# for each corner with the capacitance unit scaled as sign-off scales it. The round's database is
+# extracted in a session of its own, because extract_parasitics reorders every wire of the session
+# it runs in: in run f5eco that dropped all 72,756 patches of the detailed router (9,874 minimum-area
+# markers at sign-off) and the Metal4 stub of clk at its port (an open net at sign-off).
+proc lbf_extract {odb folder} {
   file mkdir $folder
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $folder/nominal.spef
+  set log $folder/extract.log
+  if { [catch { exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$folder/nominal.spef \
+                  openroad -no_splash -threads $::env(NUM_CORES) -exit \
+                  [file join $::env(ECO_SCRIPTS) eco_extract.tcl] >& $log } message] } {
+    utl::error FLW 957 "extraction of $odb stopped ($message), see $log"
+  }
+  set stream [open $log]
+  set finished [regexp -line {^EXTRACTION FINISHED$} [read $stream]]
+  close $stream
+  if { !$finished || ![file exists $folder/nominal.spef] } {
+    utl::error FLW 958 "extraction of $odb did not finish, see $log"
+  }
   foreach corner $::env(CORNERS) {
     set scale [dict get $::lbf_cap_scales $corner]
     set in [open $folder/nominal.spef]
@@ -677,6 +755,9 @@ proc lbf_estimate {snapshot extra spef_dir list} {
 }
 
 set first_round $::env(ECO_FIRST_ROUND)
+# Net names keep the backslashes of the database (g_window\[0\].u_window.s2_first\[9\]), so the
+# list is split on white space and not read as a Tcl list, which would drop them.
+set ::lbf_reroute_names [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
 # ECO_START=route takes ECO_ODB as the database that a round wrote before its routing, and
 # ECO_START=antenna the one it wrote after; the first round goes on from there.
 set start_stage [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "edits" }]
@@ -690,19 +771,20 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
 
     # EDITS ON THE ROUTED DATABASE
     global_route -start_incremental
+    set reroute {}
+    if { $round == $first_round } {
+      foreach name $::lbf_reroute_names {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
+        lappend reroute $name
+      }
+      lbf_diodes_off_columns $reroute
+    }
     lbf_move_trunk_sinks
     lbf_split_clock_nets
     lbf_buffer_ports
     lbf_drop_long_diodes
     lbf_buffer_macro_outputs
-    set reroute {}
-    if { $round == $first_round } {
-      foreach name $::env(ECO_REROUTE_NETS) {
-        set net [$block findNet $name]
-        if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
-        lappend reroute $name
-      }
-    }
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
@@ -768,7 +850,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
 
   # EXTRACTED TIMING
   set spef_dir $::lbf_work/round_$round
-  lbf_extract $spef_dir
+  lbf_extract $::lbf_work/round_$round.odb $spef_dir
   lbf_read_parasitics $spef_dir
   set result [lbf_report "round $round, extracted"]
   lappend records $result
