@@ -7,17 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The antenna repair names its diodes ANTENNA_<n> from a count of its own, and stops on a name that
 # is taken (signal 11 in setDiodeLoc, run f5eco, once edits had removed diodes). The diodes in the
-# database are renamed out of its way before anything is routed, because the detailed router
-# looks its cells up by name again when it writes back (DRT-0297 after a rename between two runs).
-set renamed 0
-set session [clock seconds]
-foreach inst [$block getInsts] {
-  if { [regexp {^ANTENNA_\d+$} [$inst getName]] } {
-    $inst rename [$inst getName]_$session
-    incr renamed
+# database are renamed out of its way once, ahead of the session's first routing, because the
+# detailed router looks its cells up by name again when it writes back (DRT-0297 after a rename
+# between two runs). The rename waits until then because every parasitics file that the edits and
+# repairs read still names the diodes as extracted (1,643 pins and nets not found otherwise).
+proc lbf_rename_diodes {} {
+  if { [info exists ::lbf_diodes_renamed] } { return }
+  set ::lbf_diodes_renamed 0
+  set session [clock seconds]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^ANTENNA_\d+$} [$inst getName]] } {
+      $inst rename [$inst getName]_$session
+      incr ::lbf_diodes_renamed
+    }
   }
+  puts "Diodes renamed: $::lbf_diodes_renamed"
 }
-puts "Diodes renamed: $renamed"
+
 set ::lbf_spef_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
@@ -823,6 +829,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   }
 
   # ROUTING
+  lbf_rename_diodes
   if { $round != $first_round || $start_stage ne "antenna" } {
     lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
     write_db $::lbf_work/round_${round}_routed.odb
