@@ -707,17 +707,19 @@ proc lbf_route_changes {snapshot extra} {
   }
 }
 
-# Every net is estimated on its global route, and the nets that kept their wires since the
-# round's start read their extracted parasitics back, so only the changed ones are timed on the
-# estimate. The estimate leaves a net out where its route misses a pin (EST-0350), which left
-# most changed nets bare in run f5eco, so those nets take a placement estimate instead.
+# Changed nets are timed on their global route, and every other net on its extraction. The
+# estimate leaves a net out where its route misses a pin (EST-0350), which left most changed nets
+# bare in run f5eco, so those nets take a placement estimate instead. Nets that kept their wires
+# have no global route, so the estimates are read back for the changed nets alone: on f7eco's
+# first attempt, every net went without a route and the whole design was timed on placement
+# estimates (setup -0.25 ns where the extraction read -0.52 ns).
 proc lbf_estimate {snapshot extra spef_dir list} {
-  set touched [lsort -unique [concat [lbf_touched $snapshot] $extra]]
+  set touched [lsort -unique [lmap name [concat [lbf_touched $snapshot] $extra] { string map {\\ {}} $name }]]
   set stream [open $list w]
   puts $stream [join $touched \n]
   close $stream
   estimate_parasitics -placement -spef_file $::lbf_work/placement.spef
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $::lbf_work/route.spef
 
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -737,27 +739,35 @@ proc lbf_estimate {snapshot extra spef_dir list} {
       continue
     }
     set net [$pin net]
-    if { $net ne "NULL" } { dict set bare [get_full_name $net] 1 }
+    if { $net ne "NULL" } { dict set bare [string map {\\ {}} [get_full_name $net]] 1 }
   }
-  set stream [open $list.bare w]
-  puts $stream [join [dict keys $bare] \n]
-  close $stream
+  set placed {}
+  set routed {}
+  foreach name $touched {
+    if { [dict exists $bare $name] } { lappend placed $name } else { lappend routed $name }
+  }
+  foreach {suffix names} [list placed $placed routed $routed] {
+    set stream [open $list.$suffix w]
+    puts $stream [join $names \n]
+    close $stream
+  }
 
-  # A second read_spef at a corner replaces the first one's nets, so the extracted nets and the
-  # placement estimates go into one file.
+  # A second read_spef at a corner replaces the first one's nets, so the extracted nets and both
+  # estimates go into one file.
   foreach corner $::env(CORNERS) {
     set name [dict get $::lbf_spef_names $corner]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $::lbf_work/placement_$corner.spef \
-      --nets $list.bare --keep --out $::lbf_work/bare_$name.spef]
+      --nets $list.placed --keep --out $::lbf_work/placed_$name.spef]
+    puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $::lbf_work/route_$corner.spef \
+      --nets $list.routed --keep --add $::lbf_work/placed_$name.spef --out $::lbf_work/estimated_$name.spef]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $spef_dir/$name.spef --nets $list \
-      --add $::lbf_work/bare_$name.spef --out $::lbf_work/kept_$name.spef]
+      --add $::lbf_work/estimated_$name.spef --out $::lbf_work/kept_$name.spef]
     read_spef -reduce -corner $corner $::lbf_work/kept_$name.spef
-    file delete $::lbf_work/kept_$name.spef $::lbf_work/bare_$name.spef $::lbf_work/placement_$corner.spef
+    file delete $::lbf_work/kept_$name.spef $::lbf_work/placed_$name.spef $::lbf_work/estimated_$name.spef \
+      $::lbf_work/placement_$corner.spef $::lbf_work/route_$corner.spef
   }
-  set plain_touched [lmap name $touched { string map {\\ {}} $name }]
-  set placed [llength [lmap name [dict keys $bare] { if { $name in $plain_touched } { set name } else { continue } }]]
-  puts "Changed nets: [llength $touched], on a placement estimate for want of a global route: $placed,\
-    other nets without a global route: [expr { [dict size $bare] - $placed }]"
+  puts "Changed nets: [llength $touched], on their global route: [llength $routed],\
+    on a placement estimate for want of one: [llength $placed]"
 }
 
 set first_round $::env(ECO_FIRST_ROUND)

@@ -8,24 +8,27 @@ def plain(name):
     return name.replace("\\", "")
 
 
-UNITS = {"MOHM": 1e6, "KOHM": 1e3, "OHM": 1.0}
+UNITS = {"R_UNIT": {"MOHM": 1e6, "KOHM": 1e3, "OHM": 1.0},
+         "C_UNIT": {"PF": 1e-12, "FF": 1e-15}}
 
 
-def resistance_unit(text, path):
-    found = re.search(r"^\*R_UNIT\s+(\S+)\s+(\S+)", text, re.M)
-    if not found or found.group(2) not in UNITS:
-        sys.exit(f"{path}: no resistance unit that can be read")
-    return float(found.group(1)) * UNITS[found.group(2)]
+def unit(text, path, kind):
+    found = re.search(rf"^\*{kind}\s+(\S+)\s+(\S+)", text, re.M)
+    if not found or found.group(2) not in UNITS[kind]:
+        sys.exit(f"{path}: no {kind} that can be read")
+    return float(found.group(1)) * UNITS[kind][found.group(2)]
 
 
-def appended(path, unit):
-    """The nets of another SPEF, resistances scaled to the given unit. Capacitances are left as
-    written, so they take the first file's capacitance unit and with it its corner scale."""
+def appended(path, resistance, capacitance):
+    """The nets of another SPEF, scaled to the given units. The estimates carry their corner's
+    capacitance scale in their values, and sign-off's files carry it in C_UNIT (1.12 PF at slow),
+    so a net appended without conversion would be scaled twice."""
     with open(path) as stream:
         text = stream.read()
     if "*NAME_MAP" in text:
         sys.exit(f"{path}: a name map cannot be appended")
-    scale = resistance_unit(text, path) / unit
+    scale = unit(text, path, "R_UNIT") / resistance
+    cap_scale = unit(text, path, "C_UNIT") / capacitance
     first = text.find("*D_NET")
     if first < 0:
         return []
@@ -35,11 +38,15 @@ def appended(path, unit):
             continue
         lines, section = [], ""
         for line in block.splitlines():
+            if line.startswith("*D_NET "):
+                fields = line.split()
+                fields[-1] = f"{float(fields[-1]) * cap_scale:.6g}"
+                line = " ".join(fields)
             if line.startswith("*"):
                 section = line.split()[0]
-            elif section == "*RES" and line.strip():
+            elif section in ("*RES", "*CAP") and line.strip():
                 fields = line.split()
-                fields[-1] = f"{float(fields[-1]) * scale:.6g}"
+                fields[-1] = f"{float(fields[-1]) * (scale if section == '*RES' else cap_scale):.6g}"
                 line = " ".join(fields)
             lines.append(line)
         blocks.append("\n".join(lines) + "\n")
@@ -79,7 +86,7 @@ def main():
             dropped += 1
         else:
             kept.append(block)
-    added = appended(options.add, resistance_unit(text, options.spef)) if options.add else []
+    added = appended(options.add, unit(text, options.spef, "R_UNIT"), unit(text, options.spef, "C_UNIT")) if options.add else []
     with open(options.out, "w") as stream:
         stream.write(text[:first])
         stream.writelines(kept)
