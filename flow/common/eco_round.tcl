@@ -436,6 +436,93 @@ proc lbf_diodes_off_columns {names} {
   }
 }
 
+# ANTENNA NETS LEFT
+# A net that still breaks the antenna rule when a round starts runs too far on one layer into the
+# gate. In run f7eco the diode round left g_window[0].u_window.refill_data[68], whose 240 um of
+# Metal2 joined fanout17782/A ahead of any higher layer, after three passes: each pass added a
+# diode, which the router joined on Metal4 only (ratio 255, then 236, against 200). The pin gets a
+# buffer of its own halfway from the driver, which halves the run on each side.
+proc lbf_split_antenna_nets {} {
+  set block [ord::get_db_block]
+  set report $::lbf_work/antennas_start.log
+  check_antennas -report_file $report
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set pairs [dict create]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^Net: (\S+)} $line -> net] } { continue }
+    if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } { continue }
+    if { [string match *(VIOLATED)* $line] } { dict set pairs [list $net $pin] 1 }
+  }
+  close $stream
+  set split 0
+  foreach pair [dict keys $pairs] {
+    lassign $pair net_name pin_name
+    set net [$block findNet $net_name]
+    set load [$block findITerm [string map {\\ {}} $pin_name]]
+    if { $net eq "NULL" || $load eq "NULL" } {
+      utl::error FLW 959 "antenna pin $pin_name on $net_name is not in the design"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "" } { continue }
+    lassign [lbf_centre $driver] driver_x driver_y
+    lassign [lbf_centre $load] load_x load_y
+    set dbu [$block getDbUnitsPerMicron]
+    incr split
+    insert_buffer -net [get_nets [string map {\\ {}} $net_name]] -load_pins [get_pins [string map {\\ {}} $pin_name]] \
+      -buffer_cell sg13g2_buf_2 -buffer_name antenna_split_$split \
+      -location [list [expr { ($driver_x + $load_x) / 2.0 / $dbu }] [expr { ($driver_y + $load_y) / 2.0 / $dbu }]]
+    puts "Antenna pin $pin_name on $net_name: buffer antenna_split_$split halfway from its driver"
+  }
+  puts "Antenna pins given a buffer: $split"
+}
+
+# OUTPUT PORT REGISTERS
+# A register that launches a failing output port moves its clock pin from its leaf net to the net
+# that feeds the leaf buffer, so it launches one buffer earlier. In run f7eco the register behind
+# fidx_hit sat 1,000 um from its pin on leaf 84, and three sg13g2_buf_16 repeaters still left the
+# port 0.02 ns short. Hold from and setup into that register lose the same time, and the repairs
+# that follow see it.
+proc lbf_early_port_registers {} {
+  set moved 0
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set path_end [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if { $path_end eq "" || [$path_end slack] >= 0 } { continue }
+    # The path lists its pins from the port back to the clock source, so the first register met
+    # is the launching one.
+    set register ""
+    foreach pin [[$path_end path] pins] {
+      set pin_iterm [sta::sta_to_db_pin $pin]
+      if { $pin_iterm ne "NULL" && [[[$pin_iterm getInst] getMaster] isSequential] } {
+        set register [$pin_iterm getInst]
+        break
+      }
+    }
+    if { $register eq "" } { continue }
+    set iterm ""
+    foreach register_iterm [$register getITerms] {
+      if { [[$register_iterm getMTerm] getSigType] eq "CLOCK" } { set iterm $register_iterm }
+    }
+    if { $iterm eq "" } { continue }
+    set leaf [$iterm getNet]
+    set leaf_buffer ""
+    foreach load [$leaf getITerms] {
+      if { [$load isOutputSignal] } { set leaf_buffer [$load getInst] }
+    }
+    if { $leaf_buffer eq "" || ![string match clkbuf_leaf_* [$leaf_buffer getName]] } { continue }
+    set trunk [[$leaf_buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $trunk
+    incr moved
+    puts "Register [[$iterm getInst] getName] behind port [get_full_name $port] moves from [$leaf getName] to [$trunk getName]"
+  }
+  puts "Port registers moved up the clock tree: $moved"
+}
+
 # MACRO PIN BUFFERS
 # An SRAM output over its capacitance or slew limit gets a strong buffer just below the macro,
 # in front of the pin, since the SRAM pins all lie on its south edge.
@@ -770,6 +857,22 @@ proc lbf_estimate {snapshot extra spef_dir list} {
     on a placement estimate for want of one: [llength $placed]"
 }
 
+# OPEN NETS
+# The detailed router's ECO passes also rewrite nets that the round did not change, and can drop
+# a segment of a clock trunk under its non-default rule: in run f7eco the Metal4 run of
+# clknet_2_0_0_clk_regs between its two Via4 cuts at x = 384.96 um (y = 430.92 to 525.00 um) was
+# lost, which left the net open at sign-off. Each extraction is read for nets whose pins its
+# resistors do not join.
+proc lbf_open_nets {spef_dir} {
+  set list $::lbf_work/open_nets.txt
+  set spef $spef_dir/[dict get $::lbf_spef_names [lindex $::env(CORNERS) 0]].spef
+  puts [exec python3 $::env(ECO_SCRIPTS)/spef_opens.py --spef $spef --out $list]
+  set stream [open $list]
+  set names [regexp -all -inline {\S+} [read $stream]]
+  close $stream
+  return $names
+}
+
 set first_round $::env(ECO_FIRST_ROUND)
 # Net names keep the backslashes of the database (g_window\[0\].u_window.s2_first\[9\]), so the
 # list is split on white space and not read as a Tcl list, which would drop them.
@@ -788,16 +891,19 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     # EDITS ON THE ROUTED DATABASE
     global_route -start_incremental
     set reroute {}
-    if { $round == $first_round } {
-      foreach name $::lbf_reroute_names {
-        set net [$block findNet $name]
-        if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
-        lappend reroute $name
-      }
-      lbf_diodes_off_columns $reroute
+    set names [lbf_open_nets $spef_dir]
+    if { $round == $first_round } { lappend names {*}$::lbf_reroute_names }
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
+      lappend reroute $name
     }
+    if { [llength $reroute] } { puts "Nets routed again: $reroute" }
+    lbf_diodes_off_columns $reroute
     lbf_move_trunk_sinks
     lbf_split_clock_nets
+    lbf_early_port_registers
+    lbf_split_antenna_nets
     lbf_buffer_ports
     lbf_drop_long_diodes
     lbf_buffer_macro_outputs
@@ -855,19 +961,35 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_stage "round $round antenna pass $pass"
   }
 
-  # FILL
+  # FILL AND EXTRACTION
   # The padding of the routing settings serves legalization only; the check after fill reads it.
-  lbf_unpad
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
-  write_db $::lbf_work/round_$round.odb
-  lbf_stage "round $round fill"
+  # A net whose extraction leaves its pins apart is routed again, up to twice, and the round is
+  # filled and extracted anew.
+  set spef_dir $::lbf_work/round_$round
+  for {set attempt 1} {1} {incr attempt} {
+    lbf_unpad
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
+    write_db $::lbf_work/round_$round.odb
+    lbf_stage "round $round fill"
+
+    lbf_extract $::lbf_work/round_$round.odb $spef_dir
+    set opens [lbf_open_nets $spef_dir]
+    lbf_stage "round $round extraction"
+    if { ![llength $opens] } { break }
+    if { $attempt > 2 } { utl::error FLW 960 "[llength $opens] nets are still open after round $round: $opens" }
+    puts "Nets open in the extraction, routed again: $opens"
+    remove_fillers
+    global_route -start_incremental
+    lbf_clear_routes $opens
+    global_route -end_incremental
+    lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_${round}_open_$attempt.rpt
+    lbf_stage "round $round open nets, attempt $attempt"
+  }
 
   # EXTRACTED TIMING
-  set spef_dir $::lbf_work/round_$round
-  lbf_extract $::lbf_work/round_$round.odb $spef_dir
   lbf_read_parasitics $spef_dir
   set result [lbf_report "round $round, extracted"]
   lappend records $result
