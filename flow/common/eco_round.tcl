@@ -881,6 +881,10 @@ set ::lbf_reroute_names [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
 # ECO_START=antenna the one it wrote after; the first round goes on from there.
 set start_stage [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "edits" }]
 for {set round $first_round} {$round < $first_round + $round_limit} {incr round} {
+  # The fill of the round before goes only when another round follows it, so the last round's
+  # database keeps its fill (f7eco's round 1 was written without any, and its GDS lacked 100,748
+  # fill cells: 5,802 NW.b and 472 pSD.b markers at sign-off).
+  if { $round > $first_round } { remove_fillers }
   if { $round == $first_round && $start_stage ne "edits" } {
     lbf_stage "round $round reading its database, from $start_stage"
   } else {
@@ -993,7 +997,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   lbf_read_parasitics $spef_dir
   set result [lbf_report "round $round, extracted"]
   lappend records $result
-  lbf_stage "round $round extraction"
+  lbf_stage "round $round extracted timing"
 
   regexp {slow setup (\S+) hold (\S+),} $result -> setup hold
   set worst_hold 0
@@ -1007,7 +1011,6 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     break
   }
   set previous [list $setup $worst_hold]
-  remove_fillers
 }
 
 puts "ECO SUMMARY"
