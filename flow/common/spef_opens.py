@@ -23,7 +23,7 @@ def main():
     names = {}
     start = text.find("*NAME_MAP")
     if start >= 0:
-        end = min(position for position in (text.find("*PORTS", start), text.find("*D_NET", start)) if position >= 0)
+        end = min((position for position in (text.find("*PORTS", start), text.find("*D_NET", start)) if position >= 0), default=len(text))
         for key, name in re.findall(r"^(\*\d+) (\S+)$", text[start:end], re.M):
             names[key] = name
     first = text.find("*D_NET")
