@@ -268,6 +268,16 @@ flow's own, with both corners loaded in one session.
      - 0
      - 4 router markers (Metal2 against a supply connector) and 1 antenna net; sign-off setup -0.520 ns (24 endpoints), hold met, 1 capacitance pin, LVS matches
      - see the record
+   * - f7eco
+     - lbf_group
+     - c2b811b / two ECO rounds on f7 from sign-off's parasitics (``make eco-round-group``, round 1 with 1ca2aee, round 2 with 766c77b)
+     - GDS after two rounds
+     - -0.020 on the flow's extraction after round 1 (``fidx_hit``), +0.090 after round 2; sign-off +0.070 (``fidx_hit``), +0.122 inside
+     - 0 after round 2
+     - +0.049 fast on the flow's extraction; sign-off +0.049 fast
+     - not run (ECO routes)
+     - 0 router markers, 0 antenna nets; sign-off routing, parasitics and antenna pass, DRC 0 markers
+     - die 1,780.80 x 1,191.12 um
    * - t10
      - lbf_top
      - c2b811b / partition views of f5, antenna repair followed by legalization (699df71)
@@ -282,7 +292,7 @@ flow's own, with both corners loaded in one session.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
