@@ -7,17 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The antenna repair names its diodes ANTENNA_<n> from a count of its own, and stops on a name that
 # is taken (signal 11 in setDiodeLoc, run f5eco, once edits had removed diodes). The diodes in the
-# database are renamed out of its way before anything is routed, because the detailed router
-# looks its cells up by name again when it writes back (DRT-0297 after a rename between two runs).
-set renamed 0
-set session [clock seconds]
-foreach inst [$block getInsts] {
-  if { [regexp {^ANTENNA_\d+$} [$inst getName]] } {
-    $inst rename [$inst getName]_$session
-    incr renamed
+# database are renamed out of its way once, ahead of the session's first routing, because the
+# detailed router looks its cells up by name again when it writes back (DRT-0297 after a rename
+# between two runs). The rename waits until then because every parasitics file that the edits and
+# repairs read still names the diodes as extracted (1,643 pins and nets not found otherwise).
+proc lbf_rename_diodes {} {
+  if { [info exists ::lbf_diodes_renamed] } { return }
+  set ::lbf_diodes_renamed 0
+  set session [clock seconds]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^ANTENNA_\d+$} [$inst getName]] } {
+      $inst rename [$inst getName]_$session
+      incr ::lbf_diodes_renamed
+    }
   }
+  puts "Diodes renamed: $::lbf_diodes_renamed"
 }
-puts "Diodes renamed: $renamed"
+
 set ::lbf_spef_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
@@ -364,6 +370,159 @@ proc lbf_drop_long_diodes {} {
   puts "Diodes removed from long nets: $removed on $nets nets"
 }
 
+# DIODES BESIDE SUPPLY CONNECTORS
+# In run f7 the router left 4 Metal2 spacing markers between g_window[0].u_window.s2_first[9] and
+# the grid connector at x = 740.80 um, whose column the net's diode ANTENNA_203 adjoined, and the
+# same net routed again from its guides kept them. A diode of a net that is routed again here and
+# lies within 2 um of a Metal2 connector, or a row above or below it, is moved out of that column.
+# The column is blocked while only those diodes are legalized, so they cannot settle back into it.
+proc lbf_diodes_off_columns {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr { 2 * $dbu }]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set columns {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal2" } { continue }
+        lappend columns [list [expr { [$sbox xMin] - $clearance }] [expr { [$sbox yMin] - $row_height }] \
+          [expr { [$sbox xMax] + $clearance }] [expr { [$sbox yMax] + $row_height }]]
+      }
+    }
+  }
+  set moved [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } { continue }
+      set box [$inst getBBox]
+      foreach column $columns {
+        lassign $column x0 y0 x1 y1
+        if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+          dict set moved $inst $column
+          break
+        }
+      }
+    }
+  }
+  puts "Diodes beside supply connectors on nets routed again: [dict size $moved]"
+  if { ![dict size $moved] } { return }
+
+  set blockages [lmap column [dict values $moved] { odb::dbBlockage_create $block {*}$column }]
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  lbf_unpad
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+
+  dict for {inst column} $moved {
+    lassign $column x0 y0 x1 y1
+    set box [$inst getBBox]
+    if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+      utl::error FLW 956 "diode [$inst getName] is still beside a supply connector"
+    }
+    puts [format "Diode %s moved to %.2f %.2f um" [$inst getName] \
+      [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  }
+}
+
+# ANTENNA NETS LEFT
+# A net that still breaks the antenna rule when a round starts runs too far on one layer into the
+# gate. In run f7eco the diode round left g_window[0].u_window.refill_data[68], whose 240 um of
+# Metal2 joined fanout17782/A ahead of any higher layer, after three passes: each pass added a
+# diode, which the router joined on Metal4 only (ratio 255, then 236, against 200). The pin gets a
+# buffer of its own halfway from the driver, which halves the run on each side.
+proc lbf_split_antenna_nets {} {
+  set block [ord::get_db_block]
+  set report $::lbf_work/antennas_start.log
+  check_antennas -report_file $report
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set pairs [dict create]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^Net: (\S+)} $line -> net] } { continue }
+    if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } { continue }
+    if { [string match *(VIOLATED)* $line] } { dict set pairs [list $net $pin] 1 }
+  }
+  close $stream
+  set split 0
+  foreach pair [dict keys $pairs] {
+    lassign $pair net_name pin_name
+    set net [$block findNet $net_name]
+    set load [$block findITerm [string map {\\ {}} $pin_name]]
+    if { $net eq "NULL" || $load eq "NULL" } {
+      utl::error FLW 959 "antenna pin $pin_name on $net_name is not in the design"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "" } { continue }
+    lassign [lbf_centre $driver] driver_x driver_y
+    lassign [lbf_centre $load] load_x load_y
+    set dbu [$block getDbUnitsPerMicron]
+    incr split
+    insert_buffer -net [get_nets [string map {\\ {}} $net_name]] -load_pins [get_pins [string map {\\ {}} $pin_name]] \
+      -buffer_cell sg13g2_buf_2 -buffer_name antenna_split_$split \
+      -location [list [expr { ($driver_x + $load_x) / 2.0 / $dbu }] [expr { ($driver_y + $load_y) / 2.0 / $dbu }]]
+    puts "Antenna pin $pin_name on $net_name: buffer antenna_split_$split halfway from its driver"
+  }
+  puts "Antenna pins given a buffer: $split"
+}
+
+# OUTPUT PORT REGISTERS
+# A register that launches a failing output port moves its clock pin from its leaf net to the net
+# that feeds the leaf buffer, so it launches one buffer earlier. In run f7eco the register behind
+# fidx_hit sat 1,000 um from its pin on leaf 84, and three sg13g2_buf_16 repeaters still left the
+# port 0.02 ns short. Hold from and setup into that register lose the same time, and the repairs
+# that follow see it.
+proc lbf_early_port_registers {} {
+  set moved 0
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set path_end [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if { $path_end eq "" || [$path_end slack] >= 0 } { continue }
+    # The path lists its pins from the port back to the clock source, so the first register met
+    # is the launching one.
+    set register ""
+    foreach pin [[$path_end path] pins] {
+      set pin_iterm [sta::sta_to_db_pin $pin]
+      if { $pin_iterm ne "NULL" && [[[$pin_iterm getInst] getMaster] isSequential] } {
+        set register [$pin_iterm getInst]
+        break
+      }
+    }
+    if { $register eq "" } { continue }
+    set iterm ""
+    foreach register_iterm [$register getITerms] {
+      if { [[$register_iterm getMTerm] getSigType] eq "CLOCK" } { set iterm $register_iterm }
+    }
+    if { $iterm eq "" } { continue }
+    set leaf [$iterm getNet]
+    set leaf_buffer ""
+    foreach load [$leaf getITerms] {
+      if { [$load isOutputSignal] } { set leaf_buffer [$load getInst] }
+    }
+    if { $leaf_buffer eq "" || ![string match clkbuf_leaf_* [$leaf_buffer getName]] } { continue }
+    set trunk [[$leaf_buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $trunk
+    incr moved
+    puts "Register [[$iterm getInst] getName] behind port [get_full_name $port] moves from [$leaf getName] to [$trunk getName]"
+  }
+  puts "Port registers moved up the clock tree: $moved"
+}
+
 # MACRO PIN BUFFERS
 # An SRAM output over its capacitance or slew limit gets a strong buffer just below the macro,
 # in front of the pin, since the SRAM pins all lie on its south edge.
@@ -575,12 +734,24 @@ proc lbf_repair_antennas {} {
 
 # EXTRACTION
 # The kit's pattern rules at one nominal corner, as the flow's final report extracts, and a copy
-# for each corner with the capacitance unit scaled as sign-off scales it.
-proc lbf_extract {folder} {
+# for each corner with the capacitance unit scaled as sign-off scales it. The round's database is
+# extracted in a session of its own, because extract_parasitics reorders every wire of the session
+# it runs in: in run f5eco that dropped all 72,756 patches of the detailed router (9,874 minimum-area
+# markers at sign-off) and the Metal4 stub of clk at its port (an open net at sign-off).
+proc lbf_extract {odb folder} {
   file mkdir $folder
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $folder/nominal.spef
+  set log $folder/extract.log
+  if { [catch { exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$folder/nominal.spef \
+                  openroad -no_splash -threads $::env(NUM_CORES) -exit \
+                  [file join $::env(ECO_SCRIPTS) eco_extract.tcl] >& $log } message] } {
+    utl::error FLW 957 "extraction of $odb stopped ($message), see $log"
+  }
+  set stream [open $log]
+  set finished [regexp -line {^EXTRACTION FINISHED$} [read $stream]]
+  close $stream
+  if { !$finished || ![file exists $folder/nominal.spef] } {
+    utl::error FLW 958 "extraction of $odb did not finish, see $log"
+  }
   foreach corner $::env(CORNERS) {
     set scale [dict get $::lbf_cap_scales $corner]
     set in [open $folder/nominal.spef]
@@ -623,17 +794,19 @@ proc lbf_route_changes {snapshot extra} {
   }
 }
 
-# Every net is estimated on its global route, and the nets that kept their wires since the
-# round's start read their extracted parasitics back, so only the changed ones are timed on the
-# estimate. The estimate leaves a net out where its route misses a pin (EST-0350), which left
-# most changed nets bare in run f5eco, so those nets take a placement estimate instead.
+# Changed nets are timed on their global route, and every other net on its extraction. The
+# estimate leaves a net out where its route misses a pin (EST-0350), which left most changed nets
+# bare in run f5eco, so those nets take a placement estimate instead. Nets that kept their wires
+# have no global route, so the estimates are read back for the changed nets alone: on f7eco's
+# first attempt, every net went without a route and the whole design was timed on placement
+# estimates (setup -0.25 ns where the extraction read -0.52 ns).
 proc lbf_estimate {snapshot extra spef_dir list} {
-  set touched [lsort -unique [concat [lbf_touched $snapshot] $extra]]
+  set touched [lsort -unique [lmap name [concat [lbf_touched $snapshot] $extra] { string map {\\ {}} $name }]]
   set stream [open $list w]
   puts $stream [join $touched \n]
   close $stream
   estimate_parasitics -placement -spef_file $::lbf_work/placement.spef
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $::lbf_work/route.spef
 
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -653,34 +826,65 @@ proc lbf_estimate {snapshot extra spef_dir list} {
       continue
     }
     set net [$pin net]
-    if { $net ne "NULL" } { dict set bare [get_full_name $net] 1 }
+    if { $net ne "NULL" } { dict set bare [string map {\\ {}} [get_full_name $net]] 1 }
   }
-  set stream [open $list.bare w]
-  puts $stream [join [dict keys $bare] \n]
-  close $stream
+  set placed {}
+  set routed {}
+  foreach name $touched {
+    if { [dict exists $bare $name] } { lappend placed $name } else { lappend routed $name }
+  }
+  foreach {suffix names} [list placed $placed routed $routed] {
+    set stream [open $list.$suffix w]
+    puts $stream [join $names \n]
+    close $stream
+  }
 
-  # A second read_spef at a corner replaces the first one's nets, so the extracted nets and the
-  # placement estimates go into one file.
+  # A second read_spef at a corner replaces the first one's nets, so the extracted nets and both
+  # estimates go into one file.
   foreach corner $::env(CORNERS) {
     set name [dict get $::lbf_spef_names $corner]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $::lbf_work/placement_$corner.spef \
-      --nets $list.bare --keep --out $::lbf_work/bare_$name.spef]
+      --nets $list.placed --keep --out $::lbf_work/placed_$name.spef]
+    puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $::lbf_work/route_$corner.spef \
+      --nets $list.routed --keep --add $::lbf_work/placed_$name.spef --out $::lbf_work/estimated_$name.spef]
     puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py --spef $spef_dir/$name.spef --nets $list \
-      --add $::lbf_work/bare_$name.spef --out $::lbf_work/kept_$name.spef]
+      --add $::lbf_work/estimated_$name.spef --out $::lbf_work/kept_$name.spef]
     read_spef -reduce -corner $corner $::lbf_work/kept_$name.spef
-    file delete $::lbf_work/kept_$name.spef $::lbf_work/bare_$name.spef $::lbf_work/placement_$corner.spef
+    file delete $::lbf_work/kept_$name.spef $::lbf_work/placed_$name.spef $::lbf_work/estimated_$name.spef \
+      $::lbf_work/placement_$corner.spef $::lbf_work/route_$corner.spef
   }
-  set plain_touched [lmap name $touched { string map {\\ {}} $name }]
-  set placed [llength [lmap name [dict keys $bare] { if { $name in $plain_touched } { set name } else { continue } }]]
-  puts "Changed nets: [llength $touched], on a placement estimate for want of a global route: $placed,\
-    other nets without a global route: [expr { [dict size $bare] - $placed }]"
+  puts "Changed nets: [llength $touched], on their global route: [llength $routed],\
+    on a placement estimate for want of one: [llength $placed]"
+}
+
+# OPEN NETS
+# The detailed router's ECO passes also rewrite nets that the round did not change, and can drop
+# a segment of a clock trunk under its non-default rule: in run f7eco the Metal4 run of
+# clknet_2_0_0_clk_regs between its two Via4 cuts at x = 384.96 um (y = 430.92 to 525.00 um) was
+# lost, which left the net open at sign-off. Each extraction is read for nets whose pins its
+# resistors do not join.
+proc lbf_open_nets {spef_dir} {
+  set list $::lbf_work/open_nets.txt
+  set spef $spef_dir/[dict get $::lbf_spef_names [lindex $::env(CORNERS) 0]].spef
+  puts [exec python3 $::env(ECO_SCRIPTS)/spef_opens.py --spef $spef --out $list]
+  set stream [open $list]
+  set names [regexp -all -inline {\S+} [read $stream]]
+  close $stream
+  return $names
 }
 
 set first_round $::env(ECO_FIRST_ROUND)
+# Net names keep the backslashes of the database (g_window\[0\].u_window.s2_first\[9\]), so the
+# list is split on white space and not read as a Tcl list, which would drop them.
+set ::lbf_reroute_names [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
 # ECO_START=route takes ECO_ODB as the database that a round wrote before its routing, and
 # ECO_START=antenna the one it wrote after; the first round goes on from there.
 set start_stage [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "edits" }]
 for {set round $first_round} {$round < $first_round + $round_limit} {incr round} {
+  # The fill of the round before goes only when another round follows it, so the last round's
+  # database keeps its fill (f7eco's round 1 was written without any, and its GDS lacked 100,748
+  # fill cells: 5,802 NW.b and 472 pSD.b markers at sign-off).
+  if { $round > $first_round } { remove_fillers }
   if { $round == $first_round && $start_stage ne "edits" } {
     lbf_stage "round $round reading its database, from $start_stage"
   } else {
@@ -690,19 +894,23 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
 
     # EDITS ON THE ROUTED DATABASE
     global_route -start_incremental
+    set reroute {}
+    set names [lbf_open_nets $spef_dir]
+    if { $round == $first_round } { lappend names {*}$::lbf_reroute_names }
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
+      lappend reroute $name
+    }
+    if { [llength $reroute] } { puts "Nets routed again: $reroute" }
+    lbf_diodes_off_columns $reroute
     lbf_move_trunk_sinks
     lbf_split_clock_nets
+    lbf_early_port_registers
+    lbf_split_antenna_nets
     lbf_buffer_ports
     lbf_drop_long_diodes
     lbf_buffer_macro_outputs
-    set reroute {}
-    if { $round == $first_round } {
-      foreach name $::env(ECO_REROUTE_NETS) {
-        set net [$block findNet $name]
-        if { $net eq "NULL" } { utl::error FLW 952 "net $name to route again is not in the design" }
-        lappend reroute $name
-      }
-    }
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
@@ -741,6 +949,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   }
 
   # ROUTING
+  lbf_rename_diodes
   if { $round != $first_round || $start_stage ne "antenna" } {
     lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
     write_db $::lbf_work/round_${round}_routed.odb
@@ -756,23 +965,39 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_stage "round $round antenna pass $pass"
   }
 
-  # FILL
+  # FILL AND EXTRACTION
   # The padding of the routing settings serves legalization only; the check after fill reads it.
-  lbf_unpad
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
-  write_db $::lbf_work/round_$round.odb
-  lbf_stage "round $round fill"
+  # A net whose extraction leaves its pins apart is routed again, up to twice, and the round is
+  # filled and extracted anew.
+  set spef_dir $::lbf_work/round_$round
+  for {set attempt 1} {1} {incr attempt} {
+    lbf_unpad
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
+    write_db $::lbf_work/round_$round.odb
+    lbf_stage "round $round fill"
+
+    lbf_extract $::lbf_work/round_$round.odb $spef_dir
+    set opens [lbf_open_nets $spef_dir]
+    lbf_stage "round $round extraction"
+    if { ![llength $opens] } { break }
+    if { $attempt > 2 } { utl::error FLW 960 "[llength $opens] nets are still open after round $round: $opens" }
+    puts "Nets open in the extraction, routed again: $opens"
+    remove_fillers
+    global_route -start_incremental
+    lbf_clear_routes $opens
+    global_route -end_incremental
+    lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_${round}_open_$attempt.rpt
+    lbf_stage "round $round open nets, attempt $attempt"
+  }
 
   # EXTRACTED TIMING
-  set spef_dir $::lbf_work/round_$round
-  lbf_extract $spef_dir
   lbf_read_parasitics $spef_dir
   set result [lbf_report "round $round, extracted"]
   lappend records $result
-  lbf_stage "round $round extraction"
+  lbf_stage "round $round extracted timing"
 
   regexp {slow setup (\S+) hold (\S+),} $result -> setup hold
   set worst_hold 0
@@ -786,7 +1011,6 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     break
   }
   set previous [list $setup $worst_hold]
-  remove_fillers
 }
 
 puts "ECO SUMMARY"
