@@ -293,21 +293,42 @@ early: placed-group
 	@if [ -f signoff/lbf_top.toml ]; then $(MAKE) --no-print-directory early-top; fi
 
 # RELEASE BUILD
-# From a clean checkout: the partition to GDS and its hand-off views, the top on those views to
-# GDS with the partition's layout merged, both levels' views for chip integration and their check,
-# the sign-off command at both levels, the scan shift and the own checks. Every step runs, and the
-# target fails at the end if any failed.
-SIGNOFF_STEPS = final-group views-final-group final-top views scan-group scan-top signoff-scripts
+# From a clean checkout: the partition to GDS, ECO rounds on the parasitics that sign-off extracts
+# from it, its hand-off views, the top on those views to GDS with the partition's layout merged,
+# both levels' views for chip integration and their check, the sign-off command at both levels,
+# the scan shift and the own checks. Every step runs, and the target fails at the end if any
+# failed.
+SIGNOFF_GROUP_FLOW = flow
+SIGNOFF_GROUP_RUN  = floweco
+SIGNOFF_GROUP_BASE = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
+SIGNOFF_STEPS = final-group eco-final-group views-final-group final-top views scan-group scan-top signoff-scripts
+SIGNOFF_ARGS_lbf_group = -D group_run=$(SIGNOFF_GROUP_RUN)
+SIGNOFF_ARGS_lbf_top   = -D group_views=build/lbf_group/$(SIGNOFF_GROUP_RUN)/views -D group_results=$(SIGNOFF_GROUP_BASE)
+
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
+	  case $$step in final-group|eco-final-group) run=$(SIGNOFF_GROUP_FLOW) ;; *) run=$(SIGNOFF_GROUP_RUN) ;; esac; \
 	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step GROUP_RUN=flow TOP_VIEWS=build/lbf_group/flow/views || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step GROUP_RUN=$$run TOP_VIEWS=build/lbf_group/$(SIGNOFF_GROUP_RUN)/views \
+	    || failed="$$failed $$step"; \
 	done; \
-	for toml in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff run $$toml"; signoff run $$toml || failed="$$failed $$(basename $$toml .toml)"; \
+	for level in lbf_group lbf_top; do \
+	  test -f signoff/$$level.toml || continue; \
+	  case $$level in lbf_group) args="$(SIGNOFF_ARGS_lbf_group)" ;; *) args="$(SIGNOFF_ARGS_lbf_top)" ;; esac; \
+	  echo "== signoff run signoff/$$level.toml $$args"; signoff run signoff/$$level.toml $$args || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# ECO STAGE
+# The flow run's parasitics as sign-off extracts them, then two ECO rounds on them. The parasitics
+# check alone is no sign-off, so its verdict is not read here: the ECO stops on a missing file.
+.PHONY: eco-final-group
+eco-final-group:
+	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
+	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
+	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
+	  ECO_ROUNDS=2 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
 
 -include model/model.mk
 include tb/scan/scan.mk
