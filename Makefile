@@ -321,14 +321,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # ECO STAGE
-# The flow run's parasitics as sign-off extracts them, then two ECO rounds on them. The parasitics
-# check alone is no sign-off, so its verdict is not read here: the ECO stops on a missing file.
+# The flow run's parasitics as sign-off extracts them, then an ECO round on them (one round took
+# f8 from -0.379 to +0.066 ns). The parasitics check alone is no sign-off, so its verdict is not
+# read here: the ECO stops on a missing file.
 .PHONY: eco-final-group
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
 	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
-	  ECO_ROUNDS=2 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
+	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
 
 -include model/model.mk
 include tb/scan/scan.mk

@@ -51,10 +51,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 4 4
 export LBF_MACRO_PLAN     ?= row
 export LBF_STAGING_Y      ?= 300
-# The staging macro stands east of the focal pins (x 331 to 849 um), over the write-burst pins
-# that its reads feed. Centred, it lay between the focal registers at the pins and the hit logic
-# north of it, and the hit check crossed it twice (run f8, design review rows M9, M11, M12).
-export LBF_STAGING_X      ?= 880
+# LBF_STAGING_X moves the staging macro's west edge off the centre. East of the focal pins, at
+# 880 um (run f9), it cleared the hit check but cost the sample drain a hold buffer on wbst_ready,
+# and global routing read -0.28 ns with -1.08 ns in all, against f8's -0.27 and -0.28.
 export TAPCELL_TCL    = $(FLOW_DIR)/rows.tcl
 export PDN_TCL        = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL   = $(FLOW_DIR)/pdn_post.tcl
