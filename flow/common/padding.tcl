@@ -1,7 +1,8 @@
 # CELLS AND WIRE VALUES
 # Every hook before a placement, the tree or global routing sources this file, so the stage's
-# repairs and estimates are set here too.
-source [file join [file dirname [info script]] stage_setup.tcl]
+# repairs and estimates are set here too. A check that only wants the padded cells sets
+# lbf_padding_only, since it loads no Liberty.
+if { ![info exists ::lbf_padding_only] } { source [file join [file dirname [info script]] stage_setup.tcl] }
 
 # CELL PADDING
 # One site on each side of every cell with five or more signal pins. The list is read from the

@@ -196,6 +196,7 @@ if { [dict size $crowding] } {
 # CELL PADDING
 # A cell with five or more signal pins needs one free site on each side. Fill and decap cells
 # (LEF class CORE SPACER) may abut it, any other cell may not.
+set ::lbf_padding_only 1
 source flow/common/padding.tcl
 set wide [dict create]
 foreach master $::lbf_padded_masters { dict set wide $master 1 }
