@@ -533,9 +533,16 @@ uncertainty, less the budget and the slack.
        on the same estimate. Each index bit now carries 888 um of wire where
        it carried 470 um, and no budget moves a path between two registers.
      - high
-     - Open. An extra index stage would break the five-cycle hit path. We
-       propose moving the staging macro east, as M9 proposes, so that the
-       pins, the band and the point pipeline lie on one side of it. Taking
+     - Open in the floorplan, repaired by ECO. An extra index stage would
+       break the five-cycle hit path. We propose moving the staging macro
+       east, as M9 proposes, so that the pins, the band and the point
+       pipeline lie on one side of it. Run f9 did so (west edge at
+       x = 880 um): the hit check passed on its global route (+0.02 ns),
+       and the sample drain lost as much (``wbst_ready`` through a hold
+       buffer, -0.28 ns, -1.08 ns in all), so the macro stays centred. On
+       f8 the three endpoints missed by 0.379 ns at sign-off, and one ECO
+       round (f8eco) met them; that run's worst setup slack at sign-off is
+       +0.070 ns. Taking
        the index registers out of the band again, with the output registers
        kept in it, brings back the index inputs' share of f7 (2.2 ns for
        ``fidx_delay[107]`` as given with the change, 2.83 ns on our global
@@ -558,7 +565,9 @@ uncertainty, less the budget and the slack.
      - Open. We propose fixing the ``fidx_hit`` register beside its last
        gate, on the side of its logic, and then splitting the loop between
        its two legs from measured figures, because the register's output leg
-       then takes the crossing (f7 missed there by 0.018 ns).
+       then takes the crossing (f7 missed there by 0.018 ns). The ECO round
+       of f8eco met both legs at sign-off, where no setup path has less
+       than +0.070 ns.
      - global-route report of f8
    * - M13
      - The floorplan check reads only the global placement, where the
@@ -569,8 +578,8 @@ uncertainty, less the budget and the slack.
        61.7 to 84.2 um off their pins in x (``fout_data[28]`` at 84.2 um),
        which the check finds when it is pointed there.
      - low
-     - Open. We propose failing from row 16 on and running the focal
-       registers' rule on the legalized database as well.
+     - The check fails from row 16 on (commit 63b5bc2). It still reads the
+       global placement alone.
      - floorplan check, run here on the three databases of f8
    * - M14
      - The focal outputs were checked and hold. At slow 3.8 ns of top budget

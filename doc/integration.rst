@@ -388,33 +388,33 @@ area in the slow view.
 Open items
 ----------
 
-- Sign-off fails at both levels: partition run f4eco with 20 checks passing,
-  top run t8eco with 22. The figures below are from those sign-off runs.
-- Top setup -1.315 ns at slow (625 endpoints, the reset fan-out into
-  ``u_group0/rst_n`` and the focal-index inputs into the east partitions),
-  output setup -0.690 ns on ``fout_data``, and hold -0.018 ns at fast on 3
-  pending-table SRAM inputs. Partition setup -1.694 ns, recovery -1.607 ns on
-  ``rst_n`` and -2.466 ns to ``scan_out[7]``. The port budgets above are met
-  only once these close.
-- Electrical: 86 pins over their slew limit and 15 over capacitance at the
-  top, 60 and 73 in the partition.
-- Partition routing has 2 open nets (among them a piece of the ``clk``
-  trunk) and 10 shorts, so its LVS fails, and its DRC has 7 markers. The top's
-  DRC has 12,288 off-grid Metal1 pin points over the SRAMs of all four
-  partitions, from a pin box 1 nm off the grid inside the kit's SRAM layout,
-  and its LVS passes 11 of 12 items.
-- The top has 5 antenna nets over the ratio (worst 542 on Metal2,
-  ``cfg_samples_m1[8]``). The partition abstracts that the top's flow read
-  carried no antenna areas. The hand-off abstracts do.
+- The partition signs off: run f8eco gives ``SIGNOFF PASS`` in a whole
+  sign-off run (setup +0.070 ns at slow, hold +0.040 ns at fast, no
+  electrical or antenna miss, DRC and LVS clean). Its hand-off views have not
+  been built from f8eco yet; the views described above were built and checked
+  on f4eco and t8eco.
+- The top does not: its latest whole sign-off run is t8eco (t8full), built
+  on partition run f4, with setup -1.315 ns at slow (625 endpoints, the reset
+  fan-out into ``u_group0/rst_n`` and the focal-index inputs into the east
+  partitions), output setup -0.690 ns on ``fout_data``, hold -0.018 ns at
+  fast on 3 pending-table SRAM inputs, 86 pins over their slew limit and 15
+  over capacitance, and 5 antenna nets (worst 542 on Metal2,
+  ``cfg_samples_m1[8]``). The top on f8's clock-tree views (t11) read
+  -0.405 ns after its global route's repair on the AXI slices' inputs and had
+  not finished routing when this was written.
+- The partition's focal ports now carry 5.6 ns (``fidx_delay``, in) and
+  5.8 ns (``fout``, out) of the period outside, the specification's budgets
+  plus the top wire measured in t10 and t8eco, and their registers stand at
+  the pins.
+- The top's DRC has 12,288 off-grid Metal1 pin points inside the kit's SRAM
+  cell ``RM_IHPSG13_1P_BLDRV`` in all four partitions, from a pin box 1 nm off
+  the 5 nm grid; sign-off checks that SRAM inside the partition's layout while
+  it black-boxes it where the top places it. The top's LVS passes 11 of 12
+  items.
+- Static IR drop by the project's own script, with the chip's grid feeding
+  each TopMetal1 strap every 151.2 um: 2.139% (VDD) and 2.030% (VSS) on the
+  partition f8eco against the 1.5% target; the sign-off's ir check passes.
 - Clock spread: the top's ``clk`` view spans 1.23 ns at slow against the
   0.7 ns skew target (t8 read 1.06 ns flat with our own script).
-- Top t8eco was built on partition run f4 and holds f4's layout and timing,
-  not f4eco's, so its views do not yet agree with the partition's views of
-  f4eco. The check reports that, and passes when it compares the top with
-  f4's GDS. The views of the final closure runs will be rebuilt by the same
-  target from one partition run.
 - The layout has no metal fill (see Routing over the block).
-- Mutants: 24 of 30 caught at the top against 26.
-- The focal-index inputs cross the die from the west edge to the east
-  partitions through 1.5 ns of wire against the 3.4 ns budget. Run t9 passes
-  these paths on its global route, and sign-off of a routed t9 will tell.
+- Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

@@ -32,6 +32,8 @@ Partition
      - f5eco
      - f6
      - f7
+     - f8
+     - f8eco
    * - sign-off run
      - whole run, 17 checks passed
      - whole run, 20 checks passed
@@ -39,6 +41,8 @@ Partition
      - slack, electrical, parasitics, clocks, routing and antenna only
      - ended together with f7's run, checks that ran not recorded
      - whole run, ended after 4,426 s before drc and mutants reported
+     - whole run, 26 checks passed
+     - whole run, ``SIGNOFF PASS``, 29 checks, recorded
    * - setup, worst and endpoints
      - -1.834 ns, 108 (S); -0.212 ns after the tree (F)
      - -1.694 ns, 346 (S); output ``scan_out[7]`` -2.466 ns (S); -0.146 ns in
@@ -49,6 +53,8 @@ Partition
      - -0.520 ns, 24 of 12,445 (S); output ``fidx_hit`` -0.018 ns (S);
        +0.021 ns after the global route's repair, -0.10 ns in the final
        report (F)
+     - -0.379 ns, 3 of 12,445 (S); output ``fout_data[57]`` -0.048 ns (S); -0.16 ns in the final report (F)
+     - +0.070 ns, output +0.307 ns (S); +0.066 ns on the round's extraction (F)
    * - hold, worst
      - -0.587 / -0.508 / -0.480 ns (S)
      - met at every corner (S)
@@ -56,6 +62,8 @@ Partition
      - +0.079 / +0.055 / -0.019 ns, 2 endpoints at fast (S)
      - -0.011 ns at fast, 2 scan inputs (S)
      - +0.071 / +0.029 / +0.009 ns (S)
+     - +0.148 / not read / +0.027 ns (S)
+     - +0.167 / +0.108 / +0.040 ns (S)
    * - recovery
      - -0.307 ns (S)
      - -1.607 ns, 145 endpoints on ``rst_n`` (S)
@@ -63,12 +71,16 @@ Partition
      - not read
      - not read
      - met (S)
+     - met (S)
+     - +1.696 ns (S)
    * - slew pins
      - 218 (S)
      - 60 (S)
      - 98 (S)
      - 15 (S)
      - 100 (S)
+     - 0 (S)
+     - 0 (S)
      - 0 (S)
    * - capacitance pins
      - 120 (S)
@@ -77,6 +89,8 @@ Partition
      - 20 (S)
      - 14 (S)
      - 1, ``place16367/X`` 344 fF (S)
+     - 0 (S)
+     - 0 (S)
    * - clock-pin slew
      - 427 ps on 3 pins (S)
      - 220 ps on 1 pin (S)
@@ -84,6 +98,8 @@ Partition
      - 507 ps, 4 pins over 150 ps (S)
      - not run
      - clocks check passes (S)
+     - clocks pass (S)
+     - clocks pass (S)
    * - skew
      - 0.743 ns slow, 0.450 ns fast, partition alone (O)
      - not read
@@ -91,6 +107,8 @@ Partition
      - 0.743 ns (S)
      - not run
      - clocks check passes (S); own script not run
+     - clocks pass (S)
+     - clocks pass (S)
    * - antenna nets
      - 1, ratio 298 (S); 1 (F)
      - passes (S)
@@ -98,6 +116,8 @@ Partition
      - 60, worst ratio 654 (S); 61 before the lost antenna round (F)
      - 1, ratio 209 (S); 1 (F)
      - 1, ratio 255 (S); 1 (F)
+     - 0 (S)
+     - 0 (S)
    * - router markers, DRC
      - router 0 (F); 1 open net, DRC 4 minimum-area markers on it (S)
      - router 137 after the capped antenna rounds (F); 2 open nets, 9
@@ -108,6 +128,8 @@ Partition
      - router 2 (F); DRC not run
      - router 4, Metal2 against a supply connector (F); no open net (S); DRC
        did not report, the decks that finished wrote no marker (S)
+     - 0 markers (F); DRC passes (S)
+     - 0 markers (F); DRC passes (S)
    * - LVS
      - 1 net in 2 pieces (S)
      - 2 opens, 10 shorts (S)
@@ -115,6 +137,8 @@ Partition
      - not run
      - not run
      - matches (S)
+     - passes (S)
+     - passes (S)
    * - rule report: reserved tracks, trunk off layers, padding faults
      - 0, 16, 9 (O)
      - 0, 16, 17 (O)
@@ -122,6 +146,8 @@ Partition
      - not run
      - not run
      - not run
+     - not run
+     - 0, 28, 15 (O)
 
 We read the partition's progress as follows:
 

@@ -150,8 +150,76 @@ On its own extraction the round read setup +0.066 / +0.665 / +0.871 ns and
 hold +0.167 / +0.106 / +0.041 ns at slow, typical and fast, with no slew,
 capacitance or fanout pin over its limit.
 
+Sign-off of f8eco
+-----------------
+
+``signoff run signoff/lbf_group.toml -D group_run=f8eco -j 4 --record``,
+69 minutes, beside other runs:
+
+::
+
+   PASS  slack        42 of 42 items passed, 1626 s
+   PASS  electrical   19 of 19 items passed, 1626 s
+   PASS  drc          3 of 3 items passed, 3710 s
+   SIGNOFF PASS lbf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - f7
+     - f8
+     - f8eco
+   * - setup, slow, functional (ns)
+     - -0.520, 24 endpoints
+     - -0.379, 3 endpoints
+     - +0.070
+   * - output setup, slow (ns)
+     - -0.018 (``fidx_hit``)
+     - -0.048 (``fout_data[57]``)
+     - +0.307
+   * - setup, typical and fast (ns)
+     - +0.454, +0.718
+     - met
+     - +0.706, +1.051
+   * - hold, slow / typical / fast (ns)
+     - +0.071 / +0.029 / +0.009
+     - +0.148 / met / +0.027
+     - +0.167 / +0.108 / +0.040
+   * - slew, capacitance, fanout pins
+     - 0, 1, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - antenna nets
+     - 1
+     - 0
+     - 0
+   * - DRC, LVS
+     - DRC passes alone (f7drc), LVS passes
+     - pass
+     - pass
+   * - mutants caught (all, control)
+     - not read
+     - pass
+     - 26 of 30, 17 of 20
+   * - verdict
+     - ended before drc and mutants
+     - FAIL on two stale pending rows, slack open
+     - ``SIGNOFF PASS``
+
+The figures went into ``runs/signoff.csv``. The own scripts on f8eco: rule
+report 0 reserved-track shapes, 28 trunk segments off Metal4 and Metal5 and
+15 padding faults (all diodes); utilization 53.90% against 52%; static IR
+drop 2.139% on VDD and 2.030% on VSS against 1.5% with the chip's grid fed
+every 151.2 um (f7: 1.816% and 1.144%). f8eco draws 0.254 W in that script
+against f7's 0.222 W, with the same count of grid shapes, and the rest of the
+rise was not traced.
+
 Not done
 --------
+
+- The hand-off views and the top were not built from f8eco. The top run t11
+  used f8's clock-tree views.
 
 - f9 was stopped after global routing.
 - The review rows M10 (hold delay cells on 87 index inputs, with a minimum

@@ -278,6 +278,46 @@ flow's own, with both corners loaded in one session.
      - not run (ECO routes)
      - 0 router markers, 0 antenna nets; sign-off routing, parasitics and antenna pass, DRC 0 markers
      - die 1,780.80 x 1,191.12 um
+   * - f8
+     - lbf_group
+     - c2b811b / f7 with no ``sg13g2_buf_1`` from global placement on, estimates scaled per corner as sign-off extracts, slew margin 40%, setup margin 0.15 ns on the global route, grid connectors on Metal2 tracks, three antenna passes, focal registers at their pins (1d013d2)
+     - GDS, whole sign-off run
+     - +0.09 placed, +0.15 clock tree, -0.27 on the global route after its repair; sign-off -0.379 (3 endpoints), output -0.048
+     - -0.28 on the global route; sign-off -0.749
+     - +0.04 after the tree; sign-off +0.027 fast
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC, LVS, routing, antenna and electrical pass
+     - die 1,780.80 x 1,191.12 um
+   * - f8eco
+     - lbf_group
+     - c2b811b / one ECO round on f8 from sign-off's parasitics (``make eco-round-group``, 72ad285)
+     - GDS, whole sign-off run, recorded
+     - +0.066 on the round's extraction; sign-off +0.070, output +0.307
+     - 0 at sign-off
+     - +0.041 fast on the round's extraction; sign-off +0.040 fast
+     - not run (ECO route)
+     - 0 router markers, 0 antenna nets; sign-off DRC and LVS pass
+     - 53.90% (own script)
+   * - f9
+     - lbf_group
+     - c2b811b / f8 with the staging macro at x = 880 um (63b5bc2)
+     - global routing
+     - +0.03 placed, -0.18 clock tree, -0.28 on the global route after its repair
+     - -1.08 on the global route
+     - +0.05 after the tree
+     - 0
+     - not run
+     - die 1,780.80 x 1,191.12 um
+   * - t11
+     - lbf_top
+     - c2b811b / clock-tree views of f8, slew margin 50%, antenna margin 30%, repair on the global route 0.1 ns high (1d013d2)
+     - detailed routing, its antenna reroute not converged when recorded
+     - -0.08 placed, -0.497 clock tree, -0.405 on the global route after its repair (AXI slice inputs)
+     - -0.17 placed, -102 clock tree
+     - +0.05 after the tree
+     - 0
+     - first detailed route 0 markers
+     - die 4,408.80 x 3,528.00 um
    * - t10
      - lbf_top
      - c2b811b / partition views of f5, antenna repair followed by legalization (699df71)
@@ -295,7 +335,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

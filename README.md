@@ -19,19 +19,23 @@ blocks around the spine and arms, the AXI port at the north arm, the
 pending-table SRAMs at the spine's east end and the register port in the
 south arm.
 
-**The design is not signed off.** Both levels are routed to GDS. The
-partition's latest whole sign-off run is f7, on the macro placement of runs
-f6 and f7, and the top's is t8full, on the ECO run t8eco built on the
-partition of run f4. RTL freeze is declared at commit 746739f; one later
-change (checks that wait for the first reset, no change to the logic) is
-recorded in `runs/rtl-check-enable.rst`. The state of each target is in the
-table below and the open items are listed after it.
+**The design is not signed off as a whole.** The partition `lbf_group` is
+signed off: its run f8eco (run f8 after one ECO round on the parasitics that
+sign-off extracted from it) gives `SIGNOFF PASS` in a whole sign-off run,
+recorded in `runs/signoff.csv`. The top is not: its latest whole sign-off
+run is still t8full, on the ECO run t8eco built on the partition of run f4,
+and run t11, the top on f8's clock-tree views, had not finished routing when
+this was written. RTL freeze is declared at commit 746739f; one later change
+(checks that wait for the first reset, no change to the logic) is recorded in
+`runs/rtl-check-enable.rst`. The state of each target is in the table below
+and the open items are listed after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
-The routed partition of run f7 (`make image-group-routed GROUP_RUN=f7`): the
-two fetched-burst SRAMs along the outer edge, the staging SRAM low in the
-middle, and the pins on the spine-facing edge at the bottom.
+The routed partition of run f8eco (`make image-group-routed
+GROUP_RUN=f8eco`): the two fetched-burst SRAMs along the outer edge, the
+staging SRAM low in the middle, and the pins on the spine-facing edge at the
+bottom, with the focal registers in a band of rows along it.
 
 ## Targets and results
 
@@ -48,75 +52,70 @@ not a sign-off reading.
 | testbench runs | 12 pass at each level | 12 pass at each level (`make bench`, bench of 73cdf11) | c2b811b | met |
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level (sign-off gatesim on the netlists of f4eco and t8eco; f4 and t8 had failed on RTL checks from random starts) | f4eco and t8eco sign-off, c2b811b | met |
 | coverage, lines and branches | 90% | partition 99.7% / 99.6%, top 99.8% / 99.5% | signoff `--only coverage` runs lbf_group.cov and lbf_top.cov, bench of 73cdf11, c2b811b | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17; top 26 and 20 (t8eco sign-off had 24 and 20) | signoff `--only mutants` runs lbf_group.mut and lbf_top.mut2, bench of 73cdf11, c2b811b | met |
-| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition +0.06 ns (f7, new floorplan and timing-driven placement), -0.80 ns (f6), -0.06 ns (f5); top -0.32 ns, TNS -4.96 ns (t9; t8 had -0.63 ns): a buffer at each partition output pin and no `sg13g2_buf_1` in the repairs (`runs/lbf_top-t9-placement.rst`) | f7 and f6, c2b811b (flows of 53fd7af and 699df71); t9, c2b811b (flow of 4604f31) | met |
-| partition setup, sign-off, slow corner | 0 ns | -0.520 ns (24 of 12,445 endpoints, 3.42 ns in all: the refill claim into `g_window[1]`, then the sample path into `u_packer.slot_block`), output setup -0.018 ns (`fidx_hit`), recovery met; typical and fast met; f5 had -2.52 ns and f4eco -1.69 ns | f7 whole sign-off run, c2b811b | open |
-| partition hold, sign-off, every corner and mode | 0 ns | met: +0.071 ns slow, +0.029 ns typical, +0.009 ns fast; f5 had -0.25 ns into the SRAM data pins | f7 whole sign-off run | met |
-| partition electrical, sign-off, slow | 0 pins | 0 slew, 1 capacitance (`place16367/X`, 344 fF against 300 fF), 0 fanout; f5 had 98, 54 and 2 | f7 whole sign-off run | open |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17 (f8eco sign-off run; run lbf_group.mut had the same); top 26 and 20 (t8eco sign-off had 24 and 20) | f8eco sign-off run, signoff `--only mutants` run lbf_top.mut2, bench of 73cdf11, c2b811b | met |
+| placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition +0.09 ns (f8, focal registers at their pins), +0.06 ns (f7); top -0.08 ns, TNS -0.17 ns (t11, on the clock-tree views of f8; t9 had -0.32 ns) | f8 and t11, c2b811b (flow of 1d013d2) | met |
+| partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
+| partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
+| partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
 | top setup, sign-off, slow, functional | 0 ns | -1.315 ns (625 endpoints), the reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF), then focal-index inputs into the east partitions (-1.19 ns); output setup -0.690 ns (`fout_data`); t8 had -1.056 ns | t8eco, whole sign-off run t8full | open |
 | top hold, sign-off | 0 ns | -0.018 ns at fast in func and shift on 3 pending-table SRAM inputs; met at slow and typical; t8 had -2.57 ns in shift | t8eco, same run | open |
 | top electrical, sign-off, slow | 0 pins | 86 slew (antenna diodes on long nets, worst 6.31 ns), 15 capacitance; t8 had 53 and 17 | t8eco, same run | open |
-| partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 52.09% routed (f4), 52.86% after the ECO's buffers (f4eco, own script) | f4, f4eco | 0.86 points over |
+| partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
-| partition routing | no overflow, 0 markers, antennas | f7: no overflow; the router ended at 4 Metal2 spacing markers against a supply connector at x = 740.8 um; sign-off routing and parasitics pass (no open net); 1 antenna net (ratio 255 against 200 on `refill_data[68]`) | f7 whole sign-off run | antenna open |
+| partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
 | top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco); sign-off clocks passes on t8eco (16 of 16); partition f7: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design; f4eco had 220 ps of clock-pin slew on 1 pin | t8, t8eco, f7 | open |
-| static IR drop | 1.5% per level | partition VDD 0.864%, VSS 1.165% (f4, own script), sign-off ir passes on f4eco; top VDD 1.399%, VSS 0.916% (t8, own script) | f4, f4eco, t8 | met |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f4eco: 0 reserved; 16 trunk segments off the layers, 0 width or spacing faults; 17 padding faults (diodes). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f4eco, t8eco (own script) | open |
-| DRC, LVS | clean | partition f7: LVS matches; the sign-off run was ended after 74 minutes before its DRC check reported, and the decks that had finished (front, back, wells and six extra decks) wrote no marker. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points over the SRAMs of all four partitions, from one pin box 1 nm off the grid in the kit's SRAM layout; LVS 11 of 12 items pass (the top's own comparison matches; no clean partition run vouches for `lbf_group` inside) | f7 sign-off run; t8eco whole sign-off run t8full | open |
-| sign-off | SIGNOFF PASS at both levels | partition f7 (whole run, ended after 74 minutes): 19 checks pass (ir, gatesim, bench, coverage, structure, equiv, crossings, placement, grid, macros, power, corners, sdc, exceptions among them), and lvs, parasitics, routing and clocks failed only on their stale pending rows, which are gone; open slack and electrical, failed antenna (1 net); drc and mutants did not report. Top t8eco (whole run t8full, 2 h 42 min alone on the machine): SIGNOFF FAIL, 22 checks pass; failed only routing's stale pending row and record; open antenna, drc, lvs, slack, electrical, levels (`runs/lbf_top-t8eco.rst`); mutants now pass (26 of 30, run lbf_top.mut2) | f7 sign-off run; t8full | open |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
+| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes, and the rest of the rise is not explained; top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f8eco, t8eco (own script) | open |
+| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10); f8 and f7 (run f7drc) pass DRC too. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points from one pin box 1 nm off the grid inside the kit's SRAM cell, in all four partitions; sign-off black-boxes that SRAM where the top places it but checks it inside the partition's layout (a `tool:` row of `signoff/pending`); LVS 11 of 12 items pass (the top's own comparison matches; no partition run that vouches for `lbf_group` inside was judged with the top) | f8eco whole sign-off run; t8eco whole sign-off run t8full | partition met, top open |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`); f8 had 26 passing with slack open. Top t8eco (whole run t8full, 2 h 42 min alone on the machine): SIGNOFF FAIL, 22 checks pass; failed only routing's stale pending row and record; open antenna, drc, lvs, slack, electrical, levels (`runs/lbf_top-t8eco.rst`); mutants now pass (26 of 30, run lbf_top.mut2) | f8eco whole sign-off run; t8full | partition met, top open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
 
-Each open item is also a row of `signoff/pending`.
+The open items of the top are rows of `signoff/pending`; the partition has
+none left there. The own scripts' misses and the review's open rows follow.
 
 - RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
-  the partition at 1,780.80 x 1,191.12 um (2.121 mm2, 52.09% utilized on
-  f4) and the die at 4,408.80 x 3,528.00 um (15.554 mm2, aspect 1.250).
-- The partition's macros were moved (runs f6 and f7, plan section
-  Partition floorplan, review rows M1 to M9). In runs f1 to f5 the three
-  SRAMs were stacked at the outer end with dead-end channels between them,
-  and f5's refill nets were routed around the stack (a 242 um net over
-  2.2 mm, 460 fF on a refill flop, -2.52 ns at sign-off). Now the two
-  fetched-burst SRAMs stand side by side on the outer edge and the staging
-  SRAM low in the middle, each SRAM's port flops sit under its pins, the SRAM
-  clocks run 0.9 ns ahead of the flops (their delay chains had left them
-  1.1 ns late), and the repairs keep 20% of the slew and capacitance limits
-  and split nets at 800 um. Run f7 placed at +0.06 ns, met setup after the
-  global route's repair (+0.021 ns) and read -0.10 ns in the flow's final
-  report (`runs/lbf_group-f6-f7-floorplan.rst`).
-- The review's open rows: each refill bit still reaches all eight windows
-  (up to 1.5 mm, M1), the refill claim to the address flops across the
-  north edge (M2), beat write data across the die (M3), and the focal pins
-  under the staging SRAM (M9). A register stage among the windows, an RTL
-  change, is the fix if a buffered broadcast can't hold the cycle.
-- Routing of f7 ended at 4 Metal2 spacing markers between one signal net and
-  a supply connector of the grid at x = 740.8 um, where f5 also stalled, and
-  1 antenna net. The antenna round after routing now stops its reroute at 20
-  iterations and routes the marked nets again, which did not clear them.
-  The fill stage's ECO route dropped the clock port's pin segment in f6 (and
-  f4eco), so it now keeps the port nets' wires aside.
-- The ECO rounds on routed parasitics (`make eco-round-group`) time a routed
-  run as sign-off does (agreement to the picosecond, `make
-  spef-timing-group`). Their one round on f5 (f5eco) took setup from -2.52 to
-  -1.19 ns and met hold at slow and typical (-0.019 ns at fast), but its
-  antenna round was lost and sign-off found 60 antenna nets, a `clk` open and
-  9,874 minimum-area markers (`runs/lbf_group-f5eco.rst`). The ECO is not yet
-  a step of `make signoff`, and it has not run on f7.
-- The top has not been rerun on the new partition. Its latest whole sign-off
-  run is t8full on t8eco, built on f4. Run t10 (the top on f5's views) placed
-  at -0.15 ns and read -1.28 ns after the tree on the focal-index inputs into
-  `u_group1`, and was stopped after global routing.
-- The focal-index inputs cross the die from the west edge to the east
-  partitions' spine-facing pins through three repeaters (1.5 ns), against
-  the specification's 3.4 ns input budget and the partition's own budget.
-  No ECO shortens that wire: the pins' places or the budget split decide it.
-  In run t9 these paths miss by 0.75 ns after the tree on the placement
-  estimate and pass on the global route's parasitics
-  (`runs/lbf_top-t9-placement.rst`), and in t10 they miss by 1.28 ns after
-  the tree.
+  the partition at 1,780.80 x 1,191.12 um (2.121 mm2) and the die at
+  4,408.80 x 3,528.00 um (15.554 mm2, aspect 1.250).
+- Partition, how f8eco closed (`runs/lbf_group-f8.rst`): every repair now
+  avoids `sg13g2_buf_1` from global placement on (the timing-driven placer had
+  kept 3,850 of them in f7), the flow's wire estimates carry sign-off's
+  capacitance scale at each corner, the slew repair keeps 40% of the limit,
+  the repair on the global route aims 0.15 ns high, the grid's Metal2
+  connectors stand on routing tracks (f5's and f7's last router markers), the
+  antenna round after routing runs up to three passes, and the registers
+  behind the focal pins stand at the pins. One ECO round on sign-off's
+  parasitics (`make eco-round-group`, `runs/lbf_group-f7eco.rst` for the
+  script's faults found on f7) then took f8's -0.379 ns to +0.070 ns.
+- Partition, own scripts on f8eco: utilization 53.90% against 52%, static IR
+  drop 2.139% (VDD) and 2.030% (VSS) against 1.5% with the chip's grid fed
+  every 151.2 um (sign-off's ir check passes), and the rule report's 28
+  trunk segments off Metal4 and Metal5 and 15 padding faults, all diodes.
+- Partition, review rows still open (Design review, sections Partition macro
+  placement and Focal registers at the pins): the refill broadcast to eight
+  windows (M1), the refill claim across the north edge (M2), beat write data
+  across the die (M3), the focal pins under the staging SRAM (M9), the index
+  inputs' hold delay cells (M10, 87 inputs with a 0.0 ns minimum input
+  delay), the hit check across the staging SRAM (M11) and the hit loop's
+  margin (M12). Run f9 moved the staging SRAM east of the focal pins, which
+  cleared the hit check on the global route and cost the sample drain as
+  much (-0.28 ns), so it was not routed.
+- The top has not been signed off on the new partition. Run t11 (the top on
+  f8's clock-tree views, with the slew repair at half the limit, a 30%
+  antenna ratio margin and the repair on the global route) placed at
+  -0.08 ns, read -0.497 ns after the tree and -0.405 ns after the global
+  route's repair on 304 endpoints, on the AXI slices' inputs at the north
+  edge (the write data from the partitions), where t10 had missed by
+  1.28 ns on the focal-index inputs. Its first detailed route ended at 0
+  markers; the reroute after its antenna pass had not converged when this
+  was written.
+- The top's latest whole sign-off run is t8full on t8eco, built on f4:
+  setup -1.315 ns, hold -0.018 ns at fast, 86 slew and 15 capacitance pins,
+  5 antenna nets, LVS 11 of 12 and the off-grid Metal1 pin points inside the
+  kit's SRAM cell (`runs/lbf_top-t8full-offgrid.rst`).
 - Clock spread across the levels is 1.06 ns at the slow corner against
   0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
   its own, and the top's tree starts the partitions' pins about 0.2 ns
@@ -127,14 +126,12 @@ Each open item is also a row of `signoff/pending`.
 - Size: the flow's synthesis gives 43,254 cells per partition against the
   locked 34,000 (1.27 times) and the specification's first estimate of
   17,000, and 29,499 at the top against 27,000. The plan gives the reason.
-- Of the own scripts, only the rule report and utilization have run on
-  f4eco and t8eco; the flat timing, clock and IR figures above are those of
-  f4 and t8.
 - `make signoff` rebuilds both levels from a clean checkout through the
-  flow and the hand-off views; the ECO stages need a source run and its
-  sign-off parasitics and are run by hand (`runs/lbf_group-f4eco.rst`,
-  `runs/lbf_group-f5eco.rst`, `runs/lbf_top-t8eco.rst`). It has not been run
-  whole in one session.
+  partition flow, its ECO round on sign-off's parasitics (`eco-final-group`,
+  into the run `floweco`), the hand-off views and the top. It has not been
+  run whole in one session: the partition alone takes about 2 h to GDS,
+  about 1 h for its ECO round and 1.5 h for its sign-off at 4 threads, and
+  the top about 5 h to GDS and 2 h 40 min for its sign-off.
 
 What does pass: the twelve testbench runs, coverage and mutants at both
 levels, the bench's bad cases (`tb/run_bench_cases.sh`), the
