@@ -329,6 +329,9 @@ flow's own, with both corners loaded in one session.
      - not run
      - die 4,408.80 x 3,528.00 um
 
+``signoff.csv`` holds the figures of the recorded sign-off runs, written by
+``signoff run --record`` (f8eco).
+
 The misses of the deciding runs of each level (f4 to f7, t8 to t10), class
 by class and by reader, are in ``burndown.rst``.
 
