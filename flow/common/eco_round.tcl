@@ -376,6 +376,21 @@ proc lbf_drop_long_diodes {} {
 # same net routed again from its guides kept them. A diode of a net that is routed again here and
 # lies within 2 um of a Metal2 connector, or a row above or below it, is moved out of that column.
 # The column is blocked while only those diodes are legalized, so they cannot settle back into it.
+# Legalizes the cells that are keys of the dict moved, with every other placed cell held.
+proc lbf_legalize_moved { moved } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  lbf_unpad
+}
+
 proc lbf_diodes_off_columns {names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -412,17 +427,7 @@ proc lbf_diodes_off_columns {names} {
   if { ![dict size $moved] } { return }
 
   set blockages [lmap column [dict values $moved] { odb::dbBlockage_create $block {*}$column }]
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  source [file join $::env(ECO_SCRIPTS) padding.tcl]
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  lbf_unpad
+  lbf_legalize_moved $moved
   foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
   dict for {inst column} $moved {
@@ -683,17 +688,7 @@ proc lbf_diodes_off_connectors {} {
   }
   puts "Diodes under supply connectors: [dict size $moved]"
   if { [dict size $moved] == 0 } { return }
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $inst] } {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  source [file join $::env(ECO_SCRIPTS) padding.tcl]
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  lbf_unpad
+  lbf_legalize_moved $moved
 }
 
 proc lbf_repair_antennas {} {
