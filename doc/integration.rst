@@ -400,8 +400,8 @@ Open items
   fast on 3 pending-table SRAM inputs, 86 pins over their slew limit and 15
   over capacitance, and 5 antenna nets (worst 542 on Metal2,
   ``cfg_samples_m1[8]``). The top on f8's clock-tree views (t11) read
-  -0.405 ns after its global route's repair on the AXI slices' inputs and had
-  not finished routing when this was written.
+  -0.405 ns after its global route's repair on the AXI slices' inputs and is
+  routed (0 markers, 0 antenna nets) with no sign-off run.
 - The partition's focal ports now carry 5.6 ns (``fidx_delay``, in) and
   5.8 ns (``fout``, out) of the period outside, the specification's budgets
   plus the top wire measured in t10 and t8eco, and their registers stand at

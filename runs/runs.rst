@@ -311,12 +311,12 @@ flow's own, with both corners loaded in one session.
    * - t11
      - lbf_top
      - c2b811b / clock-tree views of f8, slew margin 50%, antenna margin 30%, repair on the global route 0.1 ns high (1d013d2)
-     - detailed routing, its antenna reroute not converged when recorded
+     - detailed routing (3 h 25 min, three antenna passes)
      - -0.08 placed, -0.497 clock tree, -0.405 on the global route after its repair (AXI slice inputs)
      - -0.17 placed, -102 clock tree
      - +0.05 after the tree
      - 0
-     - first detailed route 0 markers
+     - 0 router markers, 0 antenna nets after three passes
      - die 4,408.80 x 3,528.00 um
    * - t10
      - lbf_top

@@ -24,8 +24,8 @@ signed off: its run f8eco (run f8 after one ECO round on the parasitics that
 sign-off extracted from it) gives `SIGNOFF PASS` in a whole sign-off run,
 recorded in `runs/signoff.csv`. The top is not: its latest whole sign-off
 run is still t8full, on the ECO run t8eco built on the partition of run f4,
-and run t11, the top on f8's clock-tree views, had not finished routing when
-this was written. RTL freeze is declared at commit 746739f; one later change
+and run t11, the top on f8's clock-tree views, is routed but has no
+sign-off run. RTL freeze is declared at commit 746739f; one later change
 (checks that wait for the first reset, no change to the logic) is recorded in
 `runs/rtl-check-enable.rst`. The state of each target is in the table below
 and the open items are listed after it.
@@ -109,9 +109,11 @@ none left there. The own scripts' misses and the review's open rows follow.
   -0.08 ns, read -0.497 ns after the tree and -0.405 ns after the global
   route's repair on 304 endpoints, on the AXI slices' inputs at the north
   edge (the write data from the partitions), where t10 had missed by
-  1.28 ns on the focal-index inputs. Its first detailed route ended at 0
-  markers; the reroute after its antenna pass had not converged when this
-  was written.
+  1.28 ns on the focal-index inputs. Its detailed routing ended at 0
+  markers and 0 antenna nets after three antenna passes (3 h 25 min, of
+  which 2 h 10 min in the passes); its fill, final report and GDS with
+  f8eco's layout merged were still running when this was written, and it
+  has no sign-off run.
 - The top's latest whole sign-off run is t8full on t8eco, built on f4:
   setup -1.315 ns, hold -0.018 ns at fast, 86 slew and 15 capacitance pins,
   5 antenna nets, LVS 11 of 12 and the off-grid Metal1 pin points inside the
