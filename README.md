@@ -64,7 +64,7 @@ not a sign-off reading.
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
-| top routing | no overflow, 0 markers, antennas | t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t8eco | antenna open |
+| top routing | no overflow, 0 markers, antennas | t11 (on f8's clock-tree views): no overflow, 0 router markers and 0 antenna nets after three antenna passes, no sign-off run yet. t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t11, t8eco | antenna open at sign-off (t8eco) |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes, and the rest of the rise is not explained; top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f8eco, t8eco (own script) | open |
