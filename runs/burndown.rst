@@ -255,3 +255,8 @@ We read the top's progress as follows:
   the runs table's and the README's.
 - The own flat timing, clock and IR scripts were not run again on t8eco, and
   its rule report is given by the README only.
+
+Run t11 (the top on f8's clock-tree views, not in the table above) was
+judged by sign-off's slack, electrical and antenna checks alone, with f8eco's
+views: setup -0.328 ns on 128 endpoints (S), hold met (S), 36 slew pins at
+slow (S), no antenna net with the partition's inputs unchecked (S).

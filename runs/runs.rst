@@ -311,8 +311,8 @@ flow's own, with both corners loaded in one session.
    * - t11
      - lbf_top
      - c2b811b / clock-tree views of f8, slew margin 50%, antenna margin 30%, repair on the global route 0.1 ns high (1d013d2)
-     - detailed routing (3 h 25 min, three antenna passes)
-     - -0.08 placed, -0.497 clock tree, -0.405 on the global route after its repair (AXI slice inputs)
+     - GDS with f8eco's layout merged; sign-off checks slack, electrical and antenna alone (36 slew pins, no antenna net)
+     - -0.08 placed, -0.497 clock tree, -0.405 on the global route after its repair (AXI slice inputs); sign-off slack check alone with f8eco's views -0.328 (128 endpoints), hold met
      - -0.17 placed, -102 clock tree
      - +0.05 after the tree
      - 0

@@ -57,9 +57,9 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
-| top setup, sign-off, slow, functional | 0 ns | -1.315 ns (625 endpoints), the reset fan-out into `u_group0/rst_n` through an ECO repeater (`sg13g2_buf_1` into 259 fF), then focal-index inputs into the east partitions (-1.19 ns); output setup -0.690 ns (`fout_data`); t8 had -1.056 ns | t8eco, whole sign-off run t8full | open |
-| top hold, sign-off | 0 ns | -0.018 ns at fast in func and shift on 3 pending-table SRAM inputs; met at slow and typical; t8 had -2.57 ns in shift | t8eco, same run | open |
-| top electrical, sign-off, slow | 0 pins | 86 slew (antenna diodes on long nets, worst 6.31 ns), 15 capacitance; t8 had 53 and 17 | t8eco, same run | open |
+| top setup, sign-off, slow, functional | 0 ns | -0.328 ns (128 of 12,050 endpoints, 9.06 ns in all), `m_axi_awready` into the AW slice's data register; t8eco had -1.315 ns on 625 endpoints (reset fan-out, focal-index inputs) | t11, sign-off checks slack, electrical and antenna alone (run t11_timing), with f8eco's views; t8full | open |
+| top hold, sign-off | 0 ns | met on t11 (+0.045 ns); t8eco had -0.018 ns at fast on 3 pending-table SRAM inputs | t11 (run t11_timing); t8full | met on t11, no whole run |
+| top electrical, sign-off, slow | 0 pins | t11: 36 slew pins at slow (18 at typical), worst the core reset net into `u_rst_core` with an antenna diode on it, 3.97 ns; no capacitance pin reported over; t8eco had 86 slew and 15 capacitance pins | t11 (run t11_timing); t8full | open |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
@@ -113,7 +113,11 @@ none left there. The own scripts' misses and the review's open rows follow.
   markers and 0 antenna nets after three antenna passes (3 h 25 min, of
   which 2 h 10 min in the passes); its fill, final report and GDS with
   f8eco's layout merged were still running when this was written, and it
-  has no sign-off run.
+  has no whole sign-off run. Its sign-off checks of slack, electrical and
+  antenna alone, with f8eco's views, read setup -0.328 ns on 128 endpoints
+  (`m_axi_awready` into the AW slice), hold met, 36 slew pins at slow (the
+  core reset net) and no antenna net (the partition's inputs unchecked, since
+  the flow's abstract carries no antenna areas).
 - The top's latest whole sign-off run is t8full on t8eco, built on f4:
   setup -1.315 ns, hold -0.018 ns at fast, 86 slew and 15 capacitance pins,
   5 antenna nets, LVS 11 of 12 and the off-grid Metal1 pin points inside the
