@@ -52,6 +52,10 @@ source [file join [file dirname [info script]] repair_cells.tcl]
 # ROUTING SETTINGS
 remove_fillers
 source [file join [file dirname [info script]] route_pre.tcl]
+# A level's own settings ahead of routing (the top lifts the rule on its clock port nets).
+if { [info exists ::env(ECO_PRE_ROUTE_TCL)] && $::env(ECO_PRE_ROUTE_TCL) ne "" } {
+  source $::env(ECO_PRE_ROUTE_TCL)
+}
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -295,9 +299,9 @@ proc lbf_split_clock_nets {} {
 }
 
 # PORT BUFFERS
-# A port that meets logic directly gets its own buffer beside the pin. An output's buffer drives
-# the port alone, since a buffer on the whole net would put every internal load behind it too
-# (scan_out[7] in run f4eco).
+# A port that meets logic directly gets its own buffer beside the pin, clock ports aside, since
+# they keep their trees. An output's buffer drives the port alone, since a buffer on the whole
+# net would put every internal load behind it too (scan_out[7] in run f4eco).
 proc lbf_meets_logic {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -313,7 +317,10 @@ proc lbf_buffer_ports {} {
   set buffered 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk" || ![lbf_meets_logic $net] } { continue }
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk reg_clk}
+         || ![lbf_meets_logic $net] } {
+      continue
+    }
     set box [$bterm getBBox]
     set name port_buffer_[regsub -all {\W} [$bterm getName] _]
     if { [$bterm getIoType] eq "OUTPUT" } {
@@ -919,10 +926,17 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     # run f5), so the repairs keep margins.
     # The setup repair's rebuffering stopped on a net whose loaded route misses a pin (GRT-0703,
     # run f5eco), so it runs again without buffering if it stops.
+    # The top bounds its repair's wires more loosely than its diodes' nets: at 1,400 um on run t11,
+    # repair_design split 83 routed nets over the partitions, took setup from -0.33 to -0.66 ns
+    # and left a buffer on a partition that legalization could not place (DPL-0036).
+    set ::lbf_repair_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+    if { [info exists ::env(ECO_REPAIR_WIRE_LENGTH)] && $::env(ECO_REPAIR_WIRE_LENGTH) ne "" } {
+      set ::lbf_repair_wire_length $::env(ECO_REPAIR_WIRE_LENGTH)
+    }
     for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
       est::set_parasitics_src placement
       set before [lbf_snapshot]
-      repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
+      repair_design -max_wire_length $::lbf_repair_wire_length -slew_margin $::env(ECO_SLEW_MARGIN) \
         -cap_margin $::env(ECO_CAP_MARGIN)
       lbf_strong_drivers
       lappend records [lbf_report "round $round pass $pass, repair_design"]

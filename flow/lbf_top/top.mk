@@ -112,6 +112,45 @@ eco-top: views-group
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
+# ECO ROUNDS ON THE ROUTED TOP
+# The partition's rounds (eco-round-group, flow/common/eco_round.tcl) on a routed top, from its
+# final database and the parasitics that sign-off extracted from it, timed on the partition views
+# in TOP_VIEWS and merged with the partition layout GROUP_GDS. Diodes leave nets longer than 1,400 um,
+# the top's placement bound, but the repair splits only nets longer than the die is wide, since
+# the arms' nets are 3.5 mm long by design and were timed on their routes.
+TOP_ROUND_FROM ?= build/lbf_top
+TOP_ROUND_RUN ?= t11eco
+TOP_ROUND_SPEF ?= build/signoff/lbf_top.t11/parasitics
+TOP_ROUND_ROUNDS ?= 1
+TOP_ROUND_CORES ?= 8
+TOP_ROUND_SOURCE = $(TOP_ROUND_FROM)/results/ihp-sg13g2/lbf_top/base
+TOP_ROUND_WORK = build/lbf_top_$(TOP_ROUND_RUN)
+TOP_ROUND_RESULTS = $(TOP_ROUND_WORK)/results/ihp-sg13g2/lbf_top/base
+TOP_ROUND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
+  WORK_HOME=$(TOP_ROUND_WORK) NUM_CORES=$(TOP_ROUND_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
+
+.PHONY: eco-round-top
+eco-round-top: views-group
+	@for file in $(TOP_ROUND_SOURCE)/6_final.odb $(TOP_ROUND_SOURCE)/1_2_yosys.v $(GROUP_GDS) \
+	    $(TOP_ROUND_SPEF)/slow_1p08V_125C.spef $(TOP_ROUND_SPEF)/fast_1p32V_m40C.spef $(TOP_ROUND_SPEF)/typ_1p20V_25C.spef; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(TOP_ROUND_RESULTS)
+	rm -f $(TOP_ROUND_RESULTS)/6_1_fill.odb $(TOP_ROUND_RESULTS)/6_final.*
+	cp $(addprefix $(TOP_ROUND_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) \
+	  $(TOP_ROUND_RESULTS)/
+	ECO_ODB=$(abspath $(TOP_ROUND_SOURCE)/6_final.odb) ECO_SPEF_DIR=$(abspath $(TOP_ROUND_SPEF)) \
+	  ECO_SDC=$(CURDIR)/constraints/lbf_top_func.sdc ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lbf_top/route_detail_pre.tcl \
+	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=1 ECO_REPAIR_PASSES=2 \
+	  ECO_REROUTE_NETS= ECO_START=edits ECO_ANTENNA_PASSES=3 ECO_ROUTE_ITERATIONS=20 \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
+	  ECO_MAX_WIRE_LENGTH=1400 ECO_REPAIR_WIRE_LENGTH=8000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
+	  $(TOP_ROUND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco_1 \
+	  CORNERS="slow fast typ"
+	grep -q "^ECO ROUNDS FINISHED" $(TOP_ROUND_WORK)/logs/ihp-sg13g2/lbf_top/base/6_0_eco_1.log
+	$(TOP_ROUND_FLOW) do-6_report do-gds
+	cp $(TOP_ROUND_RESULTS)/6_1_fill.sdc $(TOP_ROUND_RESULTS)/6_final.sdc
+
 # PLACED TOP
 # Functional timing at the slow corner, densities and outline of the placed top, and its picture.
 # Both read the database that place-top left and do not rebuild it.
