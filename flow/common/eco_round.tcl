@@ -28,6 +28,29 @@ set ::lbf_spef_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fa
 set ::lbf_work $::env(RESULTS_DIR)/eco_rounds
 file mkdir $::lbf_work
 
+# MACRO VIEWS
+# ECO_MACRO_LEFS replaces macros' abstracts by views with the same outline, pins and obstructions
+# and more detail (the partition's pins with their antenna areas, at the top), so that the layout
+# is made with the view that sign-off compares it with. read_lef names its library after the file,
+# and the database has one of that name already, so each view is read from a copy.
+if { [info exists ::env(ECO_MACRO_LEFS)] } {
+  foreach lef $::env(ECO_MACRO_LEFS) {
+    set copy $::lbf_work/[file rootname [file tail $lef]]_view.lef
+    file copy -force $lef $copy
+    read_lef -library $copy
+    set library [[ord::get_db] findLib [file rootname [file tail $copy]]]
+    foreach master [$library getMasters] {
+      set swapped 0
+      foreach inst [$block getInsts] {
+        if { [[$inst getMaster] getName] ne [$master getName] || [$inst getMaster] eq $master } { continue }
+        if { ![$inst swapMaster $master] } { utl::error FLW 962 "[$inst getName] does not take the view $lef" }
+        incr swapped
+      }
+      puts "Macro view [$master getName] from $lef: $swapped instances"
+    }
+  }
+}
+
 # Extracted nets are read reduced. The resizer estimates a net again wherever it finds no reduced
 # model, and would replace the extraction of a net that it did not change.
 proc lbf_read_parasitics {folder} {
@@ -567,6 +590,61 @@ proc lbf_buffer_macro_outputs {} {
   puts "Macro outputs buffered: $buffered"
 }
 
+# GATES FAR FROM THEIR LOAD
+# On the top's AXI slices (run t11) the placer left each data bit's enable gate by the ready
+# fanout tree and 370 um from the one register that it feeds, so a sg13g2_nand3_1 drove the wire
+# at 1.2 ns of slew (1.0 ns of the path from m_axi_awready). A gate on a failing path whose only
+# load, through any buffers, lies more than ECO_PULL_DISTANCE away is moved to that load with its
+# buffers. Its inputs then carry the wire, from drivers that are built for it.
+proc lbf_single_load {iterm} {
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if { [$load isOutputSignal] || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL" } { continue }
+    lappend loads $load
+  }
+  if { [llength $loads] != 1 || [llength [[$iterm getNet] getBTerms]] } { return "" }
+  return [lindex $loads 0]
+}
+
+proc lbf_pull_gates {} {
+  if { ![info exists ::env(ECO_PULL_DISTANCE)] || $::env(ECO_PULL_DISTANCE) eq "" } { return }
+  set block [ord::get_db_block]
+  set limit [expr { $::env(ECO_PULL_DISTANCE) * [$block getDbUnitsPerMicron] }]
+  set moved [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set gate [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$gate getMaster] getName]] 0]
+      if { [dict exists $moved $gate] || $cell eq "" || [$cell is_buffer] || [$cell is_inverter]
+           || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock] } {
+        continue
+      }
+      set chain [list $gate]
+      set load [lbf_single_load $iterm]
+      while { $load ne "" } {
+        set load_cell [lindex [get_lib_cells -quiet */[[[$load getInst] getMaster] getName]] 0]
+        if { $load_cell eq "" || ![$load_cell is_buffer] } { break }
+        lappend chain [$load getInst]
+        set load [lbf_single_load [[$load getInst] findITerm X]]
+      }
+      if { $load eq "" } { continue }
+      lassign [lbf_centre $iterm] x y
+      lassign [lbf_centre $load] load_x load_y
+      if { abs($load_x - $x) + abs($load_y - $y) <= $limit } { continue }
+      foreach inst $chain {
+        $inst setLocation $load_x $load_y
+        dict set moved $inst 1
+      }
+      puts [format "Gate %s moves %.0f um to its load %s, with %d buffers" [$gate getName] \
+        [expr { (abs($load_x - $x) + abs($load_y - $y)) / double([$block getDbUnitsPerMicron]) }] \
+        [[$load getInst] getName] [expr { [llength $chain] - 1 }]]
+    }
+  }
+  puts "Cells moved to their loads: [dict size $moved]"
+}
+
 # STRONG DRIVERS
 # Where repair_design leaves a pin over its slew or capacitance limit, the routed wire is much
 # longer than its pins' spread (a two-pin net behind an sg13g2_a22oi_1 carried 317 fF in run
@@ -879,14 +957,11 @@ set first_round $::env(ECO_FIRST_ROUND)
 # Net names keep the backslashes of the database (g_window\[0\].u_window.s2_first\[9\]), so the
 # list is split on white space and not read as a Tcl list, which would drop them.
 set ::lbf_reroute_names [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)]
-# ECO_START=route takes ECO_ODB as the database that a round wrote before its routing, and
-# ECO_START=antenna the one it wrote after; the first round goes on from there.
+# ECO_START=route takes ECO_ODB as the database that a round wrote before its routing,
+# ECO_START=antenna the one it wrote after, and ECO_START=opens the one it wrote after its antenna
+# passes; the first round goes on from there.
 set start_stage [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "edits" }]
 for {set round $first_round} {$round < $first_round + $round_limit} {incr round} {
-  # The fill of the round before goes only when another round follows it, so the last round's
-  # database keeps its fill (f7eco's round 1 was written without any, and its GDS lacked 100,748
-  # fill cells: 5,802 NW.b and 472 pSD.b markers at sign-off).
-  if { $round > $first_round } { remove_fillers }
   if { $round == $first_round && $start_stage ne "edits" } {
     lbf_stage "round $round reading its database, from $start_stage"
   } else {
@@ -913,6 +988,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_buffer_ports
     lbf_drop_long_diodes
     lbf_buffer_macro_outputs
+    lbf_pull_gates
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
@@ -959,14 +1035,15 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
 
   # ROUTING
   lbf_rename_diodes
-  if { $round != $first_round || $start_stage ne "antenna" } {
+  if { $round != $first_round || $start_stage ni {antenna opens} } {
     lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
     write_db $::lbf_work/round_${round}_routed.odb
     lbf_stage "round $round detailed route"
   }
-  for {set pass 1} {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_${round}_$pass.log]} {incr pass} {
-    if { $pass > $::env(ECO_ANTENNA_PASSES) } {
-      puts "Antenna violations left after $::env(ECO_ANTENNA_PASSES) passes of repair"
+  set antenna_passes [expr { $round == $first_round && $start_stage eq "opens" ? 0 : $::env(ECO_ANTENNA_PASSES) }]
+  for {set pass 1} {$antenna_passes && [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_${round}_$pass.log]} {incr pass} {
+    if { $pass > $antenna_passes } {
+      puts "Antenna violations left after $antenna_passes passes of repair"
       break
     }
     lbf_repair_antennas
@@ -974,27 +1051,21 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_stage "round $round antenna pass $pass"
   }
 
-  # FILL AND EXTRACTION
-  # The padding of the routing settings serves legalization only; the check after fill reads it.
+  # EXTRACTION
   # A net whose extraction leaves its pins apart is routed again, up to twice, and the round is
-  # filled and extracted anew.
+  # extracted anew. Fill waits for the last round, because once the detailed router has run,
+  # remove_fillers takes each filler out of the router's own index too: on the top (1.49 million
+  # fillers, run t11eco) it had not finished after 28 minutes.
   set spef_dir $::lbf_work/round_$round
   for {set attempt 1} {1} {incr attempt} {
-    lbf_unpad
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
     if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
     write_db $::lbf_work/round_$round.odb
-    lbf_stage "round $round fill"
-
     lbf_extract $::lbf_work/round_$round.odb $spef_dir
     set opens [lbf_open_nets $spef_dir]
     lbf_stage "round $round extraction"
     if { ![llength $opens] } { break }
     if { $attempt > 2 } { utl::error FLW 960 "[llength $opens] nets are still open after round $round: $opens" }
     puts "Nets open in the extraction, routed again: $opens"
-    remove_fillers
     global_route -start_incremental
     lbf_clear_routes $opens
     global_route -end_incremental
@@ -1021,6 +1092,14 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   }
   set previous [list $setup $worst_hold]
 }
+
+# FILL
+# The padding of the routing settings serves legalization only; the check after fill reads it.
+lbf_unpad
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+lbf_stage "fill"
 
 puts "ECO SUMMARY"
 foreach line $records { puts "  $line" }

@@ -126,28 +126,36 @@ TOP_ROUND_CORES ?= 8
 TOP_ROUND_SOURCE = $(TOP_ROUND_FROM)/results/ihp-sg13g2/lbf_top/base
 TOP_ROUND_WORK = build/lbf_top_$(TOP_ROUND_RUN)
 TOP_ROUND_RESULTS = $(TOP_ROUND_WORK)/results/ihp-sg13g2/lbf_top/base
+# TOP_ROUND_OPENS_FROM=N goes on after round N's antenna passes, from its database and extraction.
+TOP_ROUND_OPENS_FROM ?=
+# The partition's view that the top is built on, with antenna areas (make views-group-top).
+TOP_ROUND_MACRO_LEFS ?= $(abspath $(TOP_VIEWS)/lbf_group.lef)
+TOP_ROUND_ODB = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM).odb,$(TOP_ROUND_SOURCE)/6_final.odb)
+TOP_ROUND_START_SPEF = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_SPEF))
 TOP_ROUND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
   WORK_HOME=$(TOP_ROUND_WORK) NUM_CORES=$(TOP_ROUND_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
 
 .PHONY: eco-round-top
 eco-round-top: views-group
-	@for file in $(TOP_ROUND_SOURCE)/6_final.odb $(TOP_ROUND_SOURCE)/1_2_yosys.v $(GROUP_GDS) \
-	    $(TOP_ROUND_SPEF)/slow_1p08V_125C.spef $(TOP_ROUND_SPEF)/fast_1p32V_m40C.spef $(TOP_ROUND_SPEF)/typ_1p20V_25C.spef; do \
+	@for file in $(TOP_ROUND_ODB) $(TOP_ROUND_SOURCE)/1_2_yosys.v $(GROUP_GDS) $(TOP_ROUND_START_SPEF)/slow_1p08V_125C.spef \
+	    $(TOP_ROUND_START_SPEF)/fast_1p32V_m40C.spef $(TOP_ROUND_START_SPEF)/typ_1p20V_25C.spef; do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	mkdir -p $(TOP_ROUND_RESULTS)
 	rm -f $(TOP_ROUND_RESULTS)/6_1_fill.odb $(TOP_ROUND_RESULTS)/6_final.*
 	cp $(addprefix $(TOP_ROUND_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) \
 	  $(TOP_ROUND_RESULTS)/
-	ECO_ODB=$(abspath $(TOP_ROUND_SOURCE)/6_final.odb) ECO_SPEF_DIR=$(abspath $(TOP_ROUND_SPEF)) \
+	ECO_ODB=$(abspath $(TOP_ROUND_ODB)) ECO_SPEF_DIR=$(abspath $(TOP_ROUND_START_SPEF)) \
 	  ECO_SDC=$(CURDIR)/constraints/lbf_top_func.sdc ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lbf_top/route_detail_pre.tcl \
-	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=1 ECO_REPAIR_PASSES=2 \
-	  ECO_REROUTE_NETS= ECO_START=edits ECO_ANTENNA_PASSES=3 ECO_ROUTE_ITERATIONS=20 \
+	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=$(or $(TOP_ROUND_OPENS_FROM),1) \
+	  ECO_REPAIR_PASSES=2 ECO_REROUTE_NETS= ECO_START=$(if $(TOP_ROUND_OPENS_FROM),opens,edits) \
+	  ECO_ANTENNA_PASSES=3 ECO_ROUTE_ITERATIONS=20 ECO_MACRO_LEFS="$(TOP_ROUND_MACRO_LEFS)" \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
 	  ECO_MAX_WIRE_LENGTH=1400 ECO_REPAIR_WIRE_LENGTH=8000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
-	  $(TOP_ROUND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco_1 \
-	  CORNERS="slow fast typ"
-	grep -q "^ECO ROUNDS FINISHED" $(TOP_ROUND_WORK)/logs/ihp-sg13g2/lbf_top/base/6_0_eco_1.log
+	  $(TOP_ROUND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_$(or $(TOP_ROUND_OPENS_FROM),1)$(if $(TOP_ROUND_OPENS_FROM),_opens) CORNERS="slow fast typ"
+	grep -q "^ECO ROUNDS FINISHED" \
+	  $(TOP_ROUND_WORK)/logs/ihp-sg13g2/lbf_top/base/6_0_eco_$(or $(TOP_ROUND_OPENS_FROM),1)$(if $(TOP_ROUND_OPENS_FROM),_opens).log
 	$(TOP_ROUND_FLOW) do-6_report do-gds
 	cp $(TOP_ROUND_RESULTS)/6_1_fill.sdc $(TOP_ROUND_RESULTS)/6_final.sdc
 

@@ -156,9 +156,9 @@ def lef(args):
     obstructions.pop("TopMetal1", None)
     if args.reserved_layer not in obstructions:
         fail(f"no {args.reserved_layer} obstruction in {args.raw}")
-    strips = []
-    for rect in obstructions[args.reserved_layer]:
-        strips.extend(reserved_cut(rect, args.reserved_pitch, args.reserved_clear))
+    strips = list(obstructions[args.reserved_layer])
+    if not args.reserved_closed:
+        strips = [strip for rect in strips for strip in reserved_cut(rect, args.reserved_pitch, args.reserved_clear)]
     obstructions[args.reserved_layer] = strips
 
     output.append("  OBS")
@@ -277,6 +277,9 @@ def main():
     abstract.add_argument("--reserved-layer", default="Metal5")
     abstract.add_argument("--reserved-pitch", type=float, required=True)
     abstract.add_argument("--reserved-clear", type=float, required=True)
+    # The top routes nothing over its partitions, so the view that it is built on keeps the
+    # reserved tracks under the obstruction.
+    abstract.add_argument("--reserved-closed", action="store_true")
     timing = commands.add_parser("lib")
     timing.add_argument("--raw", required=True)
     timing.add_argument("--out", required=True)

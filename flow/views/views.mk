@@ -51,6 +51,19 @@ endef
 views-group-handoff: $(GROUP_HANDOFF)/lbf_group_typ.lib
 	$(call handoff,lbf_group,$(GROUP_FINAL),$(GROUP_RESULTS),$(VIEWS_GROUP_LEFS),$(GROUP_RUN),$(GROUP_HANDOFF))
 
+# The view of the partition that the top is built on: the hand-off abstract with the reserved
+# tracks under the obstruction as well, since the top routes nothing over its partitions, and the
+# hand-off timing views.
+VIEWS_GROUP_TOP = $(VIEWS_DIR)/lbf_group_top
+
+.PHONY: views-group-top
+views-group-top: views-group-handoff
+	@mkdir -p $(VIEWS_GROUP_TOP)
+	@python3 flow/views/handoff.py lef --raw $(GROUP_HANDOFF)/lbf_group.lef --out $(VIEWS_GROUP_TOP)/lbf_group.lef \
+	  --cell lbf_group --pins $(VIEWS_WORK)/lbf_group.pins --supplies $(VIEWS_WORK)/lbf_group.supplies \
+	  --cells $(VIEWS_GROUP_LEFS) $(VIEWS_RESERVED) --reserved-closed >$(VIEWS_WORK)/lbf_group_top.log
+	@cp $(addprefix $(VIEWS_GROUP)/lbf_group_,slow.lib typ.lib fast.lib) $(VIEWS_GROUP_TOP)/
+
 # The top's timing views time the partitions by the views in TOP_VIEWS, those its flow ran on.
 views-top-handoff: views-group-handoff views-group
 	@test -f $(VIEWS_TOP_ODB) || { echo "$(VIEWS_TOP_ODB) is missing: run make final-top first"; exit 1; }
