@@ -294,24 +294,32 @@ early: placed-group
 
 # RELEASE BUILD
 # From a clean checkout: the partition to GDS, ECO rounds on the parasitics that sign-off extracts
-# from it, its hand-off views, the top on those views to GDS with the partition's layout merged,
-# both levels' views for chip integration and their check, the sign-off command at both levels,
-# the scan shift and the own checks. Every step runs, and the target fails at the end if any
-# failed.
+# from it, its hand-off views and the view that the top is built on, the top to GDS with the
+# partition's layout merged and its own ECO round on sign-off's parasitics, both levels' views for
+# chip integration and their check, the sign-off command at both levels, the scan shift and the
+# own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_GROUP_FLOW = flow
 SIGNOFF_GROUP_RUN  = floweco
 SIGNOFF_GROUP_BASE = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
-SIGNOFF_STEPS = final-group eco-final-group views-final-group final-top views scan-group scan-top signoff-scripts
+SIGNOFF_TOP_VIEW   = build/views/lbf_group_top
+SIGNOFF_TOP_RUN    = topeco
+SIGNOFF_TOP_WORK   = build/lbf_top_$(SIGNOFF_TOP_RUN)
+SIGNOFF_STEPS = final-group eco-final-group views-final-group views-group-top final-top eco-final-top views \
+  scan-group scan-top signoff-scripts
 SIGNOFF_ARGS_lbf_group = -D group_run=$(SIGNOFF_GROUP_RUN)
-SIGNOFF_ARGS_lbf_top   = -D group_views=build/lbf_group/$(SIGNOFF_GROUP_RUN)/views -D group_results=$(SIGNOFF_GROUP_BASE)
+SIGNOFF_ARGS_lbf_top   = -D group_views=$(SIGNOFF_TOP_VIEW) -D group_results=$(SIGNOFF_GROUP_BASE) \
+  -D top_work=$(SIGNOFF_TOP_WORK)
+# The steps after the top's ECO read its run.
+SIGNOFF_TOP_FINAL = TOP_WORK=$(SIGNOFF_TOP_WORK) SCAN_TOP_RESULTS=$(SIGNOFF_TOP_WORK)/results/ihp-sg13g2/lbf_top/base \
+  SIGNOFF_TOP_DIR=$(SIGNOFF_TOP_WORK)/results/ihp-sg13g2/lbf_top/base
 
 signoff:
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in final-group|eco-final-group) run=$(SIGNOFF_GROUP_FLOW) ;; *) run=$(SIGNOFF_GROUP_RUN) ;; esac; \
+	  case $$step in views|scan-top|signoff-scripts) top="$(SIGNOFF_TOP_FINAL)" ;; *) top= ;; esac; \
 	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step GROUP_RUN=$$run TOP_VIEWS=build/lbf_group/$(SIGNOFF_GROUP_RUN)/views \
-	    || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step GROUP_RUN=$$run TOP_VIEWS=$(SIGNOFF_TOP_VIEW) $$top || failed="$$failed $$step"; \
 	done; \
 	for level in lbf_group lbf_top; do \
 	  test -f signoff/$$level.toml || continue; \
@@ -320,16 +328,23 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-# ECO STAGE
+# ECO STAGES
 # The flow run's parasitics as sign-off extracts them, then an ECO round on them (one round took
-# f8 from -0.379 to +0.066 ns). The parasitics check alone is no sign-off, so its verdict is not
-# read here: the ECO stops on a missing file.
-.PHONY: eco-final-group
+# f8 from -0.379 to +0.066 ns, and t11 from -0.33 ns to the figure in runs/lbf_top-t11eco.rst). The
+# parasitics check alone is no sign-off, so its verdict is not read here: the ECO stops on a
+# missing file.
+.PHONY: eco-final-group eco-final-top
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
 	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
 	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
+
+eco-final-top:
+	-signoff run signoff/lbf_top.toml --only parasitics -D group_views=$(SIGNOFF_TOP_VIEW) \
+	  -D group_results=$(SIGNOFF_GROUP_BASE) -j $(NUM_CORES) --out build/signoff/lbf_top.flow
+	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) \
+	  TOP_ROUND_SPEF=build/signoff/lbf_top.flow/parasitics
 
 -include model/model.mk
 include tb/scan/scan.mk

@@ -186,7 +186,9 @@ proc lbf_legalize {snapshot} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts $name] } { continue }
-    if { [lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName] } { continue }
+    if { [dict get $insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -324,7 +326,10 @@ proc lbf_split_clock_nets {} {
 # PORT BUFFERS
 # A port that meets logic directly gets its own buffer beside the pin, clock ports aside, since
 # they keep their trees. An output's buffer drives the port alone, since a buffer on the whole
-# net would put every internal load behind it too (scan_out[7] in run f4eco).
+# net would put every internal load behind it too (scan_out[7] in run f4eco). The output buffer
+# is joined to the flat nets alone, so a level whose netlist keeps its hierarchy leaves this out
+# (ECO_BUFFER_PORTS=0): on the top (run t11eco) the ports' module nets still named the old
+# drivers, and 103 outputs had two drivers and a loop through their buffers at sign-off.
 proc lbf_meets_logic {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -336,6 +341,7 @@ proc lbf_meets_logic {net} {
 }
 
 proc lbf_buffer_ports {} {
+  if { [info exists ::env(ECO_BUFFER_PORTS)] && !$::env(ECO_BUFFER_PORTS) } { return }
   set block [ord::get_db_block]
   set buffered 0
   foreach bterm [$block getBTerms] {
@@ -643,6 +649,70 @@ proc lbf_pull_gates {} {
     }
   }
   puts "Cells moved to their loads: [dict size $moved]"
+}
+
+# USEFUL SKEW AT INPUT PORTS
+# The budget of each AXI ready input leaves about 2 ns to its slice's registers, whose clock
+# arrives up to 0.18 ns ahead of the mean that the budget is measured from (run t11: u_axi_w's
+# m_data[206] at 3.197 ns, mean 3.374 ns), while the same registers launch to their output ports
+# with 1.27 ns to spare. A register that captures a failing path from an input port, and launches
+# with more than ECO_SKEW_LAUNCH_SLACK ns of slack, takes its clock behind ECO_SKEW_BUFFERS buffers
+# on its own leaf net. The hold repair that follows covers the paths into it.
+proc lbf_skew_port_captures {} {
+  if { ![info exists ::env(ECO_SKEW_BUFFERS)] || $::env(ECO_SKEW_BUFFERS) eq "" } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  set registers [dict create]
+  # The endpoints are taken first, because a slack query drops the path ends that the search
+  # returned (an assertion in the timing graph otherwise).
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set pins [[$path_end path] pins]
+    if { [sta::sta_to_db_pin [lindex $pins end]] ne "NULL" } { continue }
+    set end [sta::sta_to_db_pin [lindex $pins 0]]
+    if { $end ne "NULL" } { lappend ends $end }
+  }
+  foreach end $ends {
+    set inst [$end getInst]
+    if { ![[$inst getMaster] isSequential] || [dict exists $registers $inst] } { continue }
+    dict set registers $inst 1
+    set launch ""
+    set clock ""
+    foreach iterm [$inst getITerms] {
+      set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } { set clock $iterm }
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set slack [get_property [get_pins $name] slack_max]
+        if { $slack ne "" && ($launch eq "" || $slack < $launch) } { set launch $slack }
+      }
+    }
+    if { $clock eq "" || ($launch ne "" && $launch < $::env(ECO_SKEW_LAUNCH_SLACK)) } { continue }
+    dict lappend leaves [[$clock getNet] getName] $clock
+  }
+  set delayed 0
+  dict for {leaf iterms} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [lbf_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr { $sum_x / [llength $iterms] / double($dbu) }] [expr { $sum_y / [llength $iterms] / double($dbu) }]]
+    set pins [get_pins [lmap iterm $iterms { string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+    set net [string map {\\ {}} $leaf]
+    for {set stage 1} {$stage <= $::env(ECO_SKEW_BUFFERS)} {incr stage} {
+      set buffer [insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
+        -buffer_name skew_buffer]
+      set db_net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+      $db_net setSigType CLOCK
+      set net [string map {\\ {}} [$db_net getName]]
+    }
+    incr delayed [llength $iterms]
+    puts "Clock leaf $leaf: [llength $iterms] registers behind $::env(ECO_SKEW_BUFFERS) buffers"
+  }
+  puts "Registers at input ports given a later clock: $delayed"
 }
 
 # STRONG DRIVERS
@@ -989,6 +1059,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_drop_long_diodes
     lbf_buffer_macro_outputs
     lbf_pull_gates
+    lbf_skew_port_captures
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
@@ -1012,15 +1083,24 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
       est::set_parasitics_src placement
       set before [lbf_snapshot]
-      repair_design -max_wire_length $::lbf_repair_wire_length -slew_margin $::env(ECO_SLEW_MARGIN) \
-        -cap_margin $::env(ECO_CAP_MARGIN)
+      # On the top, three buffers that repair_design put on the reset fan-out read setup from
+      # -0.11 to -0.61 ns (t11eco4), so the top can leave its slew to the strong drivers below
+      # (ECO_REPAIR_DESIGN=0).
+      if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
+        repair_design -max_wire_length $::lbf_repair_wire_length -slew_margin $::env(ECO_SLEW_MARGIN) \
+          -cap_margin $::env(ECO_CAP_MARGIN)
+      }
       lbf_strong_drivers
       lappend records [lbf_report "round $round pass $pass, repair_design"]
-      if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
-        puts "Setup repair stopped ($message); it runs again without buffering"
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+      # On the top the setup repair read worse after each pass (t11eco3: -0.43 to -0.65 ns on its
+      # estimates), so the top can leave setup to its edits (ECO_SETUP_REPAIR=0).
+      if { ![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR) } {
+        if { [catch { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
+          puts "Setup repair stopped ($message); it runs again without buffering"
+          repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+        }
+        lappend records [lbf_report "round $round pass $pass, setup repair"]
       }
-      lappend records [lbf_report "round $round pass $pass, setup repair"]
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
       lappend records [lbf_report "round $round pass $pass, hold repair"]
       lbf_legalize $before
@@ -1058,7 +1138,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
   # fillers, run t11eco) it had not finished after 28 minutes.
   set spef_dir $::lbf_work/round_$round
   for {set attempt 1} {1} {incr attempt} {
-    if { ![design_is_routed] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
+    if { ![design_is_routed -verbose] } { utl::error FLW 955 "the design has unrouted nets after round $round" }
     write_db $::lbf_work/round_$round.odb
     lbf_extract $::lbf_work/round_$round.odb $spef_dir
     set opens [lbf_open_nets $spef_dir]
@@ -1069,6 +1149,13 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     global_route -start_incremental
     lbf_clear_routes $opens
     global_route -end_incremental
+    # The incremental route can leave a net whose wire alone was destroyed without guides (four
+    # clock nets of run t11eco), and the detailed router then leaves it unrouted.
+    set missing [lbf_check_guides]
+    if { [llength $missing] } {
+      puts "Nets without guides after the incremental route: $missing; routed globally"
+      global_route -allow_congestion -congestion_iterations 30
+    }
     lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_${round}_open_$attempt.rpt
     lbf_stage "round $round open nets, attempt $attempt"
   }

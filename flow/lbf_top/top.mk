@@ -130,6 +130,16 @@ TOP_ROUND_RESULTS = $(TOP_ROUND_WORK)/results/ihp-sg13g2/lbf_top/base
 TOP_ROUND_OPENS_FROM ?=
 # The partition's view that the top is built on, with antenna areas (make views-group-top).
 TOP_ROUND_MACRO_LEFS ?= $(abspath $(TOP_VIEWS)/lbf_group.lef)
+# Gates on failing paths more than 100 um from their single load move to it, and the registers
+# behind the AXI ready inputs take their clock three buffers later (about 0.26 ns at slow, against
+# 1.27 ns of slack to their output ports on t11); empty leaves either out.
+TOP_ROUND_PULL ?= 100
+TOP_ROUND_SKEW ?= 3
+# One repair pass of hold alone: the setup repair and repair_design both read worse on the top's
+# estimates (runs t11eco3 and t11eco4, runs/lbf_top-t11eco.rst).
+TOP_ROUND_PASSES ?= 1
+TOP_ROUND_SETUP ?= 0
+TOP_ROUND_DESIGN ?= 0
 TOP_ROUND_ODB = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM).odb,$(TOP_ROUND_SOURCE)/6_final.odb)
 TOP_ROUND_START_SPEF = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_SPEF))
 TOP_ROUND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
@@ -148,8 +158,9 @@ eco-round-top: views-group
 	ECO_ODB=$(abspath $(TOP_ROUND_ODB)) ECO_SPEF_DIR=$(abspath $(TOP_ROUND_START_SPEF)) \
 	  ECO_SDC=$(CURDIR)/constraints/lbf_top_func.sdc ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lbf_top/route_detail_pre.tcl \
 	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=$(or $(TOP_ROUND_OPENS_FROM),1) \
-	  ECO_REPAIR_PASSES=2 ECO_REROUTE_NETS= ECO_START=$(if $(TOP_ROUND_OPENS_FROM),opens,edits) \
+	  ECO_REPAIR_PASSES=$(TOP_ROUND_PASSES) ECO_SETUP_REPAIR=$(TOP_ROUND_SETUP) ECO_REPAIR_DESIGN=$(TOP_ROUND_DESIGN) ECO_REROUTE_NETS= ECO_START=$(if $(TOP_ROUND_OPENS_FROM),opens,edits) \
 	  ECO_ANTENNA_PASSES=3 ECO_ROUTE_ITERATIONS=20 ECO_MACRO_LEFS="$(TOP_ROUND_MACRO_LEFS)" \
+	  ECO_PULL_DISTANCE=$(TOP_ROUND_PULL) ECO_SKEW_BUFFERS=$(TOP_ROUND_SKEW) ECO_SKEW_LAUNCH_SLACK=0.5 ECO_BUFFER_PORTS=0 \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
 	  ECO_MAX_WIRE_LENGTH=1400 ECO_REPAIR_WIRE_LENGTH=8000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
 	  $(TOP_ROUND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl \
