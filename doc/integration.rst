@@ -390,30 +390,31 @@ Open items
 
 - The partition signs off: run f8eco gives ``SIGNOFF PASS`` in a whole
   sign-off run (setup +0.070 ns at slow, hold +0.040 ns at fast, no
-  electrical or antenna miss, DRC and LVS clean). Its hand-off views have not
-  been built from f8eco yet; the views described above were built and checked
-  on f4eco and t8eco.
-- The top does not: its latest whole sign-off run is t8eco (t8full), built
-  on partition run f4, with setup -1.315 ns at slow (625 endpoints, the reset
-  fan-out into ``u_group0/rst_n`` and the focal-index inputs into the east
-  partitions), output setup -0.690 ns on ``fout_data``, hold -0.018 ns at
-  fast on 3 pending-table SRAM inputs, 86 pins over their slew limit and 15
-  over capacitance, and 5 antenna nets (worst 542 on Metal2,
-  ``cfg_samples_m1[8]``). The top on f8's clock-tree views (t11) read
-  -0.405 ns after its global route's repair on the AXI slices' inputs and is
-  routed (0 markers, 0 antenna nets) with no sign-off run.
+  electrical or antenna miss, DRC and LVS clean), and ``signoff run
+  --release`` passes on it. Its hand-off abstract and timing views have been
+  built from f8eco; the views of both levels described above were last built
+  and checked together on f4eco and t8eco.
+- The top does not. Its latest whole sign-off run, on the ECO round t11eco,
+  passes DRC, LVS, clocks, macros and levels and has no electrical miss, with
+  setup -0.460 ns at slow on the AXI ready inputs into the slice registers
+  (192 endpoints) and hold met. With the partition view's antenna areas in
+  the layout, 483 top nets into partition inputs break the antenna ratio;
+  the round after it (t11eco5) repairs them and had not finished when this
+  was written. These nets lie inside the block and need nothing from the
+  chip.
+- The AXI ready inputs (``m_axi_awready``, ``m_axi_wready``,
+  ``m_axi_arready``) are the tightest ports. Their 4.9 ns input budget leaves
+  about 2 ns to the slice registers, which the ready reaches through a
+  fan-out of up to 520 gate inputs. The chip should drive them from a
+  register close to the block's north edge.
 - The partition's focal ports now carry 5.6 ns (``fidx_delay``, in) and
   5.8 ns (``fout``, out) of the period outside, the specification's budgets
   plus the top wire measured in t10 and t8eco, and their registers stand at
   the pins.
-- The top's DRC has 12,288 off-grid Metal1 pin points inside the kit's SRAM
-  cell ``RM_IHPSG13_1P_BLDRV`` in all four partitions, from a pin box 1 nm off
-  the 5 nm grid; sign-off checks that SRAM inside the partition's layout while
-  it black-boxes it where the top places it. The top's LVS passes 11 of 12
-  items.
 - Static IR drop by the project's own script, with the chip's grid feeding
   each TopMetal1 strap every 151.2 um: 2.139% (VDD) and 2.030% (VSS) on the
   partition f8eco against the 1.5% target; the sign-off's ir check passes.
+  The drop sits on rails without via stacks under strong repair buffers.
 - Clock spread: the top's ``clk`` view spans 1.23 ns at slow against the
   0.7 ns skew target (t8 read 1.06 ns flat with our own script).
 - The layout has no metal fill (see Routing over the block).

@@ -175,12 +175,16 @@ Top
      - t8eco (sign-off run t8full)
      - t9
      - t10
+     - t11 (sign-off run t11full)
+     - t11eco
    * - sign-off run
      - whole run without the kit's extra rules, DRC still running when
        recorded
      - whole run, 22 checks passed
      - none
      - none
+     - whole run, 24 checks passed, 77 min at 6 threads
+     - whole run, structure, equiv and rtl fail (port buffers)
    * - setup, worst and endpoints
      - -1.056 ns, 1,257 of 12,082 (S); -0.75 ns after the tree, +0.051 ns on
        the flow's extraction (F); -0.874 ns flat across both levels (O)
@@ -189,43 +193,59 @@ Top
      - -0.75 ns after the tree, -0.386 ns and 256 endpoints on the global
        route (F)
      - -1.28 ns after the tree, ``u_group1/fidx_delay[14]`` (F)
+     - -0.328 ns, 128 of 12,050 (S)
+     - -0.460 ns, 192 of 12,050 (S); -0.461 ns on the ECO's extraction (F)
    * - hold, worst
      - -2.571 ns in shift at slow (S); -0.641 ns slow, -0.261 ns fast on the
        flow's extraction (F); -0.595 ns flat (O)
      - -0.018 ns at fast in func and shift, 3 endpoints (S)
      - +0.05 ns after the tree (F)
      - +0.05 ns after the tree (F)
+     - +0.045 ns (S)
+     - met (S)
    * - recovery
      - not read
      - passes (S)
      - not run
      - not run
+     - passes (S)
+     - passes (S)
    * - slew pins
      - 53 (S)
      - 86, worst 6.31 ns (S)
      - not run
      - not run
+     - 36, worst 3.97 ns (S)
+     - 0 (S)
    * - capacitance pins
      - 17 (S)
      - 15, worst 353 fF (S)
      - not run
      - not run
+     - 0 (S)
+     - 0 (S)
    * - clock-pin slew
      - clocks check passes (S)
      - clocks check passes, 16 of 16 (S)
      - not run
      - not run
+     - 156 ps at typical, 1 pin (S)
+     - read with the clocks check below
    * - skew
      - flat 0.973 ns slow, 0.519 ns fast (O); spread across both levels
        1.06 ns (O, README)
      - clocks check passes (S); own script not run
      - not run
      - not run
+     - port skew 0.176 ns against 0.5 ns (S)
+     - not read
    * - antenna nets
      - 8 (S)
      - 5, worst ratio 542 (S); 5 (F)
      - not read
      - not read
+     - 0 with the partition inputs unchecked (S)
+     - 483 into partition inputs, with their antenna areas in the view (S)
    * - router markers, DRC
      - router 1, a short at the ``reg_clk`` pin (F); 2 open clock nets (S);
        DRC not read
@@ -234,14 +254,20 @@ Top
      - router 2 through the 43rd iteration of the antenna reroute (F); DRC
        not run
      - detailed routing stopped by hand, markers not read; DRC not run
+     - router 0 (F); routing passes; DRC 3 of 3 items (S)
+     - router 0 (F); routing and DRC pass (S)
    * - LVS
      - open (S), figure not read
      - 11 of 12 items, the top's own comparison matches (S)
      - not run
      - not run
+     - 11 of 12 items, the twelfth a stale pending row (S)
+     - passes, 11 of 11 items (S)
    * - rule report: reserved tracks, trunk off layers, padding faults
      - 0, 40, 10 (O)
      - 0, 36, 12 (O, README)
+     - not run
+     - not run
      - not run
      - not run
 

@@ -308,6 +308,26 @@ flow's own, with both corners loaded in one session.
      - 0
      - not run
      - die 1,780.80 x 1,191.12 um
+   * - t11eco5
+     - lbf_top
+     - c2b811b / ECO round on t11 with sign-off's parasitics: the top's partition view with antenna areas, 21 gates moved to their loads, 130 registers behind three clock buffers, hold repair alone (b4632fa)
+     - ECO session: third antenna pass still routing when recorded; no extraction, no sign-off
+     - -0.113 on the changed nets' global route after the edits and hold repair (estimate)
+     - not read
+     - +0.051 fast after the hold repair (estimate)
+     - 0
+     - 0 router markers after the first route; antenna passes 472, 149, 41 nets
+     - die 4,408.80 x 3,528.00 um
+   * - t11eco
+     - lbf_top
+     - c2b811b / ECO round on t11 with sign-off's parasitics, two repair passes, port buffers (4574bbc, open nets routed again at 27a3d0a)
+     - GDS; whole sign-off run: structure, equiv and rtl fail on 103 port buffers joined to the flat nets alone, 483 antenna nets into the partition inputs
+     - -0.461 on the round's extraction; sign-off -0.460 (192 endpoints)
+     - -20.56 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 router markers; DRC, LVS and routing pass at sign-off
+     - die 4,408.80 x 3,528.00 um
    * - t11
      - lbf_top
      - c2b811b / clock-tree views of f8, slew margin 50%, antenna margin 30%, repair on the global route 0.1 ns high (1d013d2)
@@ -338,7 +358,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco5), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

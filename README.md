@@ -22,13 +22,19 @@ south arm.
 **The design is not signed off as a whole.** The partition `lbf_group` is
 signed off: its run f8eco (run f8 after one ECO round on the parasitics that
 sign-off extracted from it) gives `SIGNOFF PASS` in a whole sign-off run,
-recorded in `runs/signoff.csv`. The top is not: its latest whole sign-off
-run is still t8full, on the ECO run t8eco built on the partition of run f4,
-and run t11, the top on f8's clock-tree views, is routed but has no
-sign-off run. RTL freeze is declared at commit 746739f; one later change
-(checks that wait for the first reset, no change to the logic) is recorded in
-`runs/rtl-check-enable.rst`. The state of each target is in the table below
-and the open items are listed after it.
+recorded in `runs/signoff.csv`, and `signoff run --release` passes on it too
+(30 checks, nothing open). The top is not: its latest whole sign-off run is
+t11eco, an ECO round on the top run t11, which fails setup (-0.460 ns on the
+AXI ready inputs), antenna (483 nets into the partition inputs, seen once the
+partition view carries its antenna areas) and structure, equivalence and RTL
+checks on 103 output port buffers that the round joined to the flat nets
+alone. The round after it, t11eco5, leaves the port buffers out, delays the
+clocks of the registers behind the ready inputs and has the antenna areas
+from its start; it had not finished its antenna passes when this was
+written (`runs/lbf_top-t11eco.rst`). RTL freeze is declared at commit
+746739f; one later change (checks that wait for the first reset, no change
+to the logic) is recorded in `runs/rtl-check-enable.rst`. The state of each
+target is in the table below and the open items are listed after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
@@ -57,19 +63,19 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
-| top setup, sign-off, slow, functional | 0 ns | -0.328 ns (128 of 12,050 endpoints, 9.06 ns in all), `m_axi_awready` into the AW slice's data register; t8eco had -1.315 ns on 625 endpoints (reset fan-out, focal-index inputs) | t11, sign-off checks slack, electrical and antenna alone (run t11_timing), with f8eco's views; t8full | open |
-| top hold, sign-off | 0 ns | met on t11 (+0.045 ns); t8eco had -0.018 ns at fast on 3 pending-table SRAM inputs | t11 (run t11_timing); t8full | met on t11, no whole run |
-| top electrical, sign-off, slow | 0 pins | t11: 36 slew pins at slow (18 at typical), worst the core reset net into `u_rst_core` with an antenna diode on it, 3.97 ns; no capacitance pin reported over; t8eco had 86 slew and 15 capacitance pins | t11 (run t11_timing); t8full | open |
+| top setup, sign-off, slow, functional | 0 ns | -0.460 ns on t11eco (192 of 12,050 endpoints, 20.56 ns in all; the round's own extraction read -0.461 ns), `m_axi_awready` into the AW slice's data register; t11 had -0.328 ns (128 endpoints), t8eco -1.315 ns (625); t11eco5 read -0.113 ns on its changed nets' global route, not yet extracted | t11eco whole sign-off run (commit 27a3d0a's round), t11full; t11eco5 ECO session (b4632fa) | open |
+| top hold, sign-off | 0 ns | met on t11eco and t11 (+0.045 ns at fast); t8eco had -0.018 ns at fast on 3 pending-table SRAM inputs | t11eco and t11full whole sign-off runs | met on t11eco |
+| top electrical, sign-off, slow | 0 pins | 0 on t11eco (the round took 76 diodes off the reset fan-out's 4 long nets and repaired them); t11 had 36 slew pins (the core reset net into `u_rst_core` with an antenna diode, 3.97 ns), t8eco 86 slew and 15 capacitance pins | t11eco whole sign-off run; t11full | met on t11eco |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
-| top routing | no overflow, 0 markers, antennas | t11 (on f8's clock-tree views): no overflow, 0 router markers and 0 antenna nets after three antenna passes, no sign-off run yet. t8eco: router ended at 0 violations; sign-off routing passes its own items and parasitics finds no open net (t8full); 5 antenna nets at sign-off (worst 542 on Metal2, `cfg_samples_m1[8]`); t8 had 2 open clock nets, 1 short and 8 antenna nets | t11, t8eco | antenna open at sign-off (t8eco) |
+| top routing | no overflow, 0 markers, antennas | t11eco: ECO route at 0 markers; sign-off routing, DRC and LVS pass; 483 antenna nets into the partition inputs once the partition view carries its antenna areas (t11 passed with them unchecked). t11eco5, with the areas from its start, repaired 472, then 149, then 41 nets in its antenna passes; its third pass had not ended when this was written. t8eco had 5 antenna nets | t11eco whole sign-off run; t11eco5 ECO session | antenna open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
-| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes, and the rest of the rise is not explained; top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
+| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes and vias; the rise comes from f8's stronger repair buffers on rails without via stacks and in the middle of a rail span (`runs/lbf_group-ir-f8eco.rst`, where a two-sided connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f8eco, t8eco (own script) | open |
-| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10); f8 and f7 (run f7drc) pass DRC too. Top t8eco: DRC 3 of 4 items pass, the fourth is 12,288 off-grid Metal1 pin points from one pin box 1 nm off the grid inside the kit's SRAM cell, in all four partitions; sign-off black-boxes that SRAM where the top places it but checks it inside the partition's layout (a `tool:` row of `signoff/pending`); LVS 11 of 12 items pass (the top's own comparison matches; no partition run that vouches for `lbf_group` inside was judged with the top) | f8eco whole sign-off run; t8eco whole sign-off run t8full | partition met, top open |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`); f8 had 26 passing with slack open. Top t8eco (whole run t8full, 2 h 42 min alone on the machine): SIGNOFF FAIL, 22 checks pass; failed only routing's stale pending row and record; open antenna, drc, lvs, slack, electrical, levels (`runs/lbf_top-t8eco.rst`); mutants now pass (26 of 30, run lbf_top.mut2) | f8eco whole sign-off run; t8full | partition met, top open |
+| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10); f8 and f7 (run f7drc) pass DRC too. Top t11eco and t11: DRC 3 of 3 and LVS 11 of 11 pass; with signoff 1.6d each partition is a black box vouched for by f8eco's passing run, so the off-grid pin box inside the kit's SRAM cell that failed t8full (`runs/lbf_top-t8full-offgrid.rst`) is no longer read at the top and its `tool:` row is gone | f8eco whole sign-off run; t11eco and t11full whole sign-off runs | met |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top t11eco (whole run, 4 threads, 101 min): SIGNOFF FAIL, 24 checks pass; failed structure, equiv, rtl (port buffers), antenna, and electrical on its stale pending row; open slack and record. t11 (run t11full, 77 min at 6 threads): 24 pass, failed macros, clocks (one clock pin at 156 ps) and stale rows | f8eco and lbf_group.release; t11eco; t11full | partition met, top open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
@@ -94,6 +100,11 @@ none left there. The own scripts' misses and the review's open rows follow.
   drop 2.139% (VDD) and 2.030% (VSS) against 1.5% with the chip's grid fed
   every 151.2 um (sign-off's ir check passes), and the rule report's 28
   trunk segments off Metal4 and Metal5 and 15 padding faults, all diodes.
+  The IR rise from f7 was traced to f8's stronger repair buffers on the 78
+  rails without via stacks, each reaching its straps through 0.2 um Metal2
+  connectors of about 24 ohm (`runs/lbf_group-ir-f8eco.rst`); a second
+  connector west of each strap is estimated at 1.89% and 1.90%, still over,
+  and is kept as a patch, not applied.
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): the refill broadcast to eight
   windows (M1), the refill claim across the north edge (M2), beat write data
@@ -103,25 +114,28 @@ none left there. The own scripts' misses and the review's open rows follow.
   margin (M12). Run f9 moved the staging SRAM east of the focal pins, which
   cleared the hit check on the global route and cost the sample drain as
   much (-0.28 ns), so it was not routed.
-- The top has not been signed off on the new partition. Run t11 (the top on
-  f8's clock-tree views, with the slew repair at half the limit, a 30%
-  antenna ratio margin and the repair on the global route) placed at
-  -0.08 ns, read -0.497 ns after the tree and -0.405 ns after the global
-  route's repair on 304 endpoints, on the AXI slices' inputs at the north
-  edge (the write data from the partitions), where t10 had missed by
-  1.28 ns on the focal-index inputs. Its detailed routing ended at 0
-  markers and 0 antenna nets after three antenna passes (3 h 25 min, of
-  which 2 h 10 min in the passes); its fill, final report and GDS with
-  f8eco's layout merged were still running when this was written, and it
-  has no whole sign-off run. Its sign-off checks of slack, electrical and
-  antenna alone, with f8eco's views, read setup -0.328 ns on 128 endpoints
-  (`m_axi_awready` into the AW slice), hold met, 36 slew pins at slow (the
-  core reset net) and no antenna net (the partition's inputs unchecked, since
-  the flow's abstract carries no antenna areas).
-- The top's latest whole sign-off run is t8full on t8eco, built on f4:
-  setup -1.315 ns, hold -0.018 ns at fast, 86 slew and 15 capacitance pins,
-  5 antenna nets, LVS 11 of 12 and the off-grid Metal1 pin points inside the
-  kit's SRAM cell (`runs/lbf_top-t8full-offgrid.rst`).
+- The top has not been signed off. Run t11 (the top on f8's clock-tree
+  views, slew repair at half the limit, a 30% antenna ratio margin, repair
+  on the global route) was routed at 0 markers and 0 antenna nets, and its
+  whole sign-off run (t11full) passes DRC, LVS and levels on f8eco's
+  passing run, with setup -0.328 ns on 128 endpoints behind the AXI ready
+  inputs, 36 slew pins on the core reset net and one clock pin at 156 ps.
+  The ECO round t11eco (`make eco-round-top`) took the slew and clock-pin
+  misses to 0 and passes macros and clocks with the top's partition view
+  (`make views-group-top`), but read setup -0.460 ns, broke 103 output
+  ports with flat-joined buffers and, with the view's antenna areas, shows
+  483 antenna nets into the partition inputs (`runs/lbf_top-t11eco.rst`).
+- t11eco5 is the round with the fixes: no port buffers, 21 gates moved to
+  their distant single load, the 130 registers behind the failing ready
+  inputs clocked three buffers later (they launch to their ports with
+  1.27 ns to spare), hold repair only, and the view with antenna areas from
+  the start. It read -0.113 ns on its changed nets' global route and
+  repaired 472, 149 and 41 antenna nets in its passes; the third pass's
+  detailed route was still running on one tile when this was written, and
+  it has no sign-off run. The ready inputs' fan-out to about 520 gate inputs
+  of the W slice stays a structural limit: a ready that enters a capture
+  register before the slice (as the chip-side inputs already do) would
+  remove it, at the cost of a deeper skid buffer and an RTL change.
 - Clock spread across the levels is 1.06 ns at the slow corner against
   0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
   its own, and the top's tree starts the partitions' pins about 0.2 ns
@@ -134,10 +148,15 @@ none left there. The own scripts' misses and the review's open rows follow.
   17,000, and 29,499 at the top against 27,000. The plan gives the reason.
 - `make signoff` rebuilds both levels from a clean checkout through the
   partition flow, its ECO round on sign-off's parasitics (`eco-final-group`,
-  into the run `floweco`), the hand-off views and the top. It has not been
-  run whole in one session: the partition alone takes about 2 h to GDS,
-  about 1 h for its ECO round and 1.5 h for its sign-off at 4 threads, and
-  the top about 5 h to GDS and 2 h 40 min for its sign-off.
+  into the run `floweco`), the hand-off views, the top's partition view, the
+  top and its ECO round (`eco-final-top`, into `topeco`, with t11eco5's
+  settings). It has not been run whole in one session: the partition alone
+  takes about 2 h to GDS, about 1 h for its ECO round and 1 h for its
+  sign-off at 4 threads, and the top about 5 h to GDS, 1.5 h for its ECO
+  round and 1.5 to 2 h for its sign-off.
+- The hand-off views have been built for the partition from f8eco
+  (`build/views/lbf_group`, 978 signal pins with antenna areas); the top's
+  views and the agreement check wait for a final top.
 
 What does pass: the twelve testbench runs, coverage and mutants at both
 levels, the bench's bad cases (`tb/run_bench_cases.sh`), the
