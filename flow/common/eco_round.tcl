@@ -1128,6 +1128,9 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     }
     lbf_repair_antennas
     lbf_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc_${round}_antenna_$pass.rpt
+    # A pass can sit on one tile of the router for long (t11eco5's third pass, over 25 minutes),
+    # so each pass's database is kept for ECO_START=antenna.
+    write_db $::lbf_work/round_${round}_routed.odb
     lbf_stage "round $round antenna pass $pass"
   }
 

@@ -126,8 +126,11 @@ TOP_ROUND_CORES ?= 8
 TOP_ROUND_SOURCE = $(TOP_ROUND_FROM)/results/ihp-sg13g2/lbf_top/base
 TOP_ROUND_WORK = build/lbf_top_$(TOP_ROUND_RUN)
 TOP_ROUND_RESULTS = $(TOP_ROUND_WORK)/results/ihp-sg13g2/lbf_top/base
-# TOP_ROUND_OPENS_FROM=N goes on after round N's antenna passes, from its database and extraction.
+# TOP_ROUND_OPENS_FROM=N goes on after round N's antenna passes, from its database and extraction,
+# and TOP_ROUND_ANTENNA_FROM=N with round N's antenna passes, from its last routed database.
 TOP_ROUND_OPENS_FROM ?=
+TOP_ROUND_ANTENNA_FROM ?=
+TOP_ROUND_PICK_UP = $(TOP_ROUND_OPENS_FROM)$(TOP_ROUND_ANTENNA_FROM)
 # The partition's view that the top is built on, with antenna areas (make views-group-top).
 TOP_ROUND_MACRO_LEFS ?= $(abspath $(TOP_VIEWS)/lbf_group.lef)
 # Gates on failing paths more than 100 um from their single load move to it, and the registers
@@ -140,8 +143,11 @@ TOP_ROUND_SKEW ?= 3
 TOP_ROUND_PASSES ?= 1
 TOP_ROUND_SETUP ?= 0
 TOP_ROUND_DESIGN ?= 0
-TOP_ROUND_ODB = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM).odb,$(TOP_ROUND_SOURCE)/6_final.odb)
+TOP_ROUND_ODB = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM).odb,$(if \
+  $(TOP_ROUND_ANTENNA_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_ANTENNA_FROM)_routed.odb,$(TOP_ROUND_SOURCE)/6_final.odb))
 TOP_ROUND_START_SPEF = $(if $(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_RESULTS)/eco_rounds/round_$(TOP_ROUND_OPENS_FROM),$(TOP_ROUND_SPEF))
+TOP_ROUND_START = $(if $(TOP_ROUND_OPENS_FROM),opens,$(if $(TOP_ROUND_ANTENNA_FROM),antenna,edits))
+TOP_ROUND_LOG = 6_0_eco_$(or $(TOP_ROUND_PICK_UP),1)$(if $(TOP_ROUND_PICK_UP),_$(TOP_ROUND_START))
 TOP_ROUND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
   WORK_HOME=$(TOP_ROUND_WORK) NUM_CORES=$(TOP_ROUND_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
 
@@ -157,16 +163,15 @@ eco-round-top: views-group
 	  $(TOP_ROUND_RESULTS)/
 	ECO_ODB=$(abspath $(TOP_ROUND_ODB)) ECO_SPEF_DIR=$(abspath $(TOP_ROUND_START_SPEF)) \
 	  ECO_SDC=$(CURDIR)/constraints/lbf_top_func.sdc ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lbf_top/route_detail_pre.tcl \
-	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=$(or $(TOP_ROUND_OPENS_FROM),1) \
-	  ECO_REPAIR_PASSES=$(TOP_ROUND_PASSES) ECO_SETUP_REPAIR=$(TOP_ROUND_SETUP) ECO_REPAIR_DESIGN=$(TOP_ROUND_DESIGN) ECO_REROUTE_NETS= ECO_START=$(if $(TOP_ROUND_OPENS_FROM),opens,edits) \
+	  ECO_SCRIPTS=$(CURDIR)/flow/common ECO_ROUNDS=$(TOP_ROUND_ROUNDS) ECO_FIRST_ROUND=$(or $(TOP_ROUND_PICK_UP),1) \
+	  ECO_REPAIR_PASSES=$(TOP_ROUND_PASSES) ECO_SETUP_REPAIR=$(TOP_ROUND_SETUP) ECO_REPAIR_DESIGN=$(TOP_ROUND_DESIGN) ECO_REROUTE_NETS= ECO_START=$(TOP_ROUND_START) \
 	  ECO_ANTENNA_PASSES=3 ECO_ROUTE_ITERATIONS=20 ECO_MACRO_LEFS="$(TOP_ROUND_MACRO_LEFS)" \
 	  ECO_PULL_DISTANCE=$(TOP_ROUND_PULL) ECO_SKEW_BUFFERS=$(TOP_ROUND_SKEW) ECO_SKEW_LAUNCH_SLACK=0.5 ECO_BUFFER_PORTS=0 \
 	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_CLOCK_PIN_SLEW=0.15 \
 	  ECO_MAX_WIRE_LENGTH=1400 ECO_REPAIR_WIRE_LENGTH=8000 ECO_LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0" \
 	  $(TOP_ROUND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_$(or $(TOP_ROUND_OPENS_FROM),1)$(if $(TOP_ROUND_OPENS_FROM),_opens) CORNERS="slow fast typ"
-	grep -q "^ECO ROUNDS FINISHED" \
-	  $(TOP_ROUND_WORK)/logs/ihp-sg13g2/lbf_top/base/6_0_eco_$(or $(TOP_ROUND_OPENS_FROM),1)$(if $(TOP_ROUND_OPENS_FROM),_opens).log
+	  RUN_LOG_NAME_STEM=$(TOP_ROUND_LOG) CORNERS="slow fast typ"
+	grep -q "^ECO ROUNDS FINISHED" $(TOP_ROUND_WORK)/logs/ihp-sg13g2/lbf_top/base/$(TOP_ROUND_LOG).log
 	$(TOP_ROUND_FLOW) do-6_report do-gds
 	cp $(TOP_ROUND_RESULTS)/6_1_fill.sdc $(TOP_ROUND_RESULTS)/6_final.sdc
 

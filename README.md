@@ -220,7 +220,7 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
 | `make views-group-top` | the partition view that the top is built on and judged with: the hand-off abstract with its antenna areas and the reserved Metal5 tracks closed, and the hand-off Liberty (`build/views/lbf_group_top`) |
-| `make eco-round-top` | an ECO round on a routed top (`TOP_ROUND_FROM`, `TOP_ROUND_RUN`, `TOP_ROUND_SPEF`): the top's partition view swapped in, gates moved to distant loads, later clocks for the registers behind failing input ports, hold repair, routing, antennas and extraction (`TOP_ROUND_OPENS_FROM=N` goes on after round N's antenna passes) |
+| `make eco-round-top` | an ECO round on a routed top (`TOP_ROUND_FROM`, `TOP_ROUND_RUN`, `TOP_ROUND_SPEF`): the top's partition view swapped in, gates moved to distant loads, later clocks for the registers behind failing input ports, hold repair, routing, antennas and extraction (`TOP_ROUND_ANTENNA_FROM=N` goes on with round N's antenna passes from its last routed database, `TOP_ROUND_OPENS_FROM=N` after them) |
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
