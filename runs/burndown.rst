@@ -269,7 +269,7 @@ Top
      - not run
      - not run
      - not run
-     - not run
+     - 0, 39, 42, every padding fault a diode beside a padded cell (O)
 
 We read the top's progress as follows:
 

@@ -170,7 +170,10 @@ Not run
   round (4 before routing) and not read at sign-off.
 - The hold of the paths into the delayed registers was repaired at every
   corner in the round (fast +0.051 ns after it) and not read at sign-off.
-- The rule report, flat timing and clock scripts, the own IR script and the
+- The rule report ran on t11eco alone (``make signoff-rules``): 0 wires on
+  reserved tracks, 39 trunk segments off Metal4 and Metal5, and 42 padding
+  faults, every one a diode that the antenna passes put beside a padded
+  cell. The flat timing and clock scripts, the own IR script and the
   hand-off views were not run on any t11 round.
 - The W slice's two fan-out trees in series remain: the ready reaches about
   520 gate inputs through two levels of select logic. Registering the ready

@@ -73,7 +73,7 @@ not a sign-off reading.
 | top routing | no overflow, 0 markers, antennas | t11eco: ECO route at 0 markers; sign-off routing, DRC and LVS pass; 483 antenna nets into the partition inputs once the partition view carries its antenna areas (t11 passed with them unchecked). t11eco5, with the areas from its start, repaired 472, then 149, then 41 nets in its antenna passes; its third pass had not ended when this was written. t8eco had 5 antenna nets | t11eco whole sign-off run; t11eco5 ECO session | antenna open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes and vias; the rise comes from f8's stronger repair buffers on rails without via stacks and in the middle of a rail span (`runs/lbf_group-ir-f8eco.rst`, where a two-sided connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t8eco: 0; 36 off the layers, 0 width or spacing faults; 12 padding faults (diodes) | f8eco, t8eco (own script) | open |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco: 0; 39 off the layers, 0 width or spacing faults; 42 padding faults, all diodes from its antenna passes (t8eco: 0, 36, 12) | f8eco, t11eco (own script `make signoff-rules`) | open |
 | DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10); f8 and f7 (run f7drc) pass DRC too. Top t11eco and t11: DRC 3 of 3 and LVS 11 of 11 pass; with signoff 1.6d each partition is a black box vouched for by f8eco's passing run, so the off-grid pin box inside the kit's SRAM cell that failed t8full (`runs/lbf_top-t8full-offgrid.rst`) is no longer read at the top and its `tool:` row is gone | f8eco whole sign-off run; t11eco and t11full whole sign-off runs | met |
 | sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top t11eco (whole run, 4 threads, 101 min): SIGNOFF FAIL, 24 checks pass; failed structure, equiv, rtl (port buffers), antenna, and electrical on its stale pending row; open slack and record. t11 (run t11full, 77 min at 6 threads): 24 pass, failed macros, clocks (one clock pin at 156 ps) and stale rows | f8eco and lbf_group.release; t11eco; t11full | partition met, top open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
