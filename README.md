@@ -13,11 +13,11 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top (run t8eco, drawn by the flow's final
-report and reduced by `make image-top-routed`): the four partitions as
-blocks around the spine and arms, the AXI port at the north arm, the
-pending-table SRAMs at the spine's east end and the register port in the
-south arm.
+The picture shows the routed top (run t11eco, drawn by the flow's final
+report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco`):
+the four partitions as blocks around the spine and arms, the AXI port at the
+north arm, the pending-table SRAMs at the spine's east end and the register
+port in the south arm.
 
 **The design is not signed off as a whole.** The partition `lbf_group` is
 signed off: its run f8eco (run f8 after one ECO round on the parasitics that
