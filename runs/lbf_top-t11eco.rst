@@ -88,10 +88,11 @@ ECO rounds
    * - t11eco5
      - as t11eco4 without repair_design
      - -0.113
-     - 0 router markers after the first detailed route; antenna passes
-       repaired 472, 149 and 41 nets (the partition inputs); the third
-       pass's detailed route sat on one tile for over 20 minutes and had not
-       ended when this was written
+     - extracted -0.216 ns at slow (typical +0.853, fast +1.366), hold
+       +0.049 ns at fast, 91 slew pins, 0 capacitance; antenna passes took
+       472 nets to 149, 39 and 12 (the third pass's detailed route sat on one
+       tile for 44 minutes); the same 4 clock trunk nets open after the
+       passes and routed again
 
 The whole sign-off run of t11eco (4 threads, 101 minutes) read::
 
@@ -162,12 +163,14 @@ and was dropped.
 Not run
 -------
 
-- t11eco5 has no extraction and no sign-off run, so its -0.113 ns is an
-  estimate on the changed nets' global route. t11eco's estimate (-0.473 ns)
-  and extraction (-0.479 ns) agreed with its sign-off (-0.460 ns), which is
-  the only ground for trusting it.
-- The slew pins that t11eco5 keeps without repair_design were counted by the
-  round (4 before routing) and not read at sign-off.
+- t11eco5 has no sign-off run. Its -0.216 ns is the round's own extraction,
+  which on t11eco read -0.461 ns where sign-off read -0.460 ns. Its final
+  report and GDS were still running when this was written.
+- Without repair_design, t11eco5 ends with 91 slew pins (the round's count):
+  its antenna passes hung diodes on the long nets into the partition inputs,
+  which t11eco's repair had split. The next round needs the slew repair
+  without the reset buffers that read -0.61 ns, or diodes inside the
+  partition at its inputs, which would keep the top's nets free of them.
 - The hold of the paths into the delayed registers was repaired at every
   corner in the round (fast +0.051 ns after it) and not read at sign-off.
 - The rule report ran on t11eco alone (``make signoff-rules``): 0 wires on

@@ -311,12 +311,12 @@ flow's own, with both corners loaded in one session.
    * - t11eco5
      - lbf_top
      - c2b811b / ECO round on t11 with sign-off's parasitics: the top's partition view with antenna areas, 21 gates moved to their loads, 130 registers behind three clock buffers, hold repair alone (b4632fa)
-     - ECO session: third antenna pass still routing when recorded; no extraction, no sign-off
-     - -0.113 on the changed nets' global route after the edits and hold repair (estimate)
+     - ECO round to its extraction (GDS still running when recorded); no sign-off
+     - -0.216 on the round's extraction (-0.113 on the global route before routing)
      - not read
-     - +0.051 fast after the hold repair (estimate)
+     - +0.049 fast on the round's extraction
      - 0
-     - 0 router markers after the first route; antenna passes 472, 149, 41 nets
+     - 0 router markers; 12 antenna nets left after three passes, 91 slew pins (round's counts)
      - die 4,408.80 x 3,528.00 um
    * - t11eco
      - lbf_top

@@ -63,14 +63,14 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
-| top setup, sign-off, slow, functional | 0 ns | -0.460 ns on t11eco (192 of 12,050 endpoints, 20.56 ns in all; the round's own extraction read -0.461 ns), `m_axi_awready` into the AW slice's data register; t11 had -0.328 ns (128 endpoints), t8eco -1.315 ns (625); t11eco5 read -0.113 ns on its changed nets' global route, not yet extracted | t11eco whole sign-off run (commit 27a3d0a's round), t11full; t11eco5 ECO session (b4632fa) | open |
+| top setup, sign-off, slow, functional | 0 ns | -0.460 ns on t11eco (192 of 12,050 endpoints, 20.56 ns in all; the round's own extraction read -0.461 ns), `m_axi_awready` into the AW slice's data register; t11 had -0.328 ns (128 endpoints), t8eco -1.315 ns (625); t11eco5 reads -0.216 ns on its own extraction (no sign-off run) | t11eco whole sign-off run (commit 27a3d0a's round), t11full; t11eco5 ECO round (b4632fa) | open |
 | top hold, sign-off | 0 ns | met on t11eco and t11 (+0.045 ns at fast); t8eco had -0.018 ns at fast on 3 pending-table SRAM inputs | t11eco and t11full whole sign-off runs | met on t11eco |
-| top electrical, sign-off, slow | 0 pins | 0 on t11eco (the round took 76 diodes off the reset fan-out's 4 long nets and repaired them); t11 had 36 slew pins (the core reset net into `u_rst_core` with an antenna diode, 3.97 ns), t8eco 86 slew and 15 capacitance pins | t11eco whole sign-off run; t11full | met on t11eco |
+| top electrical, sign-off, slow | 0 pins | 0 on t11eco (the round took 76 diodes off the reset fan-out's 4 long nets and repaired them); t11eco5, without that repair, ends with 91 slew pins by its own count; t11 had 36 slew pins (the core reset net into `u_rst_core` with an antenna diode, 3.97 ns), t8eco 86 slew and 15 capacitance pins | t11eco whole sign-off run; t11full | met on t11eco |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
-| top routing | no overflow, 0 markers, antennas | t11eco: ECO route at 0 markers; sign-off routing, DRC and LVS pass; 483 antenna nets into the partition inputs once the partition view carries its antenna areas (t11 passed with them unchecked). t11eco5, with the areas from its start, repaired 472, then 149, then 41 nets in its antenna passes; its third pass had not ended when this was written. t8eco had 5 antenna nets | t11eco whole sign-off run; t11eco5 ECO session | antenna open |
+| top routing | no overflow, 0 markers, antennas | t11eco: ECO route at 0 markers; sign-off routing, DRC and LVS pass; 483 antenna nets into the partition inputs once the partition view carries its antenna areas (t11 passed with them unchecked). t11eco5, with the areas from its start, took them from 472 to 149, 39 and 12 nets in three antenna passes (the third 56 min, 44 of them on one router tile). t8eco had 5 antenna nets | t11eco whole sign-off run; t11eco5 ECO session | antenna open |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes and vias; the rise comes from f8's stronger repair buffers on rails without via stacks and in the middle of a rail span (`runs/lbf_group-ir-f8eco.rst`, where a two-sided connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco: 0; 39 off the layers, 0 width or spacing faults; 42 padding faults, all diodes from its antenna passes (t8eco: 0, 36, 12) | f8eco, t11eco (own script `make signoff-rules`) | open |
@@ -129,10 +129,11 @@ none left there. The own scripts' misses and the review's open rows follow.
   their distant single load, the 130 registers behind the failing ready
   inputs clocked three buffers later (they launch to their ports with
   1.27 ns to spare), hold repair only, and the view with antenna areas from
-  the start. It read -0.113 ns on its changed nets' global route and
-  repaired 472, 149 and 41 antenna nets in its passes; the third pass's
-  detailed route was still running on one tile when this was written, and
-  it has no sign-off run. The ready inputs' fan-out to about 520 gate inputs
+  the start. On its own extraction it reads setup -0.216 ns at slow and
+  hold +0.049 ns at fast, with 12 antenna nets left after three passes and
+  91 slew pins, since it ran without repair_design and its antenna diodes
+  hang on the long nets into the partition inputs. Its final report and GDS
+  were still running when this was written, and it has no sign-off run. The ready inputs' fan-out to about 520 gate inputs
   of the W slice stays a structural limit: a ready that enters a capture
   register before the slice (as the chip-side inputs already do) would
   remove it, at the cost of a deeper skid buffer and an RTL change.
