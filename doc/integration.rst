@@ -399,9 +399,9 @@ Open items
   setup -0.460 ns at slow on the AXI ready inputs into the slice registers
   (192 endpoints) and hold met. With the partition view's antenna areas in
   the layout, 483 top nets into partition inputs break the antenna ratio;
-  the round after it (t11eco5) repairs them and had not finished when this
-  was written. These nets lie inside the block and need nothing from the
-  chip.
+  the round after it (t11eco5) leaves 12 of them after three repair passes
+  and reads setup -0.216 ns on its own extraction. These nets lie inside the
+  block and need nothing from the chip.
 - The AXI ready inputs (``m_axi_awready``, ``m_axi_wready``,
   ``m_axi_arready``) are the tightest ports. Their 4.9 ns input budget leaves
   about 2 ns to the slice registers, which the ready reaches through a
