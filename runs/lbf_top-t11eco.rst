@@ -164,8 +164,12 @@ Not run
 -------
 
 - t11eco5 has no sign-off run. Its -0.216 ns is the round's own extraction,
-  which on t11eco read -0.461 ns where sign-off read -0.460 ns. Its final
-  report and GDS were still running when this was written.
+  which on t11eco read -0.461 ns where sign-off read -0.460 ns. Its make
+  step stopped after ``ECO ROUNDS FINISHED`` on a fragment of the script,
+  which had been edited while the round ran (OpenROAD reads its script as it
+  goes). The filled database and its SDC had been written by then; the
+  final report and GDS were started by hand from them and were still running
+  when this was written.
 - Without repair_design, t11eco5 ends with 91 slew pins (the round's count):
   its antenna passes hung diodes on the long nets into the partition inputs,
   which t11eco's repair had split. The next round needs the slew repair
