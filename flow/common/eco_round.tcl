@@ -376,6 +376,10 @@ proc lbf_buffer_ports {} {
 # A long net gets repeaters, not diodes. Diodes of nets that span more than the wire length bound
 # are removed here, so that repair_design splits those nets and the antenna rounds see the pieces.
 proc lbf_drop_long_diodes {} {
+  # A round that does not run repair_design can keep them (ECO_DROP_LONG_DIODES=0): on run t11eco5
+  # this took 76 diodes off 4 nets that no repair then split, and the antenna passes mended them
+  # again.
+  if { [info exists ::env(ECO_DROP_LONG_DIODES)] && !$::env(ECO_DROP_LONG_DIODES) } { return }
   set block [ord::get_db_block]
   set limit [expr { $::env(ECO_MAX_WIRE_LENGTH) * [$block getDbUnitsPerMicron] }]
   set removed 0
@@ -713,6 +717,78 @@ proc lbf_skew_port_captures {} {
     puts "Clock leaf $leaf: [llength $iterms] registers behind $::env(ECO_SKEW_BUFFERS) buffers"
   }
   puts "Registers at input ports given a later clock: $delayed"
+}
+
+# DRIVERS ON FAILING PATHS
+# On run t11eco5's extraction the worst paths at slow each carried one driver far over its load:
+# u_write_arb/fanout6200 (sg13g2_buf_2) drove 243 fF at 0.77 ns of slew, 0.64 ns of its stage and
+# 0.49 ns of the next, on 66 of the 77 failing endpoints, and u_axi_aw/_363_ (sg13g2_nand3_1) drove
+# 76 fF at 1.05 ns behind m_axi_awready. A driver on a failing path whose output slew exceeds
+# ECO_UPSIZE_SLEW ns takes the strongest size of its own function up to drive 8 (the next size for
+# a gate), or where its function has no larger size, an sg13g2_buf_4 beside it that drives its
+# net. The slews are read on the round's extracted parasitics.
+proc lbf_drive_sizes {master} {
+  if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size] } { return {} }
+  set sizes {}
+  set barred [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {} }]
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if { ![regexp "^${family}_(\\d+)\$" $name -> other] || $other <= $size } { continue }
+    set barred_name 0
+    foreach pattern $barred {
+      if { [string match $pattern $name] } { set barred_name 1 }
+    }
+    if { !$barred_name } { lappend sizes $other }
+  }
+  return [list $family $size [lsort -integer -unique $sizes]]
+}
+
+proc lbf_upsize_drivers {} {
+  if { ![info exists ::env(ECO_UPSIZE_SLEW)] || $::env(ECO_UPSIZE_SLEW) eq "" } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $::env(ECO_UPSIZE_SLEW) * 1e-9 }]
+  set drivers [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set inst [$iterm getInst]
+      if { [dict exists $drivers [$inst getName]] || [[$inst getMaster] isBlock]
+           || [[$iterm getNet] getSigType] eq "CLOCK" || [llength [[$iterm getNet] getBTerms]] } {
+        continue
+      }
+      dict set drivers [$inst getName] [list $iterm [get_full_name $pin]]
+    }
+  }
+  set sized 0
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry iterm pin_name
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if { $slew eq "" } { utl::error FLW 961 "no slew at $pin_name" }
+    if { [sta::time_ui_sta $slew] <= $limit } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [lbf_drive_sizes $master] family size sizes
+    if { [llength $sizes] } {
+      set target [lindex $sizes 0]
+      if { $family in {sg13g2_buf sg13g2_inv} } {
+        foreach other $sizes { if { $other <= 8 } { set target $other } }
+      }
+      replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells */${family}_$target] 0]
+      incr sized
+      puts [format "Driver %s: %s to %s_%d (slew %.3f ns)" $name $master $family $target $slew]
+    } else {
+      lassign [lbf_centre $iterm] x y
+      incr buffered
+      insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] -buffer_name slow_driver_$buffered
+      puts [format "Driver %s (%s, slew %.3f ns): buffer slow_driver_%d beside it" $name $master $slew $buffered]
+    }
+  }
+  puts "Drivers on failing paths sized up: $sized, given a buffer: $buffered"
 }
 
 # STRONG DRIVERS
@@ -1060,6 +1136,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_buffer_macro_outputs
     lbf_pull_gates
     lbf_skew_port_captures
+    lbf_upsize_drivers
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
