@@ -204,10 +204,10 @@ Run f6r places the two fetched-burst macros side by side on the north edge
 and the staging macro in the middle at y = 299.04 um, facing the partition
 pins. Each macro's port flops are moved under its pins after global placement,
 and the SRAM clock pins are tapped ahead of the flops. Run f5 stacked the three
-macros in one column at the east end of the north edge. We read the
-global-routing database of each run in OpenROAD with the global route's
-parasitics, at the slow corner unless a fast figure is given, and drew the
-SRAM nets as flight lines (``make image-flight-lines``). A bright line runs
+macros in one column at the east end of the north edge. The
+global-routing database of each run was read in OpenROAD with the global route's
+parasitics, at the slow corner unless a fast figure is given, and the
+SRAM nets were drawn as flight lines (``make image-flight-lines``). A bright line runs
 from an SRAM pin to a cell on its net, and a dim line from a port flop's other
 side, through buffers, to the logic it meets.
 
@@ -305,7 +305,7 @@ Three paths gained and show no risk:
        to 1,564 um, trees up to 712 fF, one net of 414 fF), and these nets
        failed f5's sign-off by 2.52 ns.
      - high
-     - Open. We propose a second capture flop per refill bit, each copy next
+     - Open. Proposed: a second capture flop per refill bit, each copy next
        to one group of four windows. The read path's 1.9 ns of slack pays for
        the longer output net, and the change needs an RTL reason under the
        freeze. Placing each window half beside the macro that refills it is
@@ -362,7 +362,7 @@ Three paths gained and show no risk:
        floorplan check allows, up to 49 um from their pins. The check reads
        only the global placement, where f6r passes.
      - low
-     - Open. We propose a wider strip or tie cells and hold buffers outside
+     - Open. Proposed: a wider strip or tie cells and hold buffers outside
        it, and the port-flop rule on the routed database as well.
      - floorplan check, run here on both databases of f6r
    * - M7
@@ -372,7 +372,7 @@ Three paths gained and show no risk:
        the pins. The worst hold into an SRAM pin (``A_DIN[27]`` of the staging
        macro) is on one of them.
      - low
-     - Open. We propose moving these flops to the centre of their pins and
+     - Open. Proposed: moving these flops to the centre of their pins and
        including them in the check.
      - floorplan check
    * - M8
@@ -394,7 +394,7 @@ Three paths gained and show no risk:
        ``sg13g2_nor2_1`` driving 160 fF, and ``fout_data[61]`` leaves through
        a ``sg13g2_buf_1`` that drives 234 fF round the macro (+0.505 ns).
      - medium
-     - Open. We propose moving the staging macro east over its own
+     - Open. Proposed: moving the staging macro east over its own
        write-burst pins (x = 862 to 1,481 um) and measuring what the beat
        path of port 1 then loses.
      - global-route and sign-off setup of the focal ports
@@ -415,11 +415,11 @@ register before each ``fout_data`` and ``fout_valid`` pin at its pin, in the
 16 rows along the spine-facing edge, through global placement. The partition
 budgets of these ports become 5.6 ns (in) and 5.8 ns (out), and the
 ``fidx_hit`` register is left to the placer. Run f7 is the same partition
-without the band. We read the placed, clock-tree and global-routing databases
-of both runs in OpenROAD and routed each global-routing database again in the
+without the band. The placed, clock-tree and global-routing databases of
+both runs were read in OpenROAD, and each global-routing database was routed again in the
 session, with the layer adjustments of the flow's routing hook and the
 per-corner capacitance scale of its stage setup (1.12 at slow, 0.88 at fast).
-We call this our global route. On f8 it reads -0.313 ns where the flow's own
+This is called the review's global route below. On f8 it reads -0.313 ns where the flow's own
 report reads -0.27 ns. On f7 it reads -0.386 ns where f7's flow read
 +0.02 ns. f7 was built and repaired without that scale, which came in with
 14084c9, so its slacks here are lower than its own flow's. The same
@@ -433,7 +433,7 @@ uncertainty, less the budget and the slack.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Global-routing databases, slacks on our global route, slow corner
+   * - Global-routing databases, slacks on the review's global route, slow corner
        unless fast is given
      - f7
      - f8
@@ -496,7 +496,7 @@ uncertainty, less the budget and the slack.
    * - M10
      - The index inputs do not fit their new share. At slow, 3.4 ns of top
        budget and 2.2 ns of top wire leave the partition 7.29 - 5.6 =
-       1.69 ns. On our global route ``fidx_delay[8]`` uses 1.70 ns (-0.009
+       1.69 ns. On the review's global route ``fidx_delay[8]`` uses 1.70 ns (-0.009
        ns): 0.15 ns of capture clock (``s1_delay[8]`` at 1.990 ns against the
        mean of 2.137 ns with the early derate), 0.20 ns of pin and input
        buffer, 0.68 ns in a ``sg13g2_dlygate4sd3_1``, 0.28 ns in the load
@@ -513,7 +513,7 @@ uncertainty, less the budget and the slack.
        with f5's inputs at their whole share, 0.28 ns more than budgeted, and the routed top t8eco measured 1.54 ns
        (three ``sg13g2_buf_16`` into ``u_group1``).
      - medium
-     - Open. We propose taking the top wire from the routed top (t8eco) and
+     - Open. Proposed: taking the top wire from the routed top (t8eco) and
        naming t10's figure as an estimate after the tree without repair,
        giving the index inputs a minimum input delay that the top delivers,
        so that hold is paid on the west copies' short top wires and not by
@@ -529,12 +529,12 @@ uncertainty, less the budget and the slack.
        logic at y = 452 to 497 um, an ``sg13g2_a221oi_1`` at (229.0, 379.9)
        past its west end, and ends on the ``fidx_hit`` register at
        (572.2, 255.2) below it. The flow's report reads -0.14 ns
-       (``s1_delay[89]``), our global route -0.313 ns, where f7 had +0.488 ns
+       (``s1_delay[89]``), the review's global route -0.313 ns, where f7 had +0.488 ns
        on the same estimate. Each index bit now carries 888 um of wire where
        it carried 470 um, and no budget moves a path between two registers.
      - high
      - Open in the floorplan, repaired by ECO. An extra index stage would
-       break the five-cycle hit path. We propose moving the staging macro
+       break the five-cycle hit path. Proposed: moving the staging macro
        east, as M9 proposes, so that the pins, the band and the point
        pipeline lie on one side of it. Run f9 did so (west edge at
        x = 880 um): the hit check passed on its global route (+0.02 ns),
@@ -545,7 +545,7 @@ uncertainty, less the budget and the slack.
        +0.070 ns. Taking
        the index registers out of the band again, with the output registers
        kept in it, brings back the index inputs' share of f7 (2.2 ns for
-       ``fidx_delay[107]`` as given with the change, 2.83 ns on our global
+       ``fidx_delay[107]`` as given with the change, 2.83 ns on the review's global
        route). With t8eco's 1.54 ns of top wire that fits at 2.2 ns
        (7.14 ns) but not at 2.83 ns (7.77 ns).
      - global-route report of f8, sign-off setup of a routed f8, not run yet
@@ -558,11 +558,11 @@ uncertainty, less the budget and the slack.
        (0.55 and 0.61 ns in two gates), and a ``sg13g2_nand2b_2`` at
        (568.3, 425.2) drives 87 fF back down to the register's D
        (0.42 ns). The flow's report reads -0.27 ns against the 4.09 ns that
-       the 3.2 ns ``fidx_adv`` budget leaves. On our global route the two
+       the 3.2 ns ``fidx_adv`` budget leaves. On the review's global route the two
        partition legs of the loop use 0.99 ns (register to pin) and 4.31 ns,
        5.30 ns of the 5.38 ns that the split gives them.
      - medium
-     - Open. We propose fixing the ``fidx_hit`` register beside its last
+     - Open. Proposed: fixing the ``fidx_hit`` register beside its last
        gate, on the side of its logic, and then splitting the loop between
        its two legs from measured figures, because the register's output leg
        then takes the crossing (f7 missed there by 0.018 ns). The ECO round
@@ -584,7 +584,7 @@ uncertainty, less the budget and the slack.
    * - M14
      - The focal outputs were checked and hold. At slow 3.8 ns of top budget
        and 2.0 ns of top wire leave 1.49 ns, and f8 uses 1.03 ns
-       (``fout_data[57]``, +0.456 ns on our global route) where f7 used
+       (``fout_data[57]``, +0.456 ns on the review's global route) where f7 used
        2.22 ns. t8eco's miss gives 1.2 + 0.69 = 1.89 ns of top wire, within
        the 2.0 ns, if f4's outputs used their whole share there. Hold at fast is +0.166 ns, the paths into the output
        registers keep +0.644 ns, and the ``fidx_hit`` output keeps
@@ -616,7 +616,7 @@ uncertainty, less the budget and the slack.
 The following were not read for M10 to M15:
 
 - detailed routing and sign-off of f8, so every f8 figure is an estimate
-- the flow's own global route of f8 beyond its report, since our global route
+- the flow's own global route of f8 beyond its report, since the review's global route
   is a second routing of the same database
 - the top on f8's views, the top's hold on the west copies' index inputs, and
   the top's wire for the points, which M14 takes from t8eco's miss without

@@ -154,7 +154,7 @@ after ``reg_clk``. The two clocks need no balancing against each other in the
 functional mode. In shift both come from one tester source, and the shift
 constraints time them together.
 
-Note that the top's ``clk`` view was written by our own step. The timing
+The top's ``clk`` view was written by the project's own step. The timing
 model tool gives the latest register as a partition pin without that
 partition's own tree (0.73 ns at fast against 1.90 ns), so the clock-tree
 paths are measured again with the partitions' internal latency and written
@@ -416,6 +416,6 @@ Open items
   partition f8eco against the 1.5% target; the sign-off's ir check passes.
   The drop sits on rails without via stacks under strong repair buffers.
 - Clock spread: the top's ``clk`` view spans 1.23 ns at slow against the
-  0.7 ns skew target (t8 read 1.06 ns flat with our own script).
+  0.7 ns skew target (t8 read 1.06 ns flat with the project's own script).
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

@@ -9,7 +9,7 @@ ahead of need, each channel keeps a short window of samples in flops, and
 every two cycles one focal point of 32 interpolated samples leaves the block.
 
 The design has two levels. The partition ``lbf_group`` serves eight channels.
-We harden it once and place it four times as ``u_group0`` to ``u_group3``. The
+It is hardened once and placed four times as ``u_group0`` to ``u_group3``. The
 top ``lbf_top`` holds the AXI port, the scheduler, the pending-burst table, the
 read-return steering, the focal-point join and the register block, and 14
 SRAM macros in all. The first estimate was 17,000 placed cells per partition
@@ -158,7 +158,7 @@ leave in consecutive cycles. ``STALL_CYCLES`` counts the cycles in which a
 point waits in the check stage.
 
 The ``fidx_hit`` to ``fidx_adv`` loop crosses the partition boundary twice in
-one cycle. We place the join at the centre of the spine, next to the four
+one cycle. The join sits at the centre of the spine, next to the four
 partitions' focal pins, and split the period between the partition and the top
 (see Timing budget).
 
@@ -284,7 +284,7 @@ Staging macro
 ~~~~~~~~~~~~~
 
 At one set per 8 cycles a group completes four sets every 32 cycles. Then the
-collector holds one full word per channel, and we write those eight words in
+collector holds one full word per channel, and those eight words are written in
 the next eight cycles. All eight channels complete a block on the same set,
 every 256 cycles, and each block is drained by eight reads (four words per
 write beat).
@@ -380,7 +380,7 @@ decided, and eight channels that cross together need ten cycles:
 
 The full-aperture workload rises by 0.25 sample per point. Fetching for all 32
 channels is limited by the read return path to 0.5 sample per point (see
-Bandwidth). We plan ``WINDOW_DEPTH`` 8.
+Bandwidth). The plan sets ``WINDOW_DEPTH`` to 8.
 
 Indices that rise by one sample per point never miss when no more than four
 channels of a group cross into a new half at the same point (``2 x 3 >= 3 +
@@ -420,7 +420,7 @@ Acquisitions
 ~~~~~~~~~~~~
 
 An acquisition is ``L`` samples per channel (``ACQ_SAMPLES``) and ``P`` points
-(``ACQ_POINTS``). We count both from reset, and acquisition ``a`` uses buffer
+(``ACQ_POINTS``). Both count from reset, and acquisition ``a`` uses buffer
 ``a mod 2``. The rules are:
 
 - The write side of a group counts its sample sets. After set ``L - 1`` of an
@@ -600,7 +600,7 @@ synchronizers on the other side that sample a level the reset clears. Each
 must flush its old value while the reset is still held, so that a stale
 acknowledge or request is never taken for a new one after the reset. A level
 is sampled cleanly by the first stage within two edges of the sampling clock
-and reaches the second stage one edge later, so we count three edges.
+and reaches the second stage one edge later, so three edges are counted.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +619,7 @@ and reaches the second stage one edge later, so we count three edges.
 The pipelines and AXI channels that ``rst_n`` clears hold no state that needs
 a clock to clear, and the controller's side is cleared by its own reset.
 
-We give both resets one minimum length, 200 ns and at least 24 ``clk`` and 6
+Both resets have one minimum length, 200 ns and at least 24 ``clk`` and 6
 ``reg_clk`` cycles, with both clocks running. It is twice the longest need,
 so a single pulse from the chip's reset controller serves both domains.
 

@@ -4,7 +4,7 @@ Sign-off scripts
 The routed block is one top, ``lbf_top``, with four copies of the partition
 ``lbf_group`` (``u_group0`` to ``u_group3``). The sign-off run times the top
 against the partition's Liberty view and judges each level on its own, so a
-few properties of the block as a whole are left to checks of our own. The
+few properties of the block as a whole are left to the project's own checks. The
 scripts under ``flow/signoff`` read the routed databases, netlists and SPEF of
 both levels and check:
 
@@ -259,7 +259,7 @@ the registers. The workload's port rates give about half of that:
      - one point every 2 cycles, indices rising slowly
      - below 0.1 on average
 
-We take 0.2 to cover bursts and the control logic.
+The scripts take 0.2 to cover bursts and the control logic.
 
 The chip meets the block's TopMetal1 straps from its own grid above, and the
 block's budget starts at those straps. Each TopMetal1 strap of a net is

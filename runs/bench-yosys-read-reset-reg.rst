@@ -19,7 +19,7 @@ testbench showed.
 - The testbench counts a block as fetched 16 cycles after the last beat of
   its read at the pins. Block 2 of group 3 returned at cycle 1450, so point
   197 (taken at 1467) was held to the no-miss latency and waited one slot.
-  The spine slice on R adds a cycle to that path. We raised the margin to 24
+  The spine slice on R adds a cycle to that path. The margin was raised to 24
   cycles. The number of points held to the no-miss latency is unchanged in
   every run but ``reset_reg`` (1,061 before, 1,060 after).
 - After ``CTRL.ENABLE`` is cleared, the sets already taken are still

@@ -149,7 +149,7 @@ Partition
      - not run
      - 0, 28, 15 (O)
 
-We read the partition's progress as follows:
+The partition's progress reads as follows:
 
 - f7 leaves setup (-0.520 ns on the refill claim), one capacitance pin, one
   antenna net and four router markers. Its DRC verdict was not read, so no
@@ -271,7 +271,7 @@ Top
      - not run
      - 0, 39, 42, every padding fault a diode beside a padded cell (O)
 
-We read the top's progress as follows:
+The top's progress reads as follows:
 
 - t8eco is the only top run with a finished sign-off, and it is built on the
   partition of f4. It leaves setup on the reset fan-out and the focal-index

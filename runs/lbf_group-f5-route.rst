@@ -10,7 +10,7 @@ c660cc4.
 Cause
 -----
 
-We read f4's routed database twice in one session: once with the
+f4's routed database was read twice in one session: once with the
 placement estimate and once with sign-off's own slow-corner SPEF
 (``build/signoff/lbf_group.f4/parasitics``).
 

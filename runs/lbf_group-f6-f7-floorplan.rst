@@ -8,7 +8,7 @@ of commit c2b811b, with the flows of this record.
 Cause
 -----
 
-We read f5's routed database (``6_final.def``) and sign-off's SPEF. The worst
+f5's routed database (``6_final.def``) and sign-off's SPEF were read. The worst
 path starts at ``u_store.refill_data[96]``, a ``sg13g2_sdfrbpq_1`` that drives
 460 fF:
 

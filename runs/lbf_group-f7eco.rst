@@ -79,7 +79,7 @@ Before routing, ``ANTENNA_203`` was moved out of the connector's column (from
 x = 739.20 to 743.04 um, with the column blocked while only the diode was
 legalized). f7's own reroute of ``s2_first[9]`` from its guides had already
 brought the markers back. The marker did not come back in any route of
-f7eco, so we do not know whether it would have with the diode left in place.
+f7eco, so whether it would have with the diode left in place is not known.
 
 Round 1
 -------
@@ -273,5 +273,6 @@ What failed or went unchecked
   extraction, and each session ran one round.
 - The ``clk`` port wire of f7eco reaches its pin only through the pad of its
   Via4 at (890.40, 0.84) um, where f7 had a one-point Metal4 stub at
-  (890.40, 0.42) um. Sign-off reads no open on it. We did not find out why the
-  router's ECO passes rewrite trunk nets that the round did not touch.
+  (890.40, 0.42) um. Sign-off reads no open on it. Why the
+  router's ECO passes rewrite trunk nets that the round did not touch was
+  not found.

@@ -3,10 +3,10 @@ Partition: static IR drop of f8eco over its limit
 
 The project's static IR script (target ``signoff-ir``, typical corner,
 activity 0.2, feed points 151.2 um apart on every TopMetal1 strap, limit 1.5%
-of 1.2 V) passed f4 and failed f7 and f8eco. We read the logs and voltage
-files of f7 and f8eco, ran the script again on f8 and twice on f8eco with
-the grid rebuilt in the session, and dumped every instance's power of f7, f8
-and f8eco in the same setup. The new sessions called
+of 1.2 V) passed f4 and failed f7 and f8eco. The logs and voltage
+files of f7 and f8eco were read, the script was run again on f8 and twice on
+f8eco with the grid rebuilt in the session, and every instance's power of f7,
+f8 and f8eco was dumped in the same setup. The new sessions called
 ``flow/signoff/ir_drop.tcl`` directly with the settings of ``signoff.mk``
 and each run's own SPEF, on 1 thread. These are the script's figures, not
 those of the sign-off command.
@@ -157,6 +157,6 @@ Not run
   and the new rail check was not tried on its database.
 - f4 was not analysed again. Its figures come from its log, and its voltage
   file was not kept.
-- We did not examine how far the database's layer values stand from the
+- Not examined: how far the database's layer values stand from the
   extracted resistance of the rails. They set the absolute figures in every
   row above.

@@ -2,8 +2,8 @@ Top: sign-off of t11 and ECO rounds on it (t11eco to t11eco5)
 ==============================================================
 
 Run t11 is the top routed on the clock-tree views of f8 and merged with
-f8eco's layout. We judged it whole with sign-off (run t11full) and then ran
-ECO rounds on its routed database with ``make eco-round-top``, the
+f8eco's layout. It was judged whole by sign-off (run t11full), and ECO rounds
+then ran on its routed database with ``make eco-round-top``, the
 partition's rounds (``flow/common/eco_round.tcl``) with the top's settings.
 Every round starts from the parasitics that sign-off extracted from t11
 (run t11_timing).
@@ -34,7 +34,7 @@ Sign-off of t11 (t11full)
 - slack -0.328 ns (128 endpoints) and 36 slew pins, as in t11_timing.
 
 The failing endpoints were read from sign-off's parasitics in a session of
-our own:
+the project's own:
 
 .. list-table::
    :header-rows: 1

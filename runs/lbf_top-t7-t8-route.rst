@@ -10,7 +10,7 @@ run f4.
 Causes in t6
 ------------
 
-We read the t6 clock-tree database with the flow's slow-corner libraries and
+The t6 clock-tree database was read with the flow's slow-corner libraries and
 a placement estimate. Of 2,911 failing endpoints, the worst groups were:
 
 .. list-table::

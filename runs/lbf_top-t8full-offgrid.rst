@@ -2,9 +2,9 @@ Top: the off-grid Metal1 pin points of t8full
 =============================================
 
 The top's whole sign-off run t8full failed DRC only on 12,288
-``metal1_pin_Offgrid`` points. We read every point from its back-end marker
-database, traced the shapes under them in the layout that the run checked, and
-placed f7's partition layout as the top places it. The points come from a
+``metal1_pin_Offgrid`` points. Every point was read from its back-end marker
+database, the shapes under them were traced in the layout that the run checked,
+and f7's partition layout was placed as the top places it. The points come from a
 single pin box in the kit's single-port SRAM layout. They fall in all four
 partitions alike, mirrored or not, and no change to the views, the top's
 placement grid or the partition's outline removes them.
@@ -101,8 +101,8 @@ and are not in the top's checked layout.
 Partition f7
 ------------
 
-We placed f7's partition cell (``6_final.gds``) in a test cell with each of the
-four transforms above, flattened every layer and tested it on the 5 nm grid
+f7's partition cell (``6_final.gds``) was placed in a test cell with each of the
+four transforms above, every layer flattened, and tested on the 5 nm grid
 with KLayout's ``grid_check``. Each placement gave 3,072 points on Metal1 pin
 and none on any other layer. The kit's DRC deck, with only its offgrid table
 (deep mode, front end, back end, pin, forbidden and angle rules off, one

@@ -11,7 +11,7 @@ views of run f4 as in t8.
 Causes in t8
 ------------
 
-We read t8's placed and repaired database (``3_5_place_dp.odb``) with the
+t8's placed and repaired database (``3_5_place_dp.odb``) was read with the
 slow libraries and the placement estimate. Of 558 failing endpoints, the
 worst groups were:
 
@@ -93,7 +93,7 @@ Results
      - not read
      - -0.386 (``u_axi_w/m_data``, 256 endpoints), 329 failing endpoints
 
-Our own reading of the placed t9 (``3_5_place_dp.odb``, placement estimate):
+A reading of the placed t9 in an own session (``3_5_place_dp.odb``, placement estimate):
 36 endpoints in ``u_axi_w/m_data`` at -0.300 ns, 15 ``fout_data`` at
 -0.114 ns, one scheduler endpoint at -0.010 ns; the partitions' ``rst_n``
 pins pass.
