@@ -77,6 +77,15 @@ if { [info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne "" } {
   source $::env(FLAT_EDIT)
 }
 rename set_max_transition {}
+# The top's functional SDC takes the setup requirement off the partitions' scan inputs, named as
+# the leaf pins that sign-off sees (its section Scan ports gives the reason). Here they are
+# hierarchical pins, which are no endpoints, so the same exception is given through them.
+if { $mode eq "func" && [llength [get_cells -quiet scan_lockup_*]] } {
+  foreach name $instances {
+    set pins [get_pins -quiet $name/scan_in*]
+    if { [llength $pins] } { set_false_path -setup -through $pins }
+  }
+}
 rename lbf_set_max_transition set_max_transition
 if { [llength [all_clocks]] } { set_propagated_clock [all_clocks] }
 

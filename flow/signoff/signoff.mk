@@ -7,10 +7,10 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_GROUP_DIR ?= build/lbf_group/$(GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
 SIGNOFF_TOP_DIR ?= build/lbf_top/results/ihp-sg13g2/lbf_top/base
 SIGNOFF_GROUP_ODB ?= $(SIGNOFF_GROUP_DIR)/6_final.odb
-SIGNOFF_GROUP_V ?= $(SIGNOFF_GROUP_DIR)/6_final.v
+SIGNOFF_GROUP_V ?= $(SIGNOFF_WORK)/lbf_group.v
 SIGNOFF_GROUP_SPEF ?= $(SIGNOFF_GROUP_DIR)/6_final.spef
 SIGNOFF_TOP_ODB ?= $(SIGNOFF_TOP_DIR)/6_final.odb
-SIGNOFF_TOP_V ?= $(SIGNOFF_TOP_DIR)/6_final.v
+SIGNOFF_TOP_V ?= $(SIGNOFF_WORK)/lbf_top.v
 SIGNOFF_TOP_SPEF ?= $(SIGNOFF_TOP_DIR)/6_final.spef
 SIGNOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 SIGNOFF_RUN = timeout $(SIGNOFF_TIMEOUT) env -u LBF_SCAN_FREE
@@ -44,6 +44,18 @@ $(SIGNOFF_WORK)/lbf_group.spef: $(SIGNOFF_GROUP_ODB)
 $(SIGNOFF_WORK)/lbf_top.spef: $(SIGNOFF_TOP_ODB)
 	@mkdir -p $(SIGNOFF_WORK)
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(SIGNOFF_OPENROAD) flow/signoff/extract.tcl >$(SIGNOFF_WORK)/extract_top.log 2>&1
+
+# NETLISTS
+# Written from each routed database with its antenna diodes (flow/signoff/netlist.tcl).
+$(SIGNOFF_WORK)/lbf_group.v: $(SIGNOFF_GROUP_ODB)
+	@mkdir -p $(SIGNOFF_WORK)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(SIGNOFF_OPENROAD) flow/signoff/netlist.tcl >$(SIGNOFF_WORK)/netlist_group.log 2>&1
+	@grep -q "^NETLIST WRITTEN" $(SIGNOFF_WORK)/netlist_group.log
+
+$(SIGNOFF_WORK)/lbf_top.v: $(SIGNOFF_TOP_ODB)
+	@mkdir -p $(SIGNOFF_WORK)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(SIGNOFF_OPENROAD) flow/signoff/netlist.tcl >$(SIGNOFF_WORK)/netlist_top.log 2>&1
+	@grep -q "^NETLIST WRITTEN" $(SIGNOFF_WORK)/netlist_top.log
 
 # FLAT DESIGN
 # Both levels' netlists with the partition copies as hierarchical instances, one corner and one
@@ -92,14 +104,14 @@ endef
 .PHONY: signoff-timing signoff-clock signoff-utilization signoff-rules signoff-ir signoff-scripts \
   signoff-scripts-cases
 
-signoff-timing: group-views $(FLAT_PARASITICS)
+signoff-timing: group-views $(FLAT_PARASITICS) $(FLAT_NETLISTS)
 	@$(call flat_sessions,flow/signoff/flat_timing.tcl,$(SIGNOFF_WORK)/timing); \
 	{ printf "%-6s %-5s %10s %12s %8s %10s %12s %8s\n" mode corner setup_wns setup_tns failing hold_wns hold_tns failing; \
 	  awk '$$1 == "RESULT" { printf "%-6s %-5s %10.3f %12.3f %8d %10.3f %12.3f %8d\n", \
 	    $$2, $$3, $$5, $$6, $$7, $$9, $$10, $$11 }' $(SIGNOFF_WORK)/timing/results.txt; } | tee $(SIGNOFF_WORK)/timing/summary.txt; \
 	exit $$status
 
-signoff-clock: group-views $(FLAT_PARASITICS)
+signoff-clock: group-views $(FLAT_PARASITICS) $(FLAT_NETLISTS)
 	@$(call flat_sessions,flow/signoff/flat_clock.tcl,$(SIGNOFF_WORK)/clock); exit $$status
 
 # UTILIZATION
