@@ -600,6 +600,61 @@ proc lbf_buffer_macro_outputs {} {
   puts "Macro outputs buffered: $buffered"
 }
 
+# DIODES BESIDE PADDED CELLS
+# Diodes that an antenna repair placed abut cells that need one free site on each side (42 on
+# t11eco by the rule report, all from the flow's antenna repair before the round). Each such diode
+# is legalized again with the padding in force, every other cell held, and its net is routed
+# again with the round's other changes.
+proc lbf_pad_diodes {} {
+  set block [ord::get_db_block]
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
+  lbf_unpad
+  set wide [dict create]
+  foreach master $::lbf_padded_masters { dict set wide $master 1 }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isCore] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced] } { continue }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [dict exists $wide [$master getName]] \
+      [expr { [$master getType] eq "CORE_ANTENNACELL" }]]
+  }
+  set moved [dict create]
+  dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      if { [llength $previous] } {
+        lassign $previous px0 px1 pinst pwide pdiode
+        lassign $cell x0 x1 inst is_wide is_diode
+        if { $x0 - $px1 < $site_width && $pwide && $is_diode } {
+          dict set moved $inst 1
+        } elseif { $x0 - $px1 < $site_width && $is_wide && $pdiode } {
+          dict set moved $pinst 1
+        }
+      }
+      set previous $cell
+    }
+  }
+  puts "Diodes beside padded cells: [dict size $moved]"
+  if { ![dict size $moved] } { return }
+  # The placer keeps a held cell's padding only for that cell's own moves, so a diode between two
+  # padded cells settled against one of them (t11eco5's ANTENNA_345): the diodes carry a site on
+  # each side while they alone are legalized.
+  set diode_masters [lsort -unique [lmap inst [dict keys $moved] { [$inst getMaster] getName }]]
+  set_placement_padding -masters $diode_masters -left 1 -right 1
+  lbf_legalize_moved $moved
+  set_placement_padding -masters $diode_masters -left 0 -right 0
+}
+
+# EDIT MARGIN
+# The edits below act on paths with less slack than ECO_EDIT_MARGIN ns (0 unless set): on run
+# t11eco5 the routed round read 0.10 ns worse than its global route (-0.216 against -0.113 ns).
+proc lbf_edit_margin {} {
+  if { [info exists ::env(ECO_EDIT_MARGIN)] && $::env(ECO_EDIT_MARGIN) ne "" } { return $::env(ECO_EDIT_MARGIN) }
+  return 0
+}
+
 # GATES FAR FROM THEIR LOAD
 # On the top's AXI slices (run t11) the placer left each data bit's enable gate by the ready
 # fanout tree and 370 um from the one register that it feeds, so a sg13g2_nand3_1 drove the wire
@@ -621,7 +676,7 @@ proc lbf_pull_gates {} {
   set block [ord::get_db_block]
   set limit [expr { $::env(ECO_PULL_DISTANCE) * [$block getDbUnitsPerMicron] }]
   set moved [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max [lbf_edit_margin]] {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
@@ -671,7 +726,7 @@ proc lbf_skew_port_captures {} {
   # The endpoints are taken first, because a slack query drops the path ends that the search
   # returned (an assertion in the timing graph otherwise).
   set ends {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max [lbf_edit_margin]] {
     set pins [[$path_end path] pins]
     if { [sta::sta_to_db_pin [lindex $pins end]] ne "NULL" } { continue }
     set end [sta::sta_to_db_pin [lindex $pins 0]]
@@ -749,7 +804,7 @@ proc lbf_upsize_drivers {} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr { $::env(ECO_UPSIZE_SLEW) * 1e-9 }]
   set drivers [dict create]
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max [lbf_edit_margin]]
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -933,7 +988,11 @@ proc lbf_repair_antennas {} {
       $net setNonDefaultRule NULL
     }
   }
+  # The diodes are legalized with the cells' padding in force, since the rule report on t11eco
+  # found 42 diodes beside padded cells, every one from the antenna passes.
+  source [file join $::env(ECO_SCRIPTS) padding.tcl]
   repair_antennas
+  lbf_unpad
   foreach pair $ruled {
     lassign $pair net rule
     $net setNonDefaultRule $rule
@@ -1137,6 +1196,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_pull_gates
     lbf_skew_port_captures
     lbf_upsize_drivers
+    lbf_pad_diodes
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
