@@ -846,6 +846,121 @@ proc lbf_upsize_drivers {} {
   puts "Drivers on failing paths sized up: $sized, given a buffer: $buffered"
 }
 
+# NETS OVER THE SLEW LIMIT
+# On t11eco5 sign-off's electrical check failed on 91 pins, every one on test_mode: the port drives
+# 4 partitions, 8 reset cells and 141 diodes that the antenna passes had hung on its routed wire,
+# at 4.3 ns of slew against 2.5 ns. repair_design on the whole top buffered the reset fan-out and
+# cost setup (t11eco4), so with ECO_REPAIR_SLEW_NETS=1 it repairs only the nets that have a pin
+# over its slew or capacitance limit on the round's extraction, every other net held by
+# dont_touch. Their diodes go first, since the buffered pieces are checked for antennas anew.
+set ::lbf_slew_nets {}
+proc lbf_find_slew_nets {} {
+  if { ![info exists ::env(ECO_REPAIR_SLEW_NETS)] || !$::env(ECO_REPAIR_SLEW_NETS) } { return }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    set pin [lindex [get_pins -quiet $name] 0]
+    if { $pin eq "" } { set pin [lindex [get_ports -quiet $name] 0] }
+    if { $pin eq "" } { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } { continue }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK" } { continue }
+    dict set nets [$db_net getName] $db_net
+  }
+  set removed 0
+  dict for {name db_net} $nets {
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  set ::lbf_slew_nets [dict keys $nets]
+  puts "Nets over the slew or capacitance limit: [llength $::lbf_slew_nets] ($::lbf_slew_nets), $removed diodes removed"
+}
+
+# A buffer tree over the loads of net_name, split at the median of the longer side until a group
+# spans at most ECO_TREE_SPAN um, each group's buffer at its centre. Returns the subtree's inputs
+# as {pin x y}, for the level above.
+proc lbf_tree {net_name loads} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] > 1 && max($width, $height) > $::env(ECO_TREE_SPAN) } {
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr { [llength $sorted] / 2 }]
+    set loads [concat [lbf_tree $net_name [lrange $sorted 0 [expr { $half - 1 }]]] \
+                      [lbf_tree $net_name [lrange $sorted $half end]]]
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+  }
+  set x [expr { [tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0 }]
+  set y [expr { [tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0 }]
+  incr ::lbf_tree_buffers
+  set pins [get_pins [lmap load $loads { lindex $load 0 }]]
+  set buffer [insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name slew_tree_$::lbf_tree_buffers]
+  return [list [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]] $x $y]]
+}
+
+# repair_design leaves a net whose driver is constant under case analysis (test_mode, which the
+# flow's buffer_ports left as well), so such a net gets an sg13g2_buf_16 at its driver and a
+# buffer tree of its own (lbf_tree); the other nets are repaired by repair_design.
+proc lbf_repair_slew_nets {} {
+  if { ![llength $::lbf_slew_nets] } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  set ::lbf_tree_buffers 0
+  foreach name $::lbf_slew_nets {
+    set net [get_nets [string map {\\ {}} $name]]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      set port [lindex [get_ports -quiet -of_objects $net -filter "direction == input"] 0]
+      if { $port ne "" } { set driver [sta::get_port_pin $port] }
+    }
+    if { $driver eq "" || [sta::pin_sim_logic_value $driver] ni {0 1} } {
+      lappend names $name
+      continue
+    }
+    set db_net [$block findNet $name]
+    set loads {}
+    set driver_x ""
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+    foreach iterm [$db_net getITerms] {
+      lassign [lbf_centre $iterm] x y
+      if { [$iterm isOutputSignal] } {
+        set driver_x [expr { $x / double($dbu) }]
+        set driver_y [expr { $y / double($dbu) }]
+        continue
+      }
+      lappend loads [list [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] \
+        [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
+    set root [lbf_tree $name $loads]
+    insert_buffer -net $net -load_pins [get_pins [lindex $root 0 0]] -buffer_cell sg13g2_buf_16 \
+      -location [list $driver_x $driver_y] -buffer_name slew_root_$name
+    puts "Constant net $name: [llength $loads] loads behind [expr { $::lbf_tree_buffers + 1 }] buffers"
+  }
+  if { ![llength $names] } { return }
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets [lmap name $names { string map {\\ {}} $name }]]
+  repair_design -max_wire_length $::lbf_repair_wire_length -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_CAP_MARGIN)
+  unset_dont_touch [get_nets *]
+}
+
 # STRONG DRIVERS
 # Where repair_design leaves a pin over its slew or capacitance limit, the routed wire is much
 # longer than its pins' spread (a two-pin net behind an sg13g2_a22oi_1 carried 317 fF in run
@@ -1196,6 +1311,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_pull_gates
     lbf_skew_port_captures
     lbf_upsize_drivers
+    lbf_find_slew_nets
     lbf_pad_diodes
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
@@ -1227,6 +1343,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
         repair_design -max_wire_length $::lbf_repair_wire_length -slew_margin $::env(ECO_SLEW_MARGIN) \
           -cap_margin $::env(ECO_CAP_MARGIN)
       }
+      lbf_repair_slew_nets
       lbf_strong_drivers
       lappend records [lbf_report "round $round pass $pass, repair_design"]
       # On the top the setup repair read worse after each pass (t11eco3: -0.43 to -0.65 ns on its
