@@ -961,6 +961,57 @@ proc lbf_repair_slew_nets {} {
   unset_dont_touch [get_nets *]
 }
 
+# DEPTH OF THE USEFUL SKEW
+# Each round's useful skew stacks on the last: on t11eco7, 13 registers sat behind six skew buffers
+# (two rounds of three), and sign-off's port skew at slow read u_axi_w/m_data[214] 0.567 ns after
+# the mean of the 603 port registers, against 0.5 ns. A register behind more than
+# ECO_SKEW_MAX_DEPTH skew buffers moves its clock pin up the chain to that depth; a skew buffer
+# left without loads goes. On t11eco7's extraction those registers kept 0.336 ns of setup slack
+# or more at six buffers.
+proc lbf_limit_skew_depth {} {
+  if { ![info exists ::env(ECO_SKEW_MAX_DEPTH)] || $::env(ECO_SKEW_MAX_DEPTH) eq "" } { return }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match *skew_buffer* [$inst getName]] } { continue }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } { continue }
+      set chain {}
+      set net [$iterm getNet]
+      while { 1 } {
+        set driver ""
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] } { set driver [$other getInst] }
+        }
+        if { $driver eq "" || ![string match *skew_buffer* [$driver getName]] } { break }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      set extra [expr { [llength $chain] - $::env(ECO_SKEW_MAX_DEPTH) }]
+      if { $extra <= 0 } { continue }
+      set target [[[lindex $chain [expr { $extra - 1 }]] findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+      puts "Register [[$iterm getInst] getName]: clock behind [llength $chain] skew buffers, moved to [$target getName]"
+    }
+  }
+  set removed 0
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if { ![string match *skew_buffer* [$inst getName]] } { continue }
+      set net [[$inst findITerm X] getNet]
+      if { $net ne "NULL" && [llength [$net getITerms]] > 1 } { continue }
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } { odb::dbNet_destroy $net }
+      incr removed
+      set changed 1
+    }
+  }
+  puts "Registers moved up their skew chains: $moved; skew buffers removed: $removed"
+}
+
 # STRONG DRIVERS
 # Where repair_design leaves a pin over its slew or capacitance limit, the routed wire is much
 # longer than its pins' spread (a two-pin net behind an sg13g2_a22oi_1 carried 317 fF in run
@@ -1310,6 +1361,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_buffer_macro_outputs
     lbf_pull_gates
     lbf_skew_port_captures
+    lbf_limit_skew_depth
     lbf_upsize_drivers
     lbf_find_slew_nets
     lbf_pad_diodes
