@@ -340,13 +340,15 @@ eco-final-group:
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
 	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
 
-# The top takes three rounds, as runs t11eco5, t11eco6 and t11eco7 did, each on the extraction of
-# the one before: the first pulls gates to their loads, clocks the registers behind the AXI ready
-# inputs later and repairs hold; the second also sizes up the drivers left over the slew bound on
-# failing paths and keeps the diodes of long nets; the third acts on paths under 0.1 ns of slack,
-# gives the nets over the slew limit (test_mode) a buffer tree and moves diodes off padded cells.
+# The top takes four rounds, as runs t11eco5 to t11eco8 did, each on the extraction of the one
+# before: the first pulls gates to their loads, clocks the registers behind the AXI ready inputs
+# later and repairs hold; the second also sizes up the drivers left over the slew bound on failing
+# paths and keeps the diodes of long nets; the third acts on paths under 0.1 ns of slack, gives the
+# nets over the slew limit (test_mode) a buffer tree and moves diodes off padded cells; the fourth
+# only takes registers behind more than four skew buffers up their chains (port skew).
 SIGNOFF_TOP_FIRST = $(SIGNOFF_TOP_RUN)1
 SIGNOFF_TOP_SECOND = $(SIGNOFF_TOP_RUN)2
+SIGNOFF_TOP_THIRD = $(SIGNOFF_TOP_RUN)3
 SIGNOFF_TOP_ROUND_SPEF = results/ihp-sg13g2/lbf_top/base/eco_rounds/round_1
 eco-final-top:
 	-signoff run signoff/lbf_top.toml --only parasitics -D group_views=$(SIGNOFF_TOP_VIEW) \
@@ -357,8 +359,11 @@ eco-final-top:
 	  TOP_ROUND_RUN=$(SIGNOFF_TOP_SECOND) TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 \
 	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_FIRST)/$(SIGNOFF_TOP_ROUND_SPEF)
 	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_SECOND) \
-	  TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 TOP_ROUND_EDIT_MARGIN=0.1 \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_THIRD) TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 TOP_ROUND_EDIT_MARGIN=0.1 \
 	  TOP_ROUND_SLEW_NETS=1 TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_SECOND)/$(SIGNOFF_TOP_ROUND_SPEF)
+	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_THIRD) \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) TOP_ROUND_PULL= TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
+	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_THIRD)/$(SIGNOFF_TOP_ROUND_SPEF)
 
 -include model/model.mk
 include tb/scan/scan.mk
