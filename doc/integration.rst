@@ -5,10 +5,12 @@ Zaurak-LBF is delivered as one hard block, ``lbf_top``, which contains four
 placed copies of the hardened partition ``lbf_group``. The chip sees only the
 top's ports. Their meaning and timing are given in the Interface
 specification, and the design itself in the Design plan. These notes give
-what the engineer who places the block in the chip needs. Figures are from
-the views build of the partition run f4eco and the top run t8eco (run record
-"Hand-off views of f4eco and t8eco") unless a row names another run. The
-block is not signed off (see Open items).
+what the engineer who places the block in the chip needs. The views are
+built by ``make views`` from the partition run f8eco and the top run t11eco7
+(``build/views``, agreement check passed on both levels); figures come from
+that build unless a row names another run (the earlier build of f4eco and
+t8eco is in the run record "Hand-off views of f4eco and t8eco"). The state of
+sign-off is given under Open items.
 
 Outline and pins
 ----------------
@@ -129,21 +131,27 @@ rise and fall):
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``lbf_top``, ``clk``, to the top's and the partitions' flops
-     - 2.57 to 3.80
-     - 1.80 to 2.59
-     - 1.36 to 1.90
+   * - ``lbf_top``, ``clk``, to the top's and the partitions' flops and SRAMs
+     - 2.09 to 4.00
+     - 1.46 to 2.69
+     - 1.11 to 1.91
    * - ``lbf_top``, ``reg_clk``
      - 0.55 to 0.64
      - 0.37 to 0.44
      - 0.27 to 0.32
    * - ``lbf_group``, ``clk`` (for the top only)
-     - 1.34 to 2.18
-     - 0.88 to 1.50
-     - 0.62 to 1.13
+     - 0.77 to 1.98
+     - 0.54 to 1.37
+     - 0.40 to 1.01
 
-The top's tree reaches the four partition clock pins at 1.09 to 1.27 ns at
-slow and 0.63 to 0.76 ns at fast (earliest to latest with 5% OCV).
+The earliest sinks are SRAM clock pins, which both levels tap ahead of their
+flops by design; the latest are the top's AXI slice registers, which take
+their clock three to six buffers later so that the ready inputs' paths fit
+(useful skew, run record "Top: sign-off of t11 and ECO rounds on it"). The
+project's flat clock script on t11eco7 reads 2.244 to 4.130 ns at slow and
+1.150 to 1.968 ns at fast with 5% OCV. The top's tree reached the four
+partition clock pins at 1.09 to 1.27 ns at slow and 0.63 to 0.76 ns at fast
+on t8eco; that figure was not read again.
 
 The chip's tree ends at the block's ``clk`` and ``reg_clk`` pins and must
 treat each as a sink with the insertion above. The port budgets count from
@@ -267,20 +275,21 @@ which comes on top of the block's 3%.
      - VSS rise
      - Run
    * - partition
-     - 0.864%
-     - 1.165%
-     - f4, own script; sign-off ``ir`` passes on f4eco
+     - 2.139%
+     - 2.030%
+     - f8eco, own script (over its 1.5%); sign-off ``ir`` passes on f8eco
    * - top
-     - 1.399%
-     - 0.916%
-     - t8, own script
+     - 0.935%
+     - 0.876%
+     - t11eco7, own script; sign-off ``ir`` passes on t11eco7
    * - sum
-     - 2.263%
-     - 2.081%
+     - 3.074%
+     - 2.906%
      - 
 
-What the runs leave of the 3% (0.74% on VDD, 0.92% on VSS) is margin for the
-final runs, not a share for the chip.
+The sum is over the block's 3% on VDD by 0.074 points, all of it from the
+partition's rails without via stacks (run record "Partition: static IR
+drop of f8eco over its limit"); nothing of the 3% is left as a share for the chip.
 
 Routing over the block
 ----------------------
@@ -391,17 +400,17 @@ Open items
 - The partition signs off: run f8eco gives ``SIGNOFF PASS`` in a whole
   sign-off run (setup +0.070 ns at slow, hold +0.040 ns at fast, no
   electrical or antenna miss, DRC and LVS clean), and ``signoff run
-  --release`` passes on it. Its hand-off abstract and timing views have been
-  built from f8eco; the views of both levels described above were last built
-  and checked together on f4eco and t8eco.
-- The top does not. Its latest whole sign-off run, on the ECO round t11eco,
-  passes DRC, LVS, clocks, macros and levels and has no electrical miss, with
-  setup -0.460 ns at slow on the AXI ready inputs into the slice registers
-  (192 endpoints) and hold met. With the partition view's antenna areas in
-  the layout, 483 top nets into partition inputs break the antenna ratio;
-  the round after it (t11eco5) leaves 12 of them after three repair passes
-  and reads setup -0.216 ns on its own extraction. These nets lie inside the
-  block and need nothing from the chip.
+  --release`` passes on it.
+- The top: the views above come from t11eco7, whose whole sign-off run passes 29
+  checks (setup +0.016 ns at slow, hold +0.048 ns at fast, no electrical or
+  antenna miss, DRC and LVS clean) and fails the port skew at slow: seven
+  AXI slice registers are clocked up to 0.567 ns after the mean of the port
+  registers, against 0.5 ns. The port budgets above count from that mean,
+  so the chip sees the skew as 0.067 ns less margin on those registers'
+  ports (``m_axi_wdata`` and the write slice's data). The round t11eco8
+  moves them two skew buffers earlier; it routed with setup
+  +0.015 ns on its own extraction, and its sign-off run was running when
+  these notes were written.
 - The AXI ready inputs (``m_axi_awready``, ``m_axi_wready``,
   ``m_axi_arready``) are the tightest ports. Their 4.9 ns input budget leaves
   about 2 ns to the slice registers, which the ready reaches through a
@@ -415,7 +424,12 @@ Open items
   each TopMetal1 strap every 151.2 um: 2.139% (VDD) and 2.030% (VSS) on the
   partition f8eco against the 1.5% target; the sign-off's ir check passes.
   The drop sits on rails without via stacks under strong repair buffers.
-- Clock spread: the top's ``clk`` view spans 1.23 ns at slow against the
-  0.7 ns skew target (t8 read 1.06 ns flat with the project's own script).
+- Clock spread: the top's ``clk`` view spans 1.91 ns at slow against the
+  0.7 ns skew target, and the project's flat clock script reads a skew of
+  1.650 ns at slow and 0.697 ns at fast on t11eco7: the SRAM clock pins
+  are tapped early by design, the AXI slice registers are clocked late for
+  the ready inputs, and each partition spreads its own flops by about
+  0.7 ns. Sign-off's clock-pin slew and tree items pass; its port skew is
+  the item above.
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

@@ -271,6 +271,60 @@ Top
      - not run
      - 0, 39, 42, every padding fault a diode beside a padded cell (O)
 
+Top, later rounds
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - t11eco5
+     - t11eco6
+     - t11eco7
+   * - sign-off run
+     - whole run, 27 checks passed, 106 min at 4 threads
+     - none
+     - whole run with ``--record``, 29 checks passed, clocks failed on port
+       skew; 83 min at 8 threads
+   * - setup, worst and endpoints
+     - -0.226 ns, 77 of 12,050 (S); -0.216 ns on the round's extraction (F)
+     - +0.001 ns on the round's extraction, -0.005 ns from its filled
+       database (F); -0.066 ns flat, 1 endpoint (O)
+     - +0.016 ns (S); +0.027 ns on the round's extraction (F); +0.007 ns
+       flat (O)
+   * - hold, worst
+     - met (S); +0.049 ns at fast (F)
+     - +0.048 ns at fast (F); +0.040 ns flat at fast (O)
+     - +0.048 ns at fast (S); +0.040 ns flat at fast (O)
+   * - slew pins
+     - 91 on ``test_mode``, worst 4.297 ns (S)
+     - 91 on ``test_mode`` (F)
+     - 0 (S)
+   * - capacitance pins
+     - 0 (S)
+     - 0 (F)
+     - 0 (S)
+   * - clock-pin slew, skew
+     - clocks check passes, 16 of 16 (S); flat skew 1.349 ns at slow (O)
+     - flat skew 1.364 ns at slow, 0.681 ns at fast; insertion 3.845 ns at
+       slow (O)
+     - clock-pin slew and tree pass; port skew 0.567 ns at slow against
+       0.5 ns, 7 of 603 port registers (S); flat skew 1.650 ns at slow,
+       0.697 ns at fast, insertion 4.130 ns at slow (O)
+   * - antenna nets
+     - 12 (S)
+     - 0 (F)
+     - 0 (S)
+   * - router markers, DRC, LVS
+     - router 0 (F); DRC 3 of 3, LVS 11 of 11 (S)
+     - router 0 (F)
+     - router 0 (F); DRC 3 of 3, LVS 11 of 11 (S)
+   * - rule report: reserved tracks, trunk off layers, padding faults
+     - 0, 50, 69 (O)
+     - 0, 56, 69 (O); IR 0.935% VDD, 0.878% VSS (O)
+     - 0, 56, 0 (O); IR 0.935% VDD, 0.876% VSS (O)
+
 The top's progress reads as follows:
 
 - t8eco is the only top run with a finished sign-off, and it is built on the

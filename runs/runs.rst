@@ -308,15 +308,45 @@ flow's own, with both corners loaded in one session.
      - 0
      - not run
      - die 1,780.80 x 1,191.12 um
+   * - t11eco8
+     - lbf_top
+     - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
+     - GDS; whole sign-off run running when recorded
+     - +0.015 on the round's extraction (+0.017 on the global route)
+     - 0 (round)
+     - +0.048 fast on the round's extraction
+     - 0
+     - 0 router markers, 0 antenna nets, 0 slew, capacitance and fanout pins (round's counts)
+     - die 4,408.80 x 3,528.00 um
+   * - t11eco7
+     - lbf_top
+     - c2b811b / ECO round on t11eco6's extraction: edits on paths under 0.1 ns of slack (8 gates moved, 197 registers behind three clock buffers, 7 drivers sized, 1 buffered), ``test_mode`` given a buffer tree, 68 diodes moved off padded cells (2a2eb50)
+     - GDS; whole sign-off run (``--record``, 83 min at 8 threads): 29 checks pass, clocks fails on port skew at slow (0.567 ns against 0.5 ns, 7 of 603 port registers), so nothing was recorded
+     - +0.027 on the round's extraction (+0.061 on the global route); sign-off +0.016
+     - 0 (sign-off)
+     - +0.048 fast on the round's extraction; sign-off +0.048 fast
+     - 0
+     - 0 router markers, 0 antenna nets, 0 slew, capacitance and fanout pins (round's counts); sign-off antenna, electrical, DRC, LVS and routing pass
+     - die 4,408.80 x 3,528.00 um
+   * - t11eco6
+     - lbf_top
+     - c2b811b / ECO round on t11eco5's extraction: 6 gates moved, 75 more registers behind three clock buffers, 4 drivers sized up, long nets keep their diodes (3a90a81)
+     - GDS; no sign-off (``test_mode``'s slew would fail electrical as on t11eco5)
+     - +0.001 on the round's extraction (+0.002 on the global route); -0.005 read from its filled database
+     - not read
+     - +0.048 fast on the round's extraction
+     - 0
+     - 0 router markers, 0 antenna nets after three passes; 91 slew pins on ``test_mode`` (round's count)
+     - die 4,408.80 x 3,528.00 um
    * - t11eco5
      - lbf_top
      - c2b811b / ECO round on t11 with sign-off's parasitics: the top's partition view with antenna areas, 21 gates moved to their loads, 130 registers behind three clock buffers, hold repair alone (b4632fa)
-     - ECO round to its extraction (GDS still running when recorded); no sign-off
-     - -0.216 on the round's extraction (-0.113 on the global route before routing)
-     - not read
-     - +0.049 fast on the round's extraction
+     - GDS; whole sign-off run: 27 checks pass, electrical fails (91 slew pins on ``test_mode``), antenna (12 nets) and slack open
+     - -0.216 on the round's extraction (-0.113 on the global route before routing); sign-off -0.226 (77 endpoints)
+     - -6.82 (sign-off)
+     - met (sign-off); +0.049 fast on the round's extraction
      - 0
-     - 0 router markers; 12 antenna nets left after three passes, 91 slew pins (round's counts)
+     - 0 router markers; DRC, LVS and routing pass at sign-off; 12 antenna nets
      - die 4,408.80 x 3,528.00 um
    * - t11eco
      - lbf_top
@@ -358,7 +388,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco5), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco7), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -13,8 +13,8 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top (run t11eco, drawn by the flow's final
-report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco`):
+The picture shows the routed top (run t11eco7, drawn by the flow's final
+report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco7`):
 the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
@@ -23,18 +23,19 @@ port in the south arm.
 signed off: its run f8eco (run f8 after one ECO round on the parasitics that
 sign-off extracted from it) gives `SIGNOFF PASS` in a whole sign-off run,
 recorded in `runs/signoff.csv`, and `signoff run --release` passes on it too
-(30 checks, nothing open). The top is not: its latest whole sign-off run is
-t11eco, an ECO round on the top run t11, which fails setup (-0.460 ns on the
-AXI ready inputs), antenna (483 nets into the partition inputs, seen once the
-partition view carries its antenna areas) and structure, equivalence and RTL
-checks on 103 output port buffers that the round joined to the flat nets
-alone. The round after it, t11eco5, leaves the port buffers out, delays the
-clocks of the registers behind the ready inputs and has the antenna areas
-from its start; it had not finished its antenna passes when this was
-written (`runs/lbf_top-t11eco.rst`). RTL freeze is declared at commit
-746739f; one later change (checks that wait for the first reset, no change
-to the logic) is recorded in `runs/rtl-check-enable.rst`. The state of each
-target is in the table below and the open items are listed after it.
+(30 checks, nothing open). The top's latest whole sign-off run, on t11eco7
+(the top run t11 after three ECO rounds on its routed database), passes 29
+checks, setup (+0.016 ns at slow), hold, electrical, antenna, DRC and LVS
+among them, and fails one item of the clocks check: port skew at slow,
+0.567 ns against 0.5 ns on 7 of the 603 port registers, where two rounds of
+useful skew had stacked six buffers (`runs/lbf_top-t11eco.rst`). The round
+t11eco8 takes those registers two buffers up their chains; it routed at 0 markers and 0 antenna nets with
+setup +0.015 ns on its own extraction, and its whole sign-off run was running
+when this was written.
+RTL freeze is declared at commit 746739f; one later change (checks that wait
+for the first reset, no change to the logic) is recorded in
+`runs/rtl-check-enable.rst`. The state of each target is in the table below
+and the open items are listed after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
@@ -63,19 +64,19 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
-| top setup, sign-off, slow, functional | 0 ns | -0.460 ns on t11eco (192 of 12,050 endpoints, 20.56 ns in all; the round's own extraction read -0.461 ns), `m_axi_awready` into the AW slice's data register; t11 had -0.328 ns (128 endpoints), t8eco -1.315 ns (625); t11eco5 reads -0.216 ns on its own extraction (no sign-off run) | t11eco whole sign-off run (commit 27a3d0a's round), t11full; t11eco5 ECO round (b4632fa) | open |
-| top hold, sign-off | 0 ns | met on t11eco and t11 (+0.045 ns at fast); t8eco had -0.018 ns at fast on 3 pending-table SRAM inputs | t11eco and t11full whole sign-off runs | met on t11eco |
-| top electrical, sign-off, slow | 0 pins | 0 on t11eco (the round took 76 diodes off the reset fan-out's 4 long nets and repaired them); t11eco5, without that repair, ends with 91 slew pins by its own count; t11 had 36 slew pins (the core reset net into `u_rst_core` with an antenna diode, 3.97 ns), t8eco 86 slew and 15 capacitance pins | t11eco whole sign-off run; t11full | met on t11eco |
+| top setup, sign-off, slow, functional | 0 ns | +0.016 ns on t11eco7 (`m_axi_arready` into `u_axi_ar/m_data[4]`; output setup +0.819 ns, recovery +1.546 ns; the round's own extraction read +0.027 ns); the flat script across both levels reads +0.007 ns. Earlier: t11eco5 -0.226 ns (77 endpoints), t11eco -0.460 ns, t11 -0.328 ns | t11eco7 whole sign-off run (round at 2a2eb50); own `make signoff-timing` on t11eco7 | met on t11eco7 |
+| top hold, sign-off | 0 ns | +0.048 ns at fast in func and shift on t11eco7, output hold +0.118 ns, removal +0.849 ns at slow; flat across both levels +0.040 ns at fast | t11eco7 whole sign-off run; own `make signoff-timing` | met |
+| top electrical, sign-off, slow | 0 pins | 0 slew, capacitance and fanout pins on t11eco7 (`test_mode` given a buffer tree in place of its 141 diodes); t11eco5 had 91 slew pins on `test_mode` at up to 4.3 ns | t11eco7 and t11eco5 whole sign-off runs | met on t11eco7 |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
-| top routing | no overflow, 0 markers, antennas | t11eco: ECO route at 0 markers; sign-off routing, DRC and LVS pass; 483 antenna nets into the partition inputs once the partition view carries its antenna areas (t11 passed with them unchecked). t11eco5, with the areas from its start, took them from 472 to 149, 39 and 12 nets in three antenna passes (the third 56 min, 44 of them on one router tile). t8eco had 5 antenna nets | t11eco whole sign-off run; t11eco5 ECO session | antenna open |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | top t8 at slow, from the partitions' views: insertion 3.96 to 5.02 ns, spread 1.06 ns (own flat script, not rerun on t8eco; the t8 record gives 0.973 ns from `make signoff-scripts`); sign-off clocks passes on t8eco (16 of 16); partition f8eco: sign-off clocks passes (clock-pin slew, port skew, tree), SRAM clocks 0.9 ns ahead of the flops by design | t8, t8eco, f8eco | open |
-| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%); f8eco draws 0.254 W against f7's 0.222 W with the same grid shapes and vias; the rise comes from f8's stronger repair buffers on rails without via stacks and in the middle of a rail span (`runs/lbf_group-ir-f8eco.rst`, where a two-sided connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 1.399%, VSS 0.916% (t8, own script) | f8eco, f7, f4, t8 | open |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco: 0; 39 off the layers, 0 width or spacing faults; 42 padding faults, all diodes from its antenna passes (t8eco: 0, 36, 12) | f8eco, t11eco (own script `make signoff-rules`) | open |
-| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10); f8 and f7 (run f7drc) pass DRC too. Top t11eco and t11: DRC 3 of 3 and LVS 11 of 11 pass; with signoff 1.6d each partition is a black box vouched for by f8eco's passing run, so the off-grid pin box inside the kit's SRAM cell that failed t8full (`runs/lbf_top-t8full-offgrid.rst`) is no longer read at the top and its `tool:` row is gone | f8eco whole sign-off run; t11eco and t11full whole sign-off runs | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top t11eco (whole run, 4 threads, 101 min): SIGNOFF FAIL, 24 checks pass; failed structure, equiv, rtl (port buffers), antenna, and electrical on its stale pending row; open slack and record. t11 (run t11full, 77 min at 6 threads): 24 pass, failed macros, clocks (one clock pin at 156 ps) and stale rows | f8eco and lbf_group.release; t11eco; t11full | partition met, top open |
+| top routing | no overflow, 0 markers, antennas | t11eco7: ECO route at 0 markers, 4 antenna nets after it and 0 after one pass; sign-off antenna (0 nets), routing, DRC and LVS pass. t11eco5 had 12 antenna nets at sign-off, t11eco 483 into the partition inputs once the partition view carried its antenna areas | t11eco7 whole sign-off run | met on t11eco7 |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | t11eco7, own flat script across both levels: insertion 2.244 to 4.130 ns at slow and 1.150 to 1.968 ns at fast; skew 1.650 ns at slow, 0.697 ns at fast (SRAM clocks early by design, AXI slice registers late by useful skew, each partition spreading its flops by about 0.7 ns). Sign-off clocks on t11eco7: tree and clock-pin slew pass, port skew at slow 0.567 ns against 0.5 ns (7 of 603 port registers) | own `make signoff-clock` and sign-off run on t11eco7 | insertion met; skew open |
+| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco7 | partition open, top met |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco7 (own script `make signoff-rules`) | open |
+| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts, 1,527,417 instances); each partition is a black box vouched for by f8eco's passing run | f8eco and t11eco7 whole sign-off runs | met |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top t11eco7 (whole run with `--record`, 8 threads, 83 min): `SIGNOFF FAIL`, 29 checks pass, clocks fails on port skew alone; t11eco8's whole run was running when this was written | f8eco and lbf_group.release; t11eco7 | partition met, top open |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
@@ -114,33 +115,36 @@ none left there. The own scripts' misses and the review's open rows follow.
   margin (M12). Run f9 moved the staging SRAM east of the focal pins, which
   cleared the hit check on the global route and cost the sample drain as
   much (-0.28 ns), so it was not routed.
-- The top has not been signed off. Run t11 (the top on f8's clock-tree
-  views, slew repair at half the limit, a 30% antenna ratio margin, repair
-  on the global route) was routed at 0 markers and 0 antenna nets, and its
-  whole sign-off run (t11full) passes DRC, LVS and levels on f8eco's
-  passing run, with setup -0.328 ns on 128 endpoints behind the AXI ready
-  inputs, 36 slew pins on the core reset net and one clock pin at 156 ps.
-  The ECO round t11eco (`make eco-round-top`) took the slew and clock-pin
-  misses to 0 and passes macros and clocks with the top's partition view
-  (`make views-group-top`), but read setup -0.460 ns, broke 103 output
-  ports with flat-joined buffers and, with the view's antenna areas, shows
-  483 antenna nets into the partition inputs (`runs/lbf_top-t11eco.rst`).
-- t11eco5 is the round with the fixes: no port buffers, 21 gates moved to
-  their distant single load, the 130 registers behind the failing ready
-  inputs clocked three buffers later (they launch to their ports with
-  1.27 ns to spare), hold repair only, and the view with antenna areas from
-  the start. On its own extraction it reads setup -0.216 ns at slow and
-  hold +0.049 ns at fast, with 12 antenna nets left after three passes and
-  91 slew pins, since it ran without repair_design and its antenna diodes
-  hang on the long nets into the partition inputs. Its final report and GDS
-  were still running when this was written, and it has no sign-off run. The ready inputs' fan-out to about 520 gate inputs
-  of the W slice stays a structural limit: a ready that enters a capture
-  register before the slice (as the chip-side inputs already do) would
-  remove it, at the cost of a deeper skid buffer and an RTL change.
-- Clock spread across the levels is 1.06 ns at the slow corner against
-  0.7 ns (t8, own script): each partition spreads its flops by 0.71 ns on
-  its own, and the top's tree starts the partitions' pins about 0.2 ns
-  apart.
+- The top: not signed off. t11eco7's whole sign-off run fails only the port skew
+  at slow (`u_axi_w/m_data[214]` 0.567 ns after the mean of the port
+  registers, 7 over 0.5 ns; pending row `lbf_top:clocks`), and nothing was
+  recorded (`lbf_top:record`). t11eco8 (the 13 registers behind six skew buffers moved two buffers up
+  their chains, 16 emptied skew buffers removed, nothing else) routed at 0
+  markers and 0 antenna nets, with setup +0.015 ns and hold +0.048 ns at fast
+  on its own extraction, in 22 minutes; its whole sign-off run was running
+  when this was written.
+- The top's rounds (`runs/lbf_top-t11eco.rst`): t11 was routed on f8's
+  clock-tree views and judged whole (t11full: setup -0.328 ns on the AXI
+  ready inputs, 36 slew pins, one clock pin at 156 ps). ECO rounds on its
+  routed database (`make eco-round-top`), each on the extraction of the
+  one before: t11eco5 leaves port buffers out, moves 21 gates to their
+  distant single load, clocks the 130 registers behind the failing ready
+  inputs three buffers later and repairs hold, with the partition view's
+  antenna areas from the start (sign-off: -0.226 ns, 12 antenna nets, 91
+  slew pins on `test_mode`); t11eco6 sizes up the drivers left over
+  0.35 ns of slew on failing paths (+0.001 ns extracted); t11eco7 acts on
+  paths under 0.1 ns of slack, gives `test_mode` a buffer tree in place of
+  its 141 diodes and moves 68 diodes off padded cells (+0.027 ns
+  extracted, 0 antenna nets, 0 slew pins). The W slice's ready fan-out to
+  about 520 gate inputs stays a structural limit that only an RTL change
+  (the ready registered ahead of the slice) would remove.
+- Clock spread: the project's flat clock script reads a skew of 1.650 ns at
+  slow and 0.697 ns at fast on t11eco7 against 0.7 ns (1.364 ns at slow on
+  t11eco6), with insertion at most 4.130 ns against 5.1 ns. The earliest sinks are SRAM clock pins,
+  tapped ahead of their flops by design at both levels, the latest the AXI
+  slice registers clocked late on purpose for the ready inputs, and each
+  partition spreads its own flops by about 0.7 ns. Sign-off's clock-pin
+  slew and tree items pass; its port skew is the item above.
 - A 2,085-sample acquisition with jumps of about 300 samples between points
   kept points in the check stage for 800 to 5,700 cycles. The specification
   does not bound this, and the fetch path is worth a look.
@@ -150,14 +154,16 @@ none left there. The own scripts' misses and the review's open rows follow.
 - `make signoff` rebuilds both levels from a clean checkout through the
   partition flow, its ECO round on sign-off's parasitics (`eco-final-group`,
   into the run `floweco`), the hand-off views, the top's partition view, the
-  top and its ECO round (`eco-final-top`, into `topeco`, with t11eco5's
-  settings). It has not been run whole in one session: the partition alone
-  takes about 2 h to GDS, about 1 h for its ECO round and 1 h for its
-  sign-off at 4 threads, and the top about 5 h to GDS, 1.5 h for its ECO
-  round and 1.5 to 2 h for its sign-off.
-- The hand-off views have been built for the partition from f8eco
-  (`build/views/lbf_group`, 978 signal pins with antenna areas); the top's
-  views and the agreement check wait for a final top.
+  top and the three rounds of t11eco5 to t11eco7 (`eco-final-top`, into
+  `topeco1`, `topeco2` and `topeco`). It has not been run whole in one
+  session: the partition alone takes about 2 h to GDS, about 1 h for its ECO
+  round and 1 h for its sign-off at 4 threads, and the top about 5 h to GDS,
+  about 3.5 h for its three rounds and 1.5 h for its sign-off. So release 1.0
+  has not been made.
+- The hand-off views of both levels are built from f8eco and t11eco7 by
+  `make views` and agree (`make check-views`: pins, outline, antenna areas,
+  reserved tracks, insertion in each Liberty view, GDS labels and the merged
+  partition cell).
 
 What does pass: the twelve testbench runs, coverage and mutants at both
 levels, the bench's bad cases (`tb/run_bench_cases.sh`), the
@@ -221,9 +227,9 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
 | `make views-group-top` | the partition view that the top is built on and judged with: the hand-off abstract with its antenna areas and the reserved Metal5 tracks closed, and the hand-off Liberty (`build/views/lbf_group_top`) |
-| `make eco-round-top` | an ECO round on a routed top (`TOP_ROUND_FROM`, `TOP_ROUND_RUN`, `TOP_ROUND_SPEF`): the top's partition view swapped in, gates moved to distant loads, later clocks for the registers behind failing input ports, hold repair, routing, antennas and extraction (`TOP_ROUND_ANTENNA_FROM=N` goes on with round N's antenna passes from its last routed database, `TOP_ROUND_OPENS_FROM=N` after them) |
+| `make eco-round-top` | an ECO round on a routed top (`TOP_ROUND_FROM`, `TOP_ROUND_RUN`, `TOP_ROUND_SPEF`): the top's partition view swapped in, gates moved to distant loads, later clocks for the registers behind failing input ports, slow drivers sized up (`TOP_ROUND_UPSIZE`), edits on paths under a slack margin (`TOP_ROUND_EDIT_MARGIN`), nets over the slew limit buffered (`TOP_ROUND_SLEW_NETS=1`), diodes moved off padded cells, hold repair, routing, antennas and extraction (`TOP_ROUND_ANTENNA_FROM=N` goes on with round N's antenna passes from its last routed database, `TOP_ROUND_OPENS_FROM=N` after them) |
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
-| `make signoff` | both levels from a clean checkout to GDS with an ECO round each, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and the three rounds t11eco5 to t11eco7 replayed on the top, `signoff run` at both levels and the own checks (outside CI) |
 | `make early` | `signoff run --early` at both levels |
