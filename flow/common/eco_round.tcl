@@ -568,17 +568,26 @@ proc lbf_early_port_registers {} {
   puts "Port registers moved up the clock tree: $moved"
 }
 
+# The pins over their slew or capacitance limit, by name.
+proc lbf_electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+    lappend names $name
+  }
+  return $names
+}
+
 # MACRO PIN BUFFERS
 # An SRAM output over its capacitance or slew limit gets a strong buffer just below the macro,
 # in front of the pin, since the SRAM pins all lie on its south edge.
 proc lbf_buffer_macro_outputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
-  set text [sta::redirect_string_end]
   set names {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+  foreach name [lbf_electrical_violators] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if { [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal] } { lappend names $name }
   }
@@ -856,11 +865,8 @@ proc lbf_upsize_drivers {} {
 set ::lbf_slew_nets {}
 proc lbf_find_slew_nets {} {
   if { ![info exists ::env(ECO_REPAIR_SLEW_NETS)] || !$::env(ECO_REPAIR_SLEW_NETS) } { return }
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
-  set text [sta::redirect_string_end]
   set nets [dict create]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+  foreach name [lbf_electrical_violators] {
     set pin [lindex [get_pins -quiet $name] 0]
     if { $pin eq "" } { set pin [lindex [get_ports -quiet $name] 0] }
     if { $pin eq "" } { continue }
@@ -1020,11 +1026,8 @@ proc lbf_limit_skew_depth {} {
 proc lbf_strong_drivers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 -digits 4
-  set text [sta::redirect_string_end]
   set nets [dict create]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+  foreach name [lbf_electrical_violators] {
     set pin [lindex [get_pins -quiet $name] 0]
     if { $pin eq "" } { continue }
     set net [$pin net]
