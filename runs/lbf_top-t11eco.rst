@@ -202,12 +202,12 @@ A third edit, rebuilding the ready inputs' fan-out trees by bisection, read
 -0.39 ns against -0.35 ns for the trees it replaced on placement estimates,
 and was dropped.
 
-Rounds t11eco6 and t11eco7
---------------------------
+Rounds t11eco6 to t11eco8
+-------------------------
 
 Each starts from the database and extraction of the round before
 (``TOP_ROUND_FROM``, ``TOP_ROUND_SPEF``), and ``make signoff`` replays the
-three rounds t11eco5 to t11eco7 with their settings (``eco-final-top``).
+four rounds t11eco5 to t11eco8 with their settings (``eco-final-top``).
 
 - Drivers on failing paths (``ECO_UPSIZE_SLEW``): on t11eco5's extraction
   66 of the 77 failing endpoints ran through ``u_write_arb/fanout6200``, an
@@ -238,6 +238,12 @@ three rounds t11eco5 to t11eco7 with their settings (``eco-final-top``).
   settled against one of them without it). On t11eco5's database the rule
   report's padding faults went from 69 to 0 in a session of the project's
   own. The antenna repair now places its diodes with the padding set.
+- Depth of the useful skew (``ECO_SKEW_MAX_DEPTH``, t11eco8): each round's
+  skew stacks on the last, and t11eco7 had put 13 registers behind six
+  buffers, which sign-off's port skew at slow found 0.567 ns after the mean
+  of the port registers. A register behind more than four skew buffers
+  moves its clock pin up its chain to the fourth, and a skew buffer left
+  without loads goes (16 on t11eco7). t11eco8 ran this edit alone.
 
 Sign-off of t11eco7
 -------------------
@@ -326,12 +332,13 @@ Not run
   electrical on ``test_mode``, as t11eco5 did.
 - The hold of the paths into the delayed registers is read at sign-off only
   as the worst hold of each mode and corner.
-- ``make signoff`` has not run whole; its top ECO stage, three rounds,
-  took about 80, 80 and 42 minutes at 6 threads as separate runs, and its
+- ``make signoff`` has not run whole; its top ECO stage, four rounds,
+  took about 140, 80, 42 and 22 minutes at 6 to 8 threads as separate
+  runs, and its
   first round now runs with this commit's script (diodes padded, antenna
   repair with the padding set), which t11eco5 did not have.
 - The four clock trunk nets found open after the routes of t11eco and
-  t11eco5 (one after t11eco6, none after t11eco7) were routed again by the
+  t11eco5 (one after t11eco6, none after t11eco7 and t11eco8) were routed again by the
   round; why the incremental route leaves them without guides was not found.
 - The W slice's two fan-out trees in series remain: the ready reaches about
   520 gate inputs through two levels of select logic. Registering the ready

@@ -154,11 +154,11 @@ none left there. The own scripts' misses and the review's open rows follow.
 - `make signoff` rebuilds both levels from a clean checkout through the
   partition flow, its ECO round on sign-off's parasitics (`eco-final-group`,
   into the run `floweco`), the hand-off views, the top's partition view, the
-  top and the three rounds of t11eco5 to t11eco7 (`eco-final-top`, into
-  `topeco1`, `topeco2` and `topeco`). It has not been run whole in one
+  top and the four rounds of t11eco5 to t11eco8 (`eco-final-top`, into
+  `topeco1` to `topeco3` and `topeco`). It has not been run whole in one
   session: the partition alone takes about 2 h to GDS, about 1 h for its ECO
   round and 1 h for its sign-off at 4 threads, and the top about 5 h to GDS,
-  about 3.5 h for its three rounds and 1.5 h for its sign-off. So release 1.0
+  about 4 h for its four rounds and 1.5 h for its sign-off. So release 1.0
   has not been made.
 - The hand-off views of both levels are built from f8eco and t11eco7 by
   `make views` and agree (`make check-views`: pins, outline, antenna areas,
@@ -231,5 +231,5 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
-| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and the three rounds t11eco5 to t11eco7 replayed on the top, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and the four rounds t11eco5 to t11eco8 replayed on the top, `signoff run` at both levels and the own checks (outside CI) |
 | `make early` | `signoff run --early` at both levels |
