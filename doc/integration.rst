@@ -6,7 +6,7 @@ placed copies of the hardened partition ``lbf_group``. The chip sees only the
 top's ports. Their meaning and timing are given in the Interface
 specification, and the design itself in the Design plan. These notes give
 what the engineer who places the block in the chip needs. The views are
-built by ``make views`` from the partition run f8eco and the top run t11eco7
+built by ``make views`` from the partition run f8eco and the top run t11eco8
 (``build/views``, agreement check passed on both levels); figures come from
 that build unless a row names another run (the earlier build of f4eco and
 t8eco is in the run record "Hand-off views of f4eco and t8eco"). The state of
@@ -132,9 +132,9 @@ rise and fall):
      - Typical (ns)
      - Fast (ns)
    * - ``lbf_top``, ``clk``, to the top's and the partitions' flops and SRAMs
-     - 2.09 to 4.00
-     - 1.46 to 2.69
-     - 1.11 to 1.91
+     - 2.09 to 3.78
+     - 1.46 to 2.55
+     - 1.11 to 1.82
    * - ``lbf_top``, ``reg_clk``
      - 0.55 to 0.64
      - 0.37 to 0.44
@@ -148,8 +148,8 @@ The earliest sinks are SRAM clock pins, which both levels tap ahead of their
 flops by design; the latest are the top's AXI slice registers, which take
 their clock three to six buffers later so that the ready inputs' paths fit
 (useful skew, run record "Top: sign-off of t11 and ECO rounds on it"). The
-project's flat clock script on t11eco7 reads 2.244 to 4.130 ns at slow and
-1.150 to 1.968 ns at fast with 5% OCV. The top's tree reached the four
+project's flat clock script on t11eco8 reads 2.244 to 3.910 ns at slow and
+1.150 to 1.952 ns at fast with 5% OCV. The top's tree reached the four
 partition clock pins at 1.09 to 1.27 ns at slow and 0.63 to 0.76 ns at fast
 on t8eco; that figure was not read again.
 
@@ -281,7 +281,7 @@ which comes on top of the block's 3%.
    * - top
      - 0.935%
      - 0.876%
-     - t11eco7, own script; sign-off ``ir`` passes on t11eco7
+     - t11eco8, own script; sign-off ``ir`` passes on t11eco8
    * - sum
      - 3.074%
      - 2.906%
@@ -401,16 +401,12 @@ Open items
   sign-off run (setup +0.070 ns at slow, hold +0.040 ns at fast, no
   electrical or antenna miss, DRC and LVS clean), and ``signoff run
   --release`` passes on it.
-- The top: the views above come from t11eco7, whose whole sign-off run passes 29
-  checks (setup +0.016 ns at slow, hold +0.048 ns at fast, no electrical or
-  antenna miss, DRC and LVS clean) and fails the port skew at slow: seven
-  AXI slice registers are clocked up to 0.567 ns after the mean of the port
-  registers, against 0.5 ns. The port budgets above count from that mean,
-  so the chip sees the skew as 0.067 ns less margin on those registers'
-  ports (``m_axi_wdata`` and the write slice's data). The round t11eco8
-  moves them two skew buffers earlier; it routed with setup
-  +0.015 ns on its own extraction, and its sign-off run was running when
-  these notes were written.
+- The top signs off: run t11eco8 gives ``SIGNOFF PASS lbf_top: 30
+  passed`` (setup +0.017 ns at slow, hold +0.048 ns at fast, port skew
+  0.373 ns against 0.5 ns, no electrical or antenna miss, DRC and LVS
+  clean), recorded in ``runs/signoff.csv``. Its setup margin is thin: the
+  ready inputs meet their budget only with the useful skew on the AXI slice
+  registers. ``signoff run --release`` has not been run at the top.
 - The AXI ready inputs (``m_axi_awready``, ``m_axi_wready``,
   ``m_axi_arready``) are the tightest ports. Their 4.9 ns input budget leaves
   about 2 ns to the slice registers, which the ready reaches through a
@@ -424,12 +420,11 @@ Open items
   each TopMetal1 strap every 151.2 um: 2.139% (VDD) and 2.030% (VSS) on the
   partition f8eco against the 1.5% target; the sign-off's ir check passes.
   The drop sits on rails without via stacks under strong repair buffers.
-- Clock spread: the top's ``clk`` view spans 1.91 ns at slow against the
+- Clock spread: the top's ``clk`` view spans 1.69 ns at slow against the
   0.7 ns skew target, and the project's flat clock script reads a skew of
-  1.650 ns at slow and 0.697 ns at fast on t11eco7: the SRAM clock pins
+  1.430 ns at slow and 0.681 ns at fast on t11eco8: the SRAM clock pins
   are tapped early by design, the AXI slice registers are clocked late for
   the ready inputs, and each partition spreads its own flops by about
-  0.7 ns. Sign-off's clock-pin slew and tree items pass; its port skew is
-  the item above.
+  0.7 ns. Sign-off's clocks check passes (port skew 0.373 ns at slow).
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

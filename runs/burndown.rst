@@ -325,6 +325,12 @@ Top, later rounds
      - 0, 56, 69 (O); IR 0.935% VDD, 0.878% VSS (O)
      - 0, 56, 0 (O); IR 0.935% VDD, 0.876% VSS (O)
 
+t11eco8, the fourth round, changed only the 13 registers behind six skew
+buffers: sign-off passes whole (``SIGNOFF PASS lbf_top: 30 passed``, setup
++0.017 ns, hold +0.048 ns, port skew 0.373 ns, 0 slew, capacitance and
+antenna, DRC 3 of 3, LVS 11 of 11); the own scripts read flat skew 1.430 ns
+at slow and the rule report 0, 56, 0 (O).
+
 The top's progress reads as follows:
 
 - t8eco is the only top run with a finished sign-off, and it is built on the

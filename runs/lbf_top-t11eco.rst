@@ -1,4 +1,4 @@
-Top: sign-off of t11 and ECO rounds on it (t11eco to t11eco7)
+Top: sign-off of t11 and ECO rounds on it (t11eco to t11eco8)
 ==============================================================
 
 Run t11 is the top routed on the clock-tree views of f8 and merged with
@@ -282,8 +282,30 @@ that left setup at +0.016 ns and slow hold at +0.214 ns, and moved
 t11eco8 routed at 0 markers and 0 antenna nets in 22 minutes at 8 threads:
 extracted setup +0.015 ns at slow (typical +0.925, fast +1.397), hold
 +0.048 ns at fast, 0 slew, capacitance and fanout pins, no net open. Its
-whole sign-off run (``--record``, 12 threads, ``--out
-build/signoff/lbf_top.t11eco8``) was running when this was written.
+whole sign-off run (``signoff run signoff/lbf_top.toml -j 12 --record``,
+``--out build/signoff/lbf_top.t11eco8``, 82 minutes) read::
+
+   SIGNOFF PASS lbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+- clocks passes, 16 of 16: port skew at slow 0.373 ns against 0.5 ns
+  (``u_axi_w/m_data[214]`` at 3.775 ns, mean 3.402 ns, 0 of 603 over).
+- slack: setup +0.017 ns at slow in func (``m_axi_arready`` to
+  ``u_axi_ar/m_data[4]``), +0.927 ns typical, +1.398 ns fast; output setup
+  +0.819 ns; hold +0.214 ns slow, +0.117 ns typical, +0.048 ns fast, in
+  func and shift; output hold +0.112 ns at fast; recovery +1.546 ns,
+  removal +0.849 ns at slow; shift setup +2.211 ns at slow.
+- electrical, antenna (0 nets), DRC (3 of 3), LVS (11 of 11), routing, grid,
+  ir, macros, power, structure, equiv, rtl, bench, coverage, mutants,
+  gatesim, crossings, sdc, constrained, exceptions, corners, levels and
+  goals pass; the run wrote its figures to ``runs/signoff.csv``.
+
+``make signoff-scripts`` on t11eco8 (``build/signoff_scripts_t11eco8``):
+flat timing as on t11eco7 (func slow +0.007 ns, fast hold +0.040 ns, every
+mode and corner met); flat clock insertion 2.244 to 3.910 ns at slow and
+1.150 to 1.952 ns at fast, skew 1.430 ns at slow (fails against 0.7 ns)
+and 0.681 ns at fast; the top's rule report 0, 56, 0, IR 0.935% and 0.876%
+and utilization as on t11eco7. ``make views`` on f8eco and t11eco8 built
+both levels' views and the agreement check passed.
 
 Own scripts on t11eco7
 ----------------------

@@ -311,12 +311,12 @@ flow's own, with both corners loaded in one session.
    * - t11eco8
      - lbf_top
      - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
-     - GDS; whole sign-off run running when recorded
-     - +0.015 on the round's extraction (+0.017 on the global route)
-     - 0 (round)
-     - +0.048 fast on the round's extraction
+     - GDS; whole sign-off run (``--record``, 82 min at 12 threads): ``SIGNOFF PASS lbf_top: 30 passed``, recorded in ``runs/signoff.csv``
+     - +0.015 on the round's extraction (+0.017 on the global route); sign-off +0.017
+     - 0 (sign-off)
+     - +0.048 fast on the round's extraction; sign-off +0.048 fast
      - 0
-     - 0 router markers, 0 antenna nets, 0 slew, capacitance and fanout pins (round's counts)
+     - 0 router markers; sign-off antenna, electrical, clocks (port skew 0.373 ns), DRC, LVS and routing pass
      - die 4,408.80 x 3,528.00 um
    * - t11eco7
      - lbf_top
@@ -388,7 +388,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco7), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -13,25 +13,24 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top (run t11eco7, drawn by the flow's final
-report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco7`):
+The picture shows the routed top (run t11eco8, drawn by the flow's final
+report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco8`):
 the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**The design is not signed off as a whole.** The partition `lbf_group` is
-signed off: its run f8eco (run f8 after one ECO round on the parasitics that
-sign-off extracted from it) gives `SIGNOFF PASS` in a whole sign-off run,
-recorded in `runs/signoff.csv`, and `signoff run --release` passes on it too
-(30 checks, nothing open). The top's latest whole sign-off run, on t11eco7
-(the top run t11 after three ECO rounds on its routed database), passes 29
-checks, setup (+0.016 ns at slow), hold, electrical, antenna, DRC and LVS
-among them, and fails one item of the clocks check: port skew at slow,
-0.567 ns against 0.5 ns on 7 of the 603 port registers, where two rounds of
-useful skew had stacked six buffers (`runs/lbf_top-t11eco.rst`). The round
-t11eco8 takes those registers two buffers up their chains; it routed at 0 markers and 0 antenna nets with
-setup +0.015 ns on its own extraction, and its whole sign-off run was running
-when this was written.
+**Both levels are signed off.** The partition `lbf_group` gives `SIGNOFF
+PASS` on its run f8eco (run f8 after one ECO round on the parasitics that
+sign-off extracted from it), recorded in `runs/signoff.csv`, and `signoff run
+--release` passes on it too (30 checks, nothing open). The top `lbf_top`
+gives `SIGNOFF PASS lbf_top: 30 passed` on its run t11eco8 (the top run t11
+after four ECO rounds on its routed database, each on the extraction of the
+one before), recorded in `runs/signoff.csv` (`runs/lbf_top-t11eco.rst`).
+Release 1.0 has not been made: `make signoff` has not run whole from a clean
+checkout, and the top's `--release` run has not been run. The project's own
+scripts still miss the flat clock skew at slow, the partition's IR drop and
+utilization, and the rule report's trunk and padding faults (open items
+below).
 RTL freeze is declared at commit 746739f; one later change (checks that wait
 for the first reset, no change to the logic) is recorded in
 `runs/rtl-check-enable.rst`. The state of each target is in the table below
@@ -64,25 +63,25 @@ not a sign-off reading.
 | partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
-| top setup, sign-off, slow, functional | 0 ns | +0.016 ns on t11eco7 (`m_axi_arready` into `u_axi_ar/m_data[4]`; output setup +0.819 ns, recovery +1.546 ns; the round's own extraction read +0.027 ns); the flat script across both levels reads +0.007 ns. Earlier: t11eco5 -0.226 ns (77 endpoints), t11eco -0.460 ns, t11 -0.328 ns | t11eco7 whole sign-off run (round at 2a2eb50); own `make signoff-timing` on t11eco7 | met on t11eco7 |
-| top hold, sign-off | 0 ns | +0.048 ns at fast in func and shift on t11eco7, output hold +0.118 ns, removal +0.849 ns at slow; flat across both levels +0.040 ns at fast | t11eco7 whole sign-off run; own `make signoff-timing` | met |
-| top electrical, sign-off, slow | 0 pins | 0 slew, capacitance and fanout pins on t11eco7 (`test_mode` given a buffer tree in place of its 141 diodes); t11eco5 had 91 slew pins on `test_mode` at up to 4.3 ns | t11eco7 and t11eco5 whole sign-off runs | met on t11eco7 |
+| top setup, sign-off, slow, functional | 0 ns | +0.017 ns on t11eco8 (`m_axi_arready` into `u_axi_ar/m_data[4]`; output setup +0.819 ns, recovery +1.546 ns; the round's own extraction read +0.015 ns); t11eco7 +0.016 ns; the flat script across both levels reads +0.007 ns on t11eco8. Earlier: t11eco5 -0.226 ns (77 endpoints), t11eco -0.460 ns, t11 -0.328 ns | t11eco8 whole sign-off run (round at ed1948c); own `make signoff-timing` on t11eco8 | met |
+| top hold, sign-off | 0 ns | +0.048 ns at fast in func and shift on t11eco8 (+0.117 ns typical, +0.214 ns slow), output hold +0.112 ns at fast, removal +0.849 ns at slow; flat across both levels +0.040 ns at fast | t11eco8 whole sign-off run; own `make signoff-timing` | met |
+| top electrical, sign-off, slow | 0 pins | 0 slew, capacitance and fanout pins on t11eco8 and t11eco7 (`test_mode` given a buffer tree in place of its 141 diodes in t11eco7); t11eco5 had 91 slew pins on `test_mode` at up to 4.3 ns | t11eco8, t11eco7 and t11eco5 whole sign-off runs | met |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 53.90% on f8eco (own script, `make signoff-utilization`), 52.09% routed on f4 | f8eco, f4 | 1.9 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um; region densities routed: north arm 44.9%, spine 26.6%, pending channel 19.2%, south arm 3.6% | t8, 746739f | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,659 to 3,664 flops through the top's segments and the four partitions with 33 lockup latches; shift simulation passes on the final netlists of t8 and f4 (29,284 scan flops) | t8 and f4, 746739f | met |
 | partition routing | no overflow, 0 markers, antennas | f8: no overflow, the router ended at 0 markers after three antenna passes (96, 2 and 1 diodes) and 0 antenna nets; f8eco: ECO route at 0 markers, one antenna pass of 7 diodes; sign-off routing, parasitics and antenna pass | f8, f8eco whole sign-off run | met |
-| top routing | no overflow, 0 markers, antennas | t11eco7: ECO route at 0 markers, 4 antenna nets after it and 0 after one pass; sign-off antenna (0 nets), routing, DRC and LVS pass. t11eco5 had 12 antenna nets at sign-off, t11eco 483 into the partition inputs once the partition view carried its antenna areas | t11eco7 whole sign-off run | met on t11eco7 |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | t11eco7, own flat script across both levels: insertion 2.244 to 4.130 ns at slow and 1.150 to 1.968 ns at fast; skew 1.650 ns at slow, 0.697 ns at fast (SRAM clocks early by design, AXI slice registers late by useful skew, each partition spreading its flops by about 0.7 ns). Sign-off clocks on t11eco7: tree and clock-pin slew pass, port skew at slow 0.567 ns against 0.5 ns (7 of 603 port registers) | own `make signoff-clock` and sign-off run on t11eco7 | insertion met; skew open |
-| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco7 | partition open, top met |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco7 (own script `make signoff-rules`) | open |
-| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts, 1,527,417 instances); each partition is a black box vouched for by f8eco's passing run | f8eco and t11eco7 whole sign-off runs | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top t11eco7 (whole run with `--record`, 8 threads, 83 min): `SIGNOFF FAIL`, 29 checks pass, clocks fails on port skew alone; t11eco8's whole run was running when this was written | f8eco and lbf_group.release; t11eco7 | partition met, top open |
+| top routing | no overflow, 0 markers, antennas | t11eco8: ECO route at 0 markers and 0 antenna nets; t11eco7: 4 antenna nets after its route and 0 after one pass; sign-off antenna (0 nets), routing, DRC and LVS pass on both. t11eco5 had 12 antenna nets at sign-off, t11eco 483 into the partition inputs once the partition view carried its antenna areas | t11eco8 and t11eco7 whole sign-off runs | met |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | t11eco8, own flat script across both levels: insertion 2.244 to 3.910 ns at slow and 1.150 to 1.952 ns at fast; skew 1.430 ns at slow, 0.681 ns at fast (SRAM clocks early by design, AXI slice registers late by useful skew, each partition spreading its flops by about 0.7 ns; t11eco7 read 1.650 ns at slow). Sign-off clocks on t11eco8 pass, 16 of 16: port skew at slow 0.373 ns against 0.5 ns (t11eco7: 0.567 ns, 7 registers over) | own `make signoff-clock` and sign-off run on t11eco8 | insertion met; flat skew open at slow |
+| static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco8 and t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco8 | partition open, top met |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco8 and t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco8 (own script `make signoff-rules`) | open |
+| DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco8 and t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts); each partition is a black box vouched for by f8eco's passing run | f8eco, t11eco8 and t11eco7 whole sign-off runs | met |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed). `--release` not run at the top | f8eco and lbf_group.release; t11eco8 | met at both levels |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
 
-The open items of the top are rows of `signoff/pending`; the partition has
-none left there. The own scripts' misses and the review's open rows follow.
+`signoff/pending` is empty: both levels pass sign-off. The own scripts'
+misses, the review's open rows and what has not been run follow.
 
 - RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
   the partition at 1,780.80 x 1,191.12 um (2.121 mm2) and the die at
@@ -115,14 +114,11 @@ none left there. The own scripts' misses and the review's open rows follow.
   margin (M12). Run f9 moved the staging SRAM east of the focal pins, which
   cleared the hit check on the global route and cost the sample drain as
   much (-0.28 ns), so it was not routed.
-- The top: not signed off. t11eco7's whole sign-off run fails only the port skew
-  at slow (`u_axi_w/m_data[214]` 0.567 ns after the mean of the port
-  registers, 7 over 0.5 ns; pending row `lbf_top:clocks`), and nothing was
-  recorded (`lbf_top:record`). t11eco8 (the 13 registers behind six skew buffers moved two buffers up
-  their chains, 16 emptied skew buffers removed, nothing else) routed at 0
-  markers and 0 antenna nets, with setup +0.015 ns and hold +0.048 ns at fast
-  on its own extraction, in 22 minutes; its whole sign-off run was running
-  when this was written.
+- The top signs off on t11eco8 (`SIGNOFF PASS lbf_top: 30 passed`, recorded):
+  setup +0.017 ns at slow, hold +0.048 ns at fast, port skew 0.373 ns, no
+  electrical or antenna miss, DRC and LVS clean. Its setup margin is thin:
+  the ready inputs' paths into the AXI slices meet only with the useful skew
+  of up to four buffers on their registers. `signoff/pending` is empty.
 - The top's rounds (`runs/lbf_top-t11eco.rst`): t11 was routed on f8's
   clock-tree views and judged whole (t11full: setup -0.328 ns on the AXI
   ready inputs, 36 slew pins, one clock pin at 156 ps). ECO rounds on its
@@ -135,16 +131,18 @@ none left there. The own scripts' misses and the review's open rows follow.
   0.35 ns of slew on failing paths (+0.001 ns extracted); t11eco7 acts on
   paths under 0.1 ns of slack, gives `test_mode` a buffer tree in place of
   its 141 diodes and moves 68 diodes off padded cells (+0.027 ns
-  extracted, 0 antenna nets, 0 slew pins). The W slice's ready fan-out to
+  extracted, 0 antenna nets, 0 slew pins; sign-off failed only its port
+  skew, 0.567 ns on 7 registers behind six skew buffers); t11eco8 takes
+  those registers two buffers up their chains (sign-off passes). The W slice's ready fan-out to
   about 520 gate inputs stays a structural limit that only an RTL change
   (the ready registered ahead of the slice) would remove.
-- Clock spread: the project's flat clock script reads a skew of 1.650 ns at
-  slow and 0.697 ns at fast on t11eco7 against 0.7 ns (1.364 ns at slow on
-  t11eco6), with insertion at most 4.130 ns against 5.1 ns. The earliest sinks are SRAM clock pins,
+- Clock spread: the project's flat clock script reads a skew of 1.430 ns at
+  slow and 0.681 ns at fast on t11eco8 against 0.7 ns (1.650 ns at slow on
+  t11eco7), with insertion at most 3.910 ns against 5.1 ns. The earliest sinks are SRAM clock pins,
   tapped ahead of their flops by design at both levels, the latest the AXI
   slice registers clocked late on purpose for the ready inputs, and each
   partition spreads its own flops by about 0.7 ns. Sign-off's clock-pin
-  slew and tree items pass; its port skew is the item above.
+  slew, tree and port skew items pass.
 - A 2,085-sample acquisition with jumps of about 300 samples between points
   kept points in the check stage for 800 to 5,700 cycles. The specification
   does not bound this, and the fetch path is worth a look.
@@ -160,7 +158,7 @@ none left there. The own scripts' misses and the review's open rows follow.
   round and 1 h for its sign-off at 4 threads, and the top about 5 h to GDS,
   about 4 h for its four rounds and 1.5 h for its sign-off. So release 1.0
   has not been made.
-- The hand-off views of both levels are built from f8eco and t11eco7 by
+- The hand-off views of both levels are built from f8eco and t11eco8 by
   `make views` and agree (`make check-views`: pins, outline, antenna areas,
   reserved tracks, insertion in each Liberty view, GDS labels and the merged
   partition cell).
