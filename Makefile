@@ -293,40 +293,9 @@ early: placed-group
 	@if [ -f signoff/lbf_top.toml ]; then $(MAKE) --no-print-directory early-top; fi
 
 # RELEASE BUILD
-# From a clean checkout: the partition to GDS, ECO rounds on the parasitics that sign-off extracts
-# from it, its hand-off views and the view that the top is built on, the top to GDS with the
-# partition's layout merged and its own ECO round on sign-off's parasitics, both levels' views for
-# chip integration and their check, the sign-off command at both levels, the scan shift and the
-# own checks. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_GROUP_FLOW = flow
-SIGNOFF_GROUP_RUN  = floweco
-SIGNOFF_GROUP_BASE = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
-SIGNOFF_TOP_VIEW   = build/views/lbf_group_top
-SIGNOFF_TOP_RUN    = topeco
-SIGNOFF_TOP_WORK   = build/lbf_top_$(SIGNOFF_TOP_RUN)
-SIGNOFF_STEPS = final-group eco-final-group views-final-group views-group-top final-top eco-final-top views \
-  scan-group scan-top signoff-scripts
-SIGNOFF_ARGS_lbf_group = -D group_run=$(SIGNOFF_GROUP_RUN)
-SIGNOFF_ARGS_lbf_top   = -D group_views=$(SIGNOFF_TOP_VIEW) -D group_results=$(SIGNOFF_GROUP_BASE) \
-  -D top_work=$(SIGNOFF_TOP_WORK)
-# The steps after the top's ECO read its run.
-SIGNOFF_TOP_FINAL = TOP_WORK=$(SIGNOFF_TOP_WORK) SCAN_TOP_RESULTS=$(SIGNOFF_TOP_WORK)/results/ihp-sg13g2/lbf_top/base \
-  SIGNOFF_TOP_DIR=$(SIGNOFF_TOP_WORK)/results/ihp-sg13g2/lbf_top/base
-
-signoff:
-	@failed=; \
-	for step in $(SIGNOFF_STEPS); do \
-	  case $$step in final-group|eco-final-group) run=$(SIGNOFF_GROUP_FLOW) ;; *) run=$(SIGNOFF_GROUP_RUN) ;; esac; \
-	  case $$step in views|scan-top|signoff-scripts) top="$(SIGNOFF_TOP_FINAL)" ;; *) top= ;; esac; \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step GROUP_RUN=$$run TOP_VIEWS=$(SIGNOFF_TOP_VIEW) $$top || failed="$$failed $$step"; \
-	done; \
-	for level in lbf_group lbf_top; do \
-	  test -f signoff/$$level.toml || continue; \
-	  case $$level in lbf_group) args="$(SIGNOFF_ARGS_lbf_group)" ;; *) args="$(SIGNOFF_ARGS_lbf_top)" ;; esac; \
-	  echo "== signoff run signoff/$$level.toml $$args"; signoff run signoff/$$level.toml $$args || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+# make signoff: from a clean checkout, both levels to GDS, their ECO rounds, the hand-off views
+# and their check, the scan shift, the own checks and the sign-off command at both levels, as a
+# graph of stages that run side by side where their inputs allow (flow/signoff/run.mk).
 
 # ECO STAGES
 # The flow run's parasitics as sign-off extracts them, then an ECO round on them (one round took
@@ -353,20 +322,21 @@ SIGNOFF_TOP_ROUND_SPEF = results/ihp-sg13g2/lbf_top/base/eco_rounds/round_1
 eco-final-top:
 	-signoff run signoff/lbf_top.toml --only parasitics -D group_views=$(SIGNOFF_TOP_VIEW) \
 	  -D group_results=$(SIGNOFF_GROUP_BASE) -j $(NUM_CORES) --out build/signoff/lbf_top.flow
-	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top TOP_ROUND_RUN=$(SIGNOFF_TOP_FIRST) \
+	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top TOP_ROUND_RUN=$(SIGNOFF_TOP_FIRST) TOP_ROUND_CORES=6 \
 	  TOP_ROUND_SPEF=build/signoff/lbf_top.flow/parasitics
 	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_FIRST) \
-	  TOP_ROUND_RUN=$(SIGNOFF_TOP_SECOND) TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_SECOND) TOP_ROUND_CORES=6 TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 \
 	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_FIRST)/$(SIGNOFF_TOP_ROUND_SPEF)
 	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_SECOND) \
-	  TOP_ROUND_RUN=$(SIGNOFF_TOP_THIRD) TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 TOP_ROUND_EDIT_MARGIN=0.1 \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_THIRD) TOP_ROUND_CORES=6 TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 TOP_ROUND_EDIT_MARGIN=0.1 \
 	  TOP_ROUND_SLEW_NETS=1 TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_SECOND)/$(SIGNOFF_TOP_ROUND_SPEF)
 	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_THIRD) \
-	  TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) TOP_ROUND_PULL= TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) TOP_ROUND_CORES=8 TOP_ROUND_PULL= TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
 	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_THIRD)/$(SIGNOFF_TOP_ROUND_SPEF)
 
 -include model/model.mk
 include tb/scan/scan.mk
 include flow/signoff/signoff.mk
+include flow/signoff/run.mk
 include flow/lbf_top/top.mk
 include flow/views/views.mk
