@@ -15,15 +15,14 @@ SRAM       = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)
 GROUP_VIEWS = build/lbf_group/views
 
-# Run-time copies of the SRAM Liberty with max_capacitance in pF
+# Run-time copies of the SRAM Liberty with max_capacitance in pF. Stages of make signoff run this
+# side by side, so each writes its own temporary file and the copy is replaced in one rename.
 group-views:
 	@mkdir -p $(GROUP_VIEWS)
 	@for corner in typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C; do \
-	  sed -E 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(SRAM_LIBS)_$$corner.lib \
-	    > $(GROUP_VIEWS)/$(SRAM)_$$corner.lib.new; \
-	  cmp -s $(GROUP_VIEWS)/$(SRAM)_$$corner.lib.new $(GROUP_VIEWS)/$(SRAM)_$$corner.lib \
-	    && rm $(GROUP_VIEWS)/$(SRAM)_$$corner.lib.new \
-	    || mv $(GROUP_VIEWS)/$(SRAM)_$$corner.lib.new $(GROUP_VIEWS)/$(SRAM)_$$corner.lib; \
+	  view=$(GROUP_VIEWS)/$(SRAM)_$$corner.lib; \
+	  sed -E 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(SRAM_LIBS)_$$corner.lib >$$view.$$$$; \
+	  if cmp -s $$view.$$$$ $$view; then rm -f $$view.$$$$; else mv -f $$view.$$$$ $$view; fi || exit 1; \
 	done
 
 synth-group: group-views
