@@ -406,7 +406,8 @@ Open items
   0.373 ns against 0.5 ns, no electrical or antenna miss, DRC and LVS
   clean), recorded in ``runs/signoff.csv``. Its setup margin is thin: the
   ready inputs meet their budget only with the useful skew on the AXI slice
-  registers. ``signoff run --release`` has not been run at the top.
+  registers. ``signoff run --release`` passes on it as on the partition
+  (``SIGNOFF PASS lbf_top: 31 passed``, run lbf_top.release).
 - The AXI ready inputs (``m_axi_awready``, ``m_axi_wready``,
   ``m_axi_arready``) are the tightest ports. Their 4.9 ns input budget leaves
   about 2 ns to the slice registers, which the ready reaches through a

@@ -307,6 +307,19 @@ and 0.681 ns at fast; the top's rule report 0, 56, 0, IR 0.935% and 0.876%
 and utilization as on t11eco7. ``make views`` on f8eco and t11eco8 built
 both levels' views and the agreement check passed.
 
+The release bars were then run on the same database, views and partition
+layout (``signoff run signoff/lbf_top.toml --release -j 8``, ``--out
+build/signoff/lbf_top.release``, 86 minutes)::
+
+   SIGNOFF PASS lbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       25 of 25 items passed, 0 s
+
+Every figure equals the recorded run's (setup +0.017 ns, hold +0.048 ns,
+port skew 0.373 ns, IR 0.980%, 0 DRC markers), and the record item finds
+the 25 recorded figures of ``runs/signoff.csv`` met. The partition's release
+run on f8eco had passed before (lbf_group.release), so both levels pass the
+release bars.
+
 Own scripts on t11eco7
 ----------------------
 

@@ -25,9 +25,10 @@ sign-off extracted from it), recorded in `runs/signoff.csv`, and `signoff run
 --release` passes on it too (30 checks, nothing open). The top `lbf_top`
 gives `SIGNOFF PASS lbf_top: 30 passed` on its run t11eco8 (the top run t11
 after four ECO rounds on its routed database, each on the extraction of the
-one before), recorded in `runs/signoff.csv` (`runs/lbf_top-t11eco.rst`).
-Release 1.0 has not been made: `make signoff` has not run whole from a clean
-checkout, and the top's `--release` run has not been run. The project's own
+one before), recorded in `runs/signoff.csv` (`runs/lbf_top-t11eco.rst`), and
+`signoff run --release` passes on it too (`SIGNOFF PASS lbf_top: 31
+passed`, run lbf_top.release). Release 1.0 has not been made: `make signoff`
+has not run whole from a clean checkout in one session. The project's own
 scripts still miss the flat clock skew at slow, the partition's IR drop and
 utilization, and the rule report's trunk and padding faults (open items
 below).
@@ -75,7 +76,7 @@ not a sign-off reading.
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco8 and t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco8 | partition open, top met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco8 and t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco8 (own script `make signoff-rules`) | open |
 | DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco8 and t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts); each partition is a black box vouched for by f8eco's passing run | f8eco, t11eco8 and t11eco7 whole sign-off runs | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed). `--release` not run at the top | f8eco and lbf_group.release; t11eco8 | met at both levels |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed) | f8eco and lbf_group.release; t11eco8 and lbf_top.release | met at both levels, release bars passed at both |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
@@ -118,7 +119,8 @@ misses, the review's open rows and what has not been run follow.
   setup +0.017 ns at slow, hold +0.048 ns at fast, port skew 0.373 ns, no
   electrical or antenna miss, DRC and LVS clean. Its setup margin is thin:
   the ready inputs' paths into the AXI slices meet only with the useful skew
-  of up to four buffers on their registers. `signoff/pending` is empty.
+  of up to four buffers on their registers. `signoff/pending` is empty, and
+  the release bars pass on t11eco8 (run lbf_top.release, 31 passed).
 - The top's rounds (`runs/lbf_top-t11eco.rst`): t11 was routed on f8's
   clock-tree views and judged whole (t11full: setup -0.328 ns on the AXI
   ready inputs, 36 slew pins, one clock pin at 156 ps). ECO rounds on its
