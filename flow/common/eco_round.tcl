@@ -68,6 +68,7 @@ lbf_read_parasitics $::env(ECO_SPEF_DIR)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] repair_cells.tcl]
+source [file join [file dirname [info script]] antenna_ratios.tcl]
 
 # Estimates take the layer and wire values of the platform, scaled at each corner as sign-off scales
 # its extracted capacitance (stage_setup.tcl, through repair_cells.tcl above).
@@ -607,6 +608,62 @@ proc lbf_buffer_macro_outputs {} {
       -buffer_name macro_buffer_eco_$buffered
   }
   puts "Macro outputs buffered: $buffered"
+}
+
+# DIODES AT BLOCK INPUTS
+# A block's abstract gives the top the gate area of each input but not the block's own wiring to
+# those gates, so the top's antenna check passes nets that the kit's deck fails once it reads both
+# levels' metal (t11eco8: 58 nets over 1.1 times the bound, every one a partition input feeding a
+# hold delay cell). The block's ratios come from its own routed database
+# (ECO_BLOCK_ANTENNA_TABLE for the master ECO_BLOCK_ANTENNA_MASTER, flow/views/antenna_table.tcl); each input whose ratio at the top plus
+# the block's passes ECO_BLOCK_ANTENNA_BOUND gets a diode just outside the block, at its pin, and
+# its net is routed again with the round's other changes.
+proc lbf_block_input_diodes {} {
+  if { ![info exists ::env(ECO_BLOCK_ANTENNA_TABLE)] || $::env(ECO_BLOCK_ANTENNA_TABLE) eq "" } { return }
+  set block [ord::get_db_block]
+  set inner [dict create]
+  set stream [open $::env(ECO_BLOCK_ANTENNA_TABLE)]
+  while { [gets $stream line] >= 0 } {
+    if { [llength $line] == 2 } { dict set inner [lindex $line 0] [lindex $line 1] }
+  }
+  close $stream
+  if { ![dict size $inner] } { utl::error FLW 971 "no pin in $::env(ECO_BLOCK_ANTENNA_TABLE)" }
+  set report $::lbf_work/block_antennas.log
+  check_antennas -verbose -report_file $report
+  set outer [lbf_unprotected_ratios $report 200]
+
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set gap [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set added 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(ECO_BLOCK_ANTENNA_MASTER) } { continue }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] } { continue }
+      set pin [[$iterm getMTerm] getName]
+      set name [$inst getName]/$pin
+      if { ![dict exists $inner $pin] } { utl::error FLW 972 "input $pin is not in the block's antenna table" }
+      set top [expr { [dict exists $outer $name] ? [dict get $outer $name] : 0.0 }]
+      if { $top + [dict get $inner $pin] <= $::env(ECO_BLOCK_ANTENNA_BOUND) } { continue }
+
+      # Just outside the block edge nearest the pin.
+      set pin_box [$iterm getBBox]
+      set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      set edges [list [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $gap }] $y] \
+        [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $gap }] $y] \
+        [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $gap }]] \
+        [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $gap }]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+      incr added
+      set diode [odb::dbInst_create $block $master block_input_diode_$added]
+      $diode setLocation [expr { int($x) }] [expr { int($y) }]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  puts "Block inputs given a diode: $added"
 }
 
 # DIODES BESIDE PADDED CELLS
@@ -1367,6 +1424,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_limit_skew_depth
     lbf_upsize_drivers
     lbf_find_slew_nets
+    lbf_block_input_diodes
     lbf_pad_diodes
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute

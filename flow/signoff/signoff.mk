@@ -101,7 +101,7 @@ for mode in $(FLAT_MODES); do \
 done
 endef
 
-.PHONY: signoff-timing signoff-clock signoff-utilization signoff-rules signoff-ir signoff-scripts \
+.PHONY: signoff-timing signoff-clock signoff-utilization signoff-rules signoff-ir signoff-antenna signoff-scripts \
   signoff-scripts-cases
 
 signoff-timing: group-views $(FLAT_PARASITICS) $(FLAT_NETLISTS)
@@ -172,10 +172,41 @@ signoff-ir: group-views
 	  grep -q "^CHECK PASSED" $$log || { status=1; grep -q "^CHECK FAILED" $$log || tail -5 $$log | sed 's/^/  /'; }; \
 	done; exit $$status
 
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck, edited as it is read so that a diode or a driver protects a gate only
+# from the metal stage at which it joins the gate's net. Sign-off reads the top's partitions
+# through their abstracts, so a partition's gates on nets routed at the top are judged here alone.
+# Ratios up to 10% over a limit are listed and pass, as the sign-off command's notes for this kit
+# allow for this copy of the deck.
+ANTENNA_DECK    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RUNS   ?= lbf_group:$(SIGNOFF_GROUP_DIR)/6_final.gds lbf_top:$(SIGNOFF_TOP_DIR)/6_final.gds
+ANTENNA_MARGIN ?= 10
+ANTENNA_THREADS ?= 3
+ANTENNA_TIMEOUT ?= 10800
+ANTENNA_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+signoff-antenna:
+	@mkdir -p $(SIGNOFF_WORK)/antenna; deck=$(SIGNOFF_WORK)/antenna/strict.drc; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc >$$deck; \
+	for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '"; do \
+	  grep -q -F "$$edit" $$deck || { echo "FAIL the kit's antenna deck no longer takes the edit $$edit"; exit 1; }; \
+	done; \
+	status=0; \
+	for run in $(ANTENNA_RUNS); do \
+	  level=$${run%%:*}; gds=$${run#*:}; out=$(SIGNOFF_WORK)/antenna/$$level; echo "$$level $$gds:"; \
+	  test -f $$gds || { echo "  FAIL $$gds is missing"; status=1; continue; }; \
+	  timeout $(ANTENNA_TIMEOUT) klayout -b -r $$deck -rd input=$$gds -rd topcell=$$level -rd report=$$out.lyrdb \
+	    -rd threads=$(ANTENNA_THREADS) >$$out.log 2>&1 || { echo "  FAIL the deck stopped on $$gds ($$out.log)"; status=1; continue; }; \
+	  $(VIEWS_PYTHON) flow/signoff/antenna_strict.py --report $$out.lyrdb --log $$out.log --margin $(ANTENNA_MARGIN) \
+	    --gds $$gds --blocks lbf_group --macros $(ANTENNA_MACROS) >$$out.txt 2>&1 || status=1; \
+	  sed 's/^/  /' $$out.txt; grep -q "^CHECK PASSED" $$out.txt || status=1; \
+	done; exit $$status
+
 # ALL SCRIPTS
 signoff-scripts:
 	@failed=; \
-	for target in signoff-timing signoff-clock signoff-utilization signoff-rules signoff-ir; do \
+	for target in signoff-timing signoff-clock signoff-utilization signoff-rules signoff-ir signoff-antenna; do \
 	  echo "== $$target"; $(SIGNOFF_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off scripts failed:$$failed"; exit 1; fi; \
@@ -195,7 +226,11 @@ else \
 fi;
 endef
 
-signoff-scripts-cases:
+$(SIGNOFF_WORK)/cases/antenna_bad_plate.gds: tests/cases/antenna_bad_plate.py
+	@mkdir -p $(dir $@)
+	$(VIEWS_PYTHON) $< $@
+
+signoff-scripts-cases: $(SIGNOFF_WORK)/cases/antenna_bad_plate.gds
 	@mkdir -p $(SIGNOFF_WORK); failed=; \
 	$(call reject_case,signoff-timing,FLAT_EDIT=tests/cases/timing_bad_unclocked.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases FLAT_MODES=$(firstword $(FLAT_MODES)) FLAT_CORNERS=slow,cannot be computed) \
@@ -211,5 +246,7 @@ signoff-scripts-cases:
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases RULES_ODBS=$(firstword $(RULES_ODBS)),padded cells with a logic cell) \
 	$(call reject_case,signoff-ir,IR_EDIT=tests/cases/ir_bad_hotspot.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases IR_RUNS="$(firstword $(IR_RUNS))",drops .* over $(IR_LIMIT_PCT)%) \
+	$(call reject_case,signoff-antenna,ANTENNA_RUNS=antenna_bad_plate:$(SIGNOFF_WORK)/cases/antenna_bad_plate.gds \
+	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases,nets over a limit) \
 	if [ -n "$$failed" ]; then echo "bad cases not rejected:$$failed"; exit 1; fi; \
 	echo "every bad case rejected"

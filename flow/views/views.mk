@@ -52,8 +52,8 @@ views-group-handoff: $(GROUP_HANDOFF)/lbf_group_typ.lib
 	$(call handoff,lbf_group,$(GROUP_FINAL),$(GROUP_RESULTS),$(VIEWS_GROUP_LEFS),$(GROUP_RUN),$(GROUP_HANDOFF))
 
 # The view of the partition that the top is built on: the hand-off abstract with the reserved
-# tracks under the obstruction as well, since the top routes nothing over its partitions, and the
-# hand-off timing views.
+# tracks under the obstruction as well, since the top routes nothing over its partitions, the
+# hand-off timing views, and each input's antenna ratio inside the partition for the top's rounds.
 VIEWS_GROUP_TOP = $(VIEWS_DIR)/lbf_group_top
 
 .PHONY: views-group-top
@@ -63,6 +63,10 @@ views-group-top: views-group-handoff
 	  --cell lbf_group --pins $(VIEWS_WORK)/lbf_group.pins --supplies $(VIEWS_WORK)/lbf_group.supplies \
 	  --cells $(VIEWS_GROUP_LEFS) $(VIEWS_RESERVED) --reserved-closed >$(VIEWS_WORK)/lbf_group_top.log
 	@cp $(addprefix $(VIEWS_GROUP)/lbf_group_,slow.lib typ.lib fast.lib) $(VIEWS_GROUP_TOP)/
+	@TABLE_ODB=$(GROUP_FINAL) TABLE_REPORT=$(VIEWS_WORK)/lbf_group_antennas.log TABLE_OUT=$(VIEWS_GROUP_TOP)/lbf_group.antenna \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/views/antenna_table.tcl >$(VIEWS_WORK)/lbf_group_antenna_table.log 2>&1 \
+	  && grep -q "^ANTENNA TABLE WRITTEN" $(VIEWS_WORK)/lbf_group_antenna_table.log \
+	  || { tail -5 $(VIEWS_WORK)/lbf_group_antenna_table.log; exit 1; }
 
 # The top's timing views time the partitions by the views in TOP_VIEWS, those its flow ran on.
 views-top-handoff: views-group-handoff views-group
