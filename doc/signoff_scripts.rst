@@ -276,6 +276,32 @@ Limits:
 - The activity is a vectorless estimate. A simulation of ``+test=workload``
   would replace it.
 
+Stricter antenna check
+----------------------
+
+Sign-off's antenna check reads the routed database, in which the top sees
+each partition through its abstract. The abstract gives an input pin the gate
+area behind it but none of the partition's own wiring to those gates, so a
+gate inside the partition is judged at the top with the top's metal alone and
+at the partition with the partition's metal alone. ``signoff-antenna`` runs the
+kit's KLayout antenna deck on each level's GDS, so both levels' metal meets on
+every gate. The deck is edited as it is read, in the build folder, in two
+ways:
+
+- a net counts as protected only from the metal stage at which a diode or a
+  driver's diffusion joins it, where the kit's deck takes a diffusion that
+  joins at any layer as protecting every layer
+- each layer's ratio counts toward the cumulative sum only while the net is
+  unprotected at that layer
+
+A ratio up to 10% over a limit (``ANTENNA_MARGIN``) is listed and passes,
+the allowance that the sign-off command's notes for this kit give this copy
+of the deck. Gates inside the kit's SRAM layouts are listed and not judged,
+since the kit's deck and the SRAMs' own sign-off cover them. The check fails
+on a report that lacks any of the deck's rules, a deck that stopped before
+its last rule, or a deck that no longer takes the edits. A run takes about
+16 minutes on the partition and 81 minutes on the top at 3 threads.
+
 Bad cases
 ---------
 
@@ -312,6 +338,10 @@ database in the session and write nothing.
    * - ``tests/cases/ir_bad_hotspot.tcl``
      - ``signoff-ir``
      - 20 mW in a spot at the core centre, drop over 1.5%
+   * - ``tests/cases/antenna_bad_plate.py``
+     - ``signoff-antenna``
+     - one gate under a 100 x 100 um Metal2 plate without a diode (ratio
+       76,925 against 200)
 
 Runs on unrouted databases
 --------------------------
