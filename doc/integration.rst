@@ -427,5 +427,11 @@ Open items
   are tapped early by design, the AXI slice registers are clocked late for
   the ready inputs, and each partition spreads its own flops by about
   0.7 ns. Sign-off's clocks check passes (port skew 0.373 ns at slow).
+- Antennas across the partition edge: the kit's antenna deck, run on the
+  top's merged GDS with a diode counted only from the layer at which it
+  joins, reads 55 nets over 220 (worst 386.9) on t11eco8, every one a
+  partition input into a hold delay cell, where the sign-off command, which
+  sees the partitions through their abstracts, reads none. The delivered GDS
+  carries them until a partition run with diodes at its inputs.
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

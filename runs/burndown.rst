@@ -329,7 +329,12 @@ t11eco8, the fourth round, changed only the 13 registers behind six skew
 buffers: sign-off passes whole (``SIGNOFF PASS lbf_top: 30 passed``, setup
 +0.017 ns, hold +0.048 ns, port skew 0.373 ns, 0 slew, capacitance and
 antenna, DRC 3 of 3, LVS 11 of 11); the own scripts read flat skew 1.430 ns
-at slow and the rule report 0, 56, 0 (O).
+at slow and the rule report 0, 56, 0 (O). ``signoff run --release`` on it
+passes too (31 passed). The stricter antenna check on its merged GDS fails 55
+partition-input nets over 1.1 times the bound, worst ratio 386.9 (O), where
+sign-off and the round read 0. t11eco9 gave 345 such inputs a diode: 3
+antenna nets left after three passes and setup -0.165 ns on the round's
+extraction (F), so it was not signed off (``runs/lbf_top-antenna-strict.rst``).
 
 The top's progress reads as follows:
 

@@ -308,6 +308,26 @@ flow's own, with both corners loaded in one session.
      - 0
      - not run
      - die 1,780.80 x 1,191.12 um
+   * - t11eco9
+     - lbf_top
+     - c2b811b / ECO round on t11eco8's extraction: a diode at each of the 345 partition inputs whose antenna ratios at both levels sum over 180, their nets routed again, no other edit (d131858)
+     - GDS; no sign-off (setup and antenna fail on the round's extraction)
+     - -0.165 on the round's extraction (-0.084 on the edits' global route)
+     - not read
+     - +0.048 fast on the round's extraction
+     - 0
+     - 0 router markers; 3 antenna nets left after three passes
+     - die 4,408.80 x 3,528.00 um
+   * - floweco
+     - lbf_group
+     - c2b811b / make signoff's partition: the flow run (equal to f8 file for file) and one ECO round under the round script of 33551f9
+     - GDS; sign-off run of make signoff
+     - +0.055 on the round's extraction
+     - not read
+     - +0.041 fast on the round's extraction
+     - 0
+     - 0 router markers after two antenna passes
+     - die 1,780.80 x 1,191.12 um
    * - t11eco8
      - lbf_top
      - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
@@ -388,7 +408,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -1,0 +1,127 @@
+make signoff from a clean clone
+===============================
+
+``make signoff`` now runs as a graph of stages (``flow/signoff/run.mk``),
+four at a time, each with its log and its time in ``build/make_signoff``.
+The top no longer waits for the routed partition: it is built on the
+clock-tree views of the partition's flow run, as t11 was built on f8's,
+while the partition is routed, taken through its ECO round and signed off.
+The top's four ECO rounds then run on the partition's routed views. Thread
+counts are those of the recorded runs (partition flow 6, its ECO round 4,
+top flow 5, the top's rounds 6, 6, 6 and 8), since the router's result
+depends on them.
+
+The run below was started from a clean clone of commit 33551f9 with an empty
+``HOME`` (``env -i ... make signoff``), on a machine that also ran other jobs
+(the top's release run, the stricter antenna checks and round t11eco9).
+
+First attempt
+-------------
+
+The first start (commit 090daf6) failed its top stage within a second:
+``top-views`` and ``group-final`` both ran the SRAM Liberty copy
+(``group-views``) at once, through the same temporary file, and one lost it::
+
+   mv: cannot stat 'build/lbf_group/views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib.new'
+
+The copy now writes a temporary file of its own process and replaces the
+view in one rename (33551f9), and the run was started again from a new
+clone.
+
+Stage times
+-----------
+
+From ``build/make_signoff/times.txt`` of the run at 33551f9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Time
+     - Result
+   * - group-cts, partition to its clock tree
+     - 07:18
+     - 995 s
+     - passed
+   * - top-views, the partition's clock-tree views
+     - 07:35
+     - 59 s
+     - passed
+   * - group-final, partition to GDS
+     - 07:35
+     - 5,819 s
+     - passed
+   * - group-eco, sign-off's parasitics and one ECO round (``floweco``)
+     - 09:12
+     - 4,390 s
+     - passed
+   * - scan-group
+     - 10:25
+     - 63 s
+     - passed
+   * - group-views, hand-off views and the top's partition view
+     - 10:25
+     - 115 s
+     - passed
+   * - group-signoff, ``signoff run`` on ``floweco``
+     - 10:25
+     - running when this record was written
+     -
+   * - top-route, top flow to detailed routing
+     - 07:36
+     - running when this record was written (global route done at 08:20)
+     -
+
+The stages after them (top-final, top-eco with its four rounds, views,
+scan-top, scripts and top-signoff) had not started.
+
+Reproduction
+------------
+
+The partition's flow run is the same as f8, file for file: ``2_1_floorplan``,
+``3_place``, ``4_cts``, ``5_2_route`` and ``6_final.odb`` and ``6_final.v``
+have the same checksums as f8's. ``floweco``, the ECO round on it under this
+commit's round script, differs from f8eco, which an older script made: it
+moved 14 diodes off padded cells and read on its extraction
+
+::
+
+   ECO round 1, extracted: slow setup 0.055 hold 0.168, fast setup 0.871 hold 0.041, ...
+
+against f8eco's +0.066 ns and +0.041 ns. The top's detailed route went
+through the same marker counts as t11's after its first three iterations
+(34,827, 8,630 and 8,188), so it is on course to repeat t11.
+
+Time against the aim
+--------------------
+
+The top's chain bounds the run. Its parts took, in this run and in the
+recorded rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - partition to its clock tree, its views
+     - 18 min
+   * - top flow to GDS (t11: detailed route 3 h 25 min at 5 threads)
+     - about 4.5 h
+   * - four ECO rounds with their reports and GDS (t11eco5 to t11eco8: 140, 78,
+       40 and 17 min, each with about 10 min of report and GDS)
+     - about 5.3 h
+   * - top sign-off (t11eco8: 82 min at 12 threads)
+     - about 1.4 h
+
+That is about 11.5 hours, against the six aimed at and the eight of a
+session. Most of it is routing: the top's router spends 3.4 hours at an
+average of 2.8 busy threads, and the rounds' antenna passes each route the
+whole top again (t11eco5's three passes took 91 minutes). Shorter chains
+worth trying, each to be judged at global route first:
+
+- the graded global-route adjustments of the kit's notes on the top, in
+  place of a flat 0.3
+- the partition view's antenna areas in the top flow from the start, so that
+  the first round inherits fewer antenna nets
+- one round with every edit of the four, on the top flow's extraction

@@ -19,7 +19,8 @@ the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**Both levels are signed off.** The partition `lbf_group` gives `SIGNOFF
+**Both levels pass the sign-off command, but the top's layout is not clean
+by the project's own stricter antenna check.** The partition `lbf_group` gives `SIGNOFF
 PASS` on its run f8eco (run f8 after one ECO round on the parasitics that
 sign-off extracted from it), recorded in `runs/signoff.csv`, and `signoff run
 --release` passes on it too (30 checks, nothing open). The top `lbf_top`
@@ -30,8 +31,11 @@ one before), recorded in `runs/signoff.csv` (`runs/lbf_top-t11eco.rst`), and
 passed`, run lbf_top.release). Release 1.0 has not been made: `make signoff`
 has not run whole from a clean checkout in one session. The project's own
 scripts still miss the flat clock skew at slow, the partition's IR drop and
-utilization, and the rule report's trunk and padding faults (open items
-below).
+utilization, and the rule report's trunk and padding faults, and the kit's
+antenna deck, run on the merged GDS with a diode counted only from the
+layer at which it joins, fails 55 partition-input nets of t11eco8 that the
+sign-off command judges through the partition's abstract
+(`runs/lbf_top-antenna-strict.rst`; open items below).
 RTL freeze is declared at commit 746739f; one later change (checks that wait
 for the first reset, no change to the logic) is recorded in
 `runs/rtl-check-enable.rst`. The state of each target is in the table below
@@ -75,6 +79,7 @@ not a sign-off reading.
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | t11eco8, own flat script across both levels: insertion 2.244 to 3.910 ns at slow and 1.150 to 1.952 ns at fast; skew 1.430 ns at slow, 0.681 ns at fast (SRAM clocks early by design, AXI slice registers late by useful skew, each partition spreading its flops by about 0.7 ns; t11eco7 read 1.650 ns at slow). Sign-off clocks on t11eco8 pass, 16 of 16: port skew at slow 0.373 ns against 0.5 ns (t11eco7: 0.567 ns, 7 registers over) | own `make signoff-clock` and sign-off run on t11eco8 | insertion met; flat skew open at slow |
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco8 and t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco8 | partition open, top met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco8 and t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco8 (own script `make signoff-rules`) | open |
+| antenna ratios across the partition edge (own `make signoff-antenna`, the kit's deck on the merged GDS, a diode counted from the layer at which it joins, 10% listed) | 200, the kit's bound | top t11eco8: 55 nets over 220 (worst 386.9), every one a partition input into a hold delay cell whose two sides add up over the bound; partition f8eco alone: 0 over. t11eco9 (a diode at each of 345 such inputs, nets routed again) read setup -0.165 ns and 3 antenna nets on its extraction, so it was not signed off | t11eco8, f8eco, t11eco9 round | open |
 | DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco8 and t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts); each partition is a black box vouched for by f8eco's passing run | f8eco, t11eco8 and t11eco7 whole sign-off runs | met |
 | sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed) | f8eco and lbf_group.release; t11eco8 and lbf_top.release | met at both levels, release bars passed at both |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
@@ -151,15 +156,18 @@ misses, the review's open rows and what has not been run follow.
 - Size: the flow's synthesis gives 43,254 cells per partition against the
   locked 34,000 (1.27 times) and the specification's first estimate of
   17,000, and 29,499 at the top against 27,000. The plan gives the reason.
-- `make signoff` rebuilds both levels from a clean checkout through the
-  partition flow, its ECO round on sign-off's parasitics (`eco-final-group`,
-  into the run `floweco`), the hand-off views, the top's partition view, the
-  top and the four rounds of t11eco5 to t11eco8 (`eco-final-top`, into
-  `topeco1` to `topeco3` and `topeco`). It has not been run whole in one
-  session: the partition alone takes about 2 h to GDS, about 1 h for its ECO
-  round and 1 h for its sign-off at 4 threads, and the top about 5 h to GDS,
-  about 4 h for its four rounds and 1.5 h for its sign-off. So release 1.0
-  has not been made.
+- `make signoff` rebuilds both levels from a clean checkout as a graph of
+  stages (`flow/signoff/run.mk`): the top is built on the clock-tree views
+  of the partition's flow run while the partition is routed, taken through
+  its ECO round (`floweco`) and signed off, and the top's four rounds of
+  t11eco5 to t11eco8 (`topeco1` to `topeco3` and `topeco`) then run on the
+  partition's routed views. One run from a clean clone of commit 33551f9
+  (`runs/make-signoff.rst`) rebuilt the partition's flow run bit for bit
+  equal to f8 (the routed and final databases and the netlist are the same
+  files) and its ECO round read +0.055 ns; its top flow reproduces t11's
+  router figures. Its top chain alone is about 11.5 h on this machine (top
+  flow 4.5 h, four rounds 5.3 h, sign-off 1.4 h), over one session and over
+  the six hours aimed at, so release 1.0 has not been made.
 - The hand-off views of both levels are built from f8eco and t11eco8 by
   `make views` and agree (`make check-views`: pins, outline, antenna areas,
   reserved tracks, insertion in each Liberty view, GDS labels and the merged
@@ -231,5 +239,6 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
-| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and the four rounds t11eco5 to t11eco8 replayed on the top, `signoff run` at both levels and the own checks (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and the four rounds t11eco5 to t11eco8 replayed on the top, `signoff run` at both levels and the own checks, as stages side by side with their logs and times in `build/make_signoff` (outside CI) |
+| `make signoff-antenna` | the kit's antenna deck on each level's GDS with a diode counted from the layer at which it joins (part of `signoff-scripts`; `ANTENNA_RUNS=level:gds`) |
 | `make early` | `signoff run --early` at both levels |
