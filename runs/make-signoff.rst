@@ -64,13 +64,14 @@ From ``build/make_signoff/times.txt`` of the run at 33551f9:
      - 10:25
      - 115 s
      - passed
-   * - group-signoff, ``signoff run`` on ``floweco``
+   * - group-signoff, ``signoff run`` on ``floweco`` (4 threads)
      - 10:25
-     - running when this record was written
-     -
+     - 5,337 s
+     - ``SIGNOFF PASS lbf_group: 29 passed``
    * - top-route, top flow to detailed routing
      - 07:36
-     - running when this record was written (global route done at 08:20)
+     - running when this record was written (global route done at 08:20,
+       detailed route at 0 markers at 11:58, its antenna round going on)
      -
 
 The stages after them (top-final, top-eco with its four rounds, views,
@@ -89,7 +90,18 @@ moved 14 diodes off padded cells and read on its extraction
 
    ECO round 1, extracted: slow setup 0.055 hold 0.168, fast setup 0.871 hold 0.041, ...
 
-against f8eco's +0.066 ns and +0.041 ns. The top's detailed route went
+against f8eco's +0.066 ns and +0.041 ns. Its sign-off run, the stage
+group-signoff, read::
+
+   SIGNOFF PASS lbf_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+
+with setup +0.059 ns at slow (+0.667 ns typical, +0.870 ns fast), hold
++0.168 ns slow, +0.108 ns typical and +0.040 ns fast, IR 0.296%, 0 DRC
+markers and 26 of 30 mutants caught; the record item found f8eco's recorded
+figures met. The lock item had nothing to compare in the clone's folder.
+The run was given a lower priority than the session's other jobs, so its
+89 minutes overstate the stage. The top's detailed route went
 through the same marker counts as t11's after its first three iterations
 (34,827, 8,630 and 8,188), so it is on course to repeat t11.
 

@@ -164,8 +164,10 @@ misses, the review's open rows and what has not been run follow.
   partition's routed views. One run from a clean clone of commit 33551f9
   (`runs/make-signoff.rst`) rebuilt the partition's flow run bit for bit
   equal to f8 (the routed and final databases and the netlist are the same
-  files) and its ECO round read +0.055 ns; its top flow reproduces t11's
-  router figures. Its top chain alone is about 11.5 h on this machine (top
+  files), its ECO round read +0.055 ns, and its sign-off stage gave
+  `SIGNOFF PASS lbf_group: 29 passed` on `floweco` (setup +0.059 ns, hold
+  +0.040 ns); its top flow repeats t11's router figures and was still
+  routing when this was written. Its top chain alone is about 11.5 h on this machine (top
   flow 4.5 h, four rounds 5.3 h, sign-off 1.4 h), over one session and over
   the six hours aimed at, so release 1.0 has not been made.
 - The hand-off views of both levels are built from f8eco and t11eco8 by
