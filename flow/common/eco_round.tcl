@@ -667,6 +667,56 @@ proc lbf_block_input_diodes {} {
   puts "Block inputs given a diode: $added"
 }
 
+# DIODES AT THE PARTITION'S OWN INPUTS
+# The same fault mended inside the block (ECO_INPUT_DIODES=1): each gate on a signal input but the
+# clocks gets a diode of its own beside it, joined to the net by a stub on the lowest layers, so
+# that the diode guards that gate from the stage at which the level above joins its wiring,
+# whatever that wiring's length. Most inputs feed one hold delay cell 100 to 250 um from the pin;
+# diodes set at the pins instead crowded the edge rows, and the incremental global route that
+# followed rerouted clk under its rule and stopped (GRT-0183, heap underflow in the 3D maze). The
+# abstract then carries the diodes' area on every input (ANTENNADIFFAREA), which the level above's
+# antenna repair reads. Only these nets change, and they are routed again with the round's other
+# changes.
+proc lbf_input_pin_diodes {} {
+  if { ![info exists ::env(ECO_INPUT_DIODES)] || !$::env(ECO_INPUT_DIODES) } { return }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  set moved [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+         || [$bterm getName] in {clk reg_clk} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$gate getMaster] getType] eq "CORE_ANTENNACELL" } { continue }
+      incr added
+      set diode [odb::dbInst_create $block $master input_diode_$added]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      dict set moved $diode $gate
+    }
+  }
+  puts "Gates on partition inputs given a diode: $added"
+  if { !$added } { utl::error FLW 973 "ECO_INPUT_DIODES is set but no gate was given a diode" }
+  # Legalized alone with a site free on each side, every other cell held, as lbf_pad_diodes does,
+  # so that no new diode abuts a padded cell.
+  set_placement_padding -masters [$master getName] -left 1 -right 1
+  lbf_legalize_moved $moved
+  set_placement_padding -masters [$master getName] -left 0 -right 0
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest 0
+  dict for {diode gate} $moved {
+    lassign [$diode getLocation] x y
+    lassign [$gate getLocation] gate_x gate_y
+    set farthest [expr { max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)) }]
+  }
+  puts [format "Farthest input diode from its gate: %.1f um" $farthest]
+}
+
 # DIODES BESIDE PADDED CELLS
 # Diodes that an antenna repair placed abut cells that need one free site on each side (42 on
 # t11eco by the rule report, all from the flow's antenna repair before the round). Each such diode
@@ -1290,6 +1340,36 @@ proc lbf_stage {name} {
   set ::stamp $now
 }
 
+# NON-DEFAULT RULES LIFTED FOR THE EDITS' ROUTE
+# With ECO_ROUTE_LIFT_RULES=1 the global router of the edits runs with no net under a non-default
+# rule, as the antenna repair does: on run f8dio, with 547 input nets given diodes, the incremental
+# route rerouted clk under its rule for congestion and stopped (GRT-0183, heap underflow in the 3D
+# maze). The edits must then change no net under a rule, since those nets keep their routed wires
+# and only the router's reservation for them changes; the rules are given back before any
+# detailed routing.
+proc lbf_lift_rules {} {
+  set ::lbf_lifted_rules {}
+  if { ![info exists ::env(ECO_ROUTE_LIFT_RULES)] || !$::env(ECO_ROUTE_LIFT_RULES) } { return }
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule ne "NULL" } {
+      lappend ::lbf_lifted_rules [list $net $rule [$net getName] [lbf_net_pins $net]]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "Non-default rules lifted for the edits' global route: [llength $::lbf_lifted_rules] nets"
+}
+
+proc lbf_restore_rules {} {
+  if { ![info exists ::lbf_lifted_rules] } { return }
+  foreach entry $::lbf_lifted_rules {
+    lassign $entry net rule name pins
+    if { [lbf_net_pins $net] ne $pins } { utl::error FLW 974 "net $name under a non-default rule was changed by the edits" }
+    $net setNonDefaultRule $rule
+  }
+  set ::lbf_lifted_rules {}
+}
+
 # Changed nets are routed globally in an incremental window, and every net without a wire must
 # have guides for the detailed router afterwards.
 proc lbf_route_changes {snapshot extra} {
@@ -1402,6 +1482,7 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     set round_start [lbf_snapshot]
 
     # EDITS ON THE ROUTED DATABASE
+    lbf_lift_rules
     global_route -start_incremental
     set reroute {}
     set names [lbf_open_nets $spef_dir]
@@ -1426,9 +1507,11 @@ for {set round $first_round} {$round < $first_round + $round_limit} {incr round}
     lbf_upsize_drivers
     lbf_find_slew_nets
     lbf_block_input_diodes
+    lbf_input_pin_diodes
     lbf_pad_diodes
     lbf_legalize $round_start
     lbf_route_changes $round_start $reroute
+    lbf_restore_rules
     lbf_estimate $round_start $reroute $spef_dir $::lbf_work/changed_${round}_0.txt
     lappend records [lbf_report "round $round, edits on their global route"]
     lbf_stage "round $round edits"

@@ -191,6 +191,41 @@ eco-round-top: views-group
 	$(TOP_ROUND_FLOW) do-6_report do-gds
 	cp $(TOP_ROUND_RESULTS)/6_1_fill.sdc $(TOP_ROUND_RESULTS)/6_final.sdc
 
+# PARTITION LAYOUT MERGED ANEW
+# A routed top whose partition changed under the same abstract (a partition round that only adds
+# cells and wires inside it, such as the diodes at its inputs of ECO_INPUT_DIODES) takes the new
+# partition layout into its GDS without routing again: the top's results are copied into a work
+# folder of their own and merged with GROUP_GDS. The abstract in TOP_VIEWS must equal the one the
+# top was routed on (TOP_MERGE_VIEWS) line for line, ANTENNA lines aside, or the target stops; the
+# copied database keeps the abstract it was routed on, whose inputs carry no diode area.
+TOP_MERGE_FROM ?= build/lbf_top_t11eco8
+TOP_MERGE_VIEWS ?= build/views/lbf_group_top
+TOP_MERGE_RUN ?= t11dio
+TOP_MERGE_SOURCE = $(TOP_MERGE_FROM)/results/ihp-sg13g2/lbf_top/base
+TOP_MERGE_WORK = build/lbf_top_$(TOP_MERGE_RUN)
+TOP_MERGE_RESULTS = $(TOP_MERGE_WORK)/results/ihp-sg13g2/lbf_top/base
+TOP_MERGE_FILES = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt 6_final.odb 6_final.def 6_final.v \
+  6_final.spef 6_final.sdc
+TOP_MERGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
+  WORK_HOME=$(TOP_MERGE_WORK) NUM_CORES=$(NUM_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
+
+.PHONY: merge-top
+merge-top: views-group
+	@for file in $(addprefix $(TOP_MERGE_SOURCE)/,$(TOP_MERGE_FILES)) $(GROUP_GDS) $(TOP_MERGE_VIEWS)/lbf_group.lef; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	@grep -v ANTENNA $(TOP_MERGE_VIEWS)/lbf_group.lef >$(TOP_MERGE_WORK).routed.lef; \
+	  grep -v ANTENNA $(TOP_VIEWS)/lbf_group.lef >$(TOP_MERGE_WORK).new.lef; \
+	  if ! cmp -s $(TOP_MERGE_WORK).routed.lef $(TOP_MERGE_WORK).new.lef; then \
+	    echo "merge-top: the abstract in $(TOP_VIEWS) differs from $(TOP_MERGE_VIEWS) beyond its ANTENNA lines:"; \
+	    diff $(TOP_MERGE_WORK).routed.lef $(TOP_MERGE_WORK).new.lef | head -10; exit 1; \
+	  fi; rm -f $(TOP_MERGE_WORK).routed.lef $(TOP_MERGE_WORK).new.lef
+	mkdir -p $(TOP_MERGE_RESULTS)
+	rm -f $(TOP_MERGE_RESULTS)/6_final.gds $(TOP_MERGE_RESULTS)/6_1_merged.gds
+	cp $(addprefix $(TOP_MERGE_SOURCE)/,$(TOP_MERGE_FILES)) $(TOP_MERGE_RESULTS)/
+	$(TOP_MERGE_FLOW) do-gds
+	test -f $(TOP_MERGE_RESULTS)/6_final.gds
+
 # PLACED TOP
 # Functional timing at the slow corner, densities and outline of the placed top, and its picture.
 # Both read the database that place-top left and do not rebuild it.
