@@ -132,12 +132,13 @@ ECO_ANTENNA_FROM  ?=
 ECO_PICK_UP        = $(ECO_ROUTE_FROM)$(ECO_ANTENNA_FROM)
 ECO_ANTENNA_PASSES ?= 3
 ECO_ROUTE_ITERATIONS ?=
-# ECO_REPAIR_PASSES=0 leaves the round to its edits; ECO_INPUT_DIODES=1 gives every signal input a
-# diode at its pin (flow/common/eco_round.tcl, lbf_input_pin_diodes).
+# ECO_REPAIR_PASSES=0 leaves the round to its edits; ECO_INPUT_DIODES=pin gives every signal input a
+# diode at its pin, =gate one beside each of its gates (flow/common/eco_round.tcl,
+# lbf_input_pin_diodes).
 ECO_REPAIR_PASSES ?= 2
 ECO_INPUT_DIODES  ?=
 # ECO_ROUTE_LIFT_RULES=1 routes the edits globally with no net under a non-default rule.
-ECO_ROUTE_LIFT_RULES ?= $(ECO_INPUT_DIODES)
+ECO_ROUTE_LIFT_RULES ?= $(if $(ECO_INPUT_DIODES),1)
 ECO_START          = $(if $(ECO_ROUTE_FROM),route,$(if $(ECO_ANTENNA_FROM),antenna,edits))
 ECO_START_ODB      = $(if $(ECO_ROUTE_FROM),$(ECO_RESULTS)/eco_rounds/round_$(ECO_ROUTE_FROM)_placed.odb,$(if \
                      $(ECO_ANTENNA_FROM),$(ECO_RESULTS)/eco_rounds/round_$(ECO_ANTENNA_FROM)_routed.odb,$(if \
@@ -309,8 +310,8 @@ early: placed-group
 # parasitics check alone is no sign-off, so its verdict is not read here: the ECO stops on a
 # missing file.
 .PHONY: eco-final-group eco-final-top
-# The partition takes two rounds, as f8eco and f8dio did from f8: one of repairs on sign-off's
-# parasitics, then one that only gives each gate on an input a diode (ECO_INPUT_DIODES), on the
+# The partition takes two rounds, as f8eco and f8pin did from f8: one of repairs on sign-off's
+# parasitics, then one that only gives each input a diode at its pin (ECO_INPUT_DIODES), on the
 # first round's own extraction.
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
@@ -318,7 +319,7 @@ eco-final-group:
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_REPAIR_RUN) \
 	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_REPAIR_RUN) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
-	  ECO_ROUNDS=1 ECO_REPAIR_PASSES=0 ECO_INPUT_DIODES=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= \
+	  ECO_ROUNDS=1 ECO_REPAIR_PASSES=0 ECO_INPUT_DIODES=pin ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= \
 	  ECO_SOURCE_SPEF=build/lbf_group/$(SIGNOFF_GROUP_REPAIR_RUN)/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1 \
 	  NUM_CORES=$(SIGNOFF_CORES_GROUP_DIODES)
 

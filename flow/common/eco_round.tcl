@@ -668,19 +668,26 @@ proc lbf_block_input_diodes {} {
 }
 
 # DIODES AT THE PARTITION'S OWN INPUTS
-# The same fault mended inside the block (ECO_INPUT_DIODES=1): each gate on a signal input but the
-# clocks gets a diode of its own beside it, joined to the net by a stub on the lowest layers, so
-# that the diode guards that gate from the stage at which the level above joins its wiring,
-# whatever that wiring's length. Most inputs feed one hold delay cell 100 to 250 um from the pin;
-# diodes set at the pins instead crowded the edge rows, and the incremental global route that
-# followed rerouted clk under its rule and stopped (GRT-0183, heap underflow in the 3D maze). The
-# abstract then carries the diodes' area on every input (ANTENNADIFFAREA), which the level above's
-# antenna repair reads. Only these nets change, and they are routed again with the round's other
-# changes.
+# The same fault mended inside the block: each signal input but the clocks gets diodes of its own,
+# so that they guard the block's gates from the stage at which the level above joins its wiring,
+# whatever that wiring's length. The abstract then carries the diodes' area on every input
+# (ANTENNADIFFAREA), which the level above's antenna repair reads. Only these nets change, and they
+# are routed again with the round's other changes.
+# ECO_INPUT_DIODES=gate sets one beside each gate on the input (run f8dio). Most inputs feed one
+# hold delay cell 100 to 250 um from the pin, in clusters of such cells, so 326 of 547 diodes were
+# legalized 20 um or more from their gate, the router joined them to the net's upper layers, and
+# 36 inputs kept a ratio over 100 below the layer at which the diode joins.
+# ECO_INPUT_DIODES=pin sets one on the row nearest the pin, where the router joins it on the pin's
+# layer or below it, so that it joins no later than the level above's wiring does.
 proc lbf_input_pin_diodes {} {
-  if { ![info exists ::env(ECO_INPUT_DIODES)] || !$::env(ECO_INPUT_DIODES) } { return }
+  if { ![info exists ::env(ECO_INPUT_DIODES)] || $::env(ECO_INPUT_DIODES) eq "" } { return }
+  set mode $::env(ECO_INPUT_DIODES)
+  if { $mode ni {gate pin} } { utl::error FLW 975 "ECO_INPUT_DIODES is $mode, not gate or pin" }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set core [$block getCoreArea]
+  set x_max [expr { [$core xMax] - [$master getWidth] }]
+  set y_max [expr { [$core yMax] - [$master getHeight] }]
   set added 0
   set moved [dict create]
   foreach bterm [$block getBTerms] {
@@ -689,19 +696,30 @@ proc lbf_input_pin_diodes {} {
          || [$bterm getName] in {clk reg_clk} } {
       continue
     }
-    foreach iterm [$net getITerms] {
-      set gate [$iterm getInst]
-      if { ![$iterm isInputSignal] || [[$gate getMaster] getType] eq "CORE_ANTENNACELL" } { continue }
+    set places {}
+    if { $mode eq "pin" } {
+      set box [$bterm getBBox]
+      lappend places [list $bterm [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), $x_max) }] \
+        [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), $y_max) }]]
+    } else {
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if { ![$iterm isInputSignal] || [[$gate getMaster] getType] eq "CORE_ANTENNACELL" } { continue }
+        lappend places [list $gate {*}[$gate getLocation]]
+      }
+    }
+    foreach place $places {
+      lassign $place anchor x y
       incr added
       set diode [odb::dbInst_create $block $master input_diode_$added]
-      $diode setLocation {*}[$gate getLocation]
+      $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
-      dict set moved $diode $gate
+      dict set moved $diode [list $x $y]
     }
   }
-  puts "Gates on partition inputs given a diode: $added"
-  if { !$added } { utl::error FLW 973 "ECO_INPUT_DIODES is set but no gate was given a diode" }
+  puts "Partition inputs given diodes ($mode): $added"
+  if { !$added } { utl::error FLW 973 "ECO_INPUT_DIODES is set but no input was given a diode" }
   # Legalized alone with a site free on each side, every other cell held, as lbf_pad_diodes does,
   # so that no new diode abuts a padded cell.
   set_placement_padding -masters [$master getName] -left 1 -right 1
@@ -709,12 +727,12 @@ proc lbf_input_pin_diodes {} {
   set_placement_padding -masters [$master getName] -left 0 -right 0
   set dbu [$block getDbUnitsPerMicron]
   set farthest 0
-  dict for {diode gate} $moved {
+  dict for {diode place} $moved {
     lassign [$diode getLocation] x y
-    lassign [$gate getLocation] gate_x gate_y
-    set farthest [expr { max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)) }]
+    lassign $place want_x want_y
+    set farthest [expr { max($farthest, (abs($x - $want_x) + abs($y - $want_y)) / double($dbu)) }]
   }
-  puts [format "Farthest input diode from its gate: %.1f um" $farthest]
+  puts [format "Farthest input diode from its place: %.1f um" $farthest]
 }
 
 # DIODES BESIDE PADDED CELLS
@@ -1349,7 +1367,7 @@ proc lbf_stage {name} {
 # detailed routing.
 proc lbf_lift_rules {} {
   set ::lbf_lifted_rules {}
-  if { ![info exists ::env(ECO_ROUTE_LIFT_RULES)] || !$::env(ECO_ROUTE_LIFT_RULES) } { return }
+  if { ![info exists ::env(ECO_ROUTE_LIFT_RULES)] || $::env(ECO_ROUTE_LIFT_RULES) in {"" 0} } { return }
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if { $rule ne "NULL" } {

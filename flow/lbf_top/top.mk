@@ -220,7 +220,7 @@ merge-top: views-group
 	    echo "merge-top: the abstract in $(TOP_VIEWS) differs from $(TOP_MERGE_VIEWS) beyond its ANTENNA lines:"; \
 	    diff $(TOP_MERGE_WORK).routed.lef $(TOP_MERGE_WORK).new.lef | head -10; exit 1; \
 	  fi; rm -f $(TOP_MERGE_WORK).routed.lef $(TOP_MERGE_WORK).new.lef
-	mkdir -p $(TOP_MERGE_RESULTS)
+	mkdir -p $(TOP_MERGE_RESULTS) $(TOP_MERGE_WORK)/logs/ihp-sg13g2/lbf_top/base
 	rm -f $(TOP_MERGE_RESULTS)/6_final.gds $(TOP_MERGE_RESULTS)/6_1_merged.gds
 	cp $(addprefix $(TOP_MERGE_SOURCE)/,$(TOP_MERGE_FILES)) $(TOP_MERGE_RESULTS)/
 	$(TOP_MERGE_FLOW) do-gds

@@ -12,7 +12,7 @@
 #
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
-# counts are pinned to those of the recorded runs (f8 6, f8eco 4, f8dio 6, t11 5, the top's rounds 6, 6,
+# counts are pinned to those of the recorded runs (f8 6, f8eco 4, f8pin 6, t11 5, the top's rounds 6, 6,
 # 6 and 8), since the router's results depend on them.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
