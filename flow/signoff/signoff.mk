@@ -196,7 +196,7 @@ signoff-antenna:
 	for run in $(ANTENNA_RUNS); do \
 	  level=$${run%%:*}; gds=$${run#*:}; out=$(SIGNOFF_WORK)/antenna/$$level; echo "$$level $$gds:"; \
 	  test -f $$gds || { echo "  FAIL $$gds is missing"; status=1; continue; }; \
-	  timeout $(ANTENNA_TIMEOUT) klayout -b -r $$deck -rd input=$$gds -rd topcell=$$level -rd report=$$out.lyrdb \
+	  timeout $(ANTENNA_TIMEOUT) klayout -b -r $$deck -rd input=$$gds -rd topcell=$$level -rd report=$(CURDIR)/$$out.lyrdb \
 	    -rd threads=$(ANTENNA_THREADS) >$$out.log 2>&1 || { echo "  FAIL the deck stopped on $$gds ($$out.log)"; status=1; continue; }; \
 	  $(VIEWS_PYTHON) flow/signoff/antenna_strict.py --report $$out.lyrdb --log $$out.log --margin $(ANTENNA_MARGIN) \
 	    --gds $$gds --blocks lbf_group --macros $(ANTENNA_MACROS) >$$out.txt 2>&1 || status=1; \
