@@ -432,6 +432,11 @@ Open items
   joins, reads 55 nets over 220 (worst 386.9) on t11eco8, every one a
   partition input into a hold delay cell, where the sign-off command, which
   sees the partitions through their abstracts, reads none. The delivered GDS
-  carries them until a partition run with diodes at its inputs.
+  carries them until a partition run with diodes at its inputs. Runs f8dio
+  and f8pin give every signal input of the partition a diode of its own and
+  sign off at the partition; their abstracts carry the diodes' area as
+  ``ANTENNADIFFAREA`` on every input. The top with f8pin's layout merged
+  (t11pin) had not finished its sign-off and stricter check when this note
+  was written, so the views stay those of f8eco and t11eco8.
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

@@ -302,6 +302,13 @@ on a report that lacks any of the deck's rules, a deck that stopped before
 its last rule, or a deck that no longer takes the edits. A run takes about
 16 minutes on the partition and 81 minutes on the top at 3 threads.
 
+The deck writes its report under the folder of the GDS it reads when it is
+given a relative path, so the check hands it an absolute one: until commit
+3357997 every run through ``make`` with a relative work folder, the default,
+stopped at its last step and failed with "the deck did not run to its last
+rule" (seen on f8dio; the earlier figures came from runs given absolute
+paths).
+
 Bad cases
 ---------
 

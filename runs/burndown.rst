@@ -336,6 +336,16 @@ sign-off and the round read 0. t11eco9 gave 345 such inputs a diode: 3
 antenna nets left after three passes and setup -0.165 ns on the round's
 extraction (F), so it was not signed off (``runs/lbf_top-antenna-strict.rst``).
 
+The partition runs f8dio and f8pin (``runs/lbf_group-input-diodes.rst``) add
+only a diode at each signal input, beside its gates or at its pin: both sign
+off (``SIGNOFF PASS lbf_group: 30 passed``; setup +0.049 and +0.038 ns, hold
++0.050 and +0.045 ns at fast, 0 slew, capacitance and antenna, DRC and LVS
+clean (S)), and the stricter check passes on each alone (O). t11pin, the top
+t11eco8 with f8pin's layout merged, read the same timing as t11eco8 and
+passed every item that had reported (S); its DRC, its verdict and the
+stricter check on its GDS had not reported when this was written. t11dio's
+runs were ended by the out-of-memory killer.
+
 The top's progress reads as follows:
 
 - t8eco is the only top run with a finished sign-off, and it is built on the

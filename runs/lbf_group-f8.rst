@@ -181,7 +181,7 @@ Sign-off of f8eco
    * - setup, typical and fast (ns)
      - +0.454, +0.718
      - met
-     - +0.706, +1.051
+     - +0.667, +0.871 (corrected from +0.706, +1.051, which no sign-off report of f8eco holds)
    * - hold, slow / typical / fast (ns)
      - +0.071 / +0.029 / +0.009
      - +0.148 / met / +0.027

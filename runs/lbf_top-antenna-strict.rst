@@ -114,15 +114,16 @@ diode, 345 nets that cross the spine, and setup already read -0.084 ns on
 the edits' global route, before the detailed route. Each antenna pass then
 routes its own changes again (21, 31 and 23 minutes) and the repairs chase
 one another on the rerouted nets. t11eco9 is not signed off and was given no
-sign-off run. ``make signoff-antenna`` on its GDS had not finished when this
-record was written.
+sign-off run. ``make signoff-antenna`` on its GDS was stopped with the
+session that ran it and has not run since.
 
 Next
 ----
 
 - Diodes inside the partition at each input, so that the top's routes stay
   as they are: the partition's ECO round and views, then the top's round on
-  the new views.
+  the new views. Done in runs f8dio and f8pin, with the top's routed
+  database kept and only its GDS merged again (``runs/lbf_group-input-diodes.rst``).
 - Failing that, the top's diodes routed as stubs to the existing wire,
   without destroying the nets, so that timing keeps t11eco8's routes.
 

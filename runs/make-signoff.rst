@@ -137,3 +137,27 @@ worth trying, each to be judged at global route first:
 - the partition view's antenna areas in the top flow from the start, so that
   the first round inherits fewer antenna nets
 - one round with every edit of the four, on the top flow's extraction
+
+Partition stage since this run
+------------------------------
+
+Since commit d4a9e82 the stage group-eco runs two rounds, as f8eco and
+f8pin were made from f8: the round of repairs (``floweco``), then one that
+only gives each signal input a diode at its pin (``flowdio``, on floweco's
+own extraction, 6 threads as f8pin), and the later stages read ``flowdio``
+(``runs/lbf_group-input-diodes.rst``). f8pin's round took 82 minutes, so the
+partition's chain grows to about 5.9 hours; the top's chain still bounds the
+run. make signoff has not run whole since.
+
+Memory
+------
+
+A top sign-off run at 8 threads held up to about 32 GB (11 GB in the
+sign-off process, 9 GB and 6 GB in two DRC decks, 3 GB in the kit's DRC and
+LVS extraction), and the stricter antenna check on the top's GDS about
+8 GB at its last rules. In this session two top sign-off runs, a partition
+sign-off and two top antenna checks at once ran the 47 GB machine out of
+memory three times, and the kernel ended t11dio's sign-off, its antenna
+check and t11pin's first sign-off. make signoff runs top-signoff beside the
+scripts stage, whose antenna check is one of these; it runs no second top
+sign-off, so its peak is about 40 GB.

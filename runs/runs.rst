@@ -318,6 +318,46 @@ flow's own, with both corners loaded in one session.
      - 0
      - 0 router markers; 3 antenna nets left after three passes
      - die 4,408.80 x 3,528.00 um
+   * - f8dio
+     - lbf_group
+     - c2b811b / ECO round on f8eco: a diode beside each of the 547 gates on signal inputs, no other edit (5eed538)
+     - GDS; whole sign-off run: ``SIGNOFF PASS lbf_group: 30 passed``, record 24 of 24
+     - +0.046 on the round's extraction; sign-off +0.049
+     - not read
+     - +0.050 fast on the round's extraction; sign-off +0.167 / +0.118 / +0.050
+     - 0
+     - 0 router markers after two antenna passes; DRC and LVS pass; stricter antenna check alone passes
+     - die 1,780.80 x 1,191.12 um, 54.05%
+   * - t11dio
+     - lbf_top
+     - c2b811b / t11eco8's routed database with f8dio's layout merged (make merge-top, 5eed538)
+     - GDS; sign-off run and stricter antenna check ended by the out-of-memory killer, no verdict
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - die 4,408.80 x 3,528.00 um
+   * - f8pin
+     - lbf_group
+     - c2b811b / ECO round on f8eco: a diode at each of the 552 signal input pins, no other edit (d4a9e82)
+     - GDS; whole sign-off run (see the record)
+     - +0.035 on the round's extraction (+0.007 on the edits' global route)
+     - not read
+     - +0.045 fast on the round's extraction
+     - 0
+     - 0 router markers after two antenna passes
+     - die 1,780.80 x 1,191.12 um
+   * - t11pin
+     - lbf_top
+     - c2b811b / t11eco8's routed database with f8pin's layout merged (make merge-top, d4a9e82)
+     - GDS; whole sign-off run (see the record)
+     - as t11eco8's database
+     - not read
+     - as t11eco8's database
+     - 0
+     - see the record
+     - die 4,408.80 x 3,528.00 um
    * - floweco
      - lbf_group
      - c2b811b / make signoff's partition: the flow run (equal to f8 file for file) and one ECO round under the round script of 33551f9
@@ -408,7 +448,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -35,7 +35,13 @@ utilization, and the rule report's trunk and padding faults, and the kit's
 antenna deck, run on the merged GDS with a diode counted only from the
 layer at which it joins, fails 55 partition-input nets of t11eco8 that the
 sign-off command judges through the partition's abstract
-(`runs/lbf_top-antenna-strict.rst`; open items below).
+(`runs/lbf_top-antenna-strict.rst`; open items below). The fix under test
+gives every partition input a diode inside the partition: f8dio (beside
+each gate) and f8pin (at each pin) both give `SIGNOFF PASS lbf_group: 30
+passed`, and t11pin, t11eco8's routed top with f8pin's layout merged, had
+passed every sign-off item that had reported (timing equal to t11eco8's)
+when this was written; its DRC and the stricter check on its GDS had not
+finished (`runs/lbf_group-input-diodes.rst`).
 RTL freeze is declared at commit 746739f; one later change (checks that wait
 for the first reset, no change to the logic) is recorded in
 `runs/rtl-check-enable.rst`. The state of each target is in the table below
@@ -65,7 +71,7 @@ not a sign-off reading.
 | coverage, lines and branches | 90% | partition 99.7% / 99.6%, top 99.8% / 99.5% | signoff `--only coverage` runs lbf_group.cov and lbf_top.cov, bench of 73cdf11, c2b811b | met |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 26 and 17 (f8eco sign-off run; run lbf_group.mut had the same); top 26 and 20 (t8eco sign-off had 24 and 20) | f8eco sign-off run, signoff `--only mutants` run lbf_top.mut2, bench of 73cdf11, c2b811b | met |
 | placed setup, both levels (flow's repair at placement, placement estimate) | -0.38 ns (5% of the period) | partition +0.09 ns (f8, focal registers at their pins), +0.06 ns (f7); top -0.08 ns, TNS -0.17 ns (t11, on the clock-tree views of f8; t9 had -0.32 ns) | f8 and t11, c2b811b (flow of 1d013d2) | met |
-| partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.706 ns, fast +1.051 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
+| partition setup, sign-off, slow corner | 0 ns | +0.070 ns, output setup +0.307 ns, recovery +1.696 ns; typical +0.667 ns, fast +0.871 ns (f8eco, one ECO round on the parasitics that sign-off extracted from f8); f8 had -0.379 ns on 3 endpoints (index registers into the hit register) and -0.048 ns on `fout_data[57]`, f7 -0.520 ns | f8eco whole sign-off run, c2b811b | met |
 | partition hold, sign-off, every corner and mode | 0 ns | met: +0.167 ns slow, +0.108 ns typical, +0.040 ns fast, in func and shift; removal +0.208 ns at fast | f8eco whole sign-off run | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, 0 capacitance, 0 fanout; f7 had 1 capacitance pin, f5 98, 54 and 2 | f8eco whole sign-off run | met |
 | top setup, sign-off, slow, functional | 0 ns | +0.017 ns on t11eco8 (`m_axi_arready` into `u_axi_ar/m_data[4]`; output setup +0.819 ns, recovery +1.546 ns; the round's own extraction read +0.015 ns); t11eco7 +0.016 ns; the flat script across both levels reads +0.007 ns on t11eco8. Earlier: t11eco5 -0.226 ns (77 endpoints), t11eco -0.460 ns, t11 -0.328 ns | t11eco8 whole sign-off run (round at ed1948c); own `make signoff-timing` on t11eco8 | met |
@@ -79,9 +85,9 @@ not a sign-off reading.
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | t11eco8, own flat script across both levels: insertion 2.244 to 3.910 ns at slow and 1.150 to 1.952 ns at fast; skew 1.430 ns at slow, 0.681 ns at fast (SRAM clocks early by design, AXI slice registers late by useful skew, each partition spreading its flops by about 0.7 ns; t11eco7 read 1.650 ns at slow). Sign-off clocks on t11eco8 pass, 16 of 16: port skew at slow 0.373 ns against 0.5 ns (t11eco7: 0.567 ns, 7 registers over) | own `make signoff-clock` and sign-off run on t11eco8 | insertion met; flat skew open at slow |
 | static IR drop | 1.5% per level | partition: sign-off ir passes on f8eco; the own script (the chip's grid feeding each TopMetal1 strap every 151.2 um, activity 0.2) reads VDD 2.139%, VSS 2.030% on f8eco (f7 1.816% and 1.144%, f4 0.864% and 1.165%), the rise from f8's stronger buffers on rails without via stacks (`runs/lbf_group-ir-f8eco.rst`; a connector patch is estimated at 1.89% and 1.90%, not applied); top VDD 0.935%, VSS 0.876% on t11eco8 and t11eco7 (own script); sign-off ir passes at both levels | f8eco, t11eco8 | partition open, top met |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco8 and t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco8 (own script `make signoff-rules`) | open |
-| antenna ratios across the partition edge (own `make signoff-antenna`, the kit's deck on the merged GDS, a diode counted from the layer at which it joins, 10% listed) | 200, the kit's bound | top t11eco8: 55 nets over 220 (worst 386.9), every one a partition input into a hold delay cell whose two sides add up over the bound; partition f8eco alone: 0 over. t11eco9 (a diode at each of 345 such inputs, nets routed again) read setup -0.165 ns and 3 antenna nets on its extraction, so it was not signed off | t11eco8, f8eco, t11eco9 round | open |
+| antenna ratios across the partition edge (own `make signoff-antenna`, the kit's deck on the merged GDS, a diode counted from the layer at which it joins, 10% listed) | 200, the kit's bound | top t11eco8: 55 nets over 220 (worst 386.9), every one a partition input into a hold delay cell whose two sides add up over the bound; partition f8eco alone: 0 over. t11eco9 (a diode at each of 345 such inputs, nets routed again) read setup -0.165 ns and 3 antenna nets on its extraction, so it was not signed off. Diodes inside the partition: f8dio (beside each gate) and f8pin (at each pin) pass alone and sign off; the check on t11pin's merged GDS had not finished, and on t11dio's it was ended by the out-of-memory killer | t11eco8, f8eco, t11eco9 round, f8dio, f8pin, t11pin | open |
 | DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco8 and t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts); each partition is a black box vouched for by f8eco's passing run | f8eco, t11eco8 and t11eco7 whole sign-off runs | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed) | f8eco and lbf_group.release; t11eco8 and lbf_top.release | met at both levels, release bars passed at both |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed); with input diodes, `SIGNOFF PASS lbf_group: 30 passed` on f8dio (setup +0.049 ns, hold +0.050 ns) and on f8pin (+0.038 ns, +0.045 ns), not recorded | f8eco and lbf_group.release; t11eco8 and lbf_top.release; lbf_group.f8dio, lbf_group.f8pin | met at both levels, release bars passed at both |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
@@ -159,7 +165,8 @@ misses, the review's open rows and what has not been run follow.
 - `make signoff` rebuilds both levels from a clean checkout as a graph of
   stages (`flow/signoff/run.mk`): the top is built on the clock-tree views
   of the partition's flow run while the partition is routed, taken through
-  its ECO round (`floweco`) and signed off, and the top's four rounds of
+  its ECO rounds (`floweco`, then `flowdio` with a diode at each input pin
+  since d4a9e82) and signed off, and the top's four rounds of
   t11eco5 to t11eco8 (`topeco1` to `topeco3` and `topeco`) then run on the
   partition's routed views. One run from a clean clone of commit 33551f9
   (`runs/make-signoff.rst`) rebuilt the partition's flow run bit for bit
@@ -232,7 +239,8 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
 | `make final-group`, `views-final-group` | partition to GDS, and its hand-off LEF and Liberty one corner a session |
 | `make eco-group`, `make eco-top` | ECO on a routed run from its sign-off parasitics, into a run folder of its own (`GROUP_ECO_RESUME=1` or `TOP_ECO_RESUME=1` goes on from the ECO's routed database) |
-| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N) |
+| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N); `ECO_INPUT_DIODES=pin` gives each signal input a diode at its pin (`=gate` one beside each of its gates) and `ECO_REPAIR_PASSES=0` leaves out the repairs |
+| `make merge-top` | a routed top (`TOP_MERGE_FROM`) with a changed partition layout (`GROUP_RUN`) merged into its GDS, in a work folder of its own (`TOP_MERGE_RUN`); it stops if the partition's abstract (`TOP_VIEWS`) differs from the one the top was routed on beyond its `ANTENNA` lines |
 | `make spef-timing-group` | a routed partition timed with sign-off's parasitics one corner a session, WNS and ten worst endpoints compared with sign-off's (`SPEF_TIMING_RUN`; `spef-timing-group-cases` for the bad cases) |
 | `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
