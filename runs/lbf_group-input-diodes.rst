@@ -163,8 +163,24 @@ t11eco8's to the picosecond (setup +0.017 / +0.927 / +1.398 ns, hold +0.214 /
 +0.117 / +0.048 ns at slow, typical and fast), electrical 19 of 19, antenna,
 routing, IR, LVS 11 of 11 and macros 11 of 11. Its DRC had not reported when this record was written.
 
-The stricter check on t11pin's merged GDS (started again at 16:45 for the same
-reason) had not finished when this record was written.
+The stricter check on t11pin's merged GDS (started again at 16:45 for the
+same reason, 80 minutes) fails, on 11 nets against t11eco8's 55::
+
+   lbf_top  t11pin: Ant.b_Metal2: 3 nets over 200 x 1.1 (worst 228.4), 10 within the margin
+   lbf_top  t11pin: Ant.b_Metal3: 4 nets over 200 x 1.1 (worst 253.6), 12 within the margin
+   lbf_top  t11pin: Ant.b_Metal4: 11 nets over 200 x 1.1 (worst 324.0), 12 within the margin
+   nets over on Ant.b_TopMetal2 by place: lbf_group at (2599.2, 2308.3) 5, lbf_group at (2599.2, 28.6) 2,
+                                          lbf_group at (28.8, 2308.3) 2, lbf_group at (28.8, 28.6) 2
+   lbf_top  t11pin: FAIL 11 nets over a limit by more than 10%
+
+Every net over the bound now has two gates and is still inside a partition
+(worst 324.0 at x = 3,605.10, y = 2,397.74 um in ``u_group`` at (2,599.2,
+2,308.3)); the nets were not yet traced to their pins. The likeliest cause
+is the diodes that legalization set 20 um or more from their pins (465 of
+552), which the router may join above the pin's layer. Next: name the 11
+nets from the report's points, and give the diodes a reserved site at each
+pin before the focal registers are placed, or join each to the pin's own
+wire on the pin's layer.
 
 Not run
 -------
