@@ -437,7 +437,7 @@ Open items
   sign off at the partition; their abstracts carry the diodes' area as
   ``ANTENNADIFFAREA`` on every input. The top with f8pin's layout merged
   (t11pin) reads 11 nets over 220 (worst 324.0) under the stricter check,
-  against t11eco8's 55, and had not finished its sign-off when this note was
-  written, so the views stay those of f8eco and t11eco8.
+  against t11eco8's 55, and gives ``SIGNOFF PASS lbf_top: 31 passed``. The
+  views stay those of f8eco and t11eco8 until the stricter check passes.
 - The layout has no metal fill (see Routing over the block).
 - Mutants: 26 of 30 caught at the top, 26 of 30 at the partition.

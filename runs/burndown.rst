@@ -342,8 +342,7 @@ off (``SIGNOFF PASS lbf_group: 30 passed``; setup +0.049 and +0.038 ns, hold
 +0.050 and +0.045 ns at fast, 0 slew, capacitance and antenna, DRC and LVS
 clean (S)), and the stricter check passes on each alone (O). t11pin, the top
 t11eco8 with f8pin's layout merged, read the same timing as t11eco8 and
-passed every item that had reported (S); its DRC and verdict had not
-reported when this was written. The stricter check on its GDS reads 11 nets
+gives ``SIGNOFF PASS lbf_top: 31 passed`` (S). The stricter check on its GDS reads 11 nets
 over 220, worst 324.0 (O), against t11eco8's 55. t11dio's
 runs were ended by the out-of-memory killer.
 

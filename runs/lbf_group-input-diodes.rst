@@ -157,11 +157,16 @@ t11pin's sign-off run (``signoff run signoff/lbf_top.toml -D
 group_views=build/views_f8pin/lbf_group_top -D
 group_results=build/lbf_group/f8pin/results/ihp-sg13g2/lbf_group/base -D
 top_work=build/lbf_top_t11pin -j 8``, started again at 16:44 after the
-out-of-memory killer ended its first start) passed every item it had
-reported by 18:00: slack 36 of 36, with the top's worst paths the same as
+out-of-memory killer ended its first start) passed every item: slack 36 of 36, with the top's worst paths the same as
 t11eco8's to the picosecond (setup +0.017 / +0.927 / +1.398 ns, hold +0.214 /
 +0.117 / +0.048 ns at slow, typical and fast), electrical 19 of 19, antenna,
-routing, IR, LVS 11 of 11 and macros 11 of 11. Its DRC had not reported when this record was written.
+routing, IR, LVS 11 of 11 and macros 11 of 11, then DRC 3 of 3 after 5,647 s::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS lbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The levels item found f8pin's passing run on the same GDS.
 
 The stricter check on t11pin's merged GDS (started again at 16:45 for the
 same reason, 80 minutes) fails, on 11 nets against t11eco8's 55::
@@ -174,7 +179,7 @@ same reason, 80 minutes) fails, on 11 nets against t11eco8's 55::
    lbf_top  t11pin: FAIL 11 nets over a limit by more than 10%
 
 Every net over the bound now has two gates and is still inside a partition
-(worst 324.0 at x = 3,605.10, y = 2,397.74 um in ``u_group`` at (2,599.2,
+(worst 324.0 at x = 3,605.10, y = 2,397.74 um, in the partition placed at (2,599.2,
 2,308.3)); the nets were not yet traced to their pins. The likeliest cause
 is the diodes that legalization set 20 um or more from their pins (465 of
 552), which the router may join above the pin's layer. Next: name the 11

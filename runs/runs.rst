@@ -341,22 +341,22 @@ flow's own, with both corners loaded in one session.
    * - f8pin
      - lbf_group
      - c2b811b / ECO round on f8eco: a diode at each of the 552 signal input pins, no other edit (d4a9e82)
-     - GDS; whole sign-off run (see the record)
-     - +0.035 on the round's extraction (+0.007 on the edits' global route)
+     - GDS; whole sign-off run: ``SIGNOFF PASS lbf_group: 30 passed``, record 24 of 24
+     - +0.035 on the round's extraction (+0.007 on the edits' global route); sign-off +0.038
      - not read
-     - +0.045 fast on the round's extraction
+     - +0.045 fast on the round's extraction; sign-off +0.167 / +0.118 / +0.045
      - 0
-     - 0 router markers after two antenna passes
+     - 0 router markers after two antenna passes; DRC and LVS pass; stricter antenna check alone passes
      - die 1,780.80 x 1,191.12 um
    * - t11pin
      - lbf_top
      - c2b811b / t11eco8's routed database with f8pin's layout merged (make merge-top, d4a9e82)
-     - GDS; whole sign-off run (see the record)
+     - GDS; whole sign-off run: ``SIGNOFF PASS lbf_top: 31 passed``
      - as t11eco8's database
      - not read
      - as t11eco8's database
      - 0
-     - see the record
+     - DRC and LVS pass; stricter antenna check 11 nets over 220 (worst 324.0)
      - die 4,408.80 x 3,528.00 um
    * - floweco
      - lbf_group

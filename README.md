@@ -38,9 +38,9 @@ sign-off command judges through the partition's abstract
 (`runs/lbf_top-antenna-strict.rst`; open items below). The fix under test
 gives every partition input a diode inside the partition: f8dio (beside
 each gate) and f8pin (at each pin) both give `SIGNOFF PASS lbf_group: 30
-passed`, and t11pin, t11eco8's routed top with f8pin's layout merged, had
-passed every sign-off item that had reported (timing equal to t11eco8's)
-when this was written, its DRC still running. The stricter check on
+passed`, and t11pin, t11eco8's routed top with f8pin's layout merged,
+gives `SIGNOFF PASS lbf_top: 31 passed` with timing equal to t11eco8's
+(run lbf_top.t11pin, not recorded). The stricter check on
 t11pin's GDS fails 11 nets over 220 (worst 324.0) where t11eco8's failed 55
 (worst 386.9), so the fault is cut but not closed
 (`runs/lbf_group-input-diodes.rst`).
@@ -89,7 +89,7 @@ not a sign-off reading.
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f8eco: 0 reserved; 28 trunk segments off the layers, 0 width or spacing faults; 15 padding faults (diodes beside padded cells). Top t11eco8 and t11eco7: 0; 56 off the layers (clock trunk jogs on Metal2 and Metal3 at buffer pins), 0 width or spacing faults; 0 padding faults (t11eco5: 0, 50, 69) | f8eco, t11eco8 (own script `make signoff-rules`) | open |
 | antenna ratios across the partition edge (own `make signoff-antenna`, the kit's deck on the merged GDS, a diode counted from the layer at which it joins, 10% listed) | 200, the kit's bound | top t11eco8: 55 nets over 220 (worst 386.9), every one a partition input into a hold delay cell whose two sides add up over the bound; partition f8eco alone: 0 over. t11eco9 (a diode at each of 345 such inputs, nets routed again) read setup -0.165 ns and 3 antenna nets on its extraction, so it was not signed off. Diodes inside the partition: f8dio (beside each gate) and f8pin (at each pin) pass alone and sign off; on t11pin's merged GDS the check reads 11 nets over 220 (worst 324.0), and on t11dio's it was ended by the out-of-memory killer | t11eco8, f8eco, t11eco9 round, f8dio, f8pin, t11pin | open |
 | DRC, LVS | clean | partition f8eco: DRC passes (3 of 3 items, density not checked by the decks), LVS passes (10 of 10). Top t11eco8 and t11eco7: DRC passes (3 of 3, 590 rules, the kit's extra rules left out at the top's size), LVS passes (11 of 11: 0 opens, 0 shorts); each partition is a black box vouched for by f8eco's passing run | f8eco, t11eco8 and t11eco7 whole sign-off runs | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed); with input diodes, `SIGNOFF PASS lbf_group: 30 passed` on f8dio (setup +0.049 ns, hold +0.050 ns) and on f8pin (+0.038 ns, +0.045 ns), not recorded | f8eco and lbf_group.release; t11eco8 and lbf_top.release; lbf_group.f8dio, lbf_group.f8pin | met at both levels, release bars passed at both |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f8eco (whole run, 4 threads, 69 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_group: 30 passed` with `--release` (run lbf_group.release, 4 threads, 32 min). Top: `SIGNOFF PASS lbf_top: 30 passed` on t11eco8 (whole run with `--record`, 12 threads, 82 min, recorded in `runs/signoff.csv`) and `SIGNOFF PASS lbf_top: 31 passed` with `--release` (run lbf_top.release, 8 threads, 86 min); t11eco7 had `SIGNOFF FAIL` on port skew alone (29 passed); with input diodes, `SIGNOFF PASS lbf_group: 30 passed` on f8dio (setup +0.049 ns, hold +0.050 ns) and on f8pin (+0.038 ns, +0.045 ns), and `SIGNOFF PASS lbf_top: 31 passed` on t11pin (t11eco8 with f8pin's layout merged), not recorded | f8eco and lbf_group.release; t11eco8 and lbf_top.release; lbf_group.f8dio, lbf_group.f8pin, lbf_top.t11pin | met at both levels, release bars passed at both |
 | cells | 34,000 partition, 27,000 top (locked) | 43,254 partition, 29,499 top in the flow's synthesis of the frozen RTL (43,002 and 29,547 from the RTL of c2b811b) | f4, t8 | within 1.5 times |
 
 ## Open items
