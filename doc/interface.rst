@@ -117,6 +117,9 @@ Clocks and resets
        not the holding register of address and write data
      - 6 cycles of ``reg_clk`` and 24 cycles of ``clk`` (200 ns)
 
+``reg_clk`` may stop between register accesses, with ``reg_req`` and
+``reg_ack`` low. It runs during either reset.
+
 Both resets are asserted asynchronously and released through two-flop
 synchronizers in their own domain. The core reset is also seen by the register
 side through a synchronizer of its own, and the register reset by the core
@@ -151,8 +154,8 @@ acquisition ``a``. Its result is never taken from another acquisition.
 
 Group ``g`` holds ``smp<g>_ready`` low while it would start an acquisition
 ``a`` whose buffer still serves acquisition ``a - 2``, that is, until every
-point of ``a - 2`` has passed the select stage and every fetch of group ``g``
-for ``a - 2`` has returned.
+point of ``a - 2`` has passed the select stage and group ``g`` holds every
+beat that it asked for ``a - 2``.
 
 Samples
 -------
@@ -181,8 +184,11 @@ Write bursts: ``awlen`` 1, ``awsize`` 5, ``awburst`` INCR, ``awid`` 0,
 ones. Each group's bursts are issued in the order in which it finished them, and
 the groups take turns (round robin) at burst boundaries. After a burst of group
 ``g`` the next burst comes from the first group in the order ``g + 1``,
-``g + 2``, ``g + 3``, ``g`` (modulo 4) that has one ready, also when no group
-had a burst ready for a while in between. Write data follows
+``g + 2``, ``g + 3``, ``g`` (modulo 4) that has one ready, that is, whose
+first beat is offered in the cycle in which the last beat of the burst before
+is taken. This holds also when no group had a burst ready for a while in
+between. A group whose next burst is still being read from its staging memory
+then waits a turn. Write data follows
 the order of the addresses, so every sample of a channel reaches memory in
 order. ``awvalid`` may precede or follow the first
 ``wvalid``. At most 16 writes are outstanding.
@@ -231,7 +237,8 @@ not yet left the check stage leaves one slot (two cycles) after that point.
 
 A point waits in the check stage while any group lacks a sample (a miss). The
 block then takes no new point, and each such cycle increments
-``STALL_CYCLES``.
+``STALL_CYCLES``. Missed output slots are counted from the first output after
+a core reset.
 
 Active window and largest index step
 ------------------------------------
@@ -282,6 +289,9 @@ index stage, registered and granted in the next cycle, read from the store in
 the cycle after, and serves the hit check one cycle later, so the last of ``n``
 refills of one parity serves it ``n + 2`` cycles after the index stage. The
 point then leaves in the next slot cycle.
+
+At ``WINDOW_DEPTH`` 16 a refill reads both macros, so a group refills one half
+a cycle and ``n`` counts the halves of both parities that its channels lack.
 
 Memory reads
 ------------
@@ -343,13 +353,15 @@ Where requests meet
    * - a request while the AR channel or the next ID is busy
      - a burst is chosen only when the issue register will be free, so the
        open bursts keep taking merges meanwhile. IDs are taken in increasing
-       order, so a busy next ID holds the issue
+       order, so a busy next ID holds the issue. While ``m_axi_arready`` is
+       low, up to five chosen bursts wait outside the open bursts (the issue
+       register and four AR slice entries), and later requests merge
    * - a write and a read of one block
      - a group reads a block only after its write response, and writes its
-       buffer again only after every read of its own has returned. A burst
-       that spans a group which did not ask may read that group's addresses
-       while the group writes them; memory may return either value, and the
-       beats are dropped
+       buffer again only once it holds every beat that it asked for. A
+       burst's beats that a group drops may read addresses that it is
+       writing again. Memory may return either value, and the beats are
+       dropped
    * - a register write during traffic
      - ``CTRL`` takes effect in the next cycle; a write to ``BASE_ADDR``,
        ``ACQ_SAMPLES`` or ``ACQ_POINTS`` while ``CTRL.ENABLE`` is 1 is
@@ -379,6 +391,7 @@ Registers
 
 Registers are 32 bits wide at word addresses. An access to an address that is
 not listed is acknowledged, a write has no effect and a read returns 0.
+Bits outside the fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -417,14 +430,17 @@ not listed is acknowledged, a write has no effect and a read returns 0.
      - ``STATUS``
      - RO
      - 0
-     - bits 1:0 acquisition being written by group 0 (modulo 4), bits 5:4
-       acquisition being read (modulo 4), bit 8 any group waiting for a free
-       buffer
+     - bits 1:0 acquisition whose write responses group 0 is still
+       receiving (modulo 4), which steps when the last response of an
+       acquisition returns. Bits 5:4 acquisition being read (modulo 4). Bit 8
+       the buffer rule of Acquisitions holds some group, whether or not a set
+       is offered
    * - 0x0018
      - ``STALL_CYCLES``
      - RO, write clears
      - 0
-     - cycles in which a point waited in the check stage (saturates)
+     - cycles in which the point in the check stage lacks a sample in some
+       group (saturates)
    * - 0x001C
      - ``POINTS_OUT``
      - RO, write clears
@@ -521,7 +537,9 @@ synchronized core reset. Ports that only connect the partition to the top:
    * - ``sts_wr_acq``, ``sts_rd_acq``, ``sts_smp_wait``
      - out
      - 2, 2, 1
-     - acquisition written (acknowledged), acquisition read, waiting for a buffer
+     - acquisition whose write responses the group is still receiving
+       (modulo 4, steps when the last response of an acquisition returns),
+       acquisition read, the buffer rule holding the group
 
 The partition's ``smp_*`` and ``fidx_delay`` ports connect straight to the top
 ports of its group. A point is taken by all groups when ``fidx_take`` is high,

@@ -887,16 +887,24 @@ a reserved track (they are blocked for the router).
 Insertion delay is at most 5.1 ns and skew at most 0.7 ns, measured flat
 across both levels. ``reg_clk`` has a small tree of its own in the south arm.
 
-The partition's SRAM clock pins run 0.5 ns ahead of its flops. The tree
-builder balanced them against the flops with delay chains, and after routing
-they arrived 1.1 ns late (run f5). The SRAM needs its inputs held 0.98 ns
-after its clock at the slow corner, so every input then needed hold buffers,
-and its read path (5.15 ns clock to output, 7.52 ns period) lost the same
-1.1 ns. Each SRAM clock pin now has a buffer of its own fed from the register
-tree where the clock arrives 0.65 ns before the flops' mean. On the global
-route of run f6, estimated at the slow corner, the SRAM inputs then keep at
-least 5.6 ns of setup slack and 0.19 ns of hold slack, and the flops that
-capture the read data 1.8 ns of setup slack.
+The partition's SRAM clock pins run 0.9 ns ahead of its flops
+(``LBF_MACRO_CLOCK_EARLY``). The tree builder balanced them against the flops
+with delay chains, and after routing they arrived 1.1 ns late (run f5). The
+SRAM needs its inputs held 0.98 ns after its clock at the slow corner, so
+every input then needed hold buffers, and its read path (5.15 ns clock to
+output, 7.52 ns period) lost the same 1.1 ns. Each SRAM clock pin now has a
+buffer (``sg13g2_buf_16``) of its own, fed from the register tree where the
+clock arrives 1.05 ns before the flops' mean, which leaves about 0.15 ns for
+the buffer itself. The margins that follow:
+
+- hold at the SRAM inputs: the 0.9 ns lead leaves 0.08 ns of the 0.98 ns
+  hold time to the launching flop's clock to output and its wire, so the
+  port flops that stand beside the pins need a few hold buffers (sign-off
+  hold met at every corner from run f7 on)
+- setup at the SRAM inputs: about 5.2 ns, the 5.6 ns read at a 0.5 ns lead
+  on the global route of run f6 less the further 0.4 ns (an estimate)
+- setup of the flops that capture the read data: about 2.2 ns, the 1.8 ns of
+  run f6 plus the same 0.4 ns (an estimate)
 
 Scan
 ----
