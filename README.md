@@ -105,7 +105,8 @@ not a sign-off reading.
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass sign-off. The own scripts'
+Both levels pass sign-off. `signoff/pending` lists each miss of the
+project's own scripts with its figure, under a key without a colon. Those
 misses, the review's open rows and what has not been run follow.
 
 - RTL freeze is declared at commit 746739f (plan, section RTL freeze), with
@@ -143,8 +144,7 @@ misses, the review's open rows and what has not been run follow.
   setup +0.017 ns at slow, hold +0.048 ns at fast, port skew 0.373 ns, no
   electrical or antenna miss, DRC and LVS clean. Its setup margin is thin:
   the ready inputs' paths into the AXI slices meet only with the useful skew
-  of up to four buffers on their registers. `signoff/pending` is empty, and
-  the release bars pass on t11eco8 (run lbf_top.release, 31 passed).
+  of up to four buffers on their registers. The release bars pass on t11eco8 (run lbf_top.release, 31 passed).
 - The top's rounds (`runs/lbf_top-t11eco.rst`): t11 was routed on f8's
   clock-tree views and judged whole (t11full: setup -0.328 ns on the AXI
   ready inputs, 36 slew pins, one clock pin at 156 ps). ECO rounds on its
