@@ -144,9 +144,36 @@ foreach inst $macros {
   }
 }
 
+# DIODES AT THE INPUT PINS
+# Every signal input but the clock has a diode on its net in the first LBF_INPUT_DIODE_ROWS rows,
+# within 6 um of its pin in x.
+set diode_rows [setting LBF_INPUT_DIODE_ROWS]
+if { $diode_rows eq "" || $diode_rows < 1 } { fault "LBF_INPUT_DIODE_ROWS is '$diode_rows', not a row count"; set diode_rows 0 }
+set without {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } {
+    continue
+  }
+  set pbox [$bterm getBBox]
+  set found 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] ne "CORE_ANTENNACELL" } { continue }
+    set ibox [$inst getBBox]
+    set dx [um [expr { abs(([$ibox xMin] + [$ibox xMax]) / 2 - ([$pbox xMin] + [$pbox xMax]) / 2) }]]
+    set dy [um [expr { [$ibox yMin] - [$core yMin] }]]
+    if { $dx <= 6.0 && $dy < $diode_rows * 3.78 - 0.01 } { set found 1; break }
+  }
+  if { !$found } { lappend without [$bterm getName] }
+}
+if { [llength $without] } {
+  fault "[llength $without] input pins without a diode under them: [lrange $without 0 9]"
+}
+
 # FOCAL REGISTERS
 # The first register behind each focal-index pin and the last before each focal-point pin stand
-# in the band of 16 rows along the south edge, within 60 um of the pin in x. After the placer's
+# in the band of 16 rows above the diode rows, within 60 um of the pin in x. After the placer's
 # repairs up to four gates may stand between pin and register.
 source flow/lbf_group/pin_registers.tcl
 set focal_ports [lbf_focal_ports $block]
@@ -158,7 +185,7 @@ foreach bterm $focal_ports {
   set pbox [$bterm getBBox]
   set dx [um [expr { abs(([$fbox xMin] + [$fbox xMax]) / 2 - ([$pbox xMin] + [$pbox xMax]) / 2) }]]
   set dy [um [expr { [$fbox yMin] - [$core yMin] }]]
-  if { $dx > 60.0 || $dy > 15 * 3.78 + 0.01 } {
+  if { $dx > 60.0 || $dy > ($diode_rows + 15) * 3.78 + 0.01 } {
     fault [format "register %s of focal pin %s is %.1f um off in x and %.1f um above the edge" \
       [$flop getName] [$bterm getName] $dx $dy]
   }

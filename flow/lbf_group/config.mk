@@ -69,8 +69,10 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The first register behind each focal-index pin and the last before each focal-point pin stand
-# at their pins through global placement (place_pre.tcl).
+# at their pins through global placement, above the rows that hold a diode under each signal
+# input pin (place_pre.tcl).
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_pre.tcl
+export LBF_INPUT_DIODE_ROWS = 3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export PRE_RESIZE_TCL        = $(SHARE_DIR)/repair_cells.tcl
 # The repairs leave a fifth of the capacitance limit to the routed wire, which grew past the global

@@ -5,6 +5,18 @@ if { [info exists ::lbf_pin_registers] } {
   puts "Registers at the focal pins released: [llength $::lbf_pin_registers]"
 }
 
+# DIODES AT THE INPUT PINS
+# The flow's port buffering moves every load of an input to its buffer's output, the diode too,
+# so each diode that place_pre.tcl set under a pin goes back onto the pin's own net.
+if { [info exists ::lbf_input_diodes] } {
+  dict for {diode bterm} $::lbf_input_diodes {
+    set iterm [$diode findITerm A]
+    $iterm disconnect
+    $iterm connect [$bterm getNet]
+  }
+  puts "Input diodes joined to their pins' nets: [dict size $::lbf_input_diodes]"
+}
+
 # MACRO PORT FLOPS
 # Each flop that drives a macro input or takes a macro output is moved under its pin, into the
 # strip that macro_place.tcl kept free of other cells. The strip's blockage is lifted so that the

@@ -25,8 +25,89 @@ set row_orients [dict create]
 foreach each [$block getRows] { dict set row_orients [lindex [$each getOrigin] 1] [$each getOrient] }
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
+# DIODES AT THE INPUT PINS
+# Each signal input but the clock gets a diode on the first LBF_INPUT_DIODE_ROWS rows under its
+# pin, held there from global placement on, so that the router joins it on the pin's own wire
+# before any gate. Diodes added after routing were legalized 20 um or more from 465 of 552 pins,
+# since the edge rows were full of focal registers, and 82 then joined later than the first gate
+# (run f8pin), which leaves the gate unguarded once the top's metal reaches the pin. Diodes may
+# abut each other and keep 2 um from the grid's Metal2 connectors (f7's spacing markers). Up to
+# 22 inputs share 20 um of the edge, on Metal2 and Metal4 pins at the same x.
+set diode_rows $::env(LBF_INPUT_DIODE_ROWS)
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { round(6.0 * $dbu) }]
+set taken {}
+for { set r 0 } { $r < $diode_rows } { incr r } { lappend taken {} }
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal2" } { continue }
+      for { set r 0 } { $r < $diode_rows } { incr r } {
+        set y [expr { [$core yMin] + $r * $row_height }]
+        if { [$sbox yMax] <= $y || [$sbox yMin] >= $y + $row_height } { continue }
+        lset taken $r end+1 [list [expr { [$sbox xMin] - 2 * $dbu }] [expr { [$sbox xMax] + 2 * $dbu }]]
+      }
+    }
+  }
+}
+set inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } {
+    continue
+  }
+  lappend inputs $bterm
+}
+set inputs [lsort -command {apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }}} $inputs]
+set diodes 0
+set unplaced {}
+set ::lbf_input_diodes [dict create]
+foreach bterm $inputs {
+  set box [$bterm getBBox]
+  set want [expr { ([$box xMin] + [$box xMax] - $diode_width) / 2 }]
+  set want [expr { [$core xMin] + round(double($want - [$core xMin]) / $site_width) * $site_width }]
+  set best ""
+  for { set r 0 } { $r < $diode_rows } { incr r } {
+    for { set shift 0 } { $shift <= $reach } { incr shift $site_width } {
+      set clear 0
+      foreach x [list [expr { $want - $shift }] [expr { $want + $shift }]] {
+        set x0 $x
+        set x1 [expr { $x + $diode_width }]
+        if { $x0 < [$core xMin] || $x1 > [$core xMax] } { continue }
+        set clear 1
+        foreach span [lindex $taken $r] {
+          if { [lindex $span 0] < $x1 && [lindex $span 1] > $x0 } { set clear 0; break }
+        }
+        if { $clear } { break }
+      }
+      if { $clear } {
+        set cost [expr { $shift + 2 * $r * $site_width }]
+        if { $best eq "" || $cost < [lindex $best 0] } { set best [list $cost $r $x] }
+        break
+      }
+    }
+  }
+  if { $best eq "" } { lappend unplaced [$bterm getName]; continue }
+  lassign $best -> r x
+  set y [expr { [$core yMin] + $r * $row_height }]
+  lset taken $r end+1 [list $x [expr { $x + $diode_width }]]
+  incr diodes
+  set diode [odb::dbInst_create $block $diode_master input_diode_$diodes]
+  $diode setOrient [dict get $row_orients $y]
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
+  [$diode findITerm A] connect [$bterm getNet]
+  dict set ::lbf_input_diodes $diode $bterm
+}
+if { [llength $unplaced] } {
+  utl::error FLW 934 "no diode site within 6 um of [llength $unplaced] input pins: [lrange $unplaced 0 9]"
+}
+puts "Input pins given a diode: $diodes on the first $diode_rows rows"
+
 # Each register takes the row where it lands nearest its pin, at or right of the row's last
-# register and its padding.
+# register and its padding, above the diode rows.
 set rows 16
 set free [lrepeat $rows [$core xMin]]
 set missing {}
@@ -43,7 +124,7 @@ foreach bterm $ports {
     set x [expr { [$core xMin] + ($x - [$core xMin] + $site_width - 1) / $site_width * $site_width }]
     if { $best < 0 || abs($x - $want) < abs($best_x - $want) } { set best $r; set best_x $x }
   }
-  set y [expr { [$core yMin] + $best * $row_height }]
+  set y [expr { [$core yMin] + ($best + $diode_rows) * $row_height }]
   if { ![dict exists $row_orients $y] } { utl::error FLW 931 "no row at y [expr { $y / 1000.0 }] um" }
   $flop setOrient [dict get $row_orients $y]
   $flop setLocation $best_x $y
