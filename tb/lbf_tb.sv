@@ -526,8 +526,9 @@ module lbf_tb;
   localparam int PATTERN_SWAP    = 5;
   localparam int PATTERN_JUMP    = 6;
 
-  // The window depth is a design parameter that the ports do not show.
-  localparam int WINDOW_DEPTH  = 8;
+  // The window depth is a design parameter that the ports do not show. A build of the group at
+  // depth 16 sets this parameter to match.
+  parameter  int WINDOW_DEPTH  = 8;
   localparam int LARGEST_STEP  = WINDOW_DEPTH / 4 - 1;
   localparam int FETCH_MARGIN  = 24;    // cycles from a burst's last beat at the pins to its use
 
@@ -1860,6 +1861,7 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     run_jumps(44, 32'h0130_0000);
+    run_window_jumps(44);
   endtask
 
   // A 44-sample acquisition fits the store whole, so once its two blocks are fetched a point that
@@ -1897,6 +1899,64 @@ module lbf_tb;
              jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
     if (jump_points < 36) fail($sformatf("only %0d points of the jumps were checked", jump_points));
     pattern = PATTERN_TRAIL;
+  endtask
+
+  // One point, at sixteenths on the first moved channels of each group and at rest on the others.
+  // The next point is offered no earlier than 24 cycles after its output.
+  task automatic jump_channels(input int moved, input int sixteenths, input int rest);
+    for (int ch = 0; ch < CHANNELS; ch++) jump_delay[ch] = 17'(ch % 8 < moved ? sixteenths : rest);
+    pt_limit = model.points_taken + 1;
+    pt_enable = 1;
+    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+    wait_cycles(24);
+  endtask
+
+  // All channels first move together, so that the half fetched ahead must be kept both after a
+  // point that waits and after one that hits. Then 1 to 8 channels of each group step down by one
+  // half from the last two halves, and the slot that holds the last half takes the refill.
+  task automatic run_window_jumps(input int samples);
+    int last_half;
+    int straddle;
+    int below;
+    int first_point;
+    first_point = jump_points;
+    last_half = (samples - 1) / HALF_SAMPLES;
+    straddle = 16 * (last_half * HALF_SAMPLES - 1) + 7;
+    below = 16 * ((last_half - 1) * HALF_SAMPLES - 1) + 5;
+    pattern = PATTERN_JUMP;
+
+    // prefetch after a wait and after a hit
+    jump_channels(8, 16 * (2 * HALF_SAMPLES + 2), 0);
+    jump_channels(8, 16 * (2 * HALF_SAMPLES + 2), 0);
+    jump_channels(8, 16 * 3 * HALF_SAMPLES, 0);
+    jump_channels(8, 16 * 4 * HALF_SAMPLES, 0);
+    jump_channels(8, 16 * (last_half - 1) * HALF_SAMPLES, 0);
+
+    // refills beside the last half
+    for (int moved = 1; moved <= 8; moved++) begin
+      jump_channels(8, straddle, 0);
+      jump_channels(moved, below, straddle);
+    end
+    pt_enable = 0;
+    $display("returns: %0d points jumped at the last half; slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             jump_points - first_point, jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
+             jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
+    if (jump_points - first_point < 21) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
+    pattern = PATTERN_TRAIL;
+  endtask
+
+  // The same jumps alone, for a build at either window depth.
+  task automatic test_window_jumps();
+    mem_quiet();
+    configure(32'h0130_0000, 43, 1023);
+    enable(1);
+    pattern = PATTERN_JUMP;
+    smp_limit = 44;
+    start_samples(2, 1);
+    while (!(blocks_readable(model.blocks_per_acq() - 1) || finished)) @(posedge clk);
+    wait_reads_settled(0);
+    for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+    run_window_jumps(44);
   endtask
 
   task automatic test_merge();
@@ -2737,6 +2797,7 @@ module lbf_tb;
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
       "acq":        begin max_cycles = 90000; test_acq();        end
       "join":       begin max_cycles = 9000;  test_join();       end
+      "window_jumps": begin max_cycles = 9000; test_window_jumps(); end
       // The dither misses on nearly every point (about 64 cycles a point at rest), so the
       // stream run needs a far later watchdog than the others.
       "stream":     begin max_cycles = 250000; test_stream();    end

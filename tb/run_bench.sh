@@ -8,7 +8,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # BUILD
-verilator --binary --timing -Wno-fatal -j 4 --top-module lbf_tb +define+FUNCTIONAL -Mdir "$build/obj" \
+# shellcheck disable=SC2086
+verilator --binary --timing -Wno-fatal -j 4 --top-module lbf_tb +define+FUNCTIONAL ${BENCH_FLAGS:-} -Mdir "$build/obj" \
   "$rtl_dir"/*.sv \
   tb/lbf_ref_model.sv tb/lbf_axi_mem.sv tb/lbf_tb.sv \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
