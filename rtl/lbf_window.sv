@@ -171,15 +171,14 @@ module lbf_window #(
                       | (raw_low[0] & raw_step & (even_before == raw_pair));
   assign raw_match[1] = (tag[1][HALF_BITS-1:1] == raw_pair) & (raw_low[0] | raw_step);
 
-  // The index-stage term leaves out the end clamp and keeps the last half in every case, which
-  // keeps the clamp compare off the grant path. It only refuses grants while a clamped point
-  // is about to be selected.
+  // A clamped index-stage point uses the last half alone. The last half counts only for such a
+  // point, since a slot that holds it must take a refill for an unclamped point without delay.
   for (genvar s = 0; s < 2; s++) begin : g_in_use
     logic s1_uses;
     logic s2_uses;
 
     assign s1_uses   = s1_valid & (!s2_valid | s2_selectable)
-                     & (raw_match[s] | (tag[s] == last_half));
+                     & (raw_match[s] | (s1_beyond & (tag[s] == last_half)));
     assign s2_uses   = s2_valid & ((tag[s] == s2_low) | (tag[s] == s2_high));
     assign in_use[s] = valid[s] & (s1_uses | s2_uses);
   end
