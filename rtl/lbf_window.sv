@@ -97,6 +97,7 @@ module lbf_window #(
   // the half of its first tap. The second slot is a prefetch unless the point spans both halves.
   // The even slot takes H rounded up to even, the odd slot H with its low bit set, and the
   // index-stage terms are formed before the clamp selects them.
+  logic                      lead_valid;
   logic                      lead_current;
   logic [HALF_BITS-1:0]      lead_low;
   logic                      spans;
@@ -119,6 +120,7 @@ module lbf_window #(
   assign s2_even   = {s2_low[HALF_BITS-1:1] + (HALF_BITS-1)'(s2_low[0]), 1'b0};
   assign s1_low    = s1_beyond ? last_half : raw_low;
 
+  assign lead_valid   = s2_valid | s1_valid;
   assign lead_current = s2_valid ? s2_current : (s1_valid & s1_current);
   assign lead_low     = s2_valid ? s2_low : s1_low;
   assign spans        = s2_valid ? (s2_high != s2_low) : (!s1_beyond & (&s1_whole[SHIFT-1:0]));
@@ -153,7 +155,9 @@ module lbf_window #(
   // the check stage is empty or hits. A refused grant only costs the read. The request drops
   // while its half is in use, because beat writes wait for every request, and the point that
   // holds the half can wait for data in the very beat that a standing request holds off. An
-  // accepted request is not repeated because the countdown has started.
+  // accepted request is not repeated because the countdown has started. A request stands with
+  // its half while no point is in the index or check stage, because a point that hits passes
+  // those stages in two cycles and the store grants at most two requests of a group a cycle.
   logic [1:0] in_use;
   logic [1:0] accept;
 
@@ -189,13 +193,15 @@ module lbf_window #(
     if (!rst_n) begin
       want_q <= '0;
     end else begin
-      want_q <= want_next & ~accept & ~in_use;
+      want_q <= (lead_valid ? want_next : want_q) & ~accept & ~in_use;
     end
   end
 
   always_ff @(posedge clk) begin
-    half_q   <= desired;
-    demand_q <= demand_next;
+    if (lead_valid) begin
+      half_q   <= desired;
+      demand_q <= demand_next;
+    end
   end
 
   // A request is only ever raised with the countdown at zero, and the countdown stays there
