@@ -269,8 +269,11 @@ Half ``h`` of a channel holds samples ``h WINDOW_DEPTH / 2`` to ``(h + 1)
 WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
 ``h``. A point needs the halves of its two taps after the clamp (``x0`` and
 ``x1`` above). When both taps lie in one half ``h`` below the half of sample
-``L - 1``, the window also fetches half ``h + 1`` while the point is in the
-block, and keeps it unless a later point needs another half of that parity.
+``L - 1``, the window also fetches half ``h + 1`` and keeps it unless a later
+point needs another half of that parity. This fetch is asked for while the
+point is in the index stage and stands until the store takes it, also after
+the point has left, but never later than 3 cycles after the point's
+``fout_valid``.
 
 Each group refills one half of each parity a cycle. Let ``n`` be the largest
 number of channels of one group that lack a half of one parity. A point that
@@ -310,8 +313,9 @@ then in a three-entry slice, and ``m_axi_rready`` falls early enough that the
 slice never overflows. Beats wait in the slice while the group that the next
 beat goes to can take no beat, so the slice fills and ``m_axi_rready`` falls. A group takes at most one beat every two cycles.
 
-While no point is in the block (every point taken has left on ``fout_valid``),
-no window refill holds the returns back. A group then takes a beat of a channel
+While no point is in the block (every point taken has left on ``fout_valid``,
+at least 4 cycles before), no window refill holds the returns back.
+A group then takes a beat of a channel
 that asked every three cycles, because its ready is registered, and a beat of a
 channel that did not ask is dropped in one cycle. The first beat for the next
 group of a burst is passed on in the cycle after the last beat for the group

@@ -940,7 +940,9 @@ model.
        sets taken in the same cycles
    * - ``+test=returns``
      - 16-beat returns back to back into one group, and the largest single
-       step at the chosen depth, with no beat lost and no miss
+       step at the chosen depth, with no beat lost and no miss. Then points
+       that jump within a fetched acquisition, each held to its refill bound,
+       among them jumps after a point that hits and beside the last half
    * - ``+test=merge``
      - a request for the block that moves to the issue register in that
        cycle, merges into open bursts, a full table, round robin
@@ -972,6 +974,8 @@ model.
 
 Other checks:
 
+- ``tb/run_bench_depth16.sh`` builds the bench with ``WINDOW_DEPTH`` 16 and
+  runs the jumps of ``+test=returns`` alone (``+test=window_jumps``).
 - A short four-state simulation in Icarus shows that no control output is
   unknown from the first clock edge in reset.
 - The merge and issue pipeline and the read-return protocol are model-checked

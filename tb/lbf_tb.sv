@@ -1259,7 +1259,7 @@ module lbf_tb;
           if (id_beats[rid] == 0) begin
             pace_first_edge = cycle;
             pace_gapless = 1;
-            pace_quiet = model.in_flight.size() == 0;
+            pace_quiet = model.in_flight.size() == 0 && cycle - last_output_edge >= 4;
             pace_idle = cycle - pace_last_end >= PACE_IDLE;
           end
           id_beats[rid] = id_beats[rid] + 1;

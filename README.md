@@ -260,6 +260,7 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
 | `make bench` | `signoff run ... --only lock,design,bench` at both levels, about 9 minutes; each level ends in `SIGNOFF PARTIAL`, since `--only` leaves the other checks out |
 | `tb/run_bench.sh` | the twelve testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
+| `tb/run_bench_depth16.sh` | the bench built with `WINDOW_DEPTH` 16 in a copy of the group, running the window jumps (`+test=window_jumps`) with a verdict |
 | `tb/run_bench_cases.sh` | the bench's bad cases: each `tests/cases/bench_*.patch` puts one defect into a copy of the RTL, and the named run must fail on it |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
 | `make model` | Murphi models (outside CI), about a minute at 4 threads |
