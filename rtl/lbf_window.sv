@@ -97,6 +97,7 @@ module lbf_window #(
   // the half of its first tap. The second slot is a prefetch unless the point spans both halves.
   // The even slot takes H rounded up to even, the odd slot H with its low bit set, and the
   // index-stage terms are formed before the clamp selects them.
+  logic                      lead_valid;
   logic                      lead_current;
   logic [HALF_BITS-1:0]      lead_low;
   logic                      spans;
@@ -119,6 +120,7 @@ module lbf_window #(
   assign s2_even   = {s2_low[HALF_BITS-1:1] + (HALF_BITS-1)'(s2_low[0]), 1'b0};
   assign s1_low    = s1_beyond ? last_half : raw_low;
 
+  assign lead_valid   = s2_valid | s1_valid;
   assign lead_current = s2_valid ? s2_current : (s1_valid & s1_current);
   assign lead_low     = s2_valid ? s2_low : s1_low;
   assign spans        = s2_valid ? (s2_high != s2_low) : (!s1_beyond & (&s1_whole[SHIFT-1:0]));
@@ -153,7 +155,9 @@ module lbf_window #(
   // the check stage is empty or hits. A refused grant only costs the read. The request drops
   // while its half is in use, because beat writes wait for every request, and the point that
   // holds the half can wait for data in the very beat that a standing request holds off. An
-  // accepted request is not repeated because the countdown has started.
+  // accepted request is not repeated because the countdown has started. A request stands with
+  // its half while no point is in the index or check stage, because a point that hits passes
+  // those stages in two cycles and the store grants at most two requests of a group a cycle.
   logic [1:0] in_use;
   logic [1:0] accept;
 
@@ -171,15 +175,14 @@ module lbf_window #(
                       | (raw_low[0] & raw_step & (even_before == raw_pair));
   assign raw_match[1] = (tag[1][HALF_BITS-1:1] == raw_pair) & (raw_low[0] | raw_step);
 
-  // The index-stage term leaves out the end clamp and keeps the last half in every case, which
-  // keeps the clamp compare off the grant path. It only refuses grants while a clamped point
-  // is about to be selected.
+  // A clamped index-stage point uses the last half alone. The last half counts only for such a
+  // point, since a slot that holds it must take a refill for an unclamped point without delay.
   for (genvar s = 0; s < 2; s++) begin : g_in_use
     logic s1_uses;
     logic s2_uses;
 
     assign s1_uses   = s1_valid & (!s2_valid | s2_selectable)
-                     & (raw_match[s] | (tag[s] == last_half));
+                     & (raw_match[s] | (s1_beyond & (tag[s] == last_half)));
     assign s2_uses   = s2_valid & ((tag[s] == s2_low) | (tag[s] == s2_high));
     assign in_use[s] = valid[s] & (s1_uses | s2_uses);
   end
@@ -190,13 +193,15 @@ module lbf_window #(
     if (!rst_n) begin
       want_q <= '0;
     end else begin
-      want_q <= want_next & ~accept & ~in_use;
+      want_q <= (lead_valid ? want_next : want_q) & ~accept & ~in_use;
     end
   end
 
   always_ff @(posedge clk) begin
-    half_q   <= desired;
-    demand_q <= demand_next;
+    if (lead_valid) begin
+      half_q   <= desired;
+      demand_q <= demand_next;
+    end
   end
 
   // A request is only ever raised with the countdown at zero, and the countdown stays there
