@@ -242,10 +242,11 @@ package lbf_ref_model_pkg;
       ghi = glo + (int'(len) + 1) / 16 - 1;
       if (ghi > 3) return $sformatf("read %h arlen %0d runs past group 3", addr, len);
       if (b >= blocks_per_acq()) return $sformatf("read of block %0d beyond the acquisition's %0d blocks", b, blocks_per_acq());
+      // blocks 0 to 7 of the acquisition after the newest point's may be fetched ahead
       ok = 0;
-      for (int a = acq_low; a <= acq_high; a++)
-        if (a % 2 == k && group_readable(k, b, glo, a) && group_readable(k, b, ghi, a)) ok = 1;
-      if (!ok) return $sformatf("read of block %0d buffer %0d groups %0d..%0d before its write responses (acquisitions %0d..%0d)",
+      for (int a = acq_low; a <= acq_high + 1; a++)
+        if (a % 2 == k && (a <= acq_high || b < 8) && group_readable(k, b, glo, a) && group_readable(k, b, ghi, a)) ok = 1;
+      if (!ok) return $sformatf("read of block %0d buffer %0d groups %0d..%0d before its write responses (acquisitions %0d..%0d, and blocks 0 to 7 of the next)",
                                 b, k, glo, ghi, acq_low, acq_high);
       return "";
     endfunction

@@ -399,6 +399,17 @@ module lbf_tb;
   int           jump_points;
   int           jump_worst [9];        // slowest latency by the channels of a group that refill
 
+  // acquisitions back to back
+  bit           line_check;
+  int           line_changes;
+  longint       line_change_worst;
+  longint       line_missed;
+  longint       line_read_parts;
+  longint       line_read_beats;
+  int           line_reads [int];        // bursts that read each group's part of a block, by acquisition, block and group
+  int           line_asked [int];        // the same, counting only the lowest and highest group of each burst
+  int           line_reads_worst;
+
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
   longint       group_ack_edge [2][BLOCKS][GROUPS];
@@ -525,6 +536,7 @@ module lbf_tb;
   localparam int PATTERN_DITHER  = 4;
   localparam int PATTERN_SWAP    = 5;
   localparam int PATTERN_JUMP    = 6;
+  localparam int PATTERN_LINES   = 7;
 
   // The window depth is a design parameter that the ports do not show.
   localparam int WINDOW_DEPTH  = 8;
@@ -744,6 +756,11 @@ module lbf_tb;
         end
       end
       PATTERN_JUMP: pt_delay = jump_delay;
+      PATTERN_LINES: begin
+        // one line per acquisition, a quarter sample a point from the aperture profile
+        q = int'(p % unsigned'(points));
+        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q));
+      end
       default: begin
         q = int'(p % unsigned'(points));
         for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -1067,6 +1084,7 @@ module lbf_tb;
               fail($sformatf("point %0d left %0d cycles after its take, with at most %0d channels of a group refilling one parity (bound %0d)",
                              point.number, latency, refills, refill_latency(refills)));
           end
+          if (line_check) note_line_output(point.number, point.delay, cycle, expected_edge);
           if (point.tag == TAG_SWEEP) sweep_stall_cycles = sweep_stall_cycles + (latency - 5);
           if (point.tag == TAG_ALIGNED) begin
             aligned_points = aligned_points + 1;
@@ -1218,6 +1236,7 @@ module lbf_tb;
         b = int'(offset[18:11]);
         if (debug) $display("%0d AR id %0d addr %h buffer %0d block %0d group %0d len %0d", cycle, arid, araddr, k, b, offset[10:9], arlen);
         if (arlen > 15) merged_bursts = merged_bursts + 1;
+        if (line_check) note_line_read(araddr, arlen);
 
         // The first five bursts after the release left the issue register before the others were
         // open, since the two AR slices hold two bursts each.
@@ -1262,6 +1281,7 @@ module lbf_tb;
             pace_idle = cycle - pace_last_end >= PACE_IDLE;
           end
           id_beats[rid] = id_beats[rid] + 1;
+          if (line_check) line_read_beats = line_read_beats + 1;
           if (debug && (rlast || id_beats[rid] == 1)) $display("%0d R id %0d beat %0d%s", cycle, rid, id_beats[rid] - 1, rlast ? " last" : "");
           if (rlast) begin
             logic [31:0] offset;
@@ -2463,6 +2483,137 @@ module lbf_tb;
     run_acquisitions(2085, 70, 2, 32'h0E00_0000);
   endtask
 
+  // ACQUISITIONS BACK TO BACK
+  // Points are offered at one every two cycles from a fixed cycle after the enable, one line of a
+  // quarter sample a point per acquisition, with as many points as samples arrive (P = 4L), so a
+  // wait at a change of acquisition is never made up.
+  localparam int LINE_SWITCH_CYCLES = 2;
+
+  // The first point of an acquisition finds every window empty, and waits for the most halves of
+  // one parity that the channels of a group need.
+  function automatic int change_refills(logic [16:0] delay [CHANNELS]);
+    int need [GROUPS][2];
+    int most;
+    int last;
+    last = model.samples - 1;
+    for (int g = 0; g < GROUPS; g++) need[g] = '{0, 0};
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int f;
+      int low;
+      int high;
+      f = int'(delay[ch][16:4]);
+      low = (f < last ? f : last) / HALF_SAMPLES;
+      high = (f < last ? f + 1 : last) / HALF_SAMPLES;
+      need[ch / 8][low % 2] = need[ch / 8][low % 2] + 1;
+      if (high != low) need[ch / 8][high % 2] = need[ch / 8][high % 2] + 1;
+    end
+    most = 0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int parity = 0; parity < 2; parity++)
+        if (need[g][parity] > most) most = need[g][parity];
+    return most;
+  endfunction
+
+  function automatic void note_line_output(int unsigned number, logic [16:0] delay [CHANNELS], longint out_edge, longint expected);
+    int acq;
+    int limit;
+    acq = model.acq_of_point(number);
+    if (number % unsigned'(model.points) == 0) begin
+      if (number == 0) return;
+      line_changes = line_changes + 1;
+      limit = refill_latency(change_refills(delay)) - 5 + LINE_SWITCH_CYCLES;
+      if (out_edge - expected > line_change_worst) line_change_worst = out_edge - expected;
+      if (out_edge - expected > limit)
+        fail($sformatf("first point %0d of acquisition %0d left %0d cycles after its slot, limit %0d",
+                       number, acq, out_edge - expected, limit));
+    end else if (out_edge > expected) begin
+      line_missed = line_missed + (out_edge - expected) / 2;
+      fail($sformatf("point %0d of acquisition %0d left %0d cycles after its slot", number, acq, out_edge - expected));
+    end
+  endfunction
+
+  function automatic void note_line_read(logic [31:0] address, logic [7:0] length);
+    logic [31:0] offset;
+    int k;
+    int b;
+    int glo;
+    int acq;
+    offset = address - model.base;
+    k = int'(offset[19]);
+    b = int'(offset[18:11]);
+    glo = int'(offset[10:9]);
+    acq = model.acked_acq[k][b][8 * glo];
+    // Only the lowest and highest group of a burst surely asked for it, so only they count
+    // towards the worst.
+    for (int g = glo; g <= glo + int'(length) / 16 && g < GROUPS; g++) begin
+      int key;
+      key = (acq * BLOCKS + b) * GROUPS + g;
+      if (!line_reads.exists(key)) line_reads[key] = 0;
+      if (!line_asked.exists(key)) line_asked[key] = 0;
+      line_reads[key] = line_reads[key] + 1;
+      if (g == glo || g == glo + int'(length) / 16) line_asked[key] = line_asked[key] + 1;
+      if (line_asked[key] > line_reads_worst) line_reads_worst = line_asked[key];
+      line_read_parts = line_read_parts + 1;
+    end
+  endfunction
+
+  task automatic run_lines(input string name, input int samples, input int count, input int start, input logic [31:0] base);
+    int     points;
+    longint first_edge;
+    longint span;
+    real    bytes;
+    real    reads;
+    points = 4 * samples;
+    mem_quiet();
+    aw_ready_pct = 80;
+    read_latency = 20;
+    write_latency = 20;
+    latency_jitter = 60;
+    configure(base, samples - 1, points - 1);
+    enable(1);
+    start_samples(1, 8);
+    smp_limit = samples * count;
+    smp_must_be_ready = 1;
+    wait_cycles(start);
+
+    first_edge = cycle;
+    line_check = 1;
+    pattern = PATTERN_LINES;
+    pt_limit = points * count;
+    pt_enable = 1;
+    while (!(model.points_out >= unsigned'(points * count) || finished)) @(posedge clk);
+    span = cycle - first_edge;
+    line_check = 0;
+    smp_must_be_ready = 0;
+    drain_points(2000);
+
+    bytes = 32.0 * real'(line_read_beats) / real'(span);
+    reads = line_reads.size() > 0 ? real'(line_read_parts) / real'(line_reads.size()) : 0.0;
+    $display("FIGURE %s_change_wait_cycles %0d", name, line_change_worst);
+    $display("FIGURE %s_missed_slots %0d", name, line_missed);
+    $display("FIGURE %s_read_bytes_per_cycle %0.2f", name, bytes);
+    $display("FIGURE %s_group_reads_per_block %0.3f", name, reads);
+    $display("%s: %0d acquisitions of %0d samples, points from cycle %0d after the enable, %0d changes, worst group block read %0d times",
+             name, count, samples, start, line_changes, line_reads_worst);
+    if (line_changes != count - 1) fail($sformatf("%0d changes of acquisition seen, expected %0d", line_changes, count - 1));
+    if (line_reads_worst > 1) fail($sformatf("a group's part of a block was read %0d times by bursts that name the group lowest or highest", line_reads_worst));
+    reg_expect(ADDR_POINTS_OUT, points * count, "POINTS_OUT");
+    reg_expect(ADDR_ERR, 0, "ERR");
+    check_writes_complete(300);
+  endtask
+
+  // The points follow the samples by about 1,100 cycles, as in the workload, over four
+  // acquisitions of 256 samples.
+  task automatic test_lines();
+    run_lines("lines", 256, 4, 1100, 32'h0340_0000);
+  endtask
+
+  // The points follow the samples by a whole acquisition and 1,000 cycles, so every block of a
+  // channel's eight is readable long before its window reaches it.
+  task automatic test_lag();
+    run_lines("lag", 1024, 2, 8 * 1024 + 1000, 32'h0350_0000);
+  endtask
+
   task automatic test_join();
     mem_quiet();
     join_late_max = 3;
@@ -2672,6 +2823,13 @@ module lbf_tb;
     held_idle = 0;
     anchor_block = 0;
     for (int g = 0; g < GROUPS; g++) swap_side[g] = 0;
+    line_check = 0;
+    line_changes = 0;
+    line_change_worst = 0;
+    line_missed = 0;
+    line_read_parts = 0;
+    line_read_beats = 0;
+    line_reads_worst = 0;
     close_ack_pairs = 0;
     ar_hold_cycles = 0;
     back_to_back = 0;
@@ -2737,6 +2895,8 @@ module lbf_tb;
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
       "acq":        begin max_cycles = 90000; test_acq();        end
       "join":       begin max_cycles = 9000;  test_join();       end
+      "lines":      begin max_cycles = 16000; test_lines();      end
+      "lag":        begin max_cycles = 60000; test_lag();        end
       // The dither misses on nearly every point (about 64 cycles a point at rest), so the
       // stream run needs a far later watchdog than the others.
       "stream":     begin max_cycles = 250000; test_stream();    end

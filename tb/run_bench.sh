@@ -34,6 +34,8 @@ runs=(
   "+test=acq"
   "+test=join"
   "+test=stream +seed=2"
+  "+test=lines"
+  "+test=lag"
 )
 if [ -n "${BENCH_RUN:-}" ]; then
   runs=("$BENCH_RUN")
