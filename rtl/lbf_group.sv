@@ -199,7 +199,6 @@ module lbf_group #(
   logic [7:0][1:0][HalfBits-1:0]  refill_half;
   logic [7:0][1:0]                refill_grant;
   logic [127:0]                   refill_data;
-  logic [7:0]                     window_busy;
 
   for (genvar c = 0; c < 8; c++) begin : g_window
     lbf_window #(
@@ -231,7 +230,7 @@ module lbf_group #(
       .refill_half  (refill_half[c]),
       .refill_grant (refill_grant[c]),
       .refill_data  (refill_data),
-      .busy         (window_busy[c])
+      .busy         ()
     );
   end
 
@@ -274,7 +273,6 @@ module lbf_group #(
     .target_valid  (target_valid),
     .target_block  (target_block),
     .last_passed   (last_passed),
-    .window_busy   (|window_busy),
     .beat_done     (beat_done),
     .beat_chan     (beat_chan),
     .beat_block    (beat_block),

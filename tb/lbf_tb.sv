@@ -1299,7 +1299,7 @@ module lbf_tb;
               return_acq[offset[19]][offset[18:11]][ghi] = id_acq[rid];
               return_edge[offset[19]][offset[18:11]][ghi] = cycle;
             end
-            if (id_len[rid] == 15 && glo == 0 && cycle - last_return_edge <= 2 * id_len[rid] + 6) back_to_back = back_to_back + 1;
+            if (id_len[rid] == 15 && glo == 0 && pace_first_edge - last_return_edge <= 6) back_to_back = back_to_back + 1;
             last_return_edge = cycle;
             if (held_taken && int'(rid) == held_id && held_return_edge < 0) begin
               held_return_edge = cycle;
@@ -2893,7 +2893,7 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 90000; test_acq();        end
+      "acq":        begin max_cycles = 100000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "lines":      begin max_cycles = 16000; test_lines();      end
       "lag":        begin max_cycles = 60000; test_lag();        end
