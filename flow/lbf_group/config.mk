@@ -103,7 +103,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.15
 
 # ROUTING AND FILL
-export PRE_GLOBAL_ROUTE_TCL = $(SHARE_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # With the layer adjustments of route_pre.tcl run f5 routed without overflow. A residual overflow
 # is left to detailed routing rather than stopping the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
