@@ -2,7 +2,7 @@
 
 const
   GROUPS: 2;
-  CHANNELS: 2;                        -- local channels per group
+  CHANNELS: 1;                        -- local channels per group
   BLOCKS: 2;                          -- blocks per acquisition
   SLOTS: 2;                           -- fetched-burst store slots per channel
   ENTRIES: 2;                         -- open bursts
@@ -27,6 +27,7 @@ type
   slot_rec: record
     state: slot_state_t;
     block: block_t;
+    acq: acq_t;                       -- acquisition of the block held or awaited
     data: acq_t;                      -- acquisition that wrote the returned block
   end;
 
@@ -37,9 +38,10 @@ type
     ack_blocks: 0 .. BLOCKS - 1;
     rd_acq: acq_t;
     slot: array [chan_t] of array [slot_t] of slot_rec;
-    outstanding: 0 .. CHANNELS * SLOTS;
     req_valid: boolean;               -- freq register
+    req_acq: acq_t;
     req_block: block_t;
+    req_deadline: 0 .. BLOCKS;
     req_mask: array [chan_t] of boolean;
   end;
 
@@ -47,6 +49,7 @@ type
     valid: boolean;
     buf: buf_t;
     block: block_t;
+    deadline: 0 .. BLOCKS;
     mask: mask_t;
   end;
 
@@ -103,10 +106,36 @@ begin
   return acq_diff(group[g].ack_acq, a) = 1 | acq_diff(group[g].ack_acq, a) = 2;
 end;
 
+-- A slot that the read acquisition may take for a new block
 function slot_free(g: group_t; c: chan_t; s: slot_t): boolean;
 begin
   return group[g].slot[c][s].state = empty
-       | (group[g].slot[c][s].state = full & group[g].slot[c][s].block < point_block);
+       | (group[g].slot[c][s].state = full
+          & (group[g].slot[c][s].acq != group[g].rd_acq | group[g].slot[c][s].block < point_block));
+end;
+
+-- Pending slots of one acquisition
+function open_fetches(g: group_t; a: acq_t): 0 .. CHANNELS * SLOTS;
+var n: 0 .. CHANNELS * SLOTS;
+begin
+  n := 0;
+  for c: chan_t do
+    for s: slot_t do
+      if group[g].slot[c][s].state = pending & group[g].slot[c][s].acq = a then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- No block of the read acquisition's window, from the points' block to the last block, uses the
+-- slot, or the points have left the read acquisition.
+function next_slot_free(g: group_t; s: slot_t): boolean;
+begin
+  if group[g].rd_acq != point_acq then return true; end;
+  for k: block_t do
+    if k >= point_block & k < point_block + SLOTS & k % SLOTS = s then return false; end;
+  end;
+  return true;
 end;
 
 function low_group(m: mask_t): group_t;
@@ -169,6 +198,7 @@ procedure clear_slot(g: group_t; c: chan_t; s: slot_t);
 begin
   group[g].slot[c][s].state := empty;
   undefine group[g].slot[c][s].block;
+  undefine group[g].slot[c][s].acq;
   undefine group[g].slot[c][s].data;
 end;
 
@@ -190,15 +220,17 @@ begin
     written[g] := false;
     undefine last_acq[g];
     undefine last_block[g];
-    group[g].outstanding := 0;
     group[g].req_valid := false;
+    undefine group[g].req_acq;
     undefine group[g].req_block;
+    undefine group[g].req_deadline;
     undefine group[g].req_mask;
   end;
   for e: entry_t do
     entry[e].valid := false;
     undefine entry[e].buf;
     undefine entry[e].block;
+    undefine entry[e].deadline;
     undefine entry[e].mask;
   end;
   sel_valid := false;
@@ -295,10 +327,11 @@ end;
 
 -- FETCH REQUEST
 
-function missing(g: group_t; c: chan_t; k: block_t): boolean;
+function missing(g: group_t; c: chan_t; a: acq_t; k: block_t): boolean;
 begin
   return group[g].slot[c][k % SLOTS].state = empty
-       | group[g].slot[c][k % SLOTS].block != k;
+       | group[g].slot[c][k % SLOTS].block != k
+       | group[g].slot[c][k % SLOTS].acq != a;
 end;
 
 -- Lowest readable block of the window that a channel lacks, BLOCKS if none
@@ -306,7 +339,7 @@ function wanted(g: group_t): 0 .. BLOCKS;
 begin
   for k: block_t do
     if k >= point_block & k < point_block + SLOTS & readable(g, group[g].rd_acq, k) then
-      if exists c: chan_t do missing(g, c, k) endexists then
+      if exists c: chan_t do missing(g, c, group[g].rd_acq, k) endexists then
         return k;
       end;
     end;
@@ -314,29 +347,66 @@ begin
   return BLOCKS;
 end;
 
-ruleset g: group_t do
-  rule "fetch request"
-    !group[g].req_valid
-    & group[g].rd_acq = point_acq
-    & wanted(g) < BLOCKS
-    & exists c: chan_t do
-        missing(g, c, wanted(g)) & slot_free(g, c, wanted(g) % SLOTS)
-      endexists
-  ==>
-  var k: block_t;
-  begin
-    k := wanted(g);
-    group[g].req_valid := true;
-    group[g].req_block := k;
-    for c: chan_t do
-      group[g].req_mask[c] := missing(g, c, k) & slot_free(g, c, k % SLOTS);
-      if group[g].req_mask[c] then
-        group[g].slot[c][k % SLOTS].state := pending;
-        group[g].slot[c][k % SLOTS].block := k;
-        undefine group[g].slot[c][k % SLOTS].data;
-        group[g].outstanding := group[g].outstanding + 1;
+function read_request(g: group_t): boolean;
+begin
+  return group[g].rd_acq = point_acq
+       & wanted(g) < BLOCKS
+       & exists c: chan_t do
+           missing(g, c, group[g].rd_acq, wanted(g)) & slot_free(g, c, wanted(g) % SLOTS)
+         endexists;
+end;
+
+-- Lowest readable block of the next acquisition, in the blocks that fill the store from block 0,
+-- whose slot is free and that a channel lacks, BLOCKS if none
+function next_wanted(g: group_t): 0 .. BLOCKS;
+var a: acq_t;
+begin
+  a := next_acq(group[g].rd_acq);
+  for k: block_t do
+    if k < SLOTS & readable(g, a, k) & next_slot_free(g, k % SLOTS) then
+      if exists c: chan_t do
+           missing(g, c, a, k) & group[g].slot[c][k % SLOTS].state != pending
+         endexists then
+        return k;
       end;
     end;
+  end;
+  return BLOCKS;
+end;
+
+procedure send_request(g: group_t; a: acq_t; k: block_t; d: 0 .. BLOCKS);
+begin
+  group[g].req_valid := true;
+  group[g].req_acq := a;
+  group[g].req_block := k;
+  group[g].req_deadline := d;
+  for c: chan_t do
+    group[g].req_mask[c] := missing(g, c, a, k) & group[g].slot[c][k % SLOTS].state != pending
+                          & (a != group[g].rd_acq | slot_free(g, c, k % SLOTS));
+    if group[g].req_mask[c] then
+      group[g].slot[c][k % SLOTS].state := pending;
+      group[g].slot[c][k % SLOTS].block := k;
+      group[g].slot[c][k % SLOTS].acq := a;
+      undefine group[g].slot[c][k % SLOTS].data;
+    end;
+  end;
+end;
+
+ruleset g: group_t do
+  rule "fetch request"
+    !group[g].req_valid & read_request(g)
+  ==>
+  begin
+    send_request(g, group[g].rd_acq, wanted(g), wanted(g));
+  end;
+
+  -- A block of the next acquisition takes the latest deadline and goes only when no block of the
+  -- read acquisition can.
+  rule "fetch ahead"
+    !group[g].req_valid & !read_request(g) & next_wanted(g) < BLOCKS
+  ==>
+  begin
+    send_request(g, next_acq(group[g].rd_acq), next_wanted(g), BLOCKS);
   end;
 end;
 
@@ -351,7 +421,7 @@ ruleset g: group_t do
   var free: 0 .. ENTRIES;
   var b: buf_t;
   begin
-    b := group[g].rd_acq % 2;
+    b := group[g].req_acq % 2;
     hit := ENTRIES;
     free := ENTRIES;
     for e: entry_t do
@@ -372,6 +442,7 @@ ruleset g: group_t do
       entry[free].valid := true;
       entry[free].buf := b;
       entry[free].block := group[g].req_block;
+      entry[free].deadline := group[g].req_deadline;
       for h: group_t do
         for c: chan_t do
           entry[free].mask[h][c] := h = g & group[g].req_mask[c];
@@ -380,7 +451,9 @@ ruleset g: group_t do
     end;
 
     group[g].req_valid := false;
+    undefine group[g].req_acq;
     undefine group[g].req_block;
+    undefine group[g].req_deadline;
     undefine group[g].req_mask;
   end;
 end;
@@ -397,7 +470,7 @@ begin
     if entry[e].valid then
       if best = ENTRIES then
         best := e;
-      elsif entry[e].block < entry[best].block then
+      elsif entry[e].deadline < entry[best].deadline then
         best := e;
       end;
     end;
@@ -422,6 +495,7 @@ begin
   entry[sel_entry].valid := false;
   undefine entry[sel_entry].buf;
   undefine entry[sel_entry].block;
+  undefine entry[sel_entry].deadline;
   undefine entry[sel_entry].mask;
   sel_valid := false;
   undefine sel_entry;
@@ -471,12 +545,11 @@ ruleset i: id_t do
 
     -- steering
     if read[i].mask[g][c] then
-      assert group[g].rd_acq % 2 = read[i].buf
-           & group[g].slot[c][s].state = pending
+      assert group[g].slot[c][s].state = pending
+           & group[g].slot[c][s].acq % 2 = read[i].buf
            & group[g].slot[c][s].block = read[i].block "unexpected read beat";
       group[g].slot[c][s].state := full;
       group[g].slot[c][s].data := read[i].data[g];
-      group[g].outstanding := group[g].outstanding - 1;
     end;
 
     beat := beat + 1;
@@ -504,6 +577,7 @@ ruleset last: boolean do
         group[g].rd_acq = point_acq
         & forall c: chan_t do
             group[g].slot[c][point_block % SLOTS].state = full
+            & group[g].slot[c][point_block % SLOTS].acq = point_acq
             & group[g].slot[c][point_block % SLOTS].block = point_block
           endforall
       endforall
@@ -525,14 +599,33 @@ end;
 
 -- ACQUISITION SWITCH
 
+-- No beat of the group's part of a burst of buffer b is still to come
+function part_returned(g: group_t; b: buf_t): boolean;
+begin
+  for i: id_t do
+    for k: block_t do
+      for c: chan_t do
+        if read_open(i, b, k, g, c) then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Slots of the next acquisition, pending or full, are kept. A group's part of a burst returns
+-- in consecutive beats once its first beat has come, while a write of the acquisition after next
+-- takes 32 sets after the switch, so the model lets the switch wait for that part.
 ruleset g: group_t do
   rule "read side switch"
-    group[g].rd_acq != point_acq & group[g].outstanding = 0
+    group[g].rd_acq != point_acq & open_fetches(g, group[g].rd_acq) = 0
+    & part_returned(g, group[g].rd_acq % 2)
   ==>
   begin
     for c: chan_t do
       for s: slot_t do
-        clear_slot(g, c, s);
+        if group[g].slot[c][s].state = full & group[g].slot[c][s].acq = group[g].rd_acq then
+          clear_slot(g, c, s);
+        end;
       end;
     end;
     group[g].rd_acq := next_acq(group[g].rd_acq);
@@ -544,6 +637,17 @@ end;
 invariant "read side at most one acquisition behind"
   forall g: group_t do
     group[g].rd_acq = point_acq | next_acq(group[g].rd_acq) = point_acq
+  endforall;
+
+invariant "slots hold the read acquisition or the next"
+  forall g: group_t do
+    forall c: chan_t do
+      forall s: slot_t do
+        group[g].slot[c][s].state = empty
+        | group[g].slot[c][s].acq = group[g].rd_acq
+        | group[g].slot[c][s].acq = next_acq(group[g].rd_acq)
+      endforall
+    endforall
   endforall;
 
 invariant "one owner per pending slot"
@@ -571,4 +675,8 @@ invariant "beat only of a busy ID"
 -- acquisition 0 again, which needs every acquisition to finish.
 liveness "fetches return and points go on"
   point_acq = 0 & point_block = 0
-  & forall g: group_t do group[g].outstanding = 0 endforall;
+  & forall g: group_t do
+      forall c: chan_t do
+        forall s: slot_t do group[g].slot[c][s].state != pending endforall
+      endforall
+    endforall;

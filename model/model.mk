@@ -51,6 +51,9 @@ model-seeded: | $(MODEL_BUILD)
 	sed -e 's/CHECK_MERGE_MOVE: true/CHECK_MERGE_MOVE: false/' \
 	  $(MODEL_BUILD)/seeded_merge.m > $(MODEL_BUILD)/seeded_merge_loss.m
 	$(call model_seeded,seeded_merge_loss,accepted channel held exactly once)
-	sed -e 's/group\[g\].rd_acq != point_acq & group\[g\].outstanding = 0/group[g].rd_acq != point_acq/' \
+	sed -e 's/group\[g\].rd_acq != point_acq & open_fetches(g, group\[g\].rd_acq) = 0/group[g].rd_acq != point_acq/' \
 	  model/lbf_messages.m > $(MODEL_BUILD)/seeded_switch.m
-	$(call model_seeded,seeded_switch,one owner per pending slot)
+	$(call model_seeded,seeded_switch,slots hold the read acquisition or the next)
+	sed -e 's/if group\[g\].slot\[c\]\[s\].state = full & group\[g\].slot\[c\]\[s\].acq = group\[g\].rd_acq then/if true then/' \
+	  model/lbf_messages.m > $(MODEL_BUILD)/seeded_switch_ahead.m
+	$(call model_seeded,seeded_switch_ahead,one owner per pending slot)
