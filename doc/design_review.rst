@@ -196,6 +196,48 @@ Later changes
      - The macros stand at the spine's east end, with their output register
        in the channel between them.
      - run t7 global routing (135, all at the AXI pins), run t8
+   * - L7
+     - Samples a whole acquisition ahead of the points (``ACQ_SAMPLES``
+       2047, full-aperture profile). Every channel asked for each block of
+       its eight as soon as it was readable, and the channels of a group
+       cross a block boundary at different points, so each asked alone. A
+       burst returns all eight channels of a group, so a group's part of a
+       block was read up to nine times, reads reached 25 bytes a cycle and
+       1,866 to 2,111 of 16,384 points missed their slot.
+     - high
+     - A block more than one beyond a channel's window is asked for only
+       once it lies within seven blocks of the lowest window of the group,
+       so the channels of a group ask for it in one request.
+     - ``+test=lag`` (each group's part of a block read once, no missed
+       slot)
+   * - L8
+     - Acquisitions back to back with ``P = 4L``. Nothing of the next
+       acquisition was fetched before the read side's switch, which waited
+       for the last point, so the first point of each acquisition waited 370
+       to 410 cycles for a four-group burst. The points fell that far behind
+       per acquisition, into the case of L7, until the buffer rule held
+       ``smp_ready`` low.
+     - high
+     - Blocks 0 to 7 of the next acquisition are fetched ahead into the
+       store slots that the read acquisition no longer needs, with the
+       latest deadline, and keep their slots through the switch. The switch
+       follows the last point by two cycles and clears only the old
+       acquisition's slots.
+     - ``+test=lines``, ``+test=lag``, Murphi message model
+   * - L9
+     - After the fix of L8 the first point of an acquisition still finds
+       every window empty and waits for its halves as after a jump, 12
+       cycles at every change in ``+test=lines`` and ``+test=lag``. With ``P = 4L`` the points fall that far
+       behind per acquisition. Once they trail the samples by a whole
+       acquisition the buffer rule holds ``smp_ready`` low, after about 70
+       acquisitions of 256 samples that start 1,100 cycles behind.
+     - medium
+     - Open. A refill serves a hit check three cycles after it is asked for,
+       and a point's indices arrive one cycle before its first check, so a
+       point that needs a half that no earlier point used cannot leave in
+       its slot. A fix needs slack in the point rate between acquisitions
+       or a longer hit path, which the requirements rule out.
+     - ``+test=lines`` (``FIGURE lines_change_wait_cycles``)
 
 Partition macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

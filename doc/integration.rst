@@ -226,9 +226,10 @@ The controller must:
 - accept ``m_axi_rready`` held low, which the block does while the group that
   the next beat goes to cannot take it
 
-Reads and writes each use up to a quarter of the port's peak in the
-full-aperture workload. The two 512 KB buffers take 1 MB from ``BASE_ADDR``,
-and no burst crosses a 4 KB boundary. The block's AXI flops sit at its north
+Reads and writes each use about a quarter of the port's peak (8 bytes a
+cycle) in the full-aperture workload, since each group reads each block once,
+also when the points trail the samples by a whole acquisition. The two 512 KB
+buffers take 1 MB from ``BASE_ADDR``, and no burst crosses a 4 KB boundary. The block's AXI flops sit at its north
 edge.
 
 Register port

@@ -263,7 +263,14 @@ After a core reset, and until a point is taken, every channel fetches blocks 0
 to 7 of the first acquisition as they become readable. An acquisition of at
 most 256 samples (eight blocks) then stays whole in the fetched-burst store
 until the read side moves to the next acquisition, so a point that jumps waits
-only for the window halves that it lacks.
+only for the window halves that it lacks. Otherwise a channel fetches only the
+blocks from its leading point's block to seven blocks beyond it (from block 0
+while no point of the acquisition has reached the block), so after a point
+taken before any sample, or after a change of acquisition, a later point in a
+lower block waits for a fetch, and a group reads such a block once for each
+set of its channels that asks. Near the end of an acquisition the store slots
+below the group's lowest leading block take blocks of the next acquisition
+(see Memory reads), so a point that goes back there waits for a fetch too.
 
 Half ``h`` of a channel holds samples ``h WINDOW_DEPTH / 2`` to ``(h + 1)
 WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
@@ -283,11 +290,31 @@ the cycle after, and serves the hit check one cycle later, so the last of ``n``
 refills of one parity serves it ``n + 2`` cycles after the index stage. The
 point then leaves in the next slot cycle.
 
+At a change of acquisition every window is emptied, and the first point of
+the new acquisition refills its halves in the same way. The read side
+switches two cycles after the last point of the old acquisition has left the
+check stage, later only while a fetch of the old acquisition is still out or a
+request for one is under way. When the blocks that the first point needs were
+fetched ahead (see Memory reads), it leaves at most ``2 + 2 ceil((n + 2) / 2)``
+cycles after its slot, where its slot is the cycle in which it would leave
+with no miss. Every channel lacks at least one half, so that point never
+leaves in its slot.
+
 Memory reads
 ------------
 
-A group requests only readable blocks of its current acquisition. Its
-requests go to one scheduler at the top, which holds up to 16 open bursts.
+A group requests only readable blocks of its read acquisition and, ahead of
+its switch, blocks 0 to 7 of the next acquisition. A block of the next
+acquisition is requested only into a store slot (block number modulo 8) that
+no block of the read acquisition from the group's lowest leading block on
+uses, and only when no channel wants a block of the read acquisition. A
+channel asks for a block more than one beyond its leading point's block only
+once the block lies within seven blocks of the lowest leading block of its
+group, so the channels of a group ask for it in one request. While the indices
+of a group rise and its channels stay within six blocks of each other, the
+group therefore reads each block of an acquisition once.
+
+The requests go to one scheduler at the top, which holds up to 16 open bursts.
 Each open burst is one block of one buffer with the set of channels that need
 it. A request for a block that an open burst holds is merged into that burst.
 
@@ -299,8 +326,10 @@ group with a channel in the burst, ``arlen`` is ``16 (ghi - glo + 1) - 1`` with
 ``i mod 2`` of local channel ``(i / 2) mod 8`` of group ``glo + i / 16``.
 Beats of channels that did not ask are dropped.
 
-Of the open bursts, the one with the smallest deadline (its block number;
-ties go to the lowest entry) is issued first. The memory controller may return
+Of the open bursts, the one with the smallest deadline is issued first, ties
+going to the lowest entry. The deadline is the block number, or 255 for a
+block of the next acquisition, and a merge keeps the deadline of the request
+that opened the burst. The memory controller may return
 different IDs in any order, but the beats of one burst must arrive together:
 the block does not accept read data interleaving. A read error response sets
 ``ERR.READ`` and its data is used as returned.

@@ -5,7 +5,7 @@ The fetch protocol and the memory ordering of Zaurak-LBF are model-checked in
 Murphi with Rumur before the scheduler RTL is written. There are two small
 models in ``model/``. ``make model`` generates, compiles and runs them on 4
 threads and fails on any error, on a time-out of five minutes or on a crash.
-``make model-seeded`` runs three variants with a seeded fault and passes only
+``make model-seeded`` runs four variants with a seeded fault and passes only
 when each one fails with the expected check.
 
 Message model
@@ -20,20 +20,24 @@ decision, taken in any order:
   acknowledged as one block), and memory takes it and responds in order;
 - the request generator sends a fetch request for the lowest readable block
   of its window that a channel lacks, with the channels whose store slot is
-  free;
+  free, and when it can send none, one for the lowest readable block of the
+  next acquisition whose slot no block of the window uses, with the latest
+  deadline;
 - the scheduler takes a request and merges it into the open burst of that
-  buffer and block, or allocates a free entry, chooses the entry with the
-  earliest deadline for issue, and issues it with the next ID and a pending
-  table entry;
+  buffer and block, or allocates a free entry with the request's deadline,
+  chooses the entry with the earliest deadline for issue, and issues it with
+  the next ID and a pending table entry;
 - memory performs the read at one instant and returns one beat per channel
   from the lowest to the highest group of the burst, never interleaved with
   another ID, and steering delivers or drops each beat;
-- a point moves on when every channel holds its block, and an acquisition may
-  end at any block;
+- a point moves on when every channel holds its block of the point's
+  acquisition, and an acquisition may end at any block;
 - a group switches its read side to the next acquisition when the points have
-  left the old one and its open fetches have returned.
+  left the old one and its open fetches of the old one have returned. It
+  clears the slots of the old acquisition and keeps those of the next.
 
-A beat that finds its store slot not pending for that block and buffer, or a
+Each slot records the acquisition of the block that it holds or waits for. A
+beat that finds its store slot not pending for that block and buffer, or a
 write response out of order, is an error. Memory keeps, for each buffer,
 block and group, the acquisition that wrote it.
 
@@ -46,7 +50,8 @@ block and group, the acquisition that wrote it.
      - each pending store slot is held by exactly one request, open burst or
        unreturned beat, and none is held for a slot that is not pending; at
        most one open burst per buffer and block is open for merging; a
-       channel is never merged twice into one burst
+       channel is never merged twice into one burst; every slot holds or
+       waits for a block of the read acquisition or the next
    * - data
      - a point reads only blocks written by its own acquisition into its own
        buffer (the tag stored with the returned block), never an unwritten
@@ -61,7 +66,7 @@ block and group, the acquisition that wrote it.
        state a state is reachable in which all fetches have returned and the
        points are back at block 0 of acquisition 0 (``liveness``)
 
-Size: 2 groups, 2 channels per group, 2 blocks per acquisition, 2 store slots
+Size: 2 groups, 1 channel per group, 2 blocks per acquisition, 2 store slots
 per channel, 2 open bursts, 2 IDs, 1 outstanding write, acquisitions counted
 modulo 4 over 2 buffers.
 
@@ -110,12 +115,14 @@ goes back to idle when its beat is delivered, so the groups keep requesting.
 
 ``make model`` runs it at two sizes: 2 groups of 2 channels with 1 block, and
 2 groups of 1 channel with 2 blocks so that the deadline order matters. Both
-have 2 open bursts and 2 IDs.
+have 2 open bursts and 2 IDs. A request's deadline is its block here. The RTL
+gives a block of the next acquisition the deadline 255, which changes the
+order of issue but not the pipeline that this model checks.
 
 Results
 -------
 
-Measured with ``make model`` on 4 threads:
+Measured with ``make model`` on 3 threads (``MODEL_THREADS=3``):
 
 .. list-table::
    :header-rows: 1
@@ -127,16 +134,16 @@ Measured with ``make model`` on 4 threads:
      - Time
      - Result
    * - ``lbf_messages``
-     - 2 groups x 2 channels, 2 blocks
-     - 1,000,570
-     - 3,551,891
-     - 42 s
+     - 2 groups x 1 channel, 2 blocks
+     - 4,609,188
+     - 17,642,087
+     - 214 s
      - no error
    * - ``lbf_scheduler``
      - 2 groups x 2 channels, 1 block
      - 52,352
      - 339,608
-     - 6 s
+     - 5 s
      - no error
    * - ``lbf_scheduler_blocks``
      - 2 groups x 1 channel, 2 blocks
@@ -149,7 +156,11 @@ The first size of the message model (3 blocks, 2 outstanding writes and each
 memory write apart from its response) explored 12 million states without an
 error but did not finish in five minutes, and neither did the scheduler with
 2 channels and 2 blocks (6.4 million states explored in five minutes). Both were cut to the sizes
-above.
+above. With the fetches of the next acquisition, the message model at 2 groups of
+2 channels no longer finished in five minutes either (8.5 million states
+explored, 8.9 million with one open burst, 11 million with one ID), so it runs
+one channel per group. Before that change it ran 2 channels per group to
+1,000,570 states without an error.
 
 Decisions
 ---------
@@ -172,11 +183,23 @@ specification must state.
   lacks, for the channels whose slot is free. When no such channel's slot is
   free it waits and does not go on to a higher block.
 - After the last point of an acquisition a group sends no request for that
-  acquisition. It switches its read side, clearing its slots, only when its
-  count of open fetches is zero.
+  acquisition. It switches its read side only when no fetch of that
+  acquisition is open, and it clears only that acquisition's slots. Fetches
+  of the next acquisition may be open at the switch and keep their slots.
+- A block of the next acquisition is requested only when the group can send
+  no request of the read acquisition, and only into a slot that no block of
+  the read acquisition's window uses. A beat is checked against the
+  acquisition recorded in its slot, not against the read acquisition.
 - The burst to be issued is read from the table in the cycle in which it
   moves, so a merge in the cycle of the choice is carried into the issue
   register.
+- The switch also waits until no beat of the group's part of an open burst
+  is still to come. In the RTL that part returns in consecutive beats once its
+  first beat has come, and a write of the acquisition after next needs 32 sets
+  after the switch. Without this wait the model finds a group that finishes an
+  acquisition from blocks fetched ahead, switches twice while the dropped beat
+  of another channel of its own burst is still to come, and writes that
+  address again.
 
 Counterexamples and tests
 -------------------------
@@ -206,6 +229,14 @@ Counterexamples and tests
        with read data held back; expect ``STATUS`` to show the old
        acquisition being read until the prefetch returns, and the first
        points of the next acquisition to match the reference model
+   * - message model, switch clearing the slots of the next acquisition too
+       (seeded)
+     - group 0 has a request for block 0 of acquisition 1 in its request
+       register when it switches, and the switch clears that slot (20
+       steps)
+     - ``+test=lines`` and ``+test=lag``, where fetches of the next
+       acquisition are out at most switches; expect every point to match the
+       reference model and each group's part of a block to be read once
    * - message model with 3 groups of 1 channel (the committed model, one
        constant changed)
      - groups 0 and 2 request block 0 while group 1's write of block 0 has
@@ -230,8 +261,11 @@ What the models leave out
 -------------------------
 
 - Sample values, interpolation, the active window and the index arithmetic. A
-  point needs one block in every channel, and all channels move together.
-- Cycle timing in the message model, the two halves of a block (one beat per
+  point needs one block in every channel, and all channels move together, so
+  the rule that a block beyond the next is asked for only within seven blocks
+  of the group's lowest window is not modelled.
+- Cycle timing in the message model (the switch's wait for the group's part
+  of open bursts stands in for it), the two halves of a block (one beat per
   channel), ``rret_ready`` and the one-beat-every-two-cycles rule, and the
   one-cycle pending-table read in the steering. In the scheduler model,
   ``RREADY`` low is folded into memory not sending a beat.
@@ -241,6 +275,9 @@ What the models leave out
 - More than one outstanding write, 3 blocks per acquisition and the reuse of
   a store slot within an acquisition, which the larger size would cover but
   which did not finish in five minutes.
+- Two channels of one group in the message model: a merge of two channels'
+  masks within a group and the dropped beats of a group's own burst. The
+  scheduler model keeps two channels per group.
 - Error responses, resets and register writes during traffic.
 - Four groups, 16 open bursts and 256 IDs. The 3-group span case above is
   the only collision that needs more than two groups.

@@ -41,9 +41,10 @@ Partition
      - flops
    * - request generator
      - per channel, finds the next wanted block within eight blocks of the
-       window and sends one request per block with the mask of the channels
+       window, and of the next acquisition's first eight blocks ahead of the
+       switch, and sends one request per block with the mask of the channels
        that need it
-     - tags and states of 8 slots per channel
+     - tags, buffers and states of 8 slots per channel
    * - fetched-burst store
      - holds eight blocks (256 samples) per channel, takes returned beats
        through a two-beat input buffer, serves window refills
@@ -221,10 +222,15 @@ RTL freeze
 
 The RTL is frozen at commit 746739f: the partition as of bd65b5d and the top
 with its spine slices. Later RTL changes need a reason from a report, a review
-or a failing test, and each is recorded in the run records. One has been
-made since: the RTL checks wait until reset has been low at a clock edge,
+or a failing test, and each is recorded in the run records. Two have been
+made since. The RTL checks wait until reset has been low at a clock edge,
 after gate-level simulation from random starts failed on them (record
 ``runs/rtl-check-enable.rst``). It touches no logic that synthesis keeps.
+The request generator asks for a block with all channels of a group together
+and fetches the next acquisition's first blocks ahead of its switch, after
+repeated reads and long waits at each change of acquisition (run record "RTL
+change after the freeze: coalesced requests and fetches ahead of a change of
+acquisition"). It adds logic to the partition, and no layout has it yet.
 
 The outlines follow from the measured areas:
 
@@ -431,14 +437,27 @@ An acquisition is ``L`` samples per channel (``ACQ_SAMPLES``) and ``P`` points
   read acquisition and only blocks below ``ceil(L / 32)``.
 - Before its first set of acquisition ``a``, a group holds ``smp_ready`` low
   while its read side still serves acquisition ``a - 2`` in the same buffer.
+- Ahead of the switch, a group fetches blocks 0 to 7 of ``r + 1`` into the
+  store slots that no block of ``r`` from its lowest window on uses. Block
+  ``b`` takes slot ``b mod 8`` in every acquisition, since a returned beat
+  carries only its block, so when the last block of ``r`` shares a slot with
+  an early block of ``r + 1`` that block is fetched after the switch.
 - The read side of a group moves from acquisition ``r`` to ``r + 1`` only when
   the last point of ``r`` has passed the select stage and every fetch it made
-  for ``r`` has returned. It then clears its window valid bits and slot
-  states. A point of ``r + 1`` misses until all four groups have moved.
+  for ``r`` has returned. It then clears its window valid bits and the slots
+  of ``r``, and keeps the slots of ``r + 1``. A point of ``r + 1`` misses until
+  all four groups have moved.
 
 Taken together, a buffer is written again only after every read of it has
 returned, so a write and a read never meet on one block, and a point is
-always served from its own acquisition.
+always served from its own acquisition. Each slot keeps the buffer of its
+block, and the windows see only the slots of the read acquisition.
+
+The first point of ``r + 1`` finds every window empty. It waits for its
+halves as after a jump, plus the two cycles of the switch, which is 12 cycles
+for the full-aperture profile where all eight channels of a group span two
+halves. With ``P = 4L`` the point stream has no slack, so it falls that far
+behind the samples at each change (Design review, L9).
 
 End of an acquisition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -466,9 +485,14 @@ read and write data channels.
   the write responses must return within 128 cycles on average. Longer
   stretches are absorbed by the 768 cycles of staging slack per channel.
 - Reads. In the full-aperture workload every index rises one sample per 8
-  cycles, that is 0.25 sample per point at one point every two cycles. Each
-  block is read about once, so reads are 8 bytes a cycle for the block and 2
-  bytes a cycle (one beat every 16 cycles) for a group.
+  cycles, that is 0.25 sample per point at one point every two cycles. The
+  channels of a group ask for a block together once it is within seven blocks
+  of the group's lowest window, so each group's part of each block is read
+  once, also with the points a whole acquisition behind the samples. Reads
+  are then 8 bytes a cycle for the block and 2 bytes a cycle (one beat every
+  16 cycles) for a group. The bench measures 7.4 bytes a cycle over four
+  acquisitions 1,100 cycles behind (``+test=lines``) and 7.1 over two
+  acquisitions a whole acquisition behind (``+test=lag``).
 
 A group takes at most one beat every two cycles, and a burst feeds one group at
 a time, so the read return carries at most 16 bytes a cycle in all. The
@@ -484,7 +508,8 @@ The scheduler takes one request a cycle from the four groups in round robin.
 Each group's request first lands in a one-entry register at the top with a
 registered ``freq_ready``, so no partition pin lies in the merge loop. An open
 burst holds valid, buffer, block, a 32-bit channel mask and the deadline
-(the block number).
+(the block number, or 255 for a block of the next acquisition, so that it
+goes after every block of the read acquisition).
 
 In one cycle the request's buffer and block are compared with the 16 open
 bursts. On a match its mask is ORed into that burst, else the lowest free
@@ -969,6 +994,18 @@ model.
    * - ``+test=stream +seed=2``
      - a long random stream of steps, including backwards, with random
        memory latency
+   * - ``+test=lines``
+     - four acquisitions of 256 samples back to back with ``P = 4L``, the
+       points 1,100 cycles behind the samples: no missed slot within an
+       acquisition, the first point of each within the bound of the Interface
+       specification, each group's part of a block read once
+   * - ``+test=lag``
+     - two acquisitions of 1,024 samples with the points a whole acquisition
+       and 1,000 cycles behind, so that every block is readable long before
+       it is needed, with the same checks
+
+The last two runs are beyond the twelve of the sign-off bench, which must stay
+within 40 seconds, and run in ``tb/run_bench.sh``.
 
 Other checks:
 
