@@ -2678,9 +2678,9 @@ module lbf_tb;
 
     // DITHER
     // The low four channels of a group dither inside block 12 and the high four inside block 13,
-    // so that the group requests block 20 for its high channels alone. With the centres at rest
-    // only the window refills after the first fetches. Then the centres rise, so that fetches
-    // and refills meet.
+    // so that the high channels ask for block 20 only once the low channels reach block 13. With
+    // the centres at rest only the window refills after the first fetches. Then the centres rise,
+    // so that fetches and refills meet.
     pt_enable = 0;
     pulse_core_reset(200.0);
     wait_cycles(4);
