@@ -2481,6 +2481,12 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     run_acquisitions(2085, 70, 2, 32'h0E00_0000);
+
+    // the full-aperture line of +test=lines, so that the mutants see its checks
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    run_lines("acq_lines", 256, 4, 1100, 32'h0F00_0000);
   endtask
 
   // ACQUISITIONS BACK TO BACK
@@ -2893,7 +2899,7 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 100000; test_acq();       end
+      "acq":        begin max_cycles = 115000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "lines":      begin max_cycles = 16000; test_lines();      end
       "lag":        begin max_cycles = 60000; test_lag();        end

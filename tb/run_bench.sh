@@ -34,7 +34,6 @@ runs=(
   "+test=acq"
   "+test=join"
   "+test=stream +seed=2"
-  "+test=lines"
   "+test=lag"
 )
 if [ -n "${BENCH_RUN:-}" ]; then
