@@ -2541,6 +2541,12 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     run_acquisitions(2085, 70, 2, 32'h0E00_0000);
+
+    // the full-aperture line of +test=lines, so that the mutants see its checks
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    run_lines("acq_lines", 256, 4, 1100, 32'h0F00_0000);
   endtask
 
   // ACQUISITIONS BACK TO BACK
@@ -2738,9 +2744,9 @@ module lbf_tb;
 
     // DITHER
     // The low four channels of a group dither inside block 12 and the high four inside block 13,
-    // so that the group requests block 20 for its high channels alone. With the centres at rest
-    // only the window refills after the first fetches. Then the centres rise, so that fetches
-    // and refills meet.
+    // so that the high channels ask for block 20 only once the low channels reach block 13. With
+    // the centres at rest only the window refills after the first fetches. Then the centres rise,
+    // so that fetches and refills meet.
     pt_enable = 0;
     pulse_core_reset(200.0);
     wait_cycles(4);
@@ -2953,7 +2959,7 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 100000; test_acq();       end
+      "acq":        begin max_cycles = 115000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "window_jumps": begin max_cycles = 9000; test_window_jumps(); end
       "lines":      begin max_cycles = 16000; test_lines();      end
