@@ -135,9 +135,11 @@ removal), and writes the worst ``TIMING_PATHS`` paths of each path group to
 ``timing/MODE.CORNER.paths``. The target collects the figures in
 ``timing/summary.txt``.
 
-A session fails when a figure cannot be computed. A check with no timed path
-gives an infinite slack, which counts as missing. Negative slack is reported
-and fails the target only with ``TIMING_FAIL_ON_SLACK=1``.
+A session fails when the worst slack of the max or the min checks is
+negative, or when a figure cannot be computed. A check with no timed path
+gives an infinite slack, which counts as missing. The target runs every
+session and fails if any of them fails, both alone and as part of
+``signoff-scripts`` and ``make signoff``.
 
 Limits:
 
@@ -363,6 +365,10 @@ database in the session and write nothing.
    * - ``tests/cases/timing_bad_unclocked.tcl``
      - ``signoff-timing``
      - slack cannot be computed
+   * - ``tests/cases/timing_bad_slack.tcl``
+     - ``signoff-timing``
+     - a full period of setup and hold uncertainty on ``clk``: negative setup
+       and hold slack
    * - ``tests/cases/clock_bad_slew.tcl``
      - ``signoff-clock``
      - clock-tree pins over a 50 ps limit

@@ -12,7 +12,7 @@ foreach check {setup hold} side {max min} {
   if { ![string is double -strict $worst] || abs($worst) > 1e6 } {
     fault "$check slack of $mode at $corner cannot be computed ($worst)"
     set worst nan
-  } elseif { $worst < 0 && $::env(TIMING_FAIL_ON_SLACK) } {
+  } elseif { $worst < 0 } {
     fault [format "%s slack of %s at %s is %.3f ns" $check $mode $corner $worst]
   }
   if { ![string is double -strict $total] || abs($total) > 1e9 } {

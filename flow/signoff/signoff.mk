@@ -70,7 +70,6 @@ FLAT_CORNERS ?= slow fast
 FLAT_EDIT ?=
 FLAT_PARASITICS = $(if $(strip $(FLAT_INSTANCES)),$(FLAT_TOP_SPEF) $(FLAT_GROUP_SPEF),$(FLAT_TOP_SPEF))
 TIMING_PATHS ?= 10
-TIMING_FAIL_ON_SLACK ?= 0
 CLOCK_NAME ?= clk
 CLOCK_LATENCY_LIMIT ?= 5.1
 CLOCK_SKEW_LIMIT ?= 0.7
@@ -90,7 +89,7 @@ for mode in $(FLAT_MODES); do \
     FLAT_DESIGN=$(FLAT_DESIGN) FLAT_CORNER=$$corner FLAT_MODE=$$name FLAT_SDC=$$sdc FLAT_LIBS="$$libs" \
     FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) FLAT_EDIT=$(FLAT_EDIT) \
-    TIMING_PATHS=$(TIMING_PATHS) TIMING_FAIL_ON_SLACK=$(TIMING_FAIL_ON_SLACK) TIMING_REPORT=$(2)/$$name.$$corner.paths \
+    TIMING_PATHS=$(TIMING_PATHS) TIMING_REPORT=$(2)/$$name.$$corner.paths \
     CLOCK_NAME=$(CLOCK_NAME) CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
     CLOCK_REPORT=$(2)/$$name.$$corner.sinks \
     $(SIGNOFF_STA) $(1) >$$log 2>&1; \
@@ -257,6 +256,8 @@ signoff-scripts-cases: $(SIGNOFF_WORK)/cases/antenna_bad_plate.gds
 	@mkdir -p $(SIGNOFF_WORK); failed=; \
 	$(call reject_case,signoff-timing,FLAT_EDIT=tests/cases/timing_bad_unclocked.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases FLAT_MODES=$(firstword $(FLAT_MODES)) FLAT_CORNERS=slow,cannot be computed) \
+	$(call reject_case,signoff-timing,FLAT_EDIT=tests/cases/timing_bad_slack.tcl \
+	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases FLAT_MODES=$(firstword $(FLAT_MODES)) FLAT_CORNERS=slow,(setup|hold) slack of .* is -[0-9]) \
 	$(call reject_case,signoff-clock,FLAT_EDIT=tests/cases/clock_bad_slew.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases FLAT_MODES=$(firstword $(FLAT_MODES)) FLAT_CORNERS=slow,over the [0-9.]+ ns slew limit) \
 	$(call reject_case,signoff-utilization,UTIL_EDIT=tests/cases/utilization_bad_crowded.tcl \
