@@ -880,10 +880,11 @@ four partition clock pins and the top's local trees. The four pins are at
 mirrored places, so the H-tree is symmetric. Inside the partition a trunk
 runs from the pin to the partition centre. The flow builds the stock tree and
 takes as trunk every net from the clock pin down while it still feeds at
-least an eighth of the clock sinks (about 25 nets in the partition). These
-nets have a double-width, double-spacing rule on Metal4 and Metal5, and every
-clock net above the leaves is routed on Metal4 and Metal5 only, so none uses
-a reserved track (they are blocked for the router).
+least an eighth of the level's own clock sinks (about 25 nets in the
+partition), and at the top also every net from the root to a partition clock
+pin. These nets have a double-width, double-spacing rule on Metal4 and
+Metal5, and every clock net above the leaves is routed on Metal4 and Metal5
+only, so none uses a reserved track (they are blocked for the router).
 Insertion delay is at most 5.1 ns and skew at most 0.7 ns, measured flat
 across both levels. ``reg_clk`` has a small tree of its own in the south arm.
 

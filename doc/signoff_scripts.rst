@@ -214,16 +214,31 @@ Reserved tracks
   own, from ``grid.tcl``.
 
 Clock trunk
-  The trunk is every net with the non-default rule ``lbf_trunk``. Each of its
-  wire segments must be on Metal4 or Metal5 and at least 0.4 um wide, and no
-  shape of another net on the same layer may come within 0.42 um of it. The
-  distance is the gap between the rectangles, measured diagonally at corners.
-  A segment that lies wholly within 3.0 um of one of the net's pins
+  The trunk is found from the clock tree, with the flow's own
+  ``clock_trunk.tcl``, and not from the rules that nets carry. The walk
+  starts at the net of the ``clk`` port and goes down through the tree's
+  buffers. A net is trunk when it leads to a partition clock pin (a pin of an
+  ``lbf_group`` instance) or when it feeds at least an eighth of the level's
+  own clock sinks. Every other cell pin on the tree counts as a sink (flops,
+  latches, SRAM clock pins, clock gates). A partition pin stands for a
+  partition tree with more flops than the whole top, so it makes every net
+  above it trunk and is not counted among the sinks. At the top, the trunk
+  is every net from the root to the four partition pins, together with the
+  top's own upper tree nets. In the
+  partition, the trunk is the nets from the pin down while they feed an
+  eighth of its sinks.
+
+  Every trunk net must carry the non-default rule ``lbf_trunk``. The trunk
+  nets, and any other net that carries the rule, are held to its wiring:
+  each wire segment must be on Metal4 or Metal5 and at least 0.4 um wide,
+  and no shape of another net on the same layer may come within 0.42 um of
+  it. The distance is the gap between the rectangles, measured diagonally at
+  corners. A segment that lies wholly within 3.0 um of one of the net's pins
   (``RULES_PIN_REACH``) is taken as the via stack and pin access, and is
   exempt from the layer and width tests. On a small routed test block with
   the trunk rule, the router left jogs of up to 2.5 um between a buffer pin
   and the first via, and runs of 4 to 13 um on Metal2 and Metal3, which the
-  check reports. The check fails when no net carries the rule.
+  check reports. The check fails when no trunk is found from the clock port.
 
 Padding
   Every placed cell with five or more signal pins (the list from the cell LEF,
@@ -381,6 +396,10 @@ database in the session and write nothing.
    * - ``tests/cases/rules_bad_trunk.tcl``
      - ``signoff-rules``
      - trunk on Metal3, a narrow trunk segment, a neighbour 0.3 um away
+   * - ``tests/cases/rules_bad_unruled.tcl``
+     - ``signoff-rules``
+     - a trunk net without ``lbf_trunk``: at the top a net on a partition
+       clock pin, in the partition the lowest trunk net of the first branch
    * - ``tests/cases/rules_bad_padding.tcl``
      - ``signoff-rules``
      - a buffer against a padded cell

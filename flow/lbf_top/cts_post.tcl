@@ -28,7 +28,7 @@ estimate_parasitics -placement
 repair_clock_nets
 
 source flow/common/clock_trunk.tcl
-lbf_clock_trunk clk
+lbf_clock_trunk clk lbf_group
 
 # TIMING REPAIR AFTER THE TREE
 # Port budgets follow the built tree, so the constraints are read again before repair.

@@ -85,16 +85,31 @@ proc tiles { box grow } {
 }
 
 # CLOCK TRUNK
-# Segments off Metal4 and Metal5 are allowed only as the short access to a pin of the net: the
-# piece must lie within RULES_PIN_REACH of that pin.
+# The trunk is found from the clock tree as the flow's clock_trunk.tcl finds it, and each of its
+# nets must carry the trunk rule. Nets that carry the rule elsewhere are held to its layers,
+# width and spacing too. Segments off Metal4 and Metal5 are allowed only as the short access to a
+# pin of the net: the piece must lie within RULES_PIN_REACH of that pin.
+source flow/common/clock_trunk.tcl
 set rule_name $::env(RULES_TRUNK_RULE)
+set tree_trunk [lbf_trunk_nets $::env(RULES_CLOCK_PORT) $::env(RULES_PARTITIONS)]
+if { [llength $tree_trunk] == 0 } { fault "no clock trunk found from port $::env(RULES_CLOCK_PORT)" }
+
+set unruled {}
 set trunk_nets {}
+foreach net $tree_trunk {
+  set rule [$net getNonDefaultRule]
+  if { $rule eq "NULL" || [$rule getName] ne $rule_name } { lappend unruled [$net getName] }
+  lappend trunk_nets $net
+}
+set ruled_elsewhere 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && [$rule getName] eq $rule_name } { lappend trunk_nets $net }
+  if { $rule eq "NULL" || [$rule getName] ne $rule_name || $net in $tree_trunk } { continue }
+  lappend trunk_nets $net
+  incr ruled_elsewhere
 }
-puts "[llength $trunk_nets] nets carry $rule_name"
-if { [llength $trunk_nets] == 0 } { fault "no net carries $rule_name" }
+puts "[llength $tree_trunk] trunk nets on the clock tree, [llength $unruled] without $rule_name;\
+ $ruled_elsewhere more nets carry $rule_name"
 
 set off_layer {}
 set narrow {}
@@ -180,6 +195,10 @@ if { [llength $reserved] } {
   fault "[llength $reserved] Metal5 shapes within $::lbf_reserved_clear um of a reserved track"
   show $reserved
 }
+if { [llength $unruled] } {
+  fault "[llength $unruled] trunk nets without $rule_name"
+  show $unruled
+}
 if { [llength $off_layer] } {
   fault "[llength $off_layer] trunk segments off [join $trunk_layers /]"
   show $off_layer
@@ -234,7 +253,7 @@ if { [llength $crowded] } {
   show $crowded
 }
 
-puts "RESULT reserved [llength $reserved] trunk_layer [llength $off_layer] trunk_width [llength $narrow]\
+puts "RESULT reserved [llength $reserved] trunk_rule [llength $unruled] trunk_layer [llength $off_layer] trunk_width [llength $narrow]\
  trunk_spacing [dict size $crowding] padding [llength $crowded]"
 if { $faults } {
   puts "CHECK FAILED: $faults faults"

@@ -133,15 +133,15 @@ signoff-utilization:
 # ROUTING RULES
 RULES_ODBS ?= $(SIGNOFF_GROUP_ODB) $(SIGNOFF_TOP_ODB)
 RULES_EDIT ?=
-RULES_SETTINGS = RULES_TRUNK_RULE=lbf_trunk RULES_TRUNK_WIDTH=0.4 RULES_TRUNK_SPACING=0.42 \
-  RULES_TRUNK_LAYERS="Metal4 Metal5" RULES_PIN_REACH=3.0 SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+RULES_SETTINGS = RULES_CLOCK_PORT=clk RULES_PARTITIONS=lbf_group RULES_TRUNK_RULE=lbf_trunk RULES_TRUNK_WIDTH=0.4 \
+  RULES_TRUNK_SPACING=0.42 RULES_TRUNK_LAYERS="Metal4 Metal5" RULES_PIN_REACH=3.0 SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 signoff-rules:
 	@mkdir -p $(SIGNOFF_WORK)/rules; status=0; \
 	for odb in $(RULES_ODBS); do \
 	  log=$(SIGNOFF_WORK)/rules/$$(echo $$odb | tr / _).log; \
 	  RULES_ODB=$$odb RULES_EDIT=$(RULES_EDIT) $(RULES_SETTINGS) $(SIGNOFF_OPENROAD) flow/signoff/rules.tcl >$$log 2>&1; \
-	  echo "$$odb:"; grep -E "^(FAIL|RESULT|  )|nets carry|trunk segments|routed signal|placed cells" $$log | sed 's/^/  /'; \
+	  echo "$$odb:"; grep -E "^(FAIL|RESULT|  )|^Clock trunk|trunk nets on|trunk segments|routed signal|placed cells" $$log | sed 's/^/  /'; \
 	  grep -q "^CHECK PASSED" $$log || { status=1; grep -q "^CHECK FAILED" $$log || tail -5 $$log | sed 's/^/  /'; }; \
 	done; exit $$status
 
@@ -266,6 +266,8 @@ signoff-scripts-cases: $(SIGNOFF_WORK)/cases/antenna_bad_plate.gds
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases RULES_ODBS=$(firstword $(RULES_ODBS)),Metal5 shapes within .* of a reserved track) \
 	$(call reject_case,signoff-rules,RULES_EDIT=tests/cases/rules_bad_trunk.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases RULES_ODBS=$(firstword $(RULES_ODBS)),trunk segments off|narrower than|within .* of a trunk) \
+	$(call reject_case,signoff-rules,RULES_EDIT=tests/cases/rules_bad_unruled.tcl \
+	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases RULES_ODBS=$(firstword $(RULES_ODBS)),trunk nets without lbf_trunk) \
 	$(call reject_case,signoff-rules,RULES_EDIT=tests/cases/rules_bad_padding.tcl \
 	  SIGNOFF_WORK=$(SIGNOFF_WORK)/cases RULES_ODBS=$(firstword $(RULES_ODBS)),padded cells with a logic cell) \
 	$(call reject_case,signoff-ir,IR_EDIT=tests/cases/ir_bad_hotspot.tcl \
