@@ -382,8 +382,8 @@ database in the session and write nothing.
      - slack cannot be computed
    * - ``tests/cases/timing_bad_slack.tcl``
      - ``signoff-timing``
-     - a full period of setup and hold uncertainty on ``clk``: negative setup
-       and hold slack
+     - 7.52 ns of setup and hold uncertainty on ``clk``: negative setup and
+       hold slack in the functional mode
    * - ``tests/cases/clock_bad_slew.tcl``
      - ``signoff-clock``
      - clock-tree pins over a 50 ps limit
