@@ -63,12 +63,12 @@ if { [llength $moved] > 0 } {
     }
   }
   global_route -end_incremental
+  lbf_restore_rules $ruled
 
   # The router stops after 8 iterations. On the top, markers that it cannot clear kept it going
   # for all 64, at up to 15 minutes each (run t8), while the new diodes' nets were clean by the
   # third.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
-  lbf_restore_rules $ruled
   lbf_restore_port_wires $saved
   check_antennas
   check_placement

@@ -1,6 +1,7 @@
 # NON-DEFAULT RULES AROUND AN ECO ROUTE
 # The incremental global routing of new diodes stopped on nets under a non-default rule
-# (GRT-0183, run f4), so the rules are lifted for an ECO route and given back afterwards.
+# (GRT-0183, run f4), so the rules are lifted for that global route and given back before the
+# detailed router runs.
 proc lbf_lift_rules { } {
   set ruled {}
   foreach net [[ord::get_db_block] getNets] {

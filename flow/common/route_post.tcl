@@ -1,7 +1,9 @@
 # ANTENNA REPAIR AFTER ROUTING
 # The flow's own antenna round stopped in the incremental global routing of its diodes (GRT-0183,
-# heap underflow, run f4), as it does on nets under non-default rules. The router has finished by
-# then, so the rules are lifted for one round of diodes here and given back afterwards.
+# heap underflow, run f4), as it does on nets under non-default rules. The rules are lifted for
+# each incremental global route and given back before the detailed router runs, since the router
+# rewrites the clock trunks in these passes and without their rule left every trunk segment of
+# run trk's top at the default 0.2 um.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] ndr_lift.tcl]
 set ruled [lbf_lift_rules]
@@ -17,6 +19,7 @@ set report $::env(REPORTS_DIR)/5_route_drc_antenna.rpt
 set passes 0
 while { $passes < 3 && [repair_antennas -ratio_margin $margin] } {
   incr passes
+  lbf_restore_rules $ruled
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
   set marked {}
   set file [open $report]
@@ -29,14 +32,17 @@ while { $passes < 3 && [repair_antennas -ratio_margin $margin] } {
   close $file
   if { [llength $marked] > 0 } {
     puts "Nets routed again for the markers left: [join [lmap net $marked {$net getName}] { }]"
+    set ruled [lbf_lift_rules]
     global_route -start_incremental
     foreach net $marked {
       if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+    lbf_restore_rules $ruled
     detailed_route -output_drc $report -verbose 1
   }
   puts "Antenna pass $passes done"
+  set ruled [lbf_lift_rules]
 }
 lbf_restore_rules $ruled
 check_antennas
