@@ -223,7 +223,8 @@ Later changes
        latest deadline, and keep their slots through the switch. The switch
        follows the last point by two cycles and clears only the old
        acquisition's slots.
-     - ``+test=lines``, ``+test=lag``, Murphi message model
+     - ``+test=acq`` (its last part, as ``+test=lines``), ``+test=lag``,
+       Murphi message model
    * - L9
      - After the fix of L8 the first point of an acquisition still finds
        every window empty and waits for its halves as after a jump, 12
@@ -237,7 +238,7 @@ Later changes
        point that needs a half that no earlier point used cannot leave in
        its slot. A fix needs slack in the point rate between acquisitions
        or a longer hit path, which the requirements rule out.
-     - ``+test=lines`` (``FIGURE lines_change_wait_cycles``)
+     - ``+test=acq`` (``FIGURE acq_lines_change_wait_cycles``)
 
 Partition macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -987,7 +987,7 @@ model.
    * - ``+test=acq``
      - acquisitions back to back in alternating buffers, ``smp_ready`` low
        while the buffer is still read, a partial last block, points at and
-       beyond the last sample
+       beyond the last sample, and at its end the line of ``+test=lines``
    * - ``+test=join``
      - the four index valids raised in different cycles, a miss in one
        group, no index dropped or combined
@@ -1005,7 +1005,8 @@ model.
        it is needed, with the same checks
 
 The last two runs are beyond the twelve of the sign-off bench, which must stay
-within 40 seconds, and run in ``tb/run_bench.sh``.
+within 40 seconds. ``+test=acq`` repeats ``+test=lines``, and
+``tb/run_bench.sh`` runs ``+test=lag`` after the twelve.
 
 Other checks:
 
