@@ -317,18 +317,13 @@ early: placed-group
 # parasitics check alone is no sign-off, so its verdict is not read here: the ECO stops on a
 # missing file.
 .PHONY: eco-final-group eco-final-top
-# The partition takes two rounds, as f8eco and f8pin did from f8: one of repairs on sign-off's
-# parasitics, then one that only gives each input a diode at its pin (ECO_INPUT_DIODES), on the
-# first round's own extraction.
+# The partition takes one round of repairs on sign-off's parasitics. Its inputs have their diodes
+# from placement on (LBF_INPUT_DIODE_ROWS), so the round of pin diodes that f8pin took is left out.
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
 	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
-	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_REPAIR_RUN) \
+	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
 	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
-	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_REPAIR_RUN) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
-	  ECO_ROUNDS=1 ECO_REPAIR_PASSES=0 ECO_INPUT_DIODES=pin ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= \
-	  ECO_SOURCE_SPEF=build/lbf_group/$(SIGNOFF_GROUP_REPAIR_RUN)/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1 \
-	  NUM_CORES=$(SIGNOFF_CORES_GROUP_DIODES)
 
 # JOIN ROUND
 # The input diode join check on a routed partition (JOIN_FROM), then a round that only moves the

@@ -12,21 +12,21 @@
 #
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
-# counts are pinned to those of the recorded runs (f8 6, f8eco 4, f8pin 6, t11 5, the top's rounds 6, 6,
-# 6 and 8), since the router's results depend on them.
+# counts are pinned to those of the recorded runs (f10 6 to its global route, f11's route 8, the
+# partition's ECO round 4, t11 5, the top's rounds 6, 6, 6 and 8), since the router's results
+# depend on them. The global route of group-final runs at 8 threads, where f10's ran at 6.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
 SIGNOFF_SUBMAKE     = make --no-print-directory
 SIGNOFF_GROUP_FLOW  = flow
-SIGNOFF_GROUP_REPAIR_RUN = floweco
-SIGNOFF_GROUP_RUN   = flowdio
+SIGNOFF_GROUP_RUN   = floweco
 SIGNOFF_GROUP_BASE  = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
 SIGNOFF_TOP_VIEW    = build/views/lbf_group_top
 SIGNOFF_TOP_RUN     = topeco
 SIGNOFF_TOP_WORK    = build/lbf_top_$(SIGNOFF_TOP_RUN)
 SIGNOFF_CORES_GROUP = 6
+SIGNOFF_CORES_GROUP_ROUTE = 8
 SIGNOFF_CORES_GROUP_ECO = 4
-SIGNOFF_CORES_GROUP_DIODES = 6
 SIGNOFF_CORES_TOP   = 5
 SIGNOFF_JOBS_GROUP  = 4
 SIGNOFF_JOBS_TOP    = 8
@@ -64,7 +64,7 @@ $(SR)/top-views.done: $(SR)/group-cts.done
 	@touch $@
 
 $(SR)/group-final.done: $(SR)/group-cts.done
-	@$(SIGNOFF_STAGE) group-final $(SIGNOFF_SUBMAKE) final-group GROUP_RUN=$(SIGNOFF_GROUP_FLOW) NUM_CORES=$(SIGNOFF_CORES_GROUP)
+	@$(SIGNOFF_STAGE) group-final $(SIGNOFF_SUBMAKE) final-group GROUP_RUN=$(SIGNOFF_GROUP_FLOW) NUM_CORES=$(SIGNOFF_CORES_GROUP_ROUTE)
 	@touch $@
 
 $(SR)/top-route.done: $(SR)/top-views.done
