@@ -69,6 +69,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] repair_cells.tcl]
 source [file join [file dirname [info script]] antenna_ratios.tcl]
+source [file join [file dirname [info script]] port_wires.tcl]
 
 # Estimates take the layer and wire values of the platform, scaled at each corner as sign-off scales
 # its extracted capacitance (stage_setup.tcl, through repair_cells.tcl above).
@@ -1467,7 +1468,10 @@ proc lbf_detailed_route {report} {
     set limit [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   }
   for {set attempt 1} {1} {incr attempt} {
-    if { [catch { detailed_route -output_drc $report -verbose 1 {*}$limit } message] } {
+    set saved [lbf_save_port_wires]
+    set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$limit } message]
+    lbf_restore_port_wires $saved
+    if { $failed } {
       if { $attempt > 4 || ![string match *DRT-1231* $message] } { error $message }
       set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
       set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
