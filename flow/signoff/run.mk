@@ -2,7 +2,7 @@
 # Every stage from a clean checkout to both levels' sign-off, as a graph of stages, so that stages
 # whose inputs are ready run side by side: the top is built on the clock-tree views of the
 # partition's flow run (as t11 was on f8's) while the partition is routed, taken through its ECO
-# round and signed off; the top's four ECO rounds then run on the partition's routed views.
+# rounds and signed off; the top's four ECO rounds then run on the partition's routed views.
 #
 #   group-cts ──> group-final ──> group-eco ──> group-views ──┐
 #      │                 │            ├──> group-signoff      │
@@ -13,12 +13,13 @@
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
 # counts are pinned to those of the recorded runs (f10 6 to its global route, f11's route 8, the
-# partition's ECO round 4, t11 5, the top's rounds 6, 6, 6 and 8), since the router's results
+# partition's ECO rounds 4, t11 5, the top's rounds 6, 6, 6 and 8), since the router's results
 # depend on them. The global route of group-final runs at 8 threads, where f10's ran at 6.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
 SIGNOFF_SUBMAKE     = make --no-print-directory
 SIGNOFF_GROUP_FLOW  = flow
+SIGNOFF_GROUP_FIRST = floweco1
 SIGNOFF_GROUP_RUN   = floweco
 SIGNOFF_GROUP_BASE  = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
 SIGNOFF_TOP_VIEW    = build/views/lbf_group_top
