@@ -155,3 +155,48 @@ extracted from f11 in spite of its failed check::
 The round's extraction found no open net, and ``clk`` kept its wire.
 Extracted setup at slow came out 0.13 ns under the global-route estimate, so
 a second round runs on f11eco's own extraction (f11eco2).
+
+``make eco-round-group ECO_FROM=f11eco ECO_RUN=f11eco2 ECO_ROUNDS=1
+ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
+ECO_SOURCE_SPEF=build/lbf_group/f11eco/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1
+NUM_CORES=4``, 40 minutes to GDS::
+
+   ECO round 1 pass 2, on the global route: slow setup 0.106 hold 0.156, fast setup 0.793 hold 0.050, typ setup 0.568 hold 0.099
+   Nets open in the extraction, routed again: clknet_1_0_2_clk_regs
+   ECO round 1, extracted: slow setup 0.107 hold 0.135, fast setup 0.794 hold 0.049, typ setup 0.570 hold 0.093,
+                           slew 0 capacitance 0 fanout 0
+
+The open trunk net was routed again, and ``clk`` kept its wire through the
+route after it.
+
+Own checks on f11eco2
+---------------------
+
+Each on ``6_final.odb`` (or its GDS) at one thread, ``GROUP_RUN=f11eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Verdict
+   * - ``make signoff-rules``
+     - 26 trunk nets, 0 without the rule, 0 width or spacing faults; 30
+       trunk segments off Metal4 and Metal5; 0 reserved-track and 0
+       padding faults
+     - fails (layers)
+   * - ``make signoff-utilization``
+     - 55.60% of the core
+     - fails (52%)
+   * - ``make signoff-input-diodes``
+     - 551 of 552 inputs joined no later than their first gate, 1 late
+       (``scan_in[6]``, diode at Metal3, gate at Metal2), 0 faults
+     - fails
+   * - ``make signoff-ir`` (typical corner, activity 0.2, grid fed every
+       151.2 um)
+     - VDD 2.529%, VSS 1.484%
+     - fails on VDD (1.5%)
+   * - ``make signoff-antenna`` (partition GDS alone)
+     - 0 nets over the bound outside the kit's SRAM layout (3 inside it,
+       listed only, worst 224.7)
+     - passes

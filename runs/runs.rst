@@ -438,6 +438,66 @@ flow's own, with both corners loaded in one session.
      - 0 (9 extra iterations, as with the old trunk on the same database)
      - see the record
      - die 4,408.80 x 3,528.00 um
+   * - d1
+     - lbf_group
+     - c2b811b / input diodes under the pins at placement (5d4eac0)
+     - GDS
+     - -0.185 (flow's final report)
+     - -0.22
+     - +0.009
+     - 0
+     - 0 router markers, 0 antenna nets
+     - 54.25%
+   * - f10
+     - lbf_group
+     - 078ed44 (fetch path mended) / f2351a5, global route restarted
+     - GDS; sign-off run
+     - +0.107 flow; -0.208 sign-off (1 endpoint)
+     - 0 flow
+     - -0.005 flow; -0.007 sign-off at fast
+     - 0
+     - 0 markers; rule report 94 trunk segments at default width
+     - 46,583 cells (synthesis), 55.5%
+   * - f10eco
+     - lbf_group
+     - 078ed44 / ECO round on f10's sign-off parasitics
+     - stopped in its extraction (``clk`` without a wire)
+     - +0.116 on the global route
+     - not read
+     - +0.050 on the global route
+     - not run
+     - 0 markers
+     - not read
+   * - f11
+     - lbf_group
+     - 078ed44 / f10's global route, routed again with the trunk rule kept (b7815a9)
+     - GDS
+     - +0.046 (flow's final report)
+     - 0
+     - +0.028
+     - 0
+     - 0 markers; 2 trunk nets open (sign-off parasitics)
+     - 55.5%
+   * - f11eco, f11eco2
+     - lbf_group
+     - 078ed44 / two ECO rounds, on f11's sign-off parasitics and on f11eco's extraction (289cd5f)
+     - GDS; sign-off run
+     - -0.019, then +0.107 (rounds' extraction)
+     - not read
+     - +0.040, then +0.049 at fast
+     - not run
+     - 0 markers, 0 antenna nets; open trunk net routed again
+     - 55.60% (own script)
+   * - t12
+     - lbf_top
+     - 078ed44 / trunk to every partition pin, on f11's clock-tree views (b7815a9)
+     - detailed routing
+     - -0.396 on the global route after its repair
+     - -93.1
+     - not read
+     - 0 (13 extra iterations)
+     - not run
+     - not read
    * - t11eco8
      - lbf_top
      - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
@@ -518,7 +578,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11eco, f11eco2), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),
