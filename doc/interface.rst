@@ -298,7 +298,8 @@ eight channels of a group). A refill is asked for while the point is in the
 index stage, registered and granted in the next cycle, read from the store in
 the cycle after, and serves the hit check one cycle later, so the last of ``n``
 refills of one parity serves it ``n + 2`` cycles after the index stage. The
-point then leaves in the next slot cycle.
+point then leaves in the next slot cycle. The hit is registered, so such a
+point adds exactly ``n + 2`` to ``STALL_CYCLES``, and nothing when ``n`` is 0.
 
 At ``WINDOW_DEPTH`` 16 a refill reads both macros, so a group refills one half
 a cycle and ``n`` counts the halves of both parities that its channels lack.

@@ -974,9 +974,11 @@ model.
        sets taken in the same cycles
    * - ``+test=returns``
      - 16-beat returns back to back into one group, and the largest single
-       step at the chosen depth, with no beat lost and no miss. Then points
-       that jump within a fetched acquisition, each held to its refill bound,
-       among them jumps after a point that hits and beside the last half
+       step at the chosen depth, with no beat lost and no miss, and a jump of
+       1,024 samples. Then points that jump within a fetched acquisition, each
+       held to its refill bound and to its exact count of stall cycles, among
+       them jumps after a point that hits, beside the last half and of one
+       channel alone
    * - ``+test=merge``
      - a request for the block that moves to the issue register in that
        cycle, merges into open bursts, a full table, round robin

@@ -398,6 +398,8 @@ module lbf_tb;
   int           point_refills [int unsigned];
   int           jump_points;
   int           jump_worst [9];        // slowest latency by the channels of a group that refill
+  int           jump_stalls;           // STALL_CYCLES due for the point on offer
+  int           jump_stall_points;
 
   // acquisitions back to back
   bit           line_check;
@@ -1643,11 +1645,32 @@ module lbf_tb;
       if (high == low && low < last / HALF_SAMPLES) jump_held[ch][(low + 1) % 2] = low + 1;
     end
     most = 0;
-    for (int g = 0; g < GROUPS; g++)
+    jump_stalls = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int halves;
       for (int parity = 0; parity < 2; parity++)
         if (need[g][parity] > most) most = need[g][parity];
+      halves = WINDOW_DEPTH == 16 ? need[g][0] + need[g][1] : (need[g][0] > need[g][1] ? need[g][0] : need[g][1]);
+      if (halves > 0 && halves + 2 > jump_stalls) jump_stalls = halves + 2;
+    end
     return most;
   endfunction
+
+  // Offers the point in jump_delay alone, and checks the stall cycles that its refills cost.
+  task automatic offer_jump();
+    logic [31:0] stalls;
+    reg_write(ADDR_STALL_CYCLES, 0);
+    pt_limit = model.points_taken + 1;
+    pt_enable = 1;
+    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+    wait_cycles(24);
+    reg_read(ADDR_STALL_CYCLES, stalls);
+    jump_stall_points = jump_stall_points + 1;
+    if (debug) $display("%0d jump point %0d: STALL_CYCLES %0d, due %0d", cycle, model.points_out - 1, stalls, jump_stalls);
+    if (stalls != jump_stalls)
+      fail($sformatf("point %0d added %0d to STALL_CYCLES, expected %0d from the halves that its window lacked",
+                     model.points_out - 1, stalls, jump_stalls));
+  endtask
 
   // TESTS
   function automatic void show_workload_figures();
@@ -1876,6 +1899,7 @@ module lbf_tb;
     returns_trail_strict(8, 1, 1500, "eight aligned channels at half a sample per point");
     returns_trail_strict(16 * LARGEST_STEP, 0, 1500, "four channels crossing together at one sample per point");
     check_writes_complete(400);
+    run_far_jump();
 
     pt_enable = 0;
     pulse_core_reset(200.0);
@@ -1893,10 +1917,7 @@ module lbf_tb;
       if (clamped && (chosen == 8 || ch % 8 == chosen)) jump_delay[ch] = 17'(16 * (samples + 2) + ch % 16);
       else jump_delay[ch] = 17'(16 * 5 + ch % 16);
     end
-    pt_limit = model.points_taken + 1;
-    pt_enable = 1;
-    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
-    wait_cycles(24);
+    offer_jump();
   endtask
 
   task automatic run_jumps(input int samples, input logic [31:0] base);
@@ -1909,6 +1930,7 @@ module lbf_tb;
     wait_reads_settled(0);
     for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
     jump_points = 0;
+    jump_stall_points = 0;
     for (int round = 0; round < 2; round++)
       for (int chosen = 0; chosen <= 8; chosen++) begin
         set_jump(chosen, 0, samples);
@@ -1925,10 +1947,7 @@ module lbf_tb;
   // The next point is offered no earlier than 24 cycles after its output.
   task automatic jump_channels(input int moved, input int sixteenths, input int rest);
     for (int ch = 0; ch < CHANNELS; ch++) jump_delay[ch] = 17'(ch % 8 < moved ? sixteenths : rest);
-    pt_limit = model.points_taken + 1;
-    pt_enable = 1;
-    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
-    wait_cycles(24);
+    offer_jump();
   endtask
 
   // All channels first move together, so that the half fetched ahead must be kept both after a
@@ -1957,11 +1976,32 @@ module lbf_tb;
       jump_channels(8, straddle, 0);
       jump_channels(moved, below, straddle);
     end
+
+    // one channel of each group down by two halves
+    jump_channels(1, 16 * ((last_half - 3) * HALF_SAMPLES + 1) + 3, below);
     pt_enable = 0;
     $display("returns: %0d points jumped at the last half; slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              jump_points - first_point, jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
              jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
-    if (jump_points - first_point < 21) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
+    if (jump_points - first_point < 22) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
+    if (jump_stall_points != jump_points) fail($sformatf("%0d of %0d jump points were checked for their stall cycles", jump_stall_points, jump_points));
+    pattern = PATTERN_TRAIL;
+  endtask
+
+  // Every channel jumps from sample 200 to sample 1,224. The two halves (50 and 306) differ in bit 8
+  // of the half number alone, and both points wait for a fetch, which the refill bound leaves out.
+  task automatic run_far_jump();
+    pattern = PATTERN_JUMP;
+    for (int step = 0; step < 2; step++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) jump_delay[ch] = 17'(16 * (200 + 1024 * step) + ch % 16);
+      pt_limit = model.points_taken + 1;
+      pt_enable = 1;
+      while (!(model.points_taken >= pt_limit || finished)) @(posedge clk);
+      point_refills.delete(pt_limit - 1);
+      while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+      wait_cycles(24);
+    end
+    $display("returns: far jump from sample 200 to sample 1224 left at cycle %0d", last_out_edge);
     pattern = PATTERN_TRAIL;
   endtask
 
@@ -1976,6 +2016,7 @@ module lbf_tb;
     while (!(blocks_readable(model.blocks_per_acq() - 1) || finished)) @(posedge clk);
     wait_reads_settled(0);
     for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+    jump_stall_points = 0;
     run_window_jumps(44);
   endtask
 
@@ -2952,7 +2993,7 @@ module lbf_tb;
     case (test_name)
       "workload":   begin max_cycles = 9000;  test_workload();   end
       "samples":    begin max_cycles = 8000;  test_samples();    end
-      "returns":    begin max_cycles = 22000; test_returns();    end
+      "returns":    begin max_cycles = 28000; test_returns();    end
       "merge":      begin max_cycles = 60000; test_merge();      end
       "axi":        begin max_cycles = 12000; test_axi();        end
       "regs":       begin max_cycles = 14000; test_regs();       end
