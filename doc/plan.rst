@@ -977,8 +977,8 @@ model.
        step at the chosen depth, with no beat lost and no miss, and a jump of
        1,024 samples. Then points that jump within a fetched acquisition, each
        held to its refill bound and to its exact count of stall cycles, among
-       them jumps after a point that hits, beside the last half and of one
-       channel alone
+       them jumps after a point that hits, beside the last half, of one
+       channel alone, and with halves fetched ahead in the same parity
    * - ``+test=merge``
      - a request for the block that moves to the issue register in that
        cycle, merges into open bursts, a full table, round robin

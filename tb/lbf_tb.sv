@@ -1950,6 +1950,21 @@ module lbf_tb;
     offer_jump();
   endtask
 
+  // From rest across two halves, channels 0 to 3 move into the upper one and fetch the next half
+  // ahead, channel 4 lacks that next half's parity and channel 5 lacks the other. Channel 4 also
+  // fetches ahead in the other parity, so each parity has one lacking half among the claims ahead.
+  task automatic jump_demands(input int rest, input int ahead, input int lacking, input int other);
+    jump_channels(8, 16 * rest, 0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      case (ch % 8)
+        0, 1, 2, 3: jump_delay[ch] = 17'(16 * ahead + 2);
+        4:          jump_delay[ch] = 17'(16 * lacking + 9);
+        5:          jump_delay[ch] = 17'(16 * other + 5);
+        default:    jump_delay[ch] = 17'(16 * rest);
+      endcase
+    offer_jump();
+  endtask
+
   // All channels first move together, so that the half fetched ahead must be kept both after a
   // point that waits and after one that hits. Then 1 to 8 channels of each group step down by one
   // half from the last two halves, and the slot that holds the last half takes the refill.
@@ -1979,11 +1994,15 @@ module lbf_tb;
 
     // one channel of each group down by two halves
     jump_channels(1, 16 * ((last_half - 3) * HALF_SAMPLES + 1) + 3, below);
+
+    // refills that come before the halves fetched ahead
+    jump_demands(3 * HALF_SAMPLES - 1, 3 * HALF_SAMPLES + 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1);
+    jump_demands(4 * HALF_SAMPLES - 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1, 6 * HALF_SAMPLES + 1);
     pt_enable = 0;
     $display("returns: %0d points jumped at the last half; slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              jump_points - first_point, jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
              jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
-    if (jump_points - first_point < 22) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
+    if (jump_points - first_point < 26) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
     if (jump_stall_points != jump_points) fail($sformatf("%0d of %0d jump points were checked for their stall cycles", jump_stall_points, jump_points));
     pattern = PATTERN_TRAIL;
   endtask
