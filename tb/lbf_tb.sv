@@ -1950,9 +1950,8 @@ module lbf_tb;
     offer_jump();
   endtask
 
-  // From rest across two halves, channels 0 to 3 move into the upper one and fetch the next half
-  // ahead, channel 4 lacks that next half's parity and channel 5 lacks the other. Channel 4 also
-  // fetches ahead in the other parity, so each parity has one lacking half among the claims ahead.
+  // Channels 0 to 3 fetch a half ahead in the parity that channel 4 lacks, and channel 4 fetches
+  // ahead in the parity that channel 5 lacks. The two lacking halves must be granted first.
   task automatic jump_demands(input int rest, input int ahead, input int lacking, input int other);
     jump_channels(8, 16 * rest, 0);
     for (int ch = 0; ch < CHANNELS; ch++)
@@ -2007,8 +2006,8 @@ module lbf_tb;
     pattern = PATTERN_TRAIL;
   endtask
 
-  // Every channel jumps from sample 200 to sample 1,224. The two halves (50 and 306) differ in bit 8
-  // of the half number alone, and both points wait for a fetch, which the refill bound leaves out.
+  // Every channel jumps from sample 200 to sample 1,224, whose half number differs in one bit only.
+  // Both points wait for a fetch, which the refill bound leaves out.
   task automatic run_far_jump();
     pattern = PATTERN_JUMP;
     for (int step = 0; step < 2; step++) begin
