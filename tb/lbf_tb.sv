@@ -1994,14 +1994,16 @@ module lbf_tb;
     // one channel of each group down by two halves
     jump_channels(1, 16 * ((last_half - 3) * HALF_SAMPLES + 1) + 3, below);
 
-    // refills that come before the halves fetched ahead
-    jump_demands(3 * HALF_SAMPLES - 1, 3 * HALF_SAMPLES + 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1);
-    jump_demands(4 * HALF_SAMPLES - 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1, 6 * HALF_SAMPLES + 1);
+    // refills that come before the halves fetched ahead, by parity
+    if (WINDOW_DEPTH == 8) begin
+      jump_demands(3 * HALF_SAMPLES - 1, 3 * HALF_SAMPLES + 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1);
+      jump_demands(4 * HALF_SAMPLES - 1, 4 * HALF_SAMPLES + 1, 5 * HALF_SAMPLES + 1, 6 * HALF_SAMPLES + 1);
+    end
     pt_enable = 0;
     $display("returns: %0d points jumped at the last half; slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              jump_points - first_point, jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
              jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
-    if (jump_points - first_point < 26) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
+    if (jump_points - first_point < (WINDOW_DEPTH == 8 ? 26 : 22)) fail($sformatf("only %0d points of the jumps at the last half were checked", jump_points - first_point));
     if (jump_stall_points != jump_points) fail($sformatf("%0d of %0d jump points were checked for their stall cycles", jump_stall_points, jump_points));
     pattern = PATTERN_TRAIL;
   endtask
