@@ -998,7 +998,11 @@ model.
    * - ``+test=acq``
      - acquisitions back to back in alternating buffers, ``smp_ready`` low
        while the buffer is still read, a partial last block, points at and
-       beyond the last sample, and at its end the line of ``+test=lines``
+       beyond the last sample, the line of ``+test=lines``, then that line
+       with local channel 0 of each group three blocks ahead and the points a
+       whole acquisition behind (each group's part of a block read once), and
+       three acquisitions of which the third returns to a block that the
+       first left in the store
    * - ``+test=join``
      - the four index valids raised in different cycles, a miss in one
        group, no index dropped or combined

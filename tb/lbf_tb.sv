@@ -409,6 +409,7 @@ module lbf_tb;
   int           line_reads [int];        // bursts that read each group's part of a block, by acquisition, block and group
   int           line_asked [int];        // the same, counting only the lowest and highest group of each burst
   int           line_reads_worst;
+  int           line_lead;               // sixteenths added to local channel 0 of every group
 
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
@@ -537,6 +538,7 @@ module lbf_tb;
   localparam int PATTERN_SWAP    = 5;
   localparam int PATTERN_JUMP    = 6;
   localparam int PATTERN_LINES   = 7;
+  localparam int PATTERN_REVISIT = 8;
 
   // The window depth is a design parameter that the ports do not show. A build of the group at
   // depth 16 sets this parameter to match.
@@ -760,7 +762,13 @@ module lbf_tb;
       PATTERN_LINES: begin
         // one line per acquisition, a quarter sample a point from the aperture profile
         q = int'(p % unsigned'(points));
-        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q));
+        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q + (ch % 8 == 0 ? line_lead : 0)));
+      end
+      PATTERN_REVISIT: begin
+        // block 3 half 0, then block 0, then block 3 half 0 again, one acquisition each
+        q = int'(p % unsigned'(points));
+        for (int ch = 0; ch < CHANNELS; ch++)
+          pt_delay[ch] = 17'(16 * ((p / unsigned'(points)) % 3 == 1 ? 2 : 96) + 16 * (q % 6) + (5 * ch + q) % 16);
       end
       default: begin
         q = int'(p % unsigned'(points));
@@ -2547,6 +2555,45 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     run_lines("acq_lines", 256, 4, 1100, 32'h0F00_0000);
+
+    // Local channel 0 of every group leads the line by three blocks, and the points start once
+    // the first acquisition is in memory, so the group's low window alone limits its requests.
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    line_lead = 16 * 96;
+    run_lines("acq_spread", 512, 2, 8 * 512 + 1000, 32'h0F80_0000);
+    line_lead = 0;
+
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    run_revisit(128, 12, 32'h0FA0_0000);
+  endtask
+
+  // REVISITED STORE SLOT
+  // The second acquisition stays in block 0 and ends before its block 3 is readable, so slot 3 of
+  // every channel still holds block 3 of the first when the third, in the same buffer, asks for
+  // that block before any of its samples arrive.
+  task automatic run_revisit(input int samples, input int points, input logic [31:0] base);
+    mem_quiet();
+    configure(base, samples - 1, points - 1);
+    enable(1);
+    pattern = PATTERN_REVISIT;
+    pt_limit = 3 * points;
+    smp_limit = 3 * samples;
+    pt_enable = 1;
+    start_samples(1, 8);
+
+    while (!(model.points_out >= unsigned'(2 * points) || finished)) @(posedge clk);
+    for (int g = 0; g < GROUPS; g++)
+      if (group_ack_acq[1][3][g] == 1) fail($sformatf("revisit: block 3 of acquisition 1 was readable in group %0d before its last point left", g));
+
+    while (!(model.points_out >= unsigned'(3 * points) || finished)) @(posedge clk);
+    drain_points(2000);
+    reg_expect(ADDR_POINTS_OUT, 3 * points, "POINTS_OUT");
+    reg_expect(ADDR_ERR, 0, "ERR");
+    check_writes_complete(300);
   endtask
 
   // ACQUISITIONS BACK TO BACK
@@ -2630,6 +2677,14 @@ module lbf_tb;
     real    bytes;
     real    reads;
     points = 4 * samples;
+    line_changes = 0;
+    line_change_worst = 0;
+    line_missed = 0;
+    line_read_parts = 0;
+    line_read_beats = 0;
+    line_reads.delete();
+    line_asked.delete();
+    line_reads_worst = 0;
     mem_quiet();
     aw_ready_pct = 80;
     read_latency = 20;
@@ -2959,7 +3014,7 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 115000; test_acq();       end
+      "acq":        begin max_cycles = 135000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "window_jumps": begin max_cycles = 9000; test_window_jumps(); end
       "lines":      begin max_cycles = 16000; test_lines();      end
