@@ -409,7 +409,8 @@ module lbf_tb;
   int           line_reads [int];        // bursts that read each group's part of a block, by acquisition, block and group
   int           line_asked [int];        // the same, counting only the lowest and highest group of each burst
   int           line_reads_worst;
-  int           line_lead;               // sixteenths added to local channel 0 of every group
+  bit           line_spread;             // local channels lead the line by LINE_LEAD blocks
+  localparam int LINE_LEAD [8] = '{3, 0, 1, 2, 0, 1, 2, 0};
 
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
@@ -762,7 +763,7 @@ module lbf_tb;
       PATTERN_LINES: begin
         // one line per acquisition, a quarter sample a point from the aperture profile
         q = int'(p % unsigned'(points));
-        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q + (ch % 8 == 0 ? line_lead : 0)));
+        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q + (line_spread ? 512 * LINE_LEAD[ch % 8] : 0)));
       end
       PATTERN_REVISIT: begin
         // block 3 half 0, then block 0, then block 3 half 0 again, one acquisition each
@@ -2556,14 +2557,14 @@ module lbf_tb;
     wait_cycles(4);
     run_lines("acq_lines", 256, 4, 1100, 32'h0F00_0000);
 
-    // Local channel 0 of every group leads the line by three blocks, and the points start once
+    // The channels of each group lead the line by up to three blocks, and the points start once
     // the first acquisition is in memory, so the group's low window alone limits its requests.
     pt_enable = 0;
     pulse_core_reset(200.0);
     wait_cycles(4);
-    line_lead = 16 * 96;
+    line_spread = 1;
     run_lines("acq_spread", 512, 2, 8 * 512 + 1000, 32'h0F80_0000);
-    line_lead = 0;
+    line_spread = 0;
 
     pt_enable = 0;
     pulse_core_reset(200.0);
