@@ -13,8 +13,7 @@ its reader:
   ``signoff-utilization``
 
 "not run" means that no record shows the check run on that database, and "not
-read" that it ran but no record gives the figure. There is no
-``runs/signoff.csv`` yet, so no figure comes from one. Setup, slew and
+read" that it ran but no record gives the figure. No figure comes from ``runs/signoff.csv``. Setup, slew and
 capacitance are at the slow corner, clock-pin slew at the typical corner, and
 hold is given slow / typical / fast where all three were read.
 
@@ -34,6 +33,8 @@ Partition
      - f7
      - f8
      - f8eco
+     - f10
+     - f11eco2
    * - sign-off run
      - whole run, 17 checks passed
      - whole run, 20 checks passed
@@ -43,6 +44,8 @@ Partition
      - whole run, ended after 4,426 s before drc and mutants reported
      - whole run, 26 checks passed
      - whole run, ``SIGNOFF PASS``, 29 checks, recorded
+     - whole run, 27 checks passed; slack, mutants and record failed
+     - whole run, 28 checks passed; mutants (bench before its new tests) and record failed
    * - setup, worst and endpoints
      - -1.834 ns, 108 (S); -0.212 ns after the tree (F)
      - -1.694 ns, 346 (S); output ``scan_out[7]`` -2.466 ns (S); -0.146 ns in
@@ -55,6 +58,8 @@ Partition
        report (F)
      - -0.379 ns, 3 of 12,445 (S); output ``fout_data[57]`` -0.048 ns (S); -0.16 ns in the final report (F)
      - +0.070 ns, output +0.307 ns (S); +0.066 ns on the round's extraction (F)
+     - -0.208 ns, 1 of 12,763 (S); +0.107 ns in the final report (F)
+     - +0.112 ns (S); +0.107 ns on the round's extraction (F)
    * - hold, worst
      - -0.587 / -0.508 / -0.480 ns (S)
      - met at every corner (S)
@@ -64,6 +69,8 @@ Partition
      - +0.071 / +0.029 / +0.009 ns (S)
      - +0.148 / not read / +0.027 ns (S)
      - +0.167 / +0.108 / +0.040 ns (S)
+     - not read / not read / -0.007 ns, 1 endpoint (S)
+     - +0.135 / +0.093 / +0.049 ns (S)
    * - recovery
      - -0.307 ns (S)
      - -1.607 ns, 145 endpoints on ``rst_n`` (S)
@@ -73,12 +80,16 @@ Partition
      - met (S)
      - met (S)
      - +1.696 ns (S)
+     - met (S)
+     - +2.335 ns (S)
    * - slew pins
      - 218 (S)
      - 60 (S)
      - 98 (S)
      - 15 (S)
      - 100 (S)
+     - 0 (S)
+     - 0 (S)
      - 0 (S)
      - 0 (S)
      - 0 (S)
@@ -91,6 +102,8 @@ Partition
      - 1, ``place16367/X`` 344 fF (S)
      - 0 (S)
      - 0 (S)
+     - 0 (S)
+     - 0 (S)
    * - clock-pin slew
      - 427 ps on 3 pins (S)
      - 220 ps on 1 pin (S)
@@ -98,6 +111,8 @@ Partition
      - 507 ps, 4 pins over 150 ps (S)
      - not run
      - clocks check passes (S)
+     - clocks pass (S)
+     - clocks pass (S)
      - clocks pass (S)
      - clocks pass (S)
    * - skew
@@ -109,6 +124,8 @@ Partition
      - clocks check passes (S); own script not run
      - clocks pass (S)
      - clocks pass (S)
+     - clocks pass (S)
+     - clocks pass (S)
    * - antenna nets
      - 1, ratio 298 (S); 1 (F)
      - passes (S)
@@ -116,6 +133,8 @@ Partition
      - 60, worst ratio 654 (S); 61 before the lost antenna round (F)
      - 1, ratio 209 (S); 1 (F)
      - 1, ratio 255 (S); 1 (F)
+     - 0 (S)
+     - 0 (S)
      - 0 (S)
      - 0 (S)
    * - router markers, DRC
@@ -130,6 +149,8 @@ Partition
        did not report, the decks that finished wrote no marker (S)
      - 0 markers (F); DRC passes (S)
      - 0 markers (F); DRC passes (S)
+     - 0 markers (F); DRC passes (S)
+     - 0 markers (F); DRC passes (S)
    * - LVS
      - 1 net in 2 pieces (S)
      - 2 opens, 10 shorts (S)
@@ -137,6 +158,8 @@ Partition
      - not run
      - not run
      - matches (S)
+     - passes (S)
+     - passes (S)
      - passes (S)
      - passes (S)
    * - rule report: reserved tracks, trunk off layers, padding faults
@@ -148,6 +171,8 @@ Partition
      - not run
      - not run
      - 0, 28, 15 (O)
+     - 0, 9 (and 94 at the default width), 13 (O)
+     - 0, 30, 0 (O)
 
 The partition's progress reads as follows:
 
@@ -162,6 +187,10 @@ The partition's progress reads as follows:
   setup, hold, electrical and antenna figures.
 - f7's recovery, clock-pin slew and skew come from the README, since the run
   record gives no line for them. The rule report has not run since f4eco.
+- f10 and f11eco2 are on the RTL of the fetch-path change (078ed44). f10
+  misses setup on one endpoint and its rule report finds 94 trunk segments
+  at the default width; f11, routed again with the trunk rule in force, and
+  its two ECO rounds meet timing and leave 30 trunk segments off the layers.
 
 Top
 ---
