@@ -45,7 +45,7 @@ Partition
      - whole run, 26 checks passed
      - whole run, ``SIGNOFF PASS``, 29 checks, recorded
      - whole run, 27 checks passed; slack, mutants and record failed
-     - whole run, 28 checks passed; mutants (bench before its new tests) and record failed
+     - whole run, ``SIGNOFF PASS``, 29 checks, recorded (bench of b21e20d); a first run on the older bench failed mutants and record
    * - setup, worst and endpoints
      - -1.834 ns, 108 (S); -0.212 ns after the tree (F)
      - -1.694 ns, 346 (S); output ``scan_out[7]`` -2.466 ns (S); -0.146 ns in

@@ -200,3 +200,24 @@ Each on ``6_final.odb`` (or its GDS) at one thread, ``GROUP_RUN=f11eco2``:
      - 0 nets over the bound outside the kit's SRAM layout (3 inside it,
        listed only, worst 224.7)
      - passes
+
+Sign-off of f11eco2
+-------------------
+
+The first whole run (``signoff run signoff/lbf_group.toml -D
+group_run=f11eco2 -j 4``, bench of 3fff651) passed 28 checks and failed
+mutants (25 of 30 in the draw over all modules) and record. Setup +0.112 ns
+at slow, +0.716 ns typical, +1.051 ns fast; hold +0.135 / +0.093 / +0.049
+ns; recovery +2.335 ns; 0 slew, capacitance and fanout pins.
+
+With the bench of b21e20d, whose new tests catch the survivors of the
+window and the request generator, the whole run with ``--record`` (run
+``lbf_group.f11eco2r``, 4 threads, 80 minutes)::
+
+   PASS  mutants      2 of 2 items passed
+         note: survivor 94 (control) ... note: survivor 106 (control) ...
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS lbf_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures: setup +0.112 ns, hold +0.049 ns,
+46,580 cells in synthesis, 880,570 um2 of cells, 59.93 mW.

@@ -19,8 +19,8 @@ the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**The RTL changed after the last sign-off of both levels, and the design at
-its present commit is signed off at neither level yet.** Four defects of
+**The RTL changed after the last sign-off of both levels. At the present
+commit the partition signs off; the top is not yet signed off.** Four defects of
 the read side (repeated reads of a block with the points far behind the
 samples, a wait of about 400 cycles at each change of acquisition, a
 prefetch claim dropped after a hit, and a late refill beside the last half)
@@ -28,12 +28,12 @@ were mended in the RTL after the freeze, at commit 078ed44
 (`runs/rtl-fetch-ahead.rst`, Design review, Later changes). The sign-off on
 record for the frozen RTL (partition f8eco and top t11eco8, both `SIGNOFF
 PASS` and passing `--release`) stays in `runs/signoff.csv` for the top and
-in the run records; its databases are gone with the machine that held them.
+in the run records for both; its databases are gone with the machine that held them.
 
 On the present RTL the partition is laid out again as f11 (the new RTL's
 run f10 routed again with its clock trunk kept on its rule), taken through
-two ECO rounds to f11eco2, which meets timing at sign-off; its verdict is in
-the table below. The top t12, built on f11's clock-tree views with
+two ECO rounds to f11eco2, which gives `SIGNOFF PASS lbf_group: 29 passed`
+(recorded in `runs/signoff.csv`). The top t12, built on f11's clock-tree views with
 the clock trunk ruled all the way to each partition clock pin, has reached
 detailed routing; its GDS, its four ECO rounds and its sign-off are still
 to run, so every top figure in the table is of t11eco8 on the frozen RTL.
@@ -86,7 +86,7 @@ not a sign-off reading.
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f11eco2: 0 reserved; 26 trunk nets all on the rule, 0 width or spacing faults, 30 segments off the layers; 0 padding faults (f10 had 94 trunk segments at the default width). Top: t11eco8 56 off the layers; trk's global route 65 trunk nets, 0 without the rule | f11eco2, t11eco8, trk (own script `make signoff-rules`) | open |
 | antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f11eco2 alone: 0 nets over outside the kit's SRAM layout; input diode join check: 551 of 552 inputs in time, 1 late (`scan_in[6]`). The merged top on the present RTL is not built; frozen RTL t11eco8: 55 nets over 220 | f11eco2, t11eco8 | partition met but for one late diode; top open |
 | DRC, LVS | clean | partition f11eco2: DRC 3 of 3, LVS 10 of 10 | lbf_group.f11eco2 | met at the partition |
-| sign-off | SIGNOFF PASS at both levels | partition f11eco2: `SIGNOFF FAIL lbf_group`, 28 passed, with mutants failed on the bench of its commit (before the new tests, 25 of 30) and the record failed on the figures that the new RTL moves; a second whole run with this commit's bench and `--record` is under way (lbf_group.f11eco2r). Top: not run on the present RTL; the frozen RTL's t11eco8 gave `SIGNOFF PASS lbf_top: 30 passed` | lbf_group.f11eco2, 078ed44 | open at both levels |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f11eco2 with the bench of b21e20d (whole run with `--record`, 4 threads, 80 min, recorded in `runs/signoff.csv`); its first run on the older bench failed mutants (25 of 30) and record. Top: not run on the present RTL; the frozen RTL's t11eco8 gave `SIGNOFF PASS lbf_top: 30 passed` | lbf_group.f11eco2r, 078ed44 | met at the partition, open at the top |
 | cells | 34,000 partition, 27,000 top (locked) | 46,580 partition in synthesis of the present RTL; top 29,499 on the frozen RTL | f10, t8 | over: 1.37 times at the partition |
 
 ## Open items
@@ -157,8 +157,8 @@ and what has not been run follow.
   f8eco and t11eco8 on the frozen RTL.
 
 What does pass on the present commit: the twelve testbench runs and the
-runs beyond them, coverage and mutants at both levels, every sign-off check
-of the partition's f11eco2 but mutants and record (see the table), the bench's two bad cases
+runs beyond them, coverage and mutants at both levels, the partition's sign-off on
+f11eco2 (`SIGNOFF PASS lbf_group: 29 passed`), the bench's two bad cases
 (`tb/run_bench_cases.sh`, each failing its run as it must), and CI's flow steps (partition
 flow through global placement with its constraint, macro, supply and
 floorplan checks, scan shift through the placed partition, `signoff run
