@@ -205,7 +205,7 @@ Sign-off of f11eco2
 -------------------
 
 The first whole run (``signoff run signoff/lbf_group.toml -D
-group_run=f11eco2 -j 4``, bench of 3fff651) passed 28 checks and failed
+group_run=f11eco2 -j 4``, bench of c6755d7) passed 28 checks and failed
 mutants (25 of 30 in the draw over all modules) and record. Setup +0.112 ns
 at slow, +0.716 ns typical, +1.051 ns fast; hold +0.135 / +0.093 / +0.049
 ns; recovery +2.335 ns; 0 slew, capacitance and fanout pins.
