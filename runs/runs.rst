@@ -491,7 +491,7 @@ flow's own, with both corners loaded in one session.
    * - t12
      - lbf_top
      - 078ed44 / trunk to every partition pin, on f11's clock-tree views (b7815a9)
-     - detailed routing
+     - GDS (detailed route 2.5 h at 5 threads, 0 violations, 0 antenna nets)
      - -0.396 on the global route after its repair
      - -93.1
      - not read

@@ -34,9 +34,8 @@ On the present RTL the partition is laid out again as f11 (the new RTL's
 run f10 routed again with its clock trunk kept on its rule), taken through
 two ECO rounds to f11eco2, which gives `SIGNOFF PASS lbf_group: 29 passed`
 (recorded in `runs/signoff.csv`). The top t12, built on f11's clock-tree views with
-the clock trunk ruled all the way to each partition clock pin, has reached
-detailed routing; its GDS, its four ECO rounds and its sign-off are still
-to run, so every top figure in the table is of t11eco8 on the frozen RTL.
+the clock trunk ruled all the way to each partition clock pin, is routed to
+GDS; its four ECO rounds and its sign-off are still to run, so every top figure in the table is of t11eco8 on the frozen RTL.
 Each partition signal input now has a diode under its pin from placement on
 (`LBF_INPUT_DIODE_ROWS`, `runs/lbf_group-f10-f11.rst`), in place of the ECO
 rounds that added them after routing.
@@ -80,7 +79,7 @@ not a sign-off reading.
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um | t8, t12 | met |
 | scan chains | 8 per partition, 8 through the top | frozen RTL: 8 chains of 3,659 to 3,664 flops through the top and the four partitions with 33 lockup latches, shift simulation passes on t8 and f4 | t8 and f4, 746739f | not run on the present RTL |
 | partition routing | no overflow, 0 markers, antennas | f11: no overflow, 0 markers, 0 antenna nets, 2 trunk nets open that sign-off's parasitics check found; f11eco2: 0 markers, 0 antenna nets, the open net routed again; sign-off routing, parasitics and antenna pass | f11, f11eco2 | met |
-| top routing | no overflow, 0 markers, antennas | t12: global route without overflow, detailed route under way; frozen RTL: t11eco8 clean | t12, t11eco8 | open at the present RTL |
+| top routing | no overflow, 0 markers, antennas | t12: global route without overflow, detailed route at 0 router violations and 0 antenna nets, GDS written with f11's partition layout (`make final-top`); its ECO rounds and sign-off not yet run; frozen RTL: t11eco8 clean | t12, t11eco8 | open at the present RTL |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | frozen RTL, t11eco8, own flat script: insertion at most 3.910 ns, skew 1.430 ns at slow and 0.681 ns at fast; run trk's global route with the trunk to every partition pin read 1.121 ns at slow (estimate) | t11eco8, trk | insertion met; flat skew open |
 | static IR drop | 1.5% per level | partition f11eco2: sign-off ir passes; own script VDD 2.529%, VSS 1.484%; top (frozen RTL) VDD 0.935%, VSS 0.876% on t11eco8 | f11eco2, t11eco8 | partition open |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f11eco2: 0 reserved; 26 trunk nets all on the rule, 0 width or spacing faults, 30 segments off the layers; 0 padding faults (f10 had 94 trunk segments at the default width). Top: t11eco8 56 off the layers; trk's global route 65 trunk nets, 0 without the rule | f11eco2, t11eco8, trk (own script `make signoff-rules`) | open |
@@ -98,8 +97,9 @@ and what has not been run follow.
 - The top on the present RTL. Run t12 (`make route-top GROUP_RUN=f11
   TOP_WORK=build/lbf_top_t12 NUM_CORES=5`) has its global route without
   overflow at -0.396 ns after repair, as trk and t11 had before their ECO
-  rounds; its detailed route, GDS, the four ECO rounds of `make
-  eco-final-top` on f11eco2's views, the top's sign-off and the own scripts
+  rounds, and its detailed route (2.5 h at 5 threads, 0 violations) and
+  GDS followed. The four ECO rounds of `make eco-final-top` on f11eco2's
+  views (rounds t12eco1 to t12eco3 and t12eco), the top's sign-off and the own scripts
   across both levels (flat timing and clock skew, rule report, IR drop,
   stricter antenna check on the merged GDS) remain. The top chain is about
   11.5 h on this machine (top flow 4.5 h, four rounds 5.3 h, sign-off
