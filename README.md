@@ -112,11 +112,15 @@ and what has not been run follow.
   Metal4 and Metal5 (jogs at buffer pins; every trunk net carries the rule,
   and none is off its width or spacing), and one input whose diode joins
   after its first gate (`scan_in[6]`).
-- Partition flow: f11's own routing left two trunk nets open
-  (`clknet_2_0_0_clk_regs`, `clknet_1_0_2_clk_regs`) after its antenna and
-  fill routes with the trunk rule in force, which the router did not
-  report; the ECO rounds found one of them open again and routed it. Which
-  route opens them is not traced.
+- Flow: since the antenna and fill routes keep the trunk rule in force
+  (db86238), the flow's own routing leaves trunk nets open that the router
+  does not report: two on f11 (`clknet_2_0_0_clk_regs`,
+  `clknet_1_0_2_clk_regs`) and eight on t12 (`clknet_1_1_3_clk_regs`,
+  `clknet_2_0_3_clk_regs`, `clknet_2_1_3_clk_regs`,
+  `clknet_2_2_3_clk_regs`, `clknet_2_3_0_clk_regs` and three more), found
+  by sign-off's parasitics check. The ECO rounds route the open nets again
+  from their extraction (f11eco2 did); which route opens them is not
+  traced.
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): the refill broadcast to eight
   windows (M1), the refill claim across the north edge (M2), beat write data
