@@ -498,6 +498,16 @@ flow's own, with both corners loaded in one session.
      - 0 (13 extra iterations)
      - not run
      - not read
+   * - t12eco1
+     - lbf_top
+     - 078ed44 / first of make signoff's four top ECO rounds, on t12's sign-off parasitics and f11eco2's views (bbf43be)
+     - GDS
+     - -0.493 at the start, -0.095 on the round's extraction
+     - not read
+     - +0.014 at fast (round's extraction)
+     - not run
+     - 0 markers; 2 slew, 1 capacitance and 1 fanout pins left; no open net in the round's extraction
+     - not read
    * - t11eco8
      - lbf_top
      - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
