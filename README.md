@@ -35,7 +35,7 @@ run f10 routed again with its clock trunk kept on its rule), taken through
 two ECO rounds to f11eco2, which gives `SIGNOFF PASS lbf_group: 29 passed`
 (recorded in `runs/signoff.csv`). The top t12, built on f11's clock-tree views with
 the clock trunk ruled all the way to each partition clock pin, is routed to
-GDS; the first of its four ECO rounds is done, and the others and its sign-off are still to run, so every top figure in the table is of t11eco8 on the frozen RTL.
+GDS; the first of its four ECO rounds is done, and the others and its sign-off are still to run, so every top sign-off figure in the table is of t11eco8 on the frozen RTL.
 Each partition signal input now has a diode under its pin from placement on
 (`LBF_INPUT_DIODE_ROWS`, `runs/lbf_group-f10-f11.rst`), in place of the ECO
 rounds that added them after routing.
@@ -101,8 +101,8 @@ and what has not been run follow.
   GDS followed. The four ECO rounds of `make eco-final-top` on f11eco2's
   views (rounds t12eco1 to t12eco3 and t12eco) are under way: t12eco1 took
   setup at slow from -0.493 ns to -0.095 ns on its own extraction, with hold
-  met and 4 electrical pins left, as t11eco5 did before t11eco6 to t11eco8
-  closed the frozen RTL's top. The later rounds, the top's sign-off and the own scripts
+  met and 4 electrical pins left; the three later rounds replay those that
+  closed the frozen RTL's top (t11eco6 to t11eco8). The later rounds, the top's sign-off and the own scripts
   across both levels (flat timing and clock skew, rule report, IR drop,
   stricter antenna check on the merged GDS) remain. The top chain is about
   11.5 h on this machine (top flow 4.5 h, four rounds 5.3 h, sign-off
