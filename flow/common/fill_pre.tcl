@@ -27,9 +27,23 @@ foreach inst [$block getInsts] {
 }
 puts "Diodes under supply connectors: [llength $moved]"
 
+# The global routing settings serve the reroutes of this stage: the diodes' nets and any net that
+# the routing left open.
+source [file join [file dirname [info script]] route_pre.tcl]
+source [file join [file dirname [info script]] open_nets.tcl]
+
+# The padding from the routing hook is for legalization only: the check after fill reads it too,
+# and would hold the cells that repair placed without it.
+proc lbf_fill_unpad { } {
+  set_placement_padding -global -left 0 -right 0
+  foreach master $::lbf_padded_masters {
+    if { [[ord::get_db] findMaster $master] ne "NULL" } {
+      set_placement_padding -masters $master -left 0 -right 0
+    }
+  }
+}
+
 if { [llength $moved] > 0 } {
-  source [file join [file dirname [info script]] route_pre.tcl]
-  source [file join [file dirname [info script]] ndr_lift.tcl]
   set saved [lbf_save_port_wires]
   set ruled [lbf_lift_rules]
   global_route -start_incremental
@@ -44,15 +58,7 @@ if { [llength $moved] > 0 } {
   }
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
-
-  # The padding from the routing hook is for legalization only: the check after fill reads it too,
-  # and would hold the cells that repair placed without it.
-  set_placement_padding -global -left 0 -right 0
-  foreach master $::lbf_padded_masters {
-    if { [[ord::get_db] findMaster $master] ne "NULL" } {
-      set_placement_padding -masters $master -left 0 -right 0
-    }
-  }
+  lbf_fill_unpad
 
   foreach inst $moved {
     puts "  [$inst getName] now at [$inst getLocation]"
@@ -70,6 +76,11 @@ if { [llength $moved] > 0 } {
   # third.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
   lbf_restore_port_wires $saved
-  check_antennas
-  check_placement
+} else {
+  lbf_fill_unpad
 }
+
+# Every net of the routed database must be joined before fill, whichever route left it open.
+lbf_route_open_nets $::env(RESULTS_DIR)/open_check $::env(REPORTS_DIR)/5_3_fill_open_drc.rpt
+check_antennas
+check_placement
