@@ -131,10 +131,9 @@ router's passes reported clean::
    fail slow_1p08V_125C: 2 of 52233 loaded nets have no or partial parasitics (unrouted or open?):
         clknet_2_0_0_clk_regs, clknet_1_0_2_clk_regs
 
-They are the two nets that f10eco's antenna pass left open. The fill
-stage's detailed route, whose antenna check then found 2 nets (``ANT-0002``)
-after an ``ODB-0062`` warning, is the likely place; which pass opened them
-was not traced. The ECO round below routes both again.
+They are the two nets that f10eco's antenna pass left open. The ECO round
+below routes both again. The route that opened them is the fill stage's
+(see "Open trunk nets traced to the fill stage" below).
 
 f11eco and f11eco2: ECO rounds
 ------------------------------
@@ -221,3 +220,49 @@ window and the request generator, the whole run with ``--record`` (run
 
 ``runs/signoff.csv`` holds its figures: setup +0.112 ns, hold +0.049 ns,
 46,580 cells in synthesis, 880,570 um2 of cells, 59.93 mW.
+
+Open trunk nets traced to the fill stage
+----------------------------------------
+
+Each routing stage's database of f11 and t12 was extracted alone
+(``flow/signoff/extract.tcl``, the kit's pattern rules) and read by
+``flow/common/spef_opens.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Nets with pins apart
+   * - f11 ``5_2_route.odb`` (detailed route and its three antenna passes)
+     - 0 of 52,233
+   * - f11 ``5_3_fillcell.odb`` (fill stage: 2 diodes moved off supply
+       connectors and their nets routed again)
+     - 2: ``clknet_2_0_0_clk_regs``, ``clknet_1_0_2_clk_regs``
+   * - t12 ``5_2_route.odb``
+     - 0 of 46,323
+
+So the nets open in f11 and in t12 (eight, where the fill stage moved 11
+diodes) come from the fill stage's detailed route, which rewrote the two
+trunk nets of f11 although nothing of theirs changed (their wires grew from
+41 and 95 items to 53 and 107) and reported 0 violations. The fill stage
+(``flow/common/fill_pre.tcl``) now extracts its routed database in a session
+of its own, routes each net whose pins the extraction leaves apart again
+(``flow/common/open_nets.tcl``, up to twice) and stops on a net still open.
+
+Run f11fill: the fill stage alone on f11's ``5_2_route.odb`` with that
+change, 8 threads as f11 (``make -f $FLOW_HOME/Makefile
+DESIGN_CONFIG=flow/lbf_group/config.mk WORK_HOME=build/lbf_group/f11fill
+NUM_CORES=8 do-5_3_fillcell``, 7 min 16 s)::
+
+   Diodes under supply connectors: 2
+   open_check_1.spef: 52233 nets read, 2 with pins apart
+   Nets routed again: clknet_2_0_0_clk_regs clknet_1_0_2_clk_regs
+   open_check_2.spef: 52233 nets read, 0 with pins apart
+   [INFO ANT-0002] Found 2 net violations.
+
+The two antenna nets after the stage (``net20600`` and
+``g_window[4].u_window.s1_whole[6]``, both over the cumulative ratio on
+Metal2 and above) are those that f11's own fill stage also left
+(``ANT-0002`` 2 in its log), so the new check changes none of them; the
+partition's ECO rounds repair them. The top's fill stage with the check was
+not run.

@@ -478,6 +478,16 @@ flow's own, with both corners loaded in one session.
      - 0
      - 0 markers; 2 trunk nets open (sign-off parasitics)
      - 55.5%
+   * - f11fill
+     - lbf_group
+     - 078ed44 / f11's fill stage alone with the open-net check of the fill stage (aa9dab9)
+     - fill cells
+     - not read
+     - not read
+     - not read
+     - not run
+     - 2 trunk nets open after the fill route, routed again, then 0; 2 antenna nets as in f11
+     - not read
    * - f11eco, f11eco2
      - lbf_group
      - 078ed44 / two ECO rounds, on f11's sign-off parasitics and on f11eco's extraction (289cd5f)
@@ -588,7 +598,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11eco, f11eco2), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -115,15 +115,16 @@ and what has not been run follow.
   Metal4 and Metal5 (jogs at buffer pins; every trunk net carries the rule,
   and none is off its width or spacing), and one input whose diode joins
   after its first gate (`scan_in[6]`).
-- Flow: since the antenna and fill routes keep the trunk rule in force
-  (db86238), the flow's own routing leaves trunk nets open that the router
-  does not report: two on f11 (`clknet_2_0_0_clk_regs`,
-  `clknet_1_0_2_clk_regs`) and eight on t12 (`clknet_1_1_3_clk_regs`,
-  `clknet_2_0_3_clk_regs`, `clknet_2_1_3_clk_regs`,
-  `clknet_2_2_3_clk_regs`, `clknet_2_3_0_clk_regs` and three more), found
-  by sign-off's parasitics check. The ECO rounds route the open nets again
-  from their extraction (f11eco2 did); which route opens them is not
-  traced.
+- Flow: the fill stage's detailed route, which routes the diodes moved off
+  supply connectors again, left trunk nets open without a marker: two on
+  f11 (`clknet_2_0_0_clk_regs`, `clknet_1_0_2_clk_regs`) and eight on t12,
+  found by sign-off's parasitics check, while the databases before that
+  stage extract with every net joined (`runs/lbf_group-f10-f11.rst`, Open
+  trunk nets traced to the fill stage). The fill stage now extracts its
+  routed database and routes open nets again (run f11fill, on f11's route:
+  2 open, then 0); f11, t12 and their ECO rounds ran before that change,
+  and the rounds routed the open nets again from their extraction. The fill
+  stage also leaves two antenna nets on f11, which the ECO rounds repair.
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): the refill broadcast to eight
   windows (M1), the refill claim across the north edge (M2), beat write data
