@@ -352,15 +352,21 @@ eco-join-group:
 	  ECO_SOURCE_SPEF=$(or $(JOIN_SPEF),build/lbf_group/$(JOIN_FROM)/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1) \
 	  NUM_CORES=$(JOIN_CORES)
 
-# The top takes four rounds, as runs t11eco5 to t11eco8 did, each on the extraction of the one
-# before: the first pulls gates to their loads, clocks the registers behind the AXI ready inputs
-# later and repairs hold; the second also sizes up the drivers left over the slew bound on failing
-# paths and keeps the diodes of long nets; the third acts on paths under 0.1 ns of slack, gives the
-# nets over the slew limit (test_mode) a buffer tree and moves diodes off padded cells; the fourth
-# only takes registers behind more than four skew buffers up their chains (port skew).
+# The top takes five rounds, each on the extraction of the one before. The first four replay
+# t11eco5 to t11eco8: the first pulls gates to their loads, clocks the registers behind the AXI
+# ready inputs later and repairs hold; the second also sizes up the drivers left over the slew
+# bound on failing paths and keeps the diodes of long nets; the third acts on paths under 0.1 ns
+# of slack, gives the nets over the slew limit (test_mode) a buffer tree and moves diodes off
+# padded cells; the fourth only takes registers behind more than four skew buffers up their chains
+# (port skew). The fifth, added on the present RTL (t12eco5), acts again on paths under 0.1 ns with
+# the sizing, the gate pull and the slew nets of the third, without later clocks, and sizes port
+# nets' drivers too. The trunk nets' stubs at the partition clock pins are then tapered
+# (taper-top) into build/lbf_top_$(SIGNOFF_TOP_RUN), which sign-off reads.
 SIGNOFF_TOP_FIRST = $(SIGNOFF_TOP_RUN)1
 SIGNOFF_TOP_SECOND = $(SIGNOFF_TOP_RUN)2
 SIGNOFF_TOP_THIRD = $(SIGNOFF_TOP_RUN)3
+SIGNOFF_TOP_FOURTH = $(SIGNOFF_TOP_RUN)4
+SIGNOFF_TOP_FIFTH = $(SIGNOFF_TOP_RUN)5
 SIGNOFF_TOP_ROUND_SPEF = results/ihp-sg13g2/lbf_top/base/eco_rounds/round_1
 eco-final-top:
 	-signoff run signoff/lbf_top.toml --only parasitics -D group_views=$(SIGNOFF_TOP_VIEW) \
@@ -374,8 +380,13 @@ eco-final-top:
 	  TOP_ROUND_RUN=$(SIGNOFF_TOP_THIRD) TOP_ROUND_CORES=6 TOP_ROUND_UPSIZE=0.35 TOP_ROUND_DROP_DIODES=0 TOP_ROUND_EDIT_MARGIN=0.1 \
 	  TOP_ROUND_SLEW_NETS=1 TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_SECOND)/$(SIGNOFF_TOP_ROUND_SPEF)
 	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_THIRD) \
-	  TOP_ROUND_RUN=$(SIGNOFF_TOP_RUN) TOP_ROUND_CORES=8 TOP_ROUND_PULL= TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_FOURTH) TOP_ROUND_CORES=8 TOP_ROUND_PULL= TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
 	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_THIRD)/$(SIGNOFF_TOP_ROUND_SPEF)
+	$(MAKE) --no-print-directory eco-round-top TOP_ROUND_FROM=build/lbf_top_$(SIGNOFF_TOP_FOURTH) \
+	  TOP_ROUND_RUN=$(SIGNOFF_TOP_FIFTH) TOP_ROUND_CORES=8 TOP_ROUND_SKEW= TOP_ROUND_DROP_DIODES=0 TOP_ROUND_SKEW_DEPTH=4 \
+	  TOP_ROUND_UPSIZE=0.35 TOP_ROUND_EDIT_MARGIN=0.1 TOP_ROUND_SLEW_NETS=1 \
+	  TOP_ROUND_SPEF=build/lbf_top_$(SIGNOFF_TOP_FOURTH)/$(SIGNOFF_TOP_ROUND_SPEF)
+	$(MAKE) --no-print-directory taper-top TOP_TAPER_FROM=build/lbf_top_$(SIGNOFF_TOP_FIFTH) TOP_TAPER_RUN=$(SIGNOFF_TOP_RUN)
 
 -include model/model.mk
 include tb/scan/scan.mk

@@ -1173,7 +1173,10 @@ proc lbf_skew_port_captures {} {
 # 76 fF at 1.05 ns behind m_axi_awready. A driver on a failing path whose output slew exceeds
 # ECO_UPSIZE_SLEW ns takes the strongest size of its own function up to drive 8 (the next size for
 # a gate), or where its function has no larger size, an sg13g2_buf_4 beside it that drives its
-# net. The slews are read on the round's extracted parasitics.
+# net. The slews are read on the round's extracted parasitics. A driver of a port's net is only
+# sized, never given a buffer, since a buffer there would join the port to the flat net alone (the
+# port buffers of t11eco): on t12eco1 to t12eco4 output2220 (sg13g2_buf_2) drove fout_data[307] at
+# 603 fF against its 600 fF limit and 1.9 ns of slew on the worst path to an output.
 proc lbf_drive_sizes {master} {
   if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size] } { return {} }
   set sizes {}
@@ -1203,22 +1206,27 @@ proc lbf_upsize_drivers {} {
       if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
       set inst [$iterm getInst]
       if { [dict exists $drivers [$inst getName]] || [[$inst getMaster] isBlock]
-           || [[$iterm getNet] getSigType] eq "CLOCK" || [llength [[$iterm getNet] getBTerms]] } {
+           || [[$iterm getNet] getSigType] eq "CLOCK" } {
         continue
       }
-      dict set drivers [$inst getName] [list $iterm [get_full_name $pin]]
+      set port_net [expr { [llength [[$iterm getNet] getBTerms]] > 0 }]
+      dict set drivers [$inst getName] [list $iterm [get_full_name $pin] $port_net]
     }
   }
   set sized 0
   set buffered 0
   dict for {name entry} $drivers {
-    lassign $entry iterm pin_name
+    lassign $entry iterm pin_name port_net
     set slew [get_property [get_pins $pin_name] slew_max]
     if { $slew eq "" } { utl::error FLW 961 "no slew at $pin_name" }
     if { [sta::time_ui_sta $slew] <= $limit } { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     lassign [lbf_drive_sizes $master] family size sizes
+    if { $port_net && ![llength $sizes] } {
+      puts [format "Driver %s of a port net (%s, slew %.3f ns): no larger size, left" $name $master $slew]
+      continue
+    }
     if { [llength $sizes] } {
       set target [lindex $sizes 0]
       if { $family in {sg13g2_buf sg13g2_inv} } {

@@ -191,6 +191,51 @@ eco-round-top: views-group
 	$(TOP_ROUND_FLOW) do-6_report do-gds
 	cp $(TOP_ROUND_RESULTS)/6_1_fill.sdc $(TOP_ROUND_RESULTS)/6_final.sdc
 
+# PIN STUBS TAPERED
+# A routed top whose trunk nets end on a partition clock pin at the trunk rule's full width
+# touches the partition's Metal4 obstruction beside the pin (six shorts at sign-off on t12eco1 and
+# t12eco3, net14286 at u_group1 and u_group3). The last round's filled database gets those stubs
+# at the default width (flow/common/taper_pins.py) in a work folder of its own, which then takes
+# the flow's final report and GDS. Only wires change, so nothing is placed or routed again.
+TOP_TAPER_FROM ?= build/lbf_top_t12eco5
+TOP_TAPER_RUN ?= t12eco
+TOP_TAPER_SOURCE = $(TOP_TAPER_FROM)/results/ihp-sg13g2/lbf_top/base
+TOP_TAPER_WORK = build/lbf_top_$(TOP_TAPER_RUN)
+TOP_TAPER_RESULTS = $(TOP_TAPER_WORK)/results/ihp-sg13g2/lbf_top/base
+TOP_TAPER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lbf_top/config.mk \
+  WORK_HOME=$(TOP_TAPER_WORK) NUM_CORES=$(NUM_CORES) TOP_VIEWS=$(abspath $(TOP_VIEWS)) GROUP_GDS=$(abspath $(GROUP_GDS))
+
+.PHONY: taper-top
+taper-top: views-group
+	@for file in $(TOP_TAPER_SOURCE)/6_1_fill.odb $(TOP_TAPER_SOURCE)/6_1_fill.sdc $(GROUP_GDS); do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(TOP_TAPER_RESULTS) $(TOP_TAPER_WORK)/logs
+	rm -f $(TOP_TAPER_RESULTS)/6_1_fill.odb $(TOP_TAPER_RESULTS)/6_final.*
+	cp $(addprefix $(TOP_TAPER_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt 6_1_fill.sdc) \
+	  $(TOP_TAPER_RESULTS)/
+	TAPER_IN=$(TOP_TAPER_SOURCE)/6_1_fill.odb TAPER_OUT=$(TOP_TAPER_RESULTS)/6_1_fill.odb TAPER_RULE=lbf_trunk \
+	  TAPER_MASTER=lbf_group TAPER_REACH=5 openroad -python -no_splash -exit flow/common/taper_pins.py \
+	  >$(TOP_TAPER_WORK)/logs/taper.log 2>&1 || { tail -5 $(TOP_TAPER_WORK)/logs/taper.log; exit 1; }
+	@grep "^tapered\|pin stubs tapered" $(TOP_TAPER_WORK)/logs/taper.log
+	@grep -q "^TAPER FINISHED" $(TOP_TAPER_WORK)/logs/taper.log
+	$(TOP_TAPER_FLOW) do-6_report do-gds
+	cp $(TOP_TAPER_RESULTS)/6_1_fill.sdc $(TOP_TAPER_RESULTS)/6_final.sdc
+
+# The taper's own check: with the rule written back on every path, the rewritten wires differ
+# from those meant and the script must stop (tests/cases/taper_bad_encode.py).
+.PHONY: taper-top-cases
+taper-top-cases:
+	@test -f $(TOP_TAPER_SOURCE)/6_1_fill.odb || { echo "$(TOP_TAPER_SOURCE)/6_1_fill.odb is missing"; exit 1; }
+	@mkdir -p build/taper_cases
+	@if TAPER_IN=$(TOP_TAPER_SOURCE)/6_1_fill.odb TAPER_OUT=build/taper_cases/bad.odb openroad -python -no_splash -exit \
+	    tests/cases/taper_bad_encode.py >build/taper_cases/bad.log 2>&1 && grep -q "^TAPER FINISHED" build/taper_cases/bad.log; then \
+	  echo "taper_pins.py passed its bad case"; exit 1; \
+	fi
+	@grep "^TAPER ERROR: the rewritten wire" build/taper_cases/bad.log || { echo "taper_pins.py failed without the expected fault"; \
+	  tail -5 build/taper_cases/bad.log; exit 1; }
+	@rm -f build/taper_cases/bad.odb
+
 # PARTITION LAYOUT MERGED ANEW
 # A routed top whose partition changed under the same abstract (a partition round that only adds
 # cells and wires inside it, such as the diodes at its inputs of ECO_INPUT_DIODES) takes the new

@@ -13,7 +13,7 @@
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
 # counts are pinned to those of the recorded runs (f10 6 to its global route, f11's route 8, the
-# partition's ECO rounds 4, t11 5, the top's rounds 6, 6, 6 and 8), since the router's results
+# partition's ECO rounds 4, t11 5, the top's rounds 6, 6, 6, 8 and 8), since the router's results
 # depend on them. The global route of group-final runs at 8 threads, where f10's ran at 6.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
