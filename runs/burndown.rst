@@ -365,6 +365,19 @@ sign-off and the round read 0. t11eco9 gave 345 such inputs a diode: 3
 antenna nets left after three passes and setup -0.165 ns on the round's
 extraction (F), so it was not signed off (``runs/lbf_top-antenna-strict.rst``).
 
+On the present RTL (078ed44), t12 and its rounds (``runs/lbf_top-t12eco.rst``):
+t12eco1 fails routing (6 Metal4 shorts of a ruled trunk stub at two partition
+clock pins), electrical (2 slew pins on the reset cells, 1 capacitance pin,
+``output2220/X`` 602.5 fF) and slack (-0.141 ns, 61 of 12,050 endpoints)
+and passes the other checks (S); t12eco3 fails routing on the same shorts,
+electrical on ``output2220/X`` and slack at -0.0099 ns on one endpoint (S,
+run t12eco3q), and tapered passes routing and parasitics (S, run
+t12eco3tap). t12eco (t12eco5 tapered) gives ``SIGNOFF PASS lbf_top: 30
+passed``: setup +0.098 ns, hold +0.050 ns, 0 slew, capacitance and antenna,
+DRC 3 of 3, LVS 11 of 11 (S); flat setup +0.161 ns and hold +0.032 ns, flat
+skew 1.513 ns at slow, rule report 0, 69, 0, IR 0.989% VDD and 1.076% VSS,
+stricter antenna check 0 nets over 220 (O).
+
 The partition runs f8dio and f8pin (``runs/lbf_group-input-diodes.rst``) add
 only a diode at each signal input, beside its gates or at its pin: both sign
 off (``SIGNOFF PASS lbf_group: 30 passed``; setup +0.049 and +0.038 ns, hold

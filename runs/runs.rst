@@ -518,6 +518,36 @@ flow's own, with both corners loaded in one session.
      - not run
      - 0 markers; 2 slew, 1 capacitance and 1 fanout pins left; no open net in the round's extraction
      - not read
+   * - t12eco
+     - lbf_top
+     - 078ed44 / t12eco5 with the trunk stubs at the partition clock pins tapered (f5281c0)
+     - GDS; whole sign-off run (``--record``, 56 min at 8 threads): ``SIGNOFF PASS lbf_top: 30 passed``, recorded in ``runs/signoff.csv``
+     - sign-off +0.098; flat across both levels +0.161
+     - 0 (sign-off)
+     - sign-off +0.050 fast; flat +0.032 fast
+     - 0
+     - 0 router markers; sign-off routing, antenna, electrical, DRC, LVS and clocks pass; stricter antenna check 0 nets over 220
+     - die 4,408.80 x 3,528.00 um; 911,970 um2 of cells
+   * - t12eco5
+     - lbf_top
+     - 078ed44 / fifth ECO round on t12eco4's extraction: port-net driver sized (``output2220`` to sg13g2_buf_8), 2 slow gates buffered (f5281c0)
+     - GDS
+     - -0.008 at the start, +0.057 on the global route, +0.100 on the round's extraction
+     - not read
+     - +0.050 at fast (round's extraction)
+     - not run
+     - 0 markers; 0 slew, capacitance and fanout pins; ``net14285`` open after the route, routed again
+     - not read
+   * - t12eco2 to t12eco4
+     - lbf_top
+     - 078ed44 / rounds 2 to 4 of ``make eco-final-top`` (79d42b0)
+     - GDS; t12eco3 judged by ``signoff run --only routing,parasitics,electrical,slack`` (run t12eco3q) and, tapered, by routing and parasitics (run t12eco3tap)
+     - -0.122, +0.001, -0.010 on the rounds' extractions; t12eco3 -0.0099 at sign-off (1 endpoint)
+     - not read
+     - +0.049, +0.047, +0.050 at fast
+     - not run
+     - 0 markers; t12eco3q: 6 Metal4 shorts at the partition clock pins, ``output2220/X`` 602.5 fF; t12eco3tap: routing and parasitics pass
+     - not read
    * - t11eco8
      - lbf_top
      - c2b811b / ECO round on t11eco7's extraction: the 13 registers behind six skew buffers moved two buffers up their chains, 16 emptied skew buffers removed, no other edit (ed1948c)
@@ -598,7 +628,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -13,29 +13,33 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top of the frozen RTL (run t11eco8, drawn by the flow's final
-report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t11eco8`):
+The picture shows the routed top of the present RTL (run t12eco, drawn by the flow's final
+report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t12eco`):
 the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**The RTL changed after the last sign-off of both levels. At the present
-commit the partition signs off; the top is not yet signed off.** Four defects of
-the read side (repeated reads of a block with the points far behind the
+**Both levels sign off at the present RTL (078ed44): `SIGNOFF PASS
+lbf_group: 29 passed` on f11eco2 and `SIGNOFF PASS lbf_top: 30 passed` on
+t12eco, both run whole with `--record` (`runs/signoff.csv`).** Four defects
+of the read side (repeated reads of a block with the points far behind the
 samples, a wait of about 400 cycles at each change of acquisition, a
 prefetch claim dropped after a hit, and a late refill beside the last half)
 were mended in the RTL after the freeze, at commit 078ed44
-(`runs/rtl-fetch-ahead.rst`, Design review, Later changes). The sign-off on
-record for the frozen RTL (partition f8eco and top t11eco8, both `SIGNOFF
-PASS` and passing `--release`) stays in `runs/signoff.csv` for the top and
-in the run records for both; its databases are gone with the machine that held them.
+(`runs/rtl-fetch-ahead.rst`, Design review, Later changes), and both levels
+were laid out again.
 
-On the present RTL the partition is laid out again as f11 (the new RTL's
-run f10 routed again with its clock trunk kept on its rule), taken through
-two ECO rounds to f11eco2, which gives `SIGNOFF PASS lbf_group: 29 passed`
-(recorded in `runs/signoff.csv`). The top t12, built on f11's clock-tree views with
-the clock trunk ruled all the way to each partition clock pin, is routed to
-GDS; the first of its four ECO rounds is done, and the others and its sign-off are still to run, so every top sign-off figure in the table is of t11eco8 on the frozen RTL.
+The partition is f11 (the new RTL's run f10 routed again with its clock
+trunk kept on its rule), taken through two ECO rounds to f11eco2. The top
+t12, built on f11's clock-tree views with the clock trunk ruled all the way
+to each partition clock pin, took five ECO rounds on f11eco2's views
+(t12eco1 to t12eco5) and a step that tapers the trunk's stubs at the
+partition clock pins (t12eco, `runs/lbf_top-t12eco.rst`). Of the project's
+own scripts across both levels, flat timing and the stricter antenna check
+pass; the flat clock skew, the partition's IR drop and utilization, the
+trunk segments off Metal4 and Metal5 and one late input diode are misses,
+listed in `signoff/pending`. `make signoff` has not run whole on the
+present RTL (Open items).
 Each partition signal input now has a diode under its pin from placement on
 (`LBF_INPUT_DIODE_ROWS`, `runs/lbf_group-f10-f11.rst`), in place of the ECO
 rounds that added them after routing.
@@ -66,27 +70,27 @@ not a sign-off reading.
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), b21e20d | met |
 | missed output slots, same workload; acquisitions back to back with the points a whole acquisition behind | 0 | 0 and 0; group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`); first point after a change of acquisition 12 cycles after its slot | bench `+test=workload`, `+test=acq`, `+test=lag`, b21e20d | met |
 | testbench runs | 12 pass at each level | 12 pass at each level, and `+test=lag` and the `WINDOW_DEPTH` 16 build (`tb/run_bench.sh`, `tb/run_bench_depth16.sh`) | b21e20d | met |
-| gate-level simulation from random starts | every run passes | partition: all 24 runs pass on the netlists of f11eco2 (sign-off gatesim, bench of 078ed44); top: t8eco on the frozen RTL | sign-off runs lbf_group.f11eco2, t8eco | met at the partition, top not run on the present RTL |
+| gate-level simulation from random starts | every run passes | all 24 runs pass at each level: partition on f11eco2's netlists, top on t12eco's (sign-off gatesim) | sign-off runs lbf_group.f11eco2, lbf_top.t12eco | met |
 | coverage, lines and branches | 90% | partition 100% of 622 lines and 100% of 272 branches; top 100% of 1,030 lines and 99.8% of 445 branches (one arm of the reset synchronizer not reached) | CI dry run of b21e20d (`.ci/run` from a clean clone, empty HOME) | met |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 30 of 30 and 18 of 20; top 26 of 30 (at its bar) and 20 of 20 | CI dry run of b21e20d | met |
 | placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | +0.20 ns (f10) | f10, 078ed44 | met |
-| placed setup, top | -0.38 ns | -0.396 ns after the global route's repair (t12, on f11's clock-tree views); the frozen RTL's t11 read -0.08 ns at placement | t12, 078ed44 | open at the present RTL |
+| placed setup, top | -0.38 ns | -0.396 ns after the global route's repair (t12, on f11's clock-tree views); the frozen RTL's t11 read -0.08 ns at placement | t12, 078ed44 | missed by 0.016 ns at the global route; the ECO rounds close it at sign-off |
 | partition setup, sign-off | 0 ns | +0.112 ns slow, +0.716 ns typical, +1.051 ns fast; recovery +2.335 ns (f11eco2, two ECO rounds on f11); f10 read -0.208 ns on one endpoint | sign-off run lbf_group.f11eco2, 078ed44 | met |
 | partition hold, sign-off, every corner and mode | 0 ns | +0.135 ns slow, +0.093 ns typical, +0.049 ns fast, in func and shift | lbf_group.f11eco2 | met |
 | partition electrical, sign-off, slow | 0 pins | 0 slew, capacitance and fanout pins | lbf_group.f11eco2 | met |
-| top setup, hold and electrical, sign-off | 0 ns, 0 pins | frozen RTL only: setup +0.017 ns, hold +0.048 ns, 0 electrical pins on t11eco8 | t11eco8, c2b811b | open at the present RTL |
+| top setup, hold and electrical, sign-off | 0 ns, 0 pins | setup +0.098 ns slow, hold +0.050 ns; 0 slew, capacitance and fanout pins; flat timing across both levels (own script): setup +0.161 ns slow, hold +0.032 ns fast, in func and shift | lbf_top.t12eco, f5281c0 (RTL 078ed44) | met |
 | partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 55.60% on f11eco2 (own script, `make signoff-utilization`); 46,580 cells in synthesis against the frozen RTL's 42,999 | f11eco2 | 3.6 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um | t8, t12 | met |
-| scan chains | 8 per partition, 8 through the top | frozen RTL: 8 chains of 3,659 to 3,664 flops through the top and the four partitions with 33 lockup latches, shift simulation passes on t8 and f4 | t8 and f4, 746739f | not run on the present RTL |
+| scan chains | 8 per partition, 8 through the top | 8 chains of 3,744 flops through the top (612) and the four partitions (783 each), 29,920 scan flops, shift simulation passes on t12eco; partition alone 8 chains, 6,257 flops, passes on f11eco2 | t12eco, f11eco2 (`make scan-top`, `make scan-group`) | met |
 | partition routing | no overflow, 0 markers, antennas | f11: no overflow, 0 markers, 0 antenna nets, 2 trunk nets open that sign-off's parasitics check found; f11eco2: 0 markers, 0 antenna nets, the open net routed again; sign-off routing, parasitics and antenna pass | f11, f11eco2 | met |
-| top routing | no overflow, 0 markers, antennas | t12: global route without overflow, detailed route at 0 router violations and 0 antenna nets, GDS written with f11's partition layout (`make final-top`); its ECO rounds and sign-off not yet run; frozen RTL: t11eco8 clean | t12, t11eco8 | open at the present RTL |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | frozen RTL, t11eco8, own flat script: insertion at most 3.910 ns, skew 1.430 ns at slow and 0.681 ns at fast; run trk's global route with the trunk to every partition pin read 1.121 ns at slow (estimate) | t11eco8, trk | insertion met; flat skew open |
-| static IR drop | 1.5% per level | partition f11eco2: sign-off ir passes; own script VDD 2.529%, VSS 1.484%; top (frozen RTL) VDD 0.935%, VSS 0.876% on t11eco8 | f11eco2, t11eco8 | partition open |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f11eco2: 0 reserved; 26 trunk nets all on the rule, 0 width or spacing faults, 30 segments off the layers; 0 padding faults (f10 had 94 trunk segments at the default width). Top: t11eco8 56 off the layers; trk's global route 65 trunk nets, 0 without the rule | f11eco2, t11eco8, trk (own script `make signoff-rules`) | open |
-| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f11eco2 alone: 0 nets over outside the kit's SRAM layout; input diode join check: 551 of 552 inputs in time, 1 late (`scan_in[6]`). The merged top on the present RTL is not built; frozen RTL t11eco8: 55 nets over 220 | f11eco2, t11eco8 | partition met but for one late diode; top open |
-| DRC, LVS | clean | partition f11eco2: DRC 3 of 3, LVS 10 of 10 | lbf_group.f11eco2 | met at the partition |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f11eco2 with the bench of b21e20d (whole run with `--record`, 4 threads, 80 min, recorded in `runs/signoff.csv`); its first run on the older bench failed mutants (25 of 30) and record. Top: not run on the present RTL; the frozen RTL's t11eco8 gave `SIGNOFF PASS lbf_top: 30 passed` | lbf_group.f11eco2r, 078ed44 | met at the partition, open at the top |
-| cells | 34,000 partition, 27,000 top (locked) | 46,580 partition in synthesis of the present RTL; top 29,499 on the frozen RTL | f10, t8 | over: 1.37 times at the partition |
+| top routing | no overflow, 0 markers, antennas | t12: global route without overflow, 0 router violations; t12eco: 0 markers, sign-off routing, antenna and parasitics pass (six Metal4 shorts of a ruled trunk stub at two partition clock pins on t12eco1 and t12eco3 removed by the taper step) | t12, t12eco | met |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels (own script) on t12eco: insertion at most 4.097 ns at slow, skew 1.513 ns at slow and 0.686 ns at fast; sign-off clocks 16 of 16 (port skew, tree slew) | t12eco with f11eco2 | insertion met; flat skew open |
+| static IR drop | 1.5% per level | partition f11eco2: sign-off ir passes; own script VDD 2.529%, VSS 1.484%; top t12eco: VDD 0.989%, VSS 1.076% | f11eco2, t12eco (`make signoff-ir`) | partition open |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f11eco2: 26 trunk nets all on the rule, 30 segments off the layers; top t12eco: 66 trunk nets all on the rule, 69 segments off the layers; both: 0 reserved, 0 width or spacing faults, 0 padding faults | f11eco2, t12eco (own script `make signoff-rules`) | open (segments off the layers) |
+| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f11eco2 alone: 0 nets over outside the kit's SRAM layout; top t12eco merged with f11eco2: 0 nets over 220, 1 within the margin; input diode join check: 551 of 552 inputs in time, 1 late (`scan_in[6]`) | f11eco2, t12eco | met but for one late diode |
+| DRC, LVS | clean | partition f11eco2: DRC 3 of 3, LVS 10 of 10; top t12eco: DRC 3 of 3, LVS 11 of 11 (partitions as black boxes vouched for by their own run) | lbf_group.f11eco2, lbf_top.t12eco | met |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f11eco2 (run lbf_group.f11eco2r, bench of b21e20d, 4 threads, 80 min); top: `SIGNOFF PASS lbf_top: 30 passed` on t12eco (run lbf_top.t12eco, bench of f5281c0, 8 threads, 56 min); both with `--record` into `runs/signoff.csv` | lbf_group.f11eco2r, lbf_top.t12eco, RTL 078ed44 | met |
+| cells | 34,000 partition, 27,000 top (locked) | 46,580 partition and 29,541 top in synthesis of the present RTL | f10, t12 (sign-off size figures) | over: 1.37 and 1.09 times |
 
 ## Open items
 
@@ -94,20 +98,15 @@ not a sign-off reading.
 figure, under a key without a colon. Those misses, the review's open rows
 and what has not been run follow.
 
-- The top on the present RTL. Run t12 (`make route-top GROUP_RUN=f11
-  TOP_WORK=build/lbf_top_t12 NUM_CORES=5`) has its global route without
-  overflow at -0.396 ns after repair, as trk and t11 had before their ECO
-  rounds, and its detailed route (2.5 h at 5 threads, 0 violations) and
-  GDS followed. The four ECO rounds of `make eco-final-top` on f11eco2's
-  views (rounds t12eco1 to t12eco3 and t12eco) are under way: t12eco1 took
-  setup at slow from -0.493 ns to -0.095 ns on its own extraction, with hold
-  met and 4 electrical pins left; the three later rounds replay those that
-  closed the frozen RTL's top (t11eco6 to t11eco8). The later rounds, the top's sign-off and the own scripts
-  across both levels (flat timing and clock skew, rule report, IR drop,
-  stricter antenna check on the merged GDS) remain. The top chain is about
-  11.5 h on this machine (top flow 4.5 h, four rounds 5.3 h, sign-off
-  1.4 h), so `make signoff` has not run whole on the present RTL, and
-  release 1.0 has not been made.
+- `make signoff` has not run whole on the present RTL: the top chain is
+  about 10 h on this machine (top flow 4.5 h, five ECO rounds about 4 h with
+  the taper, sign-off 1 h), and t12eco was reached stage by stage with the
+  same targets and thread counts (`runs/lbf_top-t12eco.rst`). The fifth
+  round and the taper step (`make taper-top`) were added for t12eco and
+  have run once. Rounds t12eco1 to t12eco4 ran before the rounds began to
+  size port nets' drivers (f5281c0), so `make signoff` with the present flow
+  would size `output2220` in an earlier round and not repeat t12eco exactly.
+  Release 1.0 has not been made.
 - Partition, own scripts on f11eco2 (`runs/lbf_group-f10-f11.rst`):
   utilization 55.60% against 52% (the fetch mend added 8% of cells), static
   IR drop on VDD 2.529% against 1.5% with the chip's grid fed every 151.2
@@ -115,6 +114,12 @@ and what has not been run follow.
   Metal4 and Metal5 (jogs at buffer pins; every trunk net carries the rule,
   and none is off its width or spacing), and one input whose diode joins
   after its first gate (`scan_in[6]`).
+- Flow: the detailed router ends a trunk net on a partition's 0.2 um clock
+  pin at the trunk rule's 0.4 um on some nets (`net14286` on t12 and its
+  rounds), which touches the partition's obstruction; `make taper-top`
+  rewrites those stubs on the last round's database, and the router's own
+  choice is not changed. Each top ECO round's route also leaves one to four
+  trunk nets open, which the round's extraction finds and routes again.
 - Flow: the fill stage's detailed route, which routes the diodes moved off
   supply connectors again, left trunk nets open without a marker: two on
   f11 (`clknet_2_0_0_clk_regs`, `clknet_1_0_2_clk_regs`) and eight on t12,
@@ -133,10 +138,11 @@ and what has not been run follow.
   (M11) and the hit loop's margin (M12). f10's one setup miss at sign-off
   (-0.208 ns) ran from a window's copy of the last sample to its refill
   claim, 25 cells deep; the ECO rounds closed it.
-- Clock spread: the flat clock script read 1.430 ns of skew at slow on the
-  frozen RTL's t11eco8 against 0.7 ns; the SRAM clock pins are tapped early
-  by design at both levels and the AXI slice registers are clocked late for
-  the ready inputs. Not read on the present RTL.
+- Clock spread: the flat clock script reads 1.513 ns of skew at slow on
+  t12eco with f11eco2 against 0.7 ns (0.686 ns at fast); the SRAM clock
+  pins are tapped early by design at both levels and the AXI slice
+  registers are clocked late for the ready inputs. Sign-off's clocks check
+  (port skew and tree slew) passes.
 - Mutants: the top's draw is caught 26 of 30, at its bar. The four
   survivors are not caught by any bench run and were not proved equivalent.
   Two registers (`last_point` of one partition and `point_last` in the
@@ -159,19 +165,23 @@ and what has not been run follow.
   every two cycles and no slack, that wait adds up over back-to-back
   acquisitions.
 - Size: the flow's synthesis gives 46,580 cells per partition against the
-  locked 34,000 (1.37 times), and 29,499 at the top on the frozen RTL
-  against 27,000. The plan gives the reason.
-- The hand-off views of both levels (`make views`) were last built from
-  f8eco and t11eco8 on the frozen RTL.
+  locked 34,000 (1.37 times), and 29,541 at the top (sign-off's count on
+  t12eco) against 27,000. The plan gives the reason.
+- The hand-off views of both levels (`make views`) are built from f11eco2
+  and t12eco, and their agreement check passes; they are not kept in the
+  repository.
 
 What does pass on the present commit: the twelve testbench runs and the
-runs beyond them, coverage and mutants at both levels, the partition's sign-off on
-f11eco2 (`SIGNOFF PASS lbf_group: 29 passed`), the bench's two bad cases
-(`tb/run_bench_cases.sh`, each failing its run as it must), and CI's flow steps (partition
+runs beyond them, coverage and mutants at both levels, the sign-off of both
+levels (f11eco2 and t12eco), flat timing across both levels, scan shift at
+both levels, the views check, the bench's two bad cases
+(`tb/run_bench_cases.sh`, each failing its run as it must), the taper
+step's bad case (`make taper-top-cases`), and CI's flow steps (partition
 flow through global placement with its constraint, macro, supply and
 floorplan checks, scan shift through the placed partition, `signoff run
---early` at both levels). The new bad cases of this change (flat timing on
-negative slack, an unruled trunk net) were each seen to fail
+--early` at both levels; CI dry run of f5281c0 from a clean clone with an
+empty HOME, 1,781 s). The bad cases of the flat timing on negative slack
+and of an unruled trunk net were each seen to fail
 (`runs/lbf_top-trk-clock-trunk.rst`).
 
 ## Layout of the repository
@@ -220,7 +230,8 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop, the stricter antenna check and the input diode join check |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
-| `make signoff` | both levels from a clean checkout to GDS, two ECO rounds on the partition and the four rounds t11eco5 to t11eco8 replayed on the top, `signoff run` at both levels and the own checks, as stages side by side with their logs and times in `build/make_signoff` (outside CI) |
+| `make taper-top` | on a top's last ECO round (`TOP_TAPER_FROM`), trunk stubs that end on a partition clock pin at the rule's width are rewritten at the default width, into a work folder of its own (`TOP_TAPER_RUN`) that takes the final report and GDS; `make taper-top-cases` shows its check stop on a wire written back with its rule |
+| `make signoff` | both levels from a clean checkout to GDS, two ECO rounds on the partition and five on the top (the four of t11eco5 to t11eco8 and t12eco5's), the taper step, `signoff run` at both levels and the own checks, as stages side by side with their logs and times in `build/make_signoff` (outside CI) |
 | `make signoff-antenna` | the kit's antenna deck on each level's GDS with a diode counted from the layer at which it joins (part of `signoff-scripts`; `ANTENNA_RUNS=level:gds`) |
 | `make signoff-input-diodes` | on a routed partition, each signal input's diode must join the pin no later than the first gate, stage by stage from Metal1 (part of `signoff-scripts`; `INPUT_DIODE_ODBS`); writes the late inputs' list for `ECO_PIN_DIODE_NETS` |
 | `make early` | `signoff run --early` at both levels |
