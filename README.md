@@ -40,6 +40,7 @@ pass; the flat clock skew, the partition's IR drop and utilization, the
 trunk segments off Metal4 and Metal5 and one late input diode are misses,
 listed in `signoff/pending`. `make signoff` has not run whole on the
 present RTL (Open items).
+
 Each partition signal input now has a diode under its pin from placement on
 (`LBF_INPUT_DIODE_ROWS`, `runs/lbf_group-f10-f11.rst`), in place of the ECO
 rounds that added them after routing.
