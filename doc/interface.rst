@@ -267,17 +267,21 @@ Refill after a jump
 -------------------
 
 After a core reset, and until a point is taken, every channel fetches blocks 0
-to 7 of the first acquisition as they become readable. An acquisition of at
-most 256 samples (eight blocks) then stays whole in the fetched-burst store
+to 7 of the first acquisition as they become readable, and after a change of
+acquisition it does the same for the new one. An acquisition of at most 224
+samples (seven blocks or fewer) then stays whole in the fetched-burst store
 until the read side moves to the next acquisition, so a point that jumps waits
-only for the window halves that it lacks. Otherwise a channel fetches only the
-blocks from its leading point's block to seven blocks beyond it (from block 0
-while no point of the acquisition has reached the block), so after a point
-taken before any sample, or after a change of acquisition, a later point in a
-lower block waits for a fetch, and a group reads such a block once for each
-set of its channels that asks. Near the end of an acquisition the store slots
-below the group's lowest leading block take blocks of the next acquisition
-(see Memory reads), so a point that goes back there waits for a fetch too.
+only for the window halves that it lacks. So does an acquisition of 225 to
+256 samples, which fills all eight store slots, until at most 256 of its points
+remain to be taken (every point when ``ACQ_POINTS`` is 256 or less). From then
+on a group fetches block ``j`` of the next acquisition once its lowest leading
+block is above ``j``, into the slot of block ``j`` (see Memory reads), and a
+point that goes back to such a block waits for a fetch (bound below).
+Otherwise a channel fetches only the blocks from its leading point's block to
+seven blocks beyond it (from block 0 while no point of the acquisition has
+reached the block), so after a point taken before any sample, or after a
+change of acquisition, a later point in a lower block waits for a fetch, and a
+group reads such a block once for each set of its channels that asks.
 
 Half ``h`` of a channel holds samples ``h WINDOW_DEPTH / 2`` to ``(h + 1)
 WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
@@ -314,19 +318,41 @@ cycles after its slot, where its slot is the cycle in which it would leave
 with no miss. Every channel lacks at least one half, so that point never
 leaves in its slot.
 
+A block that a point needs and that the store lacks is fetched as above. Let
+``t`` be the cycle in which the last beat of the last read burst of the
+blocks that the point needs is taken at the pins (``m_axi_rvalid`` and
+``m_axi_rready`` high). The first point of an acquisition then leaves at most
+``2 + 2 ceil((n + 2) / 2)`` cycles after the later of its slot and cycle
+``t + 18``, and any other point that is taken at least 24 cycles after the
+point before it left leaves at most ``5 + 2 ceil((n + 2) / 2)`` cycles after
+the later of its take and cycle ``t + 18``.
+
 Memory reads
 ------------
 
 A group requests only readable blocks of its read acquisition and, ahead of
-its switch, blocks 0 to 7 of the next acquisition. A block of the next
-acquisition is requested only into a store slot (block number modulo 8) that
-no block of the read acquisition from the group's lowest leading block on
-uses, and only when no channel wants a block of the read acquisition. A
-channel asks for a block more than one beyond its leading point's block only
+its switch, blocks of the next acquisition from block 0 on. An acquisition has
+``N = ceil(L / 32)`` blocks, and block ``b`` of acquisition ``a`` takes store
+slot ``(b + a N) mod 8``, so the blocks of consecutive acquisitions take the
+slots in turn. Let ``lo`` be the lowest leading block of the group's channels
+when ``N`` is above 8, or when ``N`` is 8 and at most 256 points of the read
+acquisition remain to be taken, and 0 otherwise. Block ``j`` of the next
+acquisition is fetched ahead only while ``(N - lo) + j <= 7``, so that it
+takes a slot that no block of the read acquisition from ``lo`` on uses, and
+once the last point of the read acquisition has passed the select stage
+blocks 0 to 7 may all be fetched. A channel asks for a block of the next
+acquisition only when it wants no block of the read acquisition and has no
+fetch of it out.
+
+A channel asks for a block more than one beyond its leading point's block only
 once the block lies within seven blocks of the lowest leading block of its
-group, so the channels of a group ask for it in one request. While the indices
-of a group rise and its channels stay within six blocks of each other, the
-group therefore reads each block of an acquisition once.
+group. Each request is for the lowest block that a channel of the group lacks
+(the read acquisition's before the next's) and names every channel whose
+lowest lacking block it is. While the store slot of one of those channels
+still waits for another block, the request waits, so the channels that lack
+a block ask for it in one request. While the indices of a group rise and its
+channels stay within six blocks of each other, the group therefore asks for
+each block of an acquisition once.
 
 The requests go to one scheduler at the top, which holds up to 16 open bursts.
 Each open burst is one block of one buffer with the set of channels that need
