@@ -98,8 +98,7 @@ for every port, which the block's hold repair assumes.
 The west edge carries 944 Metal3 pins in about 1,090 um, one on almost every
 other track, so the chip's sample and index buses need their channel to reach
 it on Metal3. Ten inputs drive nothing inside (``m_axi_bid`` and bit 0 of
-``m_axi_bresp`` and ``m_axi_rresp``), and their antenna gate area is 0. In the
-partition the same holds for bits 3 to 7 of ``rret_block``.
+``m_axi_bresp`` and ``m_axi_rresp``), and their antenna gate area is 0.
 
 Clocks
 ------
@@ -226,9 +225,10 @@ The controller must:
 - accept ``m_axi_rready`` held low, which the block does while the group that
   the next beat goes to cannot take it
 
-Reads and writes each use about a quarter of the port's peak (8 bytes a
-cycle) in the full-aperture workload, since each group reads each block once,
-also when the points trail the samples by a whole acquisition. The two 512 KB
+Writes use a quarter of the port's peak (8 bytes a cycle) in the
+full-aperture workload, and reads 8 to 12 bytes a cycle: each group asks for
+each block once, but a burst also reads the parts of the groups between the
+lowest and the highest group that ask. The two 512 KB
 buffers take 1 MB from ``BASE_ADDR``, and no burst crosses a 4 KB boundary. The block's AXI flops sit at its north
 edge.
 

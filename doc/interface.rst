@@ -268,16 +268,17 @@ Refill after a jump
 
 After a core reset, and until a point is taken, every channel fetches blocks 0
 to 7 of the first acquisition as they become readable, and after a change of
-acquisition it does the same for the new one. An acquisition of at most 224
-samples (seven blocks or fewer) then stays whole in the fetched-burst store
-until the read side moves to the next acquisition, so a point that jumps waits
-only for the window halves that it lacks. So does an acquisition of 225 to
-256 samples, which fills all eight store slots, until at most 256 of its points
-remain to be taken (every point when ``ACQ_POINTS`` is 256 or less). From then
-on a group fetches block ``j`` of the next acquisition once its lowest leading
-block is above ``j``, into the slot of block ``j`` (see Memory reads), and a
-point that goes back to such a block waits for a fetch (bound below).
-Otherwise a channel fetches only the blocks from its leading point's block to
+acquisition it does the same for the new one. An acquisition of at most 256
+samples (eight blocks) then stays whole in the fetched-burst store while more
+than 256 of its points remain to be taken, so a point that jumps waits only
+for the window halves that it lacks. From the point at which at most 256
+remain (from the first when ``ACQ_POINTS`` is 256 or less), the store keeps
+only the blocks from the group's lowest leading block on and takes the slots
+below it for the next acquisition (see Memory reads), so that acquisitions
+back to back keep their rate, and a point that goes back below that block
+waits for a fetch (bound below).
+
+In a longer acquisition a channel fetches only the blocks from its leading point's block to
 seven blocks beyond it (from block 0 while no point of the acquisition has
 reached the block), so after a point taken before any sample, or after a
 change of acquisition, a later point in a lower block waits for a fetch, and a
@@ -335,8 +336,8 @@ its switch, blocks of the next acquisition from block 0 on. An acquisition has
 ``N = ceil(L / 32)`` blocks, and block ``b`` of acquisition ``a`` takes store
 slot ``(b + a N) mod 8``, so the blocks of consecutive acquisitions take the
 slots in turn. Let ``lo`` be the lowest leading block of the group's channels
-when ``N`` is above 8, or when ``N`` is 8 and at most 256 points of the read
-acquisition remain to be taken, and 0 otherwise. Block ``j`` of the next
+when ``N`` is above 8 or at most 256 points of the read acquisition remain to
+be taken, and 0 otherwise. Block ``j`` of the next
 acquisition is fetched ahead only while ``(N - lo) + j <= 7``, so that it
 takes a slot that no block of the read acquisition from ``lo`` on uses, and
 once the last point of the read acquisition has passed the select stage

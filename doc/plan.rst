@@ -437,21 +437,31 @@ An acquisition is ``L`` samples per channel (``ACQ_SAMPLES``) and ``P`` points
   read acquisition and only blocks below ``ceil(L / 32)``.
 - Before its first set of acquisition ``a``, a group holds ``smp_ready`` low
   while its read side still serves acquisition ``a - 2`` in the same buffer.
-- Ahead of the switch, a group fetches blocks 0 to 7 of ``r + 1`` into the
-  store slots that no block of ``r`` from its lowest window on uses. Block
-  ``b`` takes slot ``b mod 8`` in every acquisition, since a returned beat
-  carries only its block, so when the last block of ``r`` shares a slot with
-  an early block of ``r + 1`` that block is fetched after the switch.
+- Block ``b`` of acquisition ``a`` takes store slot ``(b + a N) mod 8``, with
+  ``N = ceil(L / 32)`` blocks an acquisition, so the blocks of consecutive
+  acquisitions take the slots in turn. A returned beat carries only its
+  block, so its slot is the one of ``r`` that waits for that block, or else
+  the one of ``r + 1``, and no two waiting slots of a channel wait for the
+  same block number.
+- Ahead of the switch, a group fetches blocks of ``r + 1`` from block 0 on
+  into the slots that the kept blocks of ``r`` leave free. The store keeps
+  every block of ``r`` while ``N <= 8`` and more than 256 points of ``r``
+  remain to be taken, and otherwise the blocks from the group's lowest
+  window on.
+- A request waits while a channel that lacks its block has a slot that waits
+  for another block, so the channels that lack a block ask for it together.
 - The read side of a group moves from acquisition ``r`` to ``r + 1`` only when
-  the last point of ``r`` has passed the select stage and every fetch it made
-  for ``r`` has returned. It then clears its window valid bits and the slots
-  of ``r``, and keeps the slots of ``r + 1``. A point of ``r + 1`` misses until
-  all four groups have moved.
+  the last point of ``r`` has passed the select stage and the group holds
+  every beat that it asked for ``r``. It then clears its window valid bits
+  and the slots of ``r``, and keeps the slots of ``r + 1``. A point of
+  ``r + 1`` misses until all four groups have moved.
 
-Taken together, a buffer is written again only after every read of it has
-returned, so a write and a read never meet on one block, and a point is
-always served from its own acquisition. Each slot keeps the buffer of its
-block, and the windows see only the slots of the read acquisition.
+Taken together, a group writes a buffer again only once it holds every beat
+that it asked for from it, so no beat that it keeps meets a write of the same
+block, and a point is always served from its own acquisition. Beats that it
+drops may still be in flight (Interface specification, Where requests meet).
+Each slot keeps the buffer of its block, and the windows see only the slots
+of the read acquisition.
 
 The first point of ``r + 1`` finds every window empty. It waits for its
 halves as after a jump, plus the two cycles of the switch, which is 12 cycles
@@ -487,18 +497,20 @@ read and write data channels.
 - Reads. In the full-aperture workload every index rises one sample per 8
   cycles, that is 0.25 sample per point at one point every two cycles. The
   channels of a group ask for a block together once it is within seven blocks
-  of the group's lowest window, so each group's part of each block is read
-  once, also with the points a whole acquisition behind the samples. Reads
-  are then 8 bytes a cycle for the block and 2 bytes a cycle (one beat every
-  16 cycles) for a group. The bench measures 7.4 bytes a cycle over four
-  acquisitions 1,100 cycles behind (``+test=lines``) and 7.1 over two
-  acquisitions a whole acquisition behind (``+test=lag``).
+  of the group's lowest window, so each group asks for each block once, also
+  with the points a whole acquisition behind the samples. A burst spans every
+  group from ``glo`` to ``ghi``, and the groups' blocks become readable at
+  different times because their write responses return at different times,
+  so a burst for groups 0 and 3 also reads the parts of groups 1 and 2, which
+  then read them again for themselves. Reads are therefore 8 to 12 bytes a
+  cycle: 8 when each group's part is read once, and 12 when every block goes
+  as a burst for groups 0 to 3 and another for groups 1 to 2, which is the
+  most.
 
 A group takes at most one beat every two cycles, and a burst feeds one group at
 a time, so the read return carries at most 16 bytes a cycle in all. The
-workload needs 8, a margin of 2. This is the binding figure for reads, and it
-limits the sustained index rise of all 32 channels together to 0.5 sample per
-point. Write bursts leave round robin between the groups at burst boundaries,
+workload needs at most 12, a margin of 1.33. This is the binding figure for
+reads. Write bursts leave round robin between the groups at burst boundaries,
 and each group's bursts leave in its own order.
 
 Merge and issue

@@ -351,8 +351,7 @@ wires on Metal1 to Metal\ *n*, the vias between them, and the cell pins on
 which a Via1 cut lands. For each cell it finds the first stage at which the
 cell is joined to the pin. The check fails on an input whose diode joins
 later than a gate, on an input that has gates and no diode, and on any
-input whose pin, wiring or cells it cannot read. Inputs with no gate (five
-``rret_block`` bits that the partition does not use) are listed and pass. The
+input whose pin, wiring or cells it cannot read. Inputs with no gate are listed and pass. The
 list of late inputs (``lbf_group.late`` in the work folder) is what the
 partition's diode round takes as ``ECO_PIN_DIODE_NETS``.
 

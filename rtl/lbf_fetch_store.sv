@@ -16,9 +16,15 @@ module lbf_fetch_store #(
   input  logic [7:0]                       rret_block,
   input  logic [255:0]                     rret_data,
 
+  output logic [2:0]                       head_chan,      // beat at the head of the return buffer
+  output logic [7:0]                       head_block,
+  input  logic [2:0]                       head_slot,      // its store slot, from the slot state
+  input  logic [2:0]                       store_base,     // slot of block 0 of the read acquisition
+
   output logic                             beat_written,   // a beat was fully written in the last cycle
   output logic [2:0]                       beat_chan,
   output logic [7:0]                       beat_block,
+  output logic [2:0]                       beat_slot,
   output logic                             beat_half,
 
   input  logic [7:0][1:0]                  refill_claim,
@@ -50,7 +56,6 @@ module lbf_fetch_store #(
   logic [1:0][2:0]      entry_chan;
   logic [1:0]           entry_half;
   logic [1:0][7:0]      entry_block;
-  logic [1:0][2:0]      entry_slot;
   logic [1:0][255:0]    entry_data;
 
   assign take = rret_valid & rret_ready;
@@ -99,10 +104,12 @@ module lbf_fetch_store #(
     assign entry_chan[e]  = chan;
     assign entry_half[e]  = half;
     assign entry_block[e] = block;
-    assign entry_slot[e]  = block[2:0];
     assign entry_data[e]  = data;
   end
 
+
+  assign head_chan  = entry_chan[read_pointer];
+  assign head_block = entry_block[read_pointer];
 
   // REFILL ARBITRATION
   // Refill reads win over beat writes. With eight-sample halves a refill reads one quarter from
@@ -154,8 +161,8 @@ module lbf_fetch_store #(
 
     assign refill_read[0] = |request;
     assign refill_read[1] = |request;
-    assign refill_addr[0] = address;
-    assign refill_addr[1] = address;
+    assign refill_addr[0] = {address[7:5], address[4:2] + store_base, address[1:0]};
+    assign refill_addr[1] = {address[7:5], address[4:2] + store_base, address[1:0]};
   end else begin : g_word
     logic [1:0][7:0] request;
     logic [1:0][7:0] urgent;
@@ -191,12 +198,16 @@ module lbf_fetch_store #(
       end
 
       // The grant is one-hot, so the address is an AND-OR of the channels.
+      logic [7:0] granted;
+
       always_comb begin
-        refill_addr[m] = '0;
+        granted = '0;
         for (int c = 0; c < 8; c++) begin
-          refill_addr[m] = refill_addr[m] | (address[c] & {8{grant[m][c]}});
+          granted = granted | (address[c] & {8{grant[m][c]}});
         end
       end
+
+      assign refill_addr[m] = {granted[7:5], granted[4:2] + store_base, granted[1:0]};
     end
   end
 
@@ -227,6 +238,7 @@ module lbf_fetch_store #(
     if (beat_done) begin
       beat_chan  <= entry_chan[read_pointer];
       beat_block <= entry_block[read_pointer];
+      beat_slot  <= head_slot;
       beat_half  <= entry_half[read_pointer];
     end
   end
@@ -253,7 +265,7 @@ module lbf_fetch_store #(
   for (genvar m = 0; m < 2; m++) begin : g_macro_port
     logic [7:0]   write_addr;
 
-    assign write_addr = {entry_chan[read_pointer], entry_slot[read_pointer], entry_half[read_pointer], progress[m][0]};
+    assign write_addr = {entry_chan[read_pointer], head_slot, entry_half[read_pointer], progress[m][0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

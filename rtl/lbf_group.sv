@@ -161,6 +161,7 @@ module lbf_group #(
   logic [7:0][15:0]      select_first;
   logic [7:0][15:0]      select_second;
   logic                  last_passed;
+  logic                  ending;
 
   lbf_point_pipe u_points (
     .clk           (clk),
@@ -186,7 +187,8 @@ module lbf_group #(
     .s2_hit        (s2_hit),
     .select_first  (select_first),
     .select_second (select_second),
-    .last_passed   (last_passed)
+    .last_passed   (last_passed),
+    .ending        (ending)
   );
 
   // WINDOWS
@@ -199,6 +201,7 @@ module lbf_group #(
   logic [7:0][1:0][HalfBits-1:0]  refill_half;
   logic [7:0][1:0]                refill_grant;
   logic [127:0]                   refill_data;
+  logic [2:0]                     store_base;
 
   for (genvar c = 0; c < 8; c++) begin : g_window
     lbf_window #(
@@ -225,6 +228,7 @@ module lbf_group #(
       .target_block (target_block[c]),
       .store_tag    (store_tag[c]),
       .store_half   (store_half[c]),
+      .store_base   (store_base),
       .refill_claim (refill_claim[c]),
       .refill_demand(refill_demand[c]),
       .refill_half  (refill_half[c]),
@@ -238,7 +242,11 @@ module lbf_group #(
   logic       beat_done;
   logic [2:0] beat_chan;
   logic [7:0] beat_block;
+  logic [2:0] beat_slot;
   logic       beat_half;
+  logic [2:0] head_chan;
+  logic [7:0] head_block;
+  logic [2:0] head_slot;
 
   lbf_fetch_store #(
     .DEPTH(WINDOW_DEPTH)
@@ -252,9 +260,14 @@ module lbf_group #(
     .rret_half   (rret_half),
     .rret_block  (rret_block),
     .rret_data   (rret_data),
+    .head_chan   (head_chan),
+    .head_block  (head_block),
+    .head_slot   (head_slot),
+    .store_base  (store_base),
     .beat_written(beat_done),
     .beat_chan   (beat_chan),
     .beat_block  (beat_block),
+    .beat_slot   (beat_slot),
     .beat_half   (beat_half),
     .refill_claim(refill_claim),
     .refill_demand(refill_demand),
@@ -273,9 +286,14 @@ module lbf_group #(
     .target_valid  (target_valid),
     .target_block  (target_block),
     .last_passed   (last_passed),
+    .ending        (ending),
+    .head_chan     (head_chan),
+    .head_block    (head_block),
+    .head_slot     (head_slot),
     .beat_done     (beat_done),
     .beat_chan     (beat_chan),
     .beat_block    (beat_block),
+    .beat_slot     (beat_slot),
     .beat_half     (beat_half),
     .freq_valid    (freq_valid),
     .freq_ready    (freq_ready),
@@ -285,6 +303,7 @@ module lbf_group #(
     .freq_deadline (freq_deadline),
     .store_tag     (store_tag),
     .store_half    (store_half),
+    .store_base    (store_base),
     .read_acq      (read_acq),
     .clear         (clear)
   );

@@ -25,7 +25,8 @@ module lbf_point_pipe (
   input  logic [7:0]          s2_hit,
   input  logic [7:0][15:0]    select_first,
   input  logic [7:0][15:0]    select_second,
-  output logic                last_passed      // last point of an acquisition left the select stage
+  output logic                last_passed,     // last point of an acquisition left the select stage
+  output logic                ending           // at most 256 points of the read acquisition remain to be taken
 );
 
   // CHECK ENABLE
@@ -65,6 +66,19 @@ module lbf_point_pipe (
     end else begin
       point_next <= (point_count == last_point) ? 20'd0 : point_count + 20'd1;
       point_last <= point_count == last_point;
+    end
+  end
+
+  // END OF THE READ ACQUISITION
+  logic [19:0] points_left;
+
+  assign points_left = last_point - point_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ending <= 1'b0;
+    end else begin
+      ending <= (point_acq != read_acq) | (points_left[19:8] == 12'd0);
     end
   end
 

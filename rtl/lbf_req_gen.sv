@@ -10,10 +10,16 @@ module lbf_req_gen (
   input  logic [7:0]          target_valid,
   input  logic [7:0][7:0]     target_block,
   input  logic                last_passed,
+  input  logic                ending,          // at most 256 points of the read acquisition remain to be taken
+
+  input  logic [2:0]          head_chan,       // beat at the head of the store's return buffer
+  input  logic [7:0]          head_block,
+  output logic [2:0]          head_slot,
 
   input  logic                beat_done,
   input  logic [2:0]          beat_chan,
   input  logic [7:0]          beat_block,
+  input  logic [2:0]          beat_slot,
   input  logic                beat_half,
 
   output logic                freq_valid,
@@ -25,6 +31,7 @@ module lbf_req_gen (
 
   output logic [7:0][7:0][7:0] store_tag,
   output logic [7:0][7:0][1:0] store_half,
+  output logic [2:0]          store_base,      // slot of block 0 of the read acquisition
   output logic [1:0]          read_acq,
   output logic                clear
 );
@@ -102,16 +109,36 @@ module lbf_req_gen (
     end
   end
 
+  // STORE SLOTS
+  // Block b of acquisition a takes slot (b + a N) mod 8, with N blocks an acquisition, so the
+  // blocks of consecutive acquisitions take the slots in turn and the first blocks of the next
+  // acquisition never share a slot with the last blocks of the read one.
+  logic [2:0] read_base;
+  logic [2:0] next_base;
+
+  assign next_base  = read_base + last_block[2:0] + 3'd1;
+  assign store_base = read_base;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_done <= 1'b0;
       read_acq  <= '0;
+      read_base <= '0;
     end else if (clear) begin
       last_done <= 1'b0;
       read_acq  <= read_acq + 2'd1;
+      read_base <= next_base;
     end else if (last_passed) begin
       last_done <= 1'b1;
     end
+  end
+
+  logic [7:0][2:0] read_low;        // block number mod 8 that each slot takes in the read acquisition
+  logic [7:0][2:0] next_low;
+
+  for (genvar s = 0; s < 8; s++) begin : g_low_bits
+    assign read_low[s] = 3'(s) - read_base;
+    assign next_low[s] = 3'(s) - next_base;
   end
 
   // WANTED BLOCKS
@@ -169,18 +196,23 @@ module lbf_req_gen (
     end
   end
 
-  // Per channel, the blocks of [window, window + 7] that are readable, in the acquisition,
-  // missing from the store and whose slot is not waiting for another block. Beyond the block after
-  // the window, a block must also lie within seven blocks of the group's lowest window, so that
-  // the channels of a group ask for it together. The store terms are kept per slot, and the range
-  // and readable limits as a count of blocks from the window, so both are one compare per
-  // channel. The scan registers them, and the pick rotates the slots into block order and finds
-  // the first one in the next cycle.
+  // Per channel, the blocks of [window, window + 7] that are readable, in the acquisition and
+  // that the channel lacks. Beyond the block after the window, a block must also lie within
+  // seven blocks of the group's lowest window, so that the channels of a group ask for it
+  // together. A channel whose slot for a block waits for another block is blocked on it, and so
+  // is one whose next acquisition waits for the same block number, since a returned beat names
+  // only its block. The store terms are kept per slot, and the range and readable limits as a
+  // count of blocks from the window, so both are one compare per channel. The scan registers
+  // them, and the pick rotates the slots into block order and finds the first one in the next
+  // cycle.
   logic [8:0]      bound;           // first block that is unreadable or past the acquisition
-  logic [7:0][7:0] missing;
-  logic [7:0][7:0] missing_q;
+  logic [7:0][7:0] lacking;
+  logic [7:0][7:0] blocked;
+  logic [7:0][7:0] lacking_q;
+  logic [7:0][7:0] blocked_q;
   logic [7:0][7:0] allowed_q;       // offsets from the window block that may be requested
   logic [7:0][7:0] base_q;
+  logic [7:0][2:0] turn_q;          // slot of the window block
 
   // The bound is registered. It only grows within an acquisition, so a bound one cycle old
   // holds back a request at most.
@@ -206,14 +238,21 @@ module lbf_req_gen (
   for (genvar c = 0; c < 8; c++) begin : g_wanted
     logic [9:0] blocks;         // blocks from the window block up to the bound
     logic [7:0] allowed;
-    logic [7:0] below;          // slots that hold the block after the next eight-block boundary
     logic [7:0] spread;         // blocks above the group's lowest window
     logic       near;
+    logic [4:0] row;
+    logic [4:0] row_after;
+    logic [7:0] next_waiting;
+    logic [7:0] twin_waiting;   // the next acquisition waits for a block in the slot after N more
 
-    assign blocks = {1'b0, bound} - {2'b0, window_block[c]};
-    assign below  = ~(8'hFF << window_block[c][2:0]);
-    assign spread = window_block[c] - group_low;
-    assign near   = spread[7:3] == 5'd0;
+    assign blocks    = {1'b0, bound} - {2'b0, window_block[c]};
+    assign spread    = window_block[c] - group_low;
+    assign near      = spread[7:3] == 5'd0;
+    assign row       = window_block[c][7:3];
+    assign row_after = row + 5'd1;
+
+    assign next_waiting = pending[c] & ~current[c];
+    assign twin_waiting = 8'({next_waiting, next_waiting} >> (4'(last_block[2:0]) + 4'd1));
 
     for (genvar k = 0; k < 8; k++) begin : g_offset
       logic in_range;
@@ -229,33 +268,41 @@ module lbf_req_gen (
 
     for (genvar s = 0; s < 8; s++) begin : g_slot
       logic [7:0] expected;
+      logic       held;
+      logic       coming;
 
-      assign expected      = {window_block[c][7:3], 3'(s)} + (below[s] ? 8'd8 : 8'd0);
-      assign missing[c][s] = !pending[c][s] & !((&store_half[c][s]) & (store_tag[c][s] == expected));
+      assign expected = {(read_low[s] < window_block[c][2:0]) ? row_after : row, read_low[s]};
+      assign held     = (&store_half[c][s]) & (store_tag[c][s] == expected);
+      assign coming   = pending[c][s] & current[c][s] & (store_tag[c][s] == expected);
+
+      assign lacking[c][s] = !held & !coming;
+      assign blocked[c][s] = (pending[c][s] & !coming) | (twin_waiting[s] & (expected[7:3] == 5'd0));
     end
 
     always_ff @(posedge clk) begin
       if (phase == Scan) begin
-        missing_q[c] <= missing[c];
+        lacking_q[c] <= lacking[c];
+        blocked_q[c] <= blocked[c];
         allowed_q[c] <= allowed;
         base_q[c]    <= window_block[c];
+        turn_q[c]    <= window_block[c][2:0] + read_base;
       end
     end
   end
 
   // NEXT ACQUISITION
-  // Blocks 0 to 7 of the next acquisition are fetched ahead into the slots whose block of the read
-  // acquisition, from the group's lowest window on, lies past its last block. Block b goes to slot
-  // b, so a slot is free when its block of the read acquisition, one or two eight-block rows above
-  // the lowest window, is past the last block. Once the last point has passed, every slot is free.
+  // Blocks of the next acquisition are fetched ahead, from block 0 on, into the slots that the
+  // blocks of the read acquisition which the store keeps leave free. The store keeps the blocks
+  // from the group's lowest window to the last block, and the whole acquisition while it has at
+  // most eight blocks and more than 256 of its points remain to be taken. Block j of the next
+  // acquisition then fits while kept blocks + j <= 7. Once the last point has passed, every slot
+  // is free.
   logic [3:0] next_count;       // readable blocks of the next acquisition, at most eight
   logic [3:0] next_count_q;
-  logic [7:0] free;
   logic [7:0] next_allowed;
-  logic [7:0] past_last;        // slots above the last block's slot
-  logic [7:0] low_below;        // slots below the lowest window's slot
-  logic       same_row;
-  logic       next_row;
+  logic [7:0] keep_from;        // lowest kept block of the read acquisition
+  logic [8:0] kept;             // kept blocks minus one
+  logic       trim;
 
   always_comb begin
     next_count = '0;
@@ -274,54 +321,78 @@ module lbf_req_gen (
     end
   end
 
-  assign same_row  = group_low[7:3] == last_block[7:3];
-  assign next_row  = {1'b0, group_low[7:3]} + 6'd1 == {1'b0, last_block[7:3]};
-  assign past_last = 8'hFE << last_block[2:0];
-  assign low_below = ~(8'hFF << group_low[2:0]);
+  assign trim      = (last_block[7:3] != 5'd0) | ending;
+  assign keep_from = trim ? group_low : 8'd0;
+  assign kept      = {1'b0, last_block} - {1'b0, keep_from};
 
   for (genvar s = 0; s < 8; s++) begin : g_free
-    assign free[s] = finished | (low_below[s] ? (same_row | (next_row & past_last[s])) : (same_row & past_last[s]));
-    assign next_allowed[s] = free[s] & (next_count_q > 4'(s));
+    logic fits;
+
+    assign fits = !kept[8] & (kept[7:3] == 5'd0) & ({1'b0, kept[2:0]} + {1'b0, next_low[s]} <= 4'd6);
+    assign next_allowed[s] = (finished | fits) & (next_count_q > {1'b0, next_low[s]});
   end
 
-  logic [7:0][7:0] next_missing_q;
+  logic [7:0][7:0] next_lacking_q;
+  logic [7:0][7:0] next_blocked_q;
   logic            scan_buffer_q;
+  logic [2:0]      scan_read_base_q;
+  logic [2:0]      scan_next_base_q;
 
   for (genvar c = 0; c < 8; c++) begin : g_next
-    logic [7:0] next_missing;
+    logic [7:0] next_lacking;
+    logic [7:0] next_blocked;
+    logic       read_out;       // a fetch of the read acquisition is out
+
+    assign read_out = |(pending[c] & current[c]);
 
     for (genvar s = 0; s < 8; s++) begin : g_slot
-      assign next_missing[s] = !pending[c][s]
-                             & !((&slot_written[c][s]) & !current[c][s] & (store_tag[c][s] == 8'(s)));
+      logic match;
+      logic coming;
+
+      assign match  = !current[c][s] & (store_tag[c][s] == {5'b0, next_low[s]});
+      assign coming = pending[c][s] & match;
+
+      assign next_lacking[s] = next_allowed[s] & !coming & !((&slot_written[c][s]) & match);
+      assign next_blocked[s] = (pending[c][s] & !coming) | read_out;
     end
 
     always_ff @(posedge clk) begin
       if (phase == Scan) begin
-        next_missing_q[c] <= next_missing & next_allowed;
+        next_lacking_q[c] <= next_lacking;
+        next_blocked_q[c] <= next_blocked;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == Scan) begin
-      scan_buffer_q <= read_acq[0];
+      scan_buffer_q    <= read_acq[0];
+      scan_read_base_q <= read_base;
+      scan_next_base_q <= next_base;
     end
   end
 
   // A channel asks for a block of the read acquisition first, and for one of the next acquisition
-  // only when it wants none of the read acquisition.
+  // only when it lacks none of the read acquisition.
   logic [7:0]      candidate_valid;
   logic [7:0]      candidate_next;
+  logic [7:0]      candidate_blocked;
   logic [7:0][8:0] candidate_key;   // next acquisition, then block
 
   for (genvar c = 0; c < 8; c++) begin : g_candidate
     logic [7:0] rotated;
+    logic [7:0] rotated_blocked;
+    logic [7:0] next_rotated;
+    logic [7:0] next_rotated_blocked;
     logic [2:0] offset;
     logic       found;
-    logic [2:0] next_slot;
+    logic [2:0] next_block;
     logic       next_found;
 
-    assign rotated = 8'({missing_q[c], missing_q[c]} >> base_q[c][2:0]) & allowed_q[c];
+    assign rotated         = 8'({lacking_q[c], lacking_q[c]} >> turn_q[c]) & allowed_q[c];
+    assign rotated_blocked = 8'({blocked_q[c], blocked_q[c]} >> turn_q[c]);
+    assign next_rotated         = 8'({next_lacking_q[c], next_lacking_q[c]} >> scan_next_base_q);
+    assign next_rotated_blocked = 8'({next_blocked_q[c], next_blocked_q[c]} >> scan_next_base_q);
 
     always_comb begin
       offset = '0;
@@ -335,19 +406,20 @@ module lbf_req_gen (
     end
 
     always_comb begin
-      next_slot  = '0;
+      next_block = '0;
       next_found = 1'b0;
       for (int k = 7; k >= 0; k--) begin
-        if (next_missing_q[c][k]) begin
-          next_slot  = 3'(k);
+        if (next_rotated[k]) begin
+          next_block = 3'(k);
           next_found = 1'b1;
         end
       end
     end
 
-    assign candidate_valid[c] = found | next_found;
-    assign candidate_next[c]  = !found;
-    assign candidate_key[c]   = found ? {1'b0, base_q[c] + {5'b0, offset}} : {1'b1, 5'b0, next_slot};
+    assign candidate_valid[c]   = found | next_found;
+    assign candidate_next[c]    = !found;
+    assign candidate_blocked[c] = found ? rotated_blocked[offset] : next_rotated_blocked[next_block];
+    assign candidate_key[c]     = found ? {1'b0, base_q[c] + {5'b0, offset}} : {1'b1, 5'b0, next_block};
   end
 
   // REQUEST
@@ -356,8 +428,11 @@ module lbf_req_gen (
   // are marked in the cycle after the take, which keeps freq_ready off the slot registers, and
   // the next scan starts after that, so a block is never requested twice. The scan stays in Scan
   // in the cycle of a switch and the one after, until the registered bounds and the lowest window
-  // have settled on the new acquisition.
+  // have settled on the new acquisition. While a channel that wants the chosen block is blocked
+  // on it, Mask drops the request and scans again, so the channels that lack a block ask for it
+  // in one request once their slots are free.
   logic [7:0]      scan_valid;
+  logic [7:0]      scan_blocked;
   logic [7:0][8:0] scan_key;
   logic [8:0]      lowest;
   logic            any;
@@ -392,6 +467,15 @@ module lbf_req_gen (
 
   assign any = |scan_valid;
 
+  logic [7:0] chosen;
+  logic       wait_blocked;
+
+  for (genvar c = 0; c < 8; c++) begin : g_chosen
+    assign chosen[c] = scan_valid[c] & (scan_key[c] == lowest_q);
+  end
+
+  assign wait_blocked = |(chosen & scan_blocked);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= Scan;
@@ -412,8 +496,8 @@ module lbf_req_gen (
           phase <= (any & (lowest[8] | !finished)) ? Mask : Scan;
         end
         Mask: begin
-          freq_valid <= 1'b1;
-          phase      <= Offer;
+          freq_valid <= !wait_blocked;
+          phase      <= wait_blocked ? Scan : Offer;
         end
         Offer: begin
           if (freq_ready) begin
@@ -430,9 +514,12 @@ module lbf_req_gen (
 
   // A block of the next acquisition takes the latest deadline. Its buffer is taken from the scan,
   // since the switch may fall between the scan and the offer.
+  logic [2:0] freq_slot;
+
   always_ff @(posedge clk) begin
     if (phase == Pick) begin
-      scan_key <= candidate_key;
+      scan_key     <= candidate_key;
+      scan_blocked <= candidate_blocked;
     end
     if (phase == Choose) begin
       lowest_q <= lowest;
@@ -441,9 +528,8 @@ module lbf_req_gen (
       freq_block    <= lowest_q[7:0];
       freq_deadline <= lowest_q[8] ? 8'hFF : lowest_q[7:0];
       freq_buf      <= scan_buffer_q ^ lowest_q[8];
-      for (int c = 0; c < 8; c++) begin
-        freq_mask[c] <= scan_valid[c] & (scan_key[c] == lowest_q);
-      end
+      freq_slot     <= lowest_q[2:0] + (lowest_q[8] ? scan_next_base_q : scan_read_base_q);
+      freq_mask     <= chosen;
     end
   end
 
@@ -464,8 +550,8 @@ module lbf_req_gen (
       logic [7:0] slot_tag;
       logic       slot_buf;
 
-      assign load = issue & freq_mask[c] & (freq_block[2:0] == 3'(s));
-      assign fill = beat_done & (beat_chan == 3'(c)) & (beat_block[2:0] == 3'(s));
+      assign load = issue & freq_mask[c] & (freq_slot == 3'(s));
+      assign fill = beat_done & (beat_chan == 3'(c)) & (beat_slot == 3'(s));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -496,6 +582,25 @@ module lbf_req_gen (
     end
   end
 
+  // BEAT SLOT
+  // A returned beat names only its block. Its slot is the read acquisition's slot for that block
+  // when that slot waits for it, and else the next acquisition's, because two waiting slots of a
+  // channel never wait for the same block number.
+  logic [2:0] head_read_slot;
+  logic [7:0] head_pending;
+  logic [7:0] head_current;
+  logic [7:0][7:0] head_tags;
+  logic [7:0]      head_tag;
+  logic            head_read;
+
+  assign head_read_slot = head_block[2:0] + read_base;
+  assign head_pending   = pending[head_chan];
+  assign head_current   = current[head_chan];
+  assign head_tags      = store_tag[head_chan];
+  assign head_tag       = head_tags[head_read_slot];
+  assign head_read      = head_pending[head_read_slot] & head_current[head_read_slot] & (head_tag == head_block);
+  assign head_slot      = head_read ? head_read_slot : head_block[2:0] + next_base;
+
   // CHECKS
   // Each check fails only on a known 1, so unknown values before the first reset edge pass.
   logic       held_q;
@@ -517,13 +622,31 @@ module lbf_req_gen (
 
   logic [7:0]      beat_pending;
   logic [7:0][7:0] beat_tags;
+  logic [7:0]      twin_tags;
 
   assign beat_pending = pending[beat_chan];
   assign beat_tags    = store_tag[beat_chan];
 
+  for (genvar c = 0; c < 8; c++) begin : g_twin_check
+    logic [7:0] twin;
+
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+      logic [7:0] same;
+
+      for (genvar t = 0; t < 8; t++) begin : g_other
+        assign same[t] = (t != s) & pending[c][t] & (store_tag[c][t] == store_tag[c][s]);
+      end
+
+      assign twin[s] = pending[c][s] & (|same);
+    end
+
+    assign twin_tags[c] = |twin;
+  end
+
   always @(posedge clk) if (checks_on) begin
-    beat_for_pending_block : assert ((beat_done & !(beat_pending[beat_block[2:0]]
-                                     & (beat_tags[beat_block[2:0]] == beat_block))) !== 1'b1);
+    beat_for_pending_block : assert ((beat_done & !(beat_pending[beat_slot]
+                                     & (beat_tags[beat_slot] == beat_block))) !== 1'b1);
+    one_slot_per_block : assert ((|twin_tags) !== 1'b1);
     request_held : assert ((held_q & !(freq_valid & (freq_block == held_block_q)
                            & (freq_mask == held_mask_q))) !== 1'b1);
   end

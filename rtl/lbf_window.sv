@@ -28,6 +28,7 @@ module lbf_window #(
   output logic [7:0]                    target_block,    // block of its first tap
   input  logic [7:0][7:0]               store_tag,       // block held in each store slot
   input  logic [7:0][1:0]               store_half,      // halves of that block written
+  input  logic [2:0]                    store_base,      // slot of block 0 of the read acquisition
 
   output logic [1:0]                    refill_claim,    // registered request
   output logic [1:0]                    refill_demand,   // the leading point needs this half
@@ -134,6 +135,7 @@ module lbf_window #(
   for (genvar s = 0; s < 2; s++) begin : g_target
     logic [8:0]  sixteenth;      // sample number divided by 16
     logic [7:0]  block;
+    logic [2:0]  slot;
     logic [7:0]  slot_tag;
     logic [1:0]  slot_half;
 
@@ -141,8 +143,9 @@ module lbf_window #(
     assign demand_next[s] = (lead_low[0] == 1'(s)) | spans;
     assign sixteenth = 9'(desired[s] >> (4 - SHIFT));
     assign block = sixteenth[8:1];
-    assign slot_tag     = store_tag[block[2:0]];
-    assign slot_half    = store_half[block[2:0]];
+    assign slot         = block[2:0] + store_base;
+    assign slot_tag     = store_tag[slot];
+    assign slot_half    = store_half[slot];
     assign available[s] = (slot_tag == block) & slot_half[sixteenth[0]];
 
     assign want_next[s] = lead_current & desire[s] & (countdown[s] == 2'd0)

@@ -26,11 +26,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[[allow]]
-what = "unread_input"
-names = ["rret_block[3]", "rret_block[4]", "rret_block[5]", "rret_block[6]", "rret_block[7]"]
-reason = "a returned beat is written to store slot rret_block mod 8, and the request generator keeps the block of every slot itself, so the upper five bits carry nothing the partition needs"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
