@@ -5,8 +5,11 @@ The fetch protocol and the memory ordering of Zaurak-LBF are model-checked in
 Murphi with Rumur before the scheduler RTL is written. There are two small
 models in ``model/``. ``make model`` generates, compiles and runs them on 4
 threads and fails on any error, on a time-out of five minutes or on a crash.
-``make model-seeded`` runs four variants with a seeded fault and passes only
-when each one fails with the expected check.
+``make model-seeded`` runs six variants with a seeded fault and passes only
+when each one fails with the expected check. Two of them break the slot rules
+of the message model: every block keeps slot ``b mod SLOTS`` at the 3-block
+size, or the fetch-ahead limit is one block too high at the 2-block size.
+Both take a slot whose block the points still need (34 and 19 steps).
 
 Message model
 -------------
@@ -18,28 +21,48 @@ decision, taken in any order:
 - a group completes a block of its current acquisition and writes it
   (one message per block, because the eight channel bursts of a block are
   acknowledged as one block), and memory takes it and responds in order;
-- the request generator sends a fetch request for the lowest readable block
-  of its window that a channel lacks, with the channels whose store slot is
-  free, and when it can send none, one for the lowest readable block of the
-  next acquisition whose slot no block of the window uses, with the latest
-  deadline;
+- the request generator sends a fetch request for the lowest block that a
+  channel of the group lacks, the readable blocks of the read acquisition's
+  window before those of the next acquisition, and names every channel whose
+  lowest lacking block it is. The request waits while the slot of a named
+  channel waits for another block, or while another slot of that channel
+  waits for the same block number. A channel lacks a block of the next
+  acquisition only when it lacks no readable block of the window, has no
+  fetch of the read acquisition out, and the block is within the fetch-ahead
+  limit. Such a request takes the latest deadline;
 - the scheduler takes a request and merges it into the open burst of that
   buffer and block, or allocates a free entry with the request's deadline,
   chooses the entry with the earliest deadline for issue, and issues it with
   the next ID and a pending table entry;
 - memory performs the read at one instant and returns one beat per channel
   from the lowest to the highest group of the burst, never interleaved with
-  another ID, and steering delivers or drops each beat;
+  another ID. Steering drops the beat of a channel that did not ask and
+  delivers any other to the read acquisition's slot of its block if that slot
+  waits for the block, else to the next acquisition's slot;
 - a point moves on when every channel holds its block of the point's
   acquisition, and an acquisition may end at any block;
 - a group switches its read side to the next acquisition when the points have
   left the old one and its open fetches of the old one have returned. It
   clears the slots of the old acquisition and keeps those of the next.
 
+Block ``b`` of acquisition ``a`` takes slot ``(b + a N) mod SLOTS``, where
+``N`` is the number of blocks. The acquisition count modulo 4 gives the same
+slots only while ``SLOTS`` divides ``4 N``, which the reset asserts. Block
+``j`` of the next acquisition is within the fetch-ahead limit while
+``(N - lo) + j <= SLOTS - 1``, and every block is once the points have left
+the read acquisition. Here ``lo`` is the points' block when ``N`` is above ``SLOTS``,
+and when ``N`` equals ``SLOTS`` once the points are in the last block, which
+stands for "at most 256 points remain". At 2 blocks in 2 slots this loses
+nothing, because at block 0 the limit is the same either way. Otherwise
+``lo`` is 0.
+
 Each slot records the acquisition of the block that it holds or waits for. A
 beat that finds its store slot not pending for that block and buffer, or a
 write response out of order, is an error. Memory keeps, for each buffer,
-block and group, the acquisition that wrote it.
+block and group, the acquisition that wrote it. Readable blocks are found by
+placing the write side against the read acquisition, because the points can
+end an acquisition before its last block is written, and the count modulo 4
+then cannot tell the write side two acquisitions ahead from two behind.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +71,61 @@ block and group, the acquisition that wrote it.
      - How
    * - ownership
      - each pending store slot is held by exactly one request, open burst or
-       unreturned beat, and none is held for a slot that is not pending; at
+       unreturned beat of its buffer and block, and nothing else is held; at
        most one open burst per buffer and block is open for merging; a
        channel is never merged twice into one burst; every slot holds or
        waits for a block of the read acquisition or the next
+   * - slots
+     - every slot is the slot ``(b + a N) mod SLOTS`` of its block; two
+       pending slots of one channel never wait for the same block number;
+       every beat still to come for a channel that asked finds exactly one
+       slot waiting for it, and steering picks that slot; a request never
+       takes a slot whose block a later point reads (``assert``)
    * - data
      - a point reads only blocks written by its own acquisition into its own
        buffer (the tag stored with the returned block), never an unwritten
-       block
+       block; every full slot holds the data of its own acquisition
+   * - whole store
+     - with ``N <= SLOTS``, while the points are in the read acquisition (with
+       ``N = SLOTS``, before its last block) the slot of each of its blocks is
+       empty or holds or waits for that block
    * - order
      - every group writes its blocks in order and responses come back in
        that order; a read never covers a block whose write has not
        responded; a write never lands on a block of which a beat is still to
-       be returned
+       be returned; no write of the acquisition after a group's next one
+       responds before the group's read side moves on
    * - deadlock
      - no state without a successor (Rumur stuttering check), and from every
        state a state is reachable in which all fetches have returned and the
        points are back at block 0 of acquisition 0 (``liveness``)
 
-Size: 2 groups, 1 channel per group, 2 blocks per acquisition, 2 store slots
-per channel, 2 open bursts, 2 IDs, 1 outstanding write, acquisitions counted
-modulo 4 over 2 buffers.
+Every size has 2 store slots per channel, 2 open bursts, 2 IDs, 1
+outstanding write and acquisitions counted modulo 4 over 2 buffers. ``make
+model`` runs three sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Groups x channels
+     - Blocks ``N``
+     - Case
+   * - ``lbf_messages``
+     - 2 x 1
+     - 2
+     - ``N = SLOTS``, so a block keeps its slot in every acquisition, and the
+       next acquisition is fetched ahead only from the last block
+   * - ``lbf_messages_wrap``
+     - 1 x 2
+     - 3
+     - ``N > SLOTS``, so a block's slot moves on by one each acquisition and
+       slots are used twice within one; the limit follows the points' block
+   * - ``lbf_messages_short``
+     - 2 x 1
+     - 1
+     - ``N < SLOTS``, so block 0 of the next acquisition goes to the other
+       slot and the read acquisition stays whole
 
 Scheduler model
 ---------------
@@ -122,7 +179,8 @@ order of issue but not the pipeline that this model checks.
 Results
 -------
 
-Measured with ``make model`` on 3 threads (``MODEL_THREADS=3``):
+Measured with ``make model`` on 4 threads. The whole target took 3 min 47 s
+with compiling.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +193,21 @@ Measured with ``make model`` on 3 threads (``MODEL_THREADS=3``):
      - Result
    * - ``lbf_messages``
      - 2 groups x 1 channel, 2 blocks
-     - 4,609,188
-     - 17,642,087
-     - 214 s
+     - 2,973,614
+     - 11,297,905
+     - 154 s
+     - no error
+   * - ``lbf_messages_wrap``
+     - 1 group x 2 channels, 3 blocks
+     - 586,730
+     - 1,940,702
+     - 26 s
+     - no error
+   * - ``lbf_messages_short``
+     - 2 groups x 1 channel, 1 block
+     - 30,382
+     - 87,243
+     - 1 s
      - no error
    * - ``lbf_scheduler``
      - 2 groups x 2 channels, 1 block
@@ -160,7 +230,11 @@ above. With the fetches of the next acquisition, the message model at 2 groups o
 2 channels no longer finished in five minutes either (8.5 million states
 explored, 8.9 million with one open burst, 11 million with one ID), so it runs
 one channel per group. Before that change it ran 2 channels per group to
-1,000,570 states without an error.
+1,000,570 states without an error. With the slots taken in turn, 2 groups of
+1 channel with 3 blocks did not finish in five minutes (about 9 million states
+explored, no error until then), so the 3-block size runs one group of 2
+channels. Before the slots were taken in turn, the 2-block size had 4,609,188
+states (181 s on 4 threads).
 
 Decisions
 ---------
@@ -179,17 +253,19 @@ specification must state.
   increasing order, so a busy next ID stalls the issue even when another ID
   is free.
 - A full table holds every request, also one that would merge.
-- A group requests the lowest readable block of its window that a channel
-  lacks, for the channels whose slot is free. When no such channel's slot is
-  free it waits and does not go on to a higher block.
+- A group requests the lowest block that a channel lacks, the read
+  acquisition's before the next's, for every channel whose lowest lacking
+  block it is. While a named channel's slot waits for another block the
+  request waits and does not go on to a higher block.
 - After the last point of an acquisition a group sends no request for that
   acquisition. It switches its read side only when no fetch of that
   acquisition is open, and it clears only that acquisition's slots. Fetches
   of the next acquisition may be open at the switch and keep their slots.
-- A block of the next acquisition is requested only when the group can send
-  no request of the read acquisition, and only into a slot that no block of
-  the read acquisition's window uses. A beat is checked against the
-  acquisition recorded in its slot, not against the read acquisition.
+- A channel asks for a block of the next acquisition only when it lacks no
+  readable block of the window and has no fetch of the read acquisition out,
+  and only within the fetch-ahead limit. A beat finds its slot from its block
+  alone, and it is checked against the acquisition recorded in that slot, not
+  against the read acquisition.
 - The burst to be issued is read from the table in the cycle in which it
   moves, so a merge in the cycle of the choice is carried into the issue
   register.
@@ -272,12 +348,19 @@ What the models leave out
 - Write bursts per channel, the staging memory and its slots, and the write
   arbiter's round robin. The write order is checked against the group's own
   counters, so it guards the model rather than the RTL.
-- More than one outstanding write, 3 blocks per acquisition and the reuse of
-  a store slot within an acquisition, which the larger size would cover but
-  which did not finish in five minutes.
-- Two channels of one group in the message model: a merge of two channels'
-  masks within a group and the dropped beats of a group's own burst. The
+- More than one outstanding write, and 3 blocks with more than one group, so
+  slot reuse within an acquisition is not checked together with merges
+  between groups.
+- Two channels per group together with two groups in the message model. The
   scheduler model keeps two channels per group.
+- More than 2 store slots. While points remain in the read acquisition at
+  most one block of the next is fetched ahead, and ``N = SLOTS`` reaches the
+  limit only in the last block.
+- The wait of a request for a named channel's slot and the guard against a
+  second slot waiting for the same block number never fire at these sizes. A
+  reachability check of each size found no state in which a request waits, so
+  the other rules keep those states away here and the model does not show
+  what happens in them.
 - Error responses, resets and register writes during traffic.
 - Four groups, 16 open bursts and 256 IDs. The 3-group span case above is
   the only collision that needs more than two groups.

@@ -3,7 +3,7 @@
 const
   GROUPS: 2;
   CHANNELS: 1;                        -- local channels per group
-  BLOCKS: 2;                          -- blocks per acquisition
+  BLOCKS: 2;                          -- blocks per acquisition (N)
   SLOTS: 2;                           -- fetched-burst store slots per channel
   ENTRIES: 2;                         -- open bursts
   IDS: 2;
@@ -98,20 +98,29 @@ begin
   return (a + 4 - b) % 4;
 end;
 
+-- Acquisitions are placed against the read acquisition, because the count modulo 4 cannot
+-- tell a write side two acquisitions ahead from one two behind. The write side runs from one
+-- acquisition behind the read side, when the points end an acquisition early, to the start of
+-- the acquisition after next, and a is the read acquisition or the next.
 function readable(g: group_t; a: acq_t; b: block_t): boolean;
+var acked: 0 .. 3;
+var asked: 0 .. 3;
 begin
-  if group[g].ack_acq = a then
-    return b < group[g].ack_blocks;
-  end;
-  return acq_diff(group[g].ack_acq, a) = 1 | acq_diff(group[g].ack_acq, a) = 2;
+  acked := (acq_diff(group[g].ack_acq, group[g].rd_acq) + 1) % 4;
+  asked := acq_diff(a, group[g].rd_acq) + 1;
+  return acked > asked | (acked = asked & b < group[g].ack_blocks);
 end;
 
--- A slot that the read acquisition may take for a new block
-function slot_free(g: group_t; c: chan_t; s: slot_t): boolean;
+-- Block k of acquisition a. The acquisition count modulo 4 keeps the order only while SLOTS
+-- divides 4 * BLOCKS, which the reset checks.
+function slot_of(a: acq_t; k: block_t): slot_t;
 begin
-  return group[g].slot[c][s].state = empty
-       | (group[g].slot[c][s].state = full
-          & (group[g].slot[c][s].acq != group[g].rd_acq | group[g].slot[c][s].block < point_block));
+  return (k + a * BLOCKS) % SLOTS;
+end;
+
+function waiting(g: group_t; c: chan_t; s: slot_t): boolean;
+begin
+  return group[g].slot[c][s].state = pending;
 end;
 
 -- Pending slots of one acquisition
@@ -121,21 +130,29 @@ begin
   n := 0;
   for c: chan_t do
     for s: slot_t do
-      if group[g].slot[c][s].state = pending & group[g].slot[c][s].acq = a then n := n + 1; end;
+      if waiting(g, c, s) & group[g].slot[c][s].acq = a then n := n + 1; end;
     end;
   end;
   return n;
 end;
 
--- No block of the read acquisition's window, from the points' block to the last block, uses the
--- slot, or the points have left the read acquisition.
-function next_slot_free(g: group_t; s: slot_t): boolean;
+-- Pending slots of one channel for one block number
+function waiting_for(g: group_t; c: chan_t; k: block_t): 0 .. SLOTS;
+var n: 0 .. SLOTS;
 begin
-  if group[g].rd_acq != point_acq then return true; end;
-  for k: block_t do
-    if k >= point_block & k < point_block + SLOTS & k % SLOTS = s then return false; end;
+  n := 0;
+  for s: slot_t do
+    if waiting(g, c, s) & group[g].slot[c][s].block = k then n := n + 1; end;
   end;
-  return true;
+  return n;
+end;
+
+-- A full slot whose block a later point will read
+function needed(g: group_t; c: chan_t; s: slot_t): boolean;
+begin
+  return group[g].slot[c][s].state = full
+       & ((group[g].slot[c][s].acq = point_acq & group[g].slot[c][s].block >= point_block)
+          | group[g].slot[c][s].acq = (point_acq + 1) % 4);
 end;
 
 function low_group(m: mask_t): group_t;
@@ -175,23 +192,6 @@ begin
   first := 0;
   if current = i then first := beat; end;
   return (g - low_group(read[i].mask)) * CHANNELS + c >= first;
-end;
-
--- Requests for one store slot, wherever they are held
-function owners(g: group_t; c: chan_t; s: slot_t): 0 .. ENTRIES + IDS + 1;
-var n: 0 .. ENTRIES + IDS + 1;
-begin
-  n := 0;
-  if group[g].req_valid & group[g].req_block % SLOTS = s & group[g].req_mask[c] then n := n + 1; end;
-  for e: entry_t do
-    if entry[e].valid & entry[e].block % SLOTS = s & entry[e].mask[g][c] then n := n + 1; end;
-  end;
-  for i: id_t do
-    if read[i].busy & read[i].block % SLOTS = s & read[i].mask[g][c] then
-      if read_open(i, read[i].buf, read[i].block, g, c) then n := n + 1; end;
-    end;
-  end;
-  return n;
 end;
 
 procedure clear_slot(g: group_t; c: chan_t; s: slot_t);
@@ -251,6 +251,7 @@ begin
   undefine memory;
   point_acq := 0;
   point_block := 0;
+  assert (4 * BLOCKS) % SLOTS = 0 "slot order lost in the acquisition count";
 end;
 
 -- WRITE SIDE
@@ -327,86 +328,127 @@ end;
 
 -- FETCH REQUEST
 
-function missing(g: group_t; c: chan_t; a: acq_t; k: block_t): boolean;
+function lacks(g: group_t; c: chan_t; a: acq_t; k: block_t): boolean;
+var s: slot_t;
 begin
-  return group[g].slot[c][k % SLOTS].state = empty
-       | group[g].slot[c][k % SLOTS].block != k
-       | group[g].slot[c][k % SLOTS].acq != a;
+  s := slot_of(a, k);
+  return group[g].slot[c][s].state = empty
+       | group[g].slot[c][s].acq != a
+       | group[g].slot[c][s].block != k;
 end;
 
--- Lowest readable block of the window that a channel lacks, BLOCKS if none
-function wanted(g: group_t): 0 .. BLOCKS;
+-- Few points of the acquisition remain once its points reach the last block. At 2 blocks in
+-- 2 slots nothing is lost, because at block 0 the lowest leading block gives the same limit as 0.
+function near_end(): boolean;
 begin
-  for k: block_t do
-    if k >= point_block & k < point_block + SLOTS & readable(g, group[g].rd_acq, k) then
-      if exists c: chan_t do missing(g, c, group[g].rd_acq, k) endexists then
-        return k;
-      end;
-    end;
-  end;
-  return BLOCKS;
+  return point_block = BLOCKS - 1;
 end;
 
-function read_request(g: group_t): boolean;
+-- Block j of the next acquisition must not take the slot of a block of the read acquisition
+-- from lo on. Once the points have left the read acquisition every slot may be taken.
+function ahead_allowed(g: group_t; j: block_t): boolean;
+var lo: block_t;
 begin
-  return group[g].rd_acq = point_acq
-       & wanted(g) < BLOCKS
-       & exists c: chan_t do
-           missing(g, c, group[g].rd_acq, wanted(g)) & slot_free(g, c, wanted(g) % SLOTS)
-         endexists;
+  if group[g].rd_acq != point_acq then return j < SLOTS; end;
+  lo := 0;
+  if BLOCKS > SLOTS | (BLOCKS = SLOTS & near_end()) then lo := point_block; end;
+  return BLOCKS - lo + j <= SLOTS - 1;
 end;
 
--- Lowest readable block of the next acquisition, in the blocks that fill the store from block 0,
--- whose slot is free and that a channel lacks, BLOCKS if none
-function next_wanted(g: group_t): 0 .. BLOCKS;
+-- Lowest block that the channel lacks: k for block k of the window of the read acquisition,
+-- BLOCKS + j for block j of the next, 2 * BLOCKS for none. The next acquisition counts only
+-- when no fetch of the read acquisition is out.
+function lack(g: group_t; c: chan_t): 0 .. 2 * BLOCKS;
 var a: acq_t;
 begin
-  a := next_acq(group[g].rd_acq);
-  for k: block_t do
-    if k < SLOTS & readable(g, a, k) & next_slot_free(g, k % SLOTS) then
-      if exists c: chan_t do
-           missing(g, c, a, k) & group[g].slot[c][k % SLOTS].state != pending
-         endexists then
+  a := group[g].rd_acq;
+  if a = point_acq then
+    for k: block_t do
+      if k >= point_block & k < point_block + SLOTS & readable(g, a, k) & lacks(g, c, a, k) then
         return k;
       end;
     end;
   end;
-  return BLOCKS;
+  for s: slot_t do
+    if group[g].slot[c][s].state = pending & group[g].slot[c][s].acq = a then return 2 * BLOCKS; end;
+  end;
+
+  a := next_acq(a);
+  for j: block_t do
+    if ahead_allowed(g, j) & readable(g, a, j) & lacks(g, c, a, j) then return BLOCKS + j; end;
+  end;
+  return 2 * BLOCKS;
 end;
 
-procedure send_request(g: group_t; a: acq_t; k: block_t; d: 0 .. BLOCKS);
+-- The group's request, coded as in lack, for the lowest block that a channel lacks. It names
+-- every channel whose lowest lacking block it is, and it waits while a named channel's slot
+-- waits for another block or another slot of that channel waits for the same block number,
+-- which its beat could not tell apart.
+function request(g: group_t): 0 .. 2 * BLOCKS;
+var lowest: array [chan_t] of 0 .. 2 * BLOCKS;
+var code: 0 .. 2 * BLOCKS;
+var a: acq_t;
+var k: block_t;
 begin
-  group[g].req_valid := true;
-  group[g].req_acq := a;
-  group[g].req_block := k;
-  group[g].req_deadline := d;
+  code := 2 * BLOCKS;
   for c: chan_t do
-    group[g].req_mask[c] := missing(g, c, a, k) & group[g].slot[c][k % SLOTS].state != pending
-                          & (a != group[g].rd_acq | slot_free(g, c, k % SLOTS));
-    if group[g].req_mask[c] then
-      group[g].slot[c][k % SLOTS].state := pending;
-      group[g].slot[c][k % SLOTS].block := k;
-      group[g].slot[c][k % SLOTS].acq := a;
-      undefine group[g].slot[c][k % SLOTS].data;
+    lowest[c] := lack(g, c);
+    if lowest[c] < code then code := lowest[c]; end;
+  end;
+  if code = 2 * BLOCKS then return code; end;
+
+  if code < BLOCKS then
+    a := group[g].rd_acq;
+    k := code;
+  else
+    a := next_acq(group[g].rd_acq);
+    k := code - BLOCKS;
+  end;
+  for c: chan_t do
+    if lowest[c] = code then
+      for s: slot_t do
+        if group[g].slot[c][s].state = pending & (s = slot_of(a, k) | group[g].slot[c][s].block = k) then
+          return 2 * BLOCKS;
+        end;
+      end;
     end;
   end;
+  return code;
 end;
 
+-- A block of the next acquisition takes the latest deadline.
 ruleset g: group_t do
   rule "fetch request"
-    !group[g].req_valid & read_request(g)
+    !group[g].req_valid & request(g) < 2 * BLOCKS
   ==>
+  var code: 0 .. 2 * BLOCKS;
+  var s: slot_t;
   begin
-    send_request(g, group[g].rd_acq, wanted(g), wanted(g));
-  end;
+    code := request(g);
+    group[g].req_valid := true;
+    if code < BLOCKS then
+      group[g].req_acq := group[g].rd_acq;
+      group[g].req_block := code;
+      group[g].req_deadline := code;
+    else
+      group[g].req_acq := next_acq(group[g].rd_acq);
+      group[g].req_block := code - BLOCKS;
+      group[g].req_deadline := BLOCKS;
+    end;
+    for c: chan_t do
+      group[g].req_mask[c] := lack(g, c) = code;
+    end;
 
-  -- A block of the next acquisition takes the latest deadline and goes only when no block of the
-  -- read acquisition can.
-  rule "fetch ahead"
-    !group[g].req_valid & !read_request(g) & next_wanted(g) < BLOCKS
-  ==>
-  begin
-    send_request(g, next_acq(group[g].rd_acq), next_wanted(g), BLOCKS);
+    s := slot_of(group[g].req_acq, group[g].req_block);
+    for c: chan_t do
+      if group[g].req_mask[c] then
+        assert !needed(g, c, s) "slot taken while a point still needs its block";
+        group[g].slot[c][s].state := pending;
+        group[g].slot[c][s].block := group[g].req_block;
+        group[g].slot[c][s].acq := group[g].req_acq;
+        undefine group[g].slot[c][s].data;
+      end;
+    end;
   end;
 end;
 
@@ -503,6 +545,16 @@ end;
 
 -- MEMORY READ
 
+-- A beat carries only its block and channel. It goes to the read acquisition's slot of that
+-- block when that slot waits for the block, else to the next acquisition's slot.
+function steer(g: group_t; c: chan_t; k: block_t): slot_t;
+var s: slot_t;
+begin
+  s := slot_of(group[g].rd_acq, k);
+  if waiting(g, c, s) & group[g].slot[c][s].block = k then return s; end;
+  return slot_of(next_acq(group[g].rd_acq), k);
+end;
+
 ruleset i: id_t do
   rule "memory read"
     read[i].busy & !read[i].performed
@@ -541,10 +593,10 @@ ruleset i: id_t do
     end;
     g := low_group(read[i].mask) + beat / CHANNELS;
     c := beat % CHANNELS;
-    s := read[i].block % SLOTS;
 
     -- steering
     if read[i].mask[g][c] then
+      s := steer(g, c, read[i].block);
       assert group[g].slot[c][s].state = pending
            & group[g].slot[c][s].acq % 2 = read[i].buf
            & group[g].slot[c][s].block = read[i].block "unexpected read beat";
@@ -576,16 +628,17 @@ ruleset last: boolean do
     & forall g: group_t do
         group[g].rd_acq = point_acq
         & forall c: chan_t do
-            group[g].slot[c][point_block % SLOTS].state = full
-            & group[g].slot[c][point_block % SLOTS].acq = point_acq
-            & group[g].slot[c][point_block % SLOTS].block = point_block
+            group[g].slot[c][slot_of(point_acq, point_block)].state = full
+            & group[g].slot[c][slot_of(point_acq, point_block)].acq = point_acq
+            & group[g].slot[c][slot_of(point_acq, point_block)].block = point_block
           endforall
       endforall
   ==>
   begin
     for g: group_t do
       for c: chan_t do
-        assert group[g].slot[c][point_block % SLOTS].data = point_acq "sample from another acquisition";
+        assert group[g].slot[c][slot_of(point_acq, point_block)].data = point_acq
+          "sample from another acquisition";
       end;
     end;
     if last | point_block = BLOCKS - 1 then
@@ -632,11 +685,126 @@ ruleset g: group_t do
   end;
 end;
 
+-- CHECKS
+
+-- Slot of a channel that waits for one block of one buffer, SLOTS if none
+function awaiting(g: group_t; c: chan_t; b: buf_t; k: block_t): 0 .. SLOTS;
+begin
+  for s: slot_t do
+    if waiting(g, c, s) & group[g].slot[c][s].block = k & group[g].slot[c][s].acq % 2 = b then
+      return s;
+    end;
+  end;
+  return SLOTS;
+end;
+
+-- First beat of a burst that is still to come
+function first_open(i: id_t): beat_t;
+begin
+  if current = i then return beat; end;
+  return 0;
+end;
+
+-- Every pending slot is held by exactly one request, open burst or beat still to come, and each
+-- of these holds a pending slot.
+function owned(): boolean;
+var count: array [group_t] of array [chan_t] of array [slot_t] of 0 .. ENTRIES + IDS + 1;
+var s: 0 .. SLOTS;
+var low: group_t;
+begin
+  for g: group_t do
+    for c: chan_t do
+      for t: slot_t do count[g][c][t] := 0; end;
+    end;
+  end;
+
+  for g: group_t do
+    if group[g].req_valid then
+      for c: chan_t do
+        if group[g].req_mask[c] then
+          s := awaiting(g, c, group[g].req_acq % 2, group[g].req_block);
+          if s = SLOTS then return false; end;
+          count[g][c][s] := count[g][c][s] + 1;
+        end;
+      end;
+    end;
+  end;
+
+  for e: entry_t do
+    if entry[e].valid then
+      for g: group_t do
+        for c: chan_t do
+          if entry[e].mask[g][c] then
+            s := awaiting(g, c, entry[e].buf, entry[e].block);
+            if s = SLOTS then return false; end;
+            count[g][c][s] := count[g][c][s] + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for i: id_t do
+    if read[i].busy then
+      low := low_group(read[i].mask);
+      for g: group_t do
+        for c: chan_t do
+          if read[i].mask[g][c] & (g - low) * CHANNELS + c >= first_open(i) then
+            s := awaiting(g, c, read[i].buf, read[i].block);
+            if s = SLOTS then return false; end;
+            count[g][c][s] := count[g][c][s] + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for g: group_t do
+    for c: chan_t do
+      for t: slot_t do
+        if count[g][c][t] != (waiting(g, c, t) ? 1 : 0) then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Each beat still to come for a channel that asked finds exactly one slot waiting for its block,
+-- and steering picks that slot.
+function beats_steered(): boolean;
+var low: group_t;
+var s: slot_t;
+begin
+  for i: id_t do
+    if read[i].busy then
+      low := low_group(read[i].mask);
+      for g: group_t do
+        for c: chan_t do
+          if read[i].mask[g][c] & (g - low) * CHANNELS + c >= first_open(i) then
+            if waiting_for(g, c, read[i].block) != 1 then return false; end;
+            s := steer(g, c, read[i].block);
+            if !waiting(g, c, s) | group[g].slot[c][s].block != read[i].block
+               | group[g].slot[c][s].acq % 2 != read[i].buf then
+              return false;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 -- PROPERTIES
 
 invariant "read side at most one acquisition behind"
   forall g: group_t do
     group[g].rd_acq = point_acq | next_acq(group[g].rd_acq) = point_acq
+  endforall;
+
+invariant "no write response of the acquisition after next"
+  forall g: group_t do
+    acq_diff(group[g].ack_acq, group[g].rd_acq) != 2 | group[g].ack_blocks = 0
   endforall;
 
 invariant "slots hold the read acquisition or the next"
@@ -651,13 +819,53 @@ invariant "slots hold the read acquisition or the next"
   endforall;
 
 invariant "one owner per pending slot"
+  owned();
+
+invariant "two pending slots of a channel wait for different blocks"
   forall g: group_t do
     forall c: chan_t do
-      forall s: slot_t do
-        owners(g, c, s) = (group[g].slot[c][s].state = pending ? 1 : 0)
+      forall k: block_t do
+        waiting_for(g, c, k) <= 1
       endforall
     endforall
   endforall;
+
+invariant "a beat finds exactly one slot waiting for it"
+  beats_steered();
+
+invariant "a full slot holds its own acquisition's data"
+  forall g: group_t do
+    forall c: chan_t do
+      forall s: slot_t do
+        group[g].slot[c][s].state != full | group[g].slot[c][s].data = group[g].slot[c][s].acq
+      endforall
+    endforall
+  endforall;
+
+invariant "slots take their block's place"
+  forall g: group_t do
+    forall c: chan_t do
+      forall s: slot_t do
+        group[g].slot[c][s].state = empty
+        | slot_of(group[g].slot[c][s].acq, group[g].slot[c][s].block) = s
+      endforall
+    endforall
+  endforall;
+
+-- With BLOCKS <= SLOTS the read acquisition stays whole until its points have left it, and
+-- with BLOCKS = SLOTS until they reach its last block.
+invariant "read acquisition kept whole"
+  BLOCKS > SLOTS
+  | forall g: group_t do
+      group[g].rd_acq != point_acq | (BLOCKS = SLOTS & near_end())
+      | forall c: chan_t do
+          forall k: block_t do
+            group[g].slot[c][slot_of(group[g].rd_acq, k)].state = empty
+            | (group[g].slot[c][slot_of(group[g].rd_acq, k)].acq = group[g].rd_acq
+               & group[g].slot[c][slot_of(group[g].rd_acq, k)].block = k)
+          endforall
+        endforall
+    endforall;
 
 invariant "one open burst per block"
   forall e: entry_t do

@@ -2,9 +2,10 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-.PHONY: model model-messages model-scheduler model-scheduler-blocks model-seeded
+.PHONY: model model-messages model-messages-wrap model-messages-short model-scheduler \
+        model-scheduler-blocks model-seeded
 
-model: model-messages model-scheduler model-scheduler-blocks
+model: model-messages model-messages-wrap model-messages-short model-scheduler model-scheduler-blocks
 
 # GENERATE, COMPILE, RUN
 # Each verifier runs on MODEL_THREADS threads and passes only on an explicit
@@ -23,6 +24,18 @@ $(MODEL_BUILD):
 
 model-messages: | $(MODEL_BUILD)
 	$(call model_run,lbf_messages,model/lbf_messages.m)
+
+# Further sizes of the message model. With 3 blocks in 2 slots the slots of a block move on by
+# one each acquisition and are used twice within one, and one group of 2 channels keeps the
+# size in reach. With 1 block the next acquisition's block 0 is fetched ahead into the other slot.
+model-messages-wrap: | $(MODEL_BUILD)
+	sed -e 's/^  GROUPS: 2;/  GROUPS: 1;/' -e 's/^  CHANNELS: 1;/  CHANNELS: 2;/' -e 's/^  BLOCKS: 2;/  BLOCKS: 3;/' \
+	  model/lbf_messages.m > $(MODEL_BUILD)/lbf_messages_wrap.m
+	$(call model_run,lbf_messages_wrap,$(MODEL_BUILD)/lbf_messages_wrap.m)
+
+model-messages-short: | $(MODEL_BUILD)
+	sed -e 's/^  BLOCKS: 2;/  BLOCKS: 1;/' model/lbf_messages.m > $(MODEL_BUILD)/lbf_messages_short.m
+	$(call model_run,lbf_messages_short,$(MODEL_BUILD)/lbf_messages_short.m)
 
 model-scheduler: | $(MODEL_BUILD)
 	$(call model_run,lbf_scheduler,model/lbf_scheduler.m)
@@ -57,3 +70,10 @@ model-seeded: | $(MODEL_BUILD)
 	sed -e 's/if group\[g\].slot\[c\]\[s\].state = full & group\[g\].slot\[c\]\[s\].acq = group\[g\].rd_acq then/if true then/' \
 	  model/lbf_messages.m > $(MODEL_BUILD)/seeded_switch_ahead.m
 	$(call model_seeded,seeded_switch_ahead,one owner per pending slot)
+	sed -e 's/  return (k + a \* BLOCKS) % SLOTS;/  return k % SLOTS;/' \
+	  -e 's/^  GROUPS: 2;/  GROUPS: 1;/' -e 's/^  CHANNELS: 1;/  CHANNELS: 2;/' -e 's/^  BLOCKS: 2;/  BLOCKS: 3;/' \
+	  model/lbf_messages.m > $(MODEL_BUILD)/seeded_slot.m
+	$(call model_seeded,seeded_slot,slot taken while a point still needs its block)
+	sed -e 's/  return BLOCKS - lo + j <= SLOTS - 1;/  return BLOCKS - lo + j <= SLOTS;/' \
+	  model/lbf_messages.m > $(MODEL_BUILD)/seeded_ahead.m
+	$(call model_seeded,seeded_ahead,slot taken while a point still needs its block)
