@@ -232,6 +232,7 @@ package lbf_ref_model_pkg;
       int glo;
       int ghi;
       bit ok;
+      longint remaining;
       offset = addr - base;
       if (addr < base || offset >= 2 * BUFFER_BYTES) return $sformatf("read address %h outside both buffers (base %h)", addr, base);
       if (offset[8:0] != 0) return $sformatf("read address %h not on a group boundary", addr);
@@ -248,6 +249,20 @@ package lbf_ref_model_pkg;
         if (a % 2 == k && (a <= acq_high || b < 8) && group_readable(k, b, glo, a) && group_readable(k, b, ghi, a)) ok = 1;
       if (!ok) return $sformatf("read of block %0d buffer %0d groups %0d..%0d before its write responses (acquisitions %0d..%0d, and blocks 0 to 7 of the next)",
                                 b, k, glo, ghi, acq_low, acq_high);
+
+      // FETCH AHEAD
+      // A read that only the next acquisition explains is a fetch ahead. The groups' lowest leading
+      // blocks are not visible, so only the limits that hold with lo at 0 are judged, up to the
+      // take of the last point of the acquisition that the points are in.
+      for (int a = acq_low; a <= acq_high; a++)
+        if (a % 2 == k && group_readable(k, b, glo, a) && group_readable(k, b, ghi, a)) return "";
+      remaining = longint'(acq_high + 1) * longint'(points) - longint'(points_taken);
+      if (blocks_per_acq() <= 7 && b > 7 - blocks_per_acq())
+        return $sformatf("read of block %0d of acquisition %0d ahead of the last point of acquisition %0d, which has %0d blocks (only blocks 0 to %0d may be fetched ahead)",
+                         b, acq_high + 1, acq_high, blocks_per_acq(), 7 - blocks_per_acq());
+      if (blocks_per_acq() == 8 && remaining > 256)
+        return $sformatf("read of block %0d of acquisition %0d ahead while %0d points of acquisition %0d of 8 blocks remain to be taken",
+                         b, acq_high + 1, remaining, acq_high);
       return "";
     endfunction
 
