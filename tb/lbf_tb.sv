@@ -414,6 +414,18 @@ module lbf_tb;
   bit           line_spread;             // local channels lead the line by LINE_LEAD blocks
   localparam int LINE_LEAD [8] = '{3, 0, 1, 2, 0, 1, 2, 0};
 
+  bit           count_reads;             // line_reads and line_asked count every read burst
+  bit           line_figures;
+
+  // waits for a fetch
+  localparam int FETCH_WAIT = 18;       // cycles from the last beat of a fetch at the pins to its use
+  longint       block_fetch_edge [2][BLOCKS];  // last beat of the newest read of each block
+  bit           wait_check;
+  int           wait_points;
+  int           wait_fetched;            // points whose bound ran from a fetch
+  longint       wait_worst [2];          // leave - t - 2 ceil((n + 2) / 2), other points and first points
+  int           acqlen_length;
+
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
   longint       group_ack_edge [2][BLOCKS][GROUPS];
@@ -813,6 +825,7 @@ module lbf_tb;
     for (int k = 0; k < 2; k++)
       for (int b = 0; b < BLOCKS; b++) begin
         block_read_edge[k][b] = -1000;
+        block_fetch_edge[k][b] = -1000;
         for (int g = 0; g < GROUPS; g++) begin
           return_acq[k][b][g] = -1;
           reads_out[k][b][g] = 0;
@@ -1022,7 +1035,11 @@ module lbf_tb;
         if (debug) $display("%0d take point %0d delay ch0 %0d+%0d/16 ch8 %0d ch31 %0d%s", cycle, model.points_taken,
                             pt_delay[0][16:4], pt_delay[0][3:0], pt_delay[8][16:4], pt_delay[31][16:4], strict ? " strict" : "");
         if (lead_check) check_lead(acq, pt_delay);
-        if (pattern == PATTERN_JUMP) point_refills[model.points_taken] = jump_refills(pt_delay);
+        if (pattern == PATTERN_JUMP) begin
+          if (model.points_taken % unsigned'(model.points) == 0)
+            for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+          point_refills[model.points_taken] = jump_refills(pt_delay);
+        end
         model.take_point(pt_delay, cycle, strict, pt_tag);
         last_take_edge = cycle;
         pt_active = 0;
@@ -1092,7 +1109,8 @@ module lbf_tb;
             jump_points = jump_points + 1;
             if (latency > jump_worst[refills]) jump_worst[refills] = int'(latency);
             if (debug) $display("%0d jump point %0d latency %0d, %0d refills in a group", cycle, point.number, latency, refills);
-            if (latency > refill_latency(refills))
+            if (wait_check) note_wait_output(point.number, point.delay, point.take_cycle, refills, cycle, expected_edge);
+            else if (latency > refill_latency(refills))
               fail($sformatf("point %0d left %0d cycles after its take, with at most %0d channels of a group refilling one parity (bound %0d)",
                              point.number, latency, refills, refill_latency(refills)));
           end
@@ -1248,7 +1266,7 @@ module lbf_tb;
         b = int'(offset[18:11]);
         if (debug) $display("%0d AR id %0d addr %h buffer %0d block %0d group %0d len %0d", cycle, arid, araddr, k, b, offset[10:9], arlen);
         if (arlen > 15) merged_bursts = merged_bursts + 1;
-        if (line_check) note_line_read(araddr, arlen);
+        if (count_reads) note_line_read(araddr, arlen);
 
         // The first five bursts after the release left the issue register before the others were
         // open, since the two AR slices hold two bursts each.
@@ -1293,7 +1311,7 @@ module lbf_tb;
             pace_idle = cycle - pace_last_end >= PACE_IDLE;
           end
           id_beats[rid] = id_beats[rid] + 1;
-          if (line_check) line_read_beats = line_read_beats + 1;
+          if (count_reads) line_read_beats = line_read_beats + 1;
           if (debug && (rlast || id_beats[rid] == 1)) $display("%0d R id %0d beat %0d%s", cycle, rid, id_beats[rid] - 1, rlast ? " last" : "");
           if (rlast) begin
             logic [31:0] offset;
@@ -1302,9 +1320,11 @@ module lbf_tb;
             offset = id_addr[rid] - model.base;
             glo = int'(offset[10:9]);
             ghi = glo + int'(id_len[rid]) / 16;
-            if (offset < 2 * BUFFER_BYTES)
+            if (offset < 2 * BUFFER_BYTES) begin
               for (int g = glo; g <= ghi && g < GROUPS; g++)
                 reads_out[offset[19]][offset[18:11]][g] = reads_out[offset[19]][offset[18:11]][g] - 1;
+              block_fetch_edge[offset[19]][offset[18:11]] = cycle;
+            end
             if (ghi < GROUPS && offset < 2 * BUFFER_BYTES) begin
               return_acq[offset[19]][offset[18:11]][glo] = id_acq[rid];
               return_edge[offset[19]][offset[18:11]][glo] = cycle;
@@ -1665,14 +1685,16 @@ module lbf_tb;
     return most;
   endfunction
 
-  // Offers the point in jump_delay alone, and checks the stall cycles that its refills cost.
-  task automatic offer_jump();
+  // Offers the point in jump_delay alone, and checks the stall cycles that its refills cost. A
+  // point that may wait for a fetch has no exact count, so its check is left out.
+  task automatic offer_jump(input int settle = 24, input bit count_stalls = 1);
     logic [31:0] stalls;
     reg_write(ADDR_STALL_CYCLES, 0);
     pt_limit = model.points_taken + 1;
     pt_enable = 1;
     while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
-    wait_cycles(24);
+    wait_cycles(settle);
+    if (!count_stalls) return;
     reg_read(ADDR_STALL_CYCLES, stalls);
     jump_stall_points = jump_stall_points + 1;
     if (debug) $display("%0d jump point %0d: STALL_CYCLES %0d, due %0d", cycle, model.points_out - 1, stalls, jump_stalls);
@@ -1680,6 +1702,50 @@ module lbf_tb;
       fail($sformatf("point %0d added %0d to STALL_CYCLES, expected %0d from the halves that its window lacked",
                      model.points_out - 1, stalls, jump_stalls));
   endtask
+
+  // WAIT FOR A FETCH
+  // t is the last beat at the pins of the newest read of any block that the point needs, in
+  // either tap of any channel after the clamp. A point whose bound runs from t + 18 rather than
+  // from its take (or its slot, for the first point of an acquisition) waited for a fetch.
+  function automatic void note_wait_output(int unsigned number, logic [16:0] delay [CHANNELS], longint take_edge,
+                                           int refills, longint out_edge, longint expected);
+    longint fetched;
+    longint start;
+    longint limit;
+    int     k;
+    int     last;
+    bit     first;
+    k = model.acq_of_point(number) % 2;
+    last = model.samples - 1;
+    fetched = -1000;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int f;
+      int low;
+      int high;
+      f = int'(delay[ch][16:4]);
+      low = (f < last ? f : last) / 32;
+      high = (f < last ? f + 1 : last) / 32;
+      if (block_fetch_edge[k][low] > fetched) fetched = block_fetch_edge[k][low];
+      if (block_fetch_edge[k][high] > fetched) fetched = block_fetch_edge[k][high];
+    end
+    first = number > 0 && number % unsigned'(model.points) == 0;
+    start = first ? expected : take_edge;
+    wait_points = wait_points + 1;
+    if (fetched + FETCH_WAIT > start) begin
+      wait_fetched = wait_fetched + 1;
+      start = fetched + FETCH_WAIT;
+      limit = start + (first ? 2 : 5) + 2 * ((refills + 3) / 2);
+      if (out_edge - fetched - 2 * ((refills + 3) / 2) > wait_worst[first])
+        wait_worst[first] = out_edge - fetched - 2 * ((refills + 3) / 2);
+    end else begin
+      limit = first ? expected + 2 + 2 * ((refills + 3) / 2) : take_edge + refill_latency(refills);
+    end
+    if (debug) $display("%0d wait point %0d taken %0d, slot %0d, last fetch %0d, %0d refills, left %0d", cycle, number, take_edge,
+                        expected, fetched, refills, out_edge);
+    if (out_edge > limit)
+      fail($sformatf("%s %0d left at cycle %0d, taken at %0d, slot %0d, last beat of its newest fetch at %0d, %0d channels of a group refilling one parity (bound %0d)",
+                     first ? "first point" : "point", number, out_edge, take_edge, expected, fetched, refills, limit));
+  endfunction
 
   // TESTS
   function automatic void show_workload_figures();
@@ -2631,6 +2697,20 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     run_revisit(128, 12, 32'h0FA0_0000);
+
+    // The sign-off bench takes twelve runs, so these three are repeated here.
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    test_acqlen();
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    test_whole();
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    test_refetch();
   endtask
 
   // REVISITED STORE SLOT
@@ -2761,21 +2841,25 @@ module lbf_tb;
 
     first_edge = cycle;
     line_check = 1;
+    count_reads = 1;
     pattern = PATTERN_LINES;
     pt_limit = points * count;
     pt_enable = 1;
     while (!(model.points_out >= unsigned'(points * count) || finished)) @(posedge clk);
     span = cycle - first_edge;
     line_check = 0;
+    count_reads = 0;
     smp_must_be_ready = 0;
     drain_points(2000);
 
     bytes = 32.0 * real'(line_read_beats) / real'(span);
     reads = line_reads.size() > 0 ? real'(line_read_parts) / real'(line_reads.size()) : 0.0;
     $display("FIGURE %s_change_wait_cycles %0d", name, line_change_worst);
-    $display("FIGURE %s_missed_slots %0d", name, line_missed);
-    $display("FIGURE %s_read_bytes_per_cycle %0.2f", name, bytes);
-    $display("FIGURE %s_group_reads_per_block %0.3f", name, reads);
+    if (line_figures) begin
+      $display("FIGURE %s_missed_slots %0d", name, line_missed);
+      $display("FIGURE %s_read_bytes_per_cycle %0.2f", name, bytes);
+      $display("FIGURE %s_group_reads_per_block %0.3f", name, reads);
+    end
     $display("%s: %0d acquisitions of %0d samples, points from cycle %0d after the enable, %0d changes, worst group block read %0d times",
              name, count, samples, start, line_changes, line_reads_worst);
     if (line_changes != count - 1) fail($sformatf("%0d changes of acquisition seen, expected %0d", line_changes, count - 1));
@@ -2795,6 +2879,185 @@ module lbf_tb;
   // channel's eight is readable long before its window reaches it.
   task automatic test_lag();
     run_lines("lag", 1024, 2, 8 * 1024 + 1000, 32'h0350_0000);
+  endtask
+
+  // LENGTHS AT A CHANGE OF ACQUISITION
+  // The line of +test=lines over two acquisitions, at lengths of 8k + 1 blocks, where the last
+  // block of acquisition 0 and block 0 of acquisition 1 share a store slot, and at 8 and 7 blocks.
+  localparam int ACQLEN_LENGTHS [6] = '{261, 281, 523, 535, 256, 200};
+
+  task automatic test_acqlen();
+    int lengths [$];
+    if (acqlen_length > 0) lengths.push_back(acqlen_length);
+    else foreach (ACQLEN_LENGTHS[i]) lengths.push_back(ACQLEN_LENGTHS[i]);
+    line_figures = 0;
+    foreach (lengths[i]) begin
+      if (i > 0) begin
+        pt_enable = 0;
+        pulse_core_reset(200.0);
+        wait_cycles(4);
+      end
+      run_lines($sformatf("acqlen%0d", lengths[i]), lengths[i], 2, 1100, 32'h0380_0000 + 32'(i) * 32'h0010_0000);
+    end
+    line_figures = 1;
+  endtask
+
+  // Blocks 0 to last of an acquisition are readable in every group.
+  function automatic bit acq_readable(int acq, int last);
+    for (int b = 0; b <= last; b++)
+      for (int g = 0; g < GROUPS; g++)
+        if (group_ack_acq[acq % 2][b][g] != acq) return 0;
+    return 1;
+  endfunction
+
+  // WHOLE ACQUISITION IN THE STORE
+  // With 256 samples and more than 256 points to go, acquisition 0 must stay whole in the store
+  // while acquisition 1 is written, so the points alternate between blocks 7 and 0 and then jump
+  // at random with every block already fetched. No group may read a block twice.
+  localparam int WHOLE_DELAYS [8] = '{229, 10, 229, 10, 229, 10, 229, 10};
+  localparam int WHOLE_JUMPS = 48;
+
+  task automatic test_whole();
+    int reads_before;
+    mem_quiet();
+    read_latency = 8;
+    write_latency = 3;
+    latency_jitter = 52;
+    configure(32'h0360_0000, 255, int'(POINTS_M1_RESET));
+    enable(1);
+    pattern = PATTERN_JUMP;
+    count_reads = 1;
+    line_reads.delete();
+    line_asked.delete();
+    line_reads_worst = 0;
+
+    // acquisition 0 written and fetched
+    smp_limit = 256;
+    start_samples(1, 8);
+    while (!((acq_readable(0, 7) && writes_done()) || finished)) @(posedge clk);
+    wait_reads_settled(0);
+    for (int b = 0; b < 8; b++)
+      for (int g = 0; g < GROUPS; g++)
+        if (!line_reads.exists(b * GROUPS + g))
+          fail($sformatf("whole: block %0d of acquisition 0 was not fetched for group %0d before any point", b, g));
+
+    // acquisition 1 written
+    smp_limit = 512;
+    start_samples(1, 8);
+    while (!((min_sets() >= 512 && writes_done() && writes_outstanding == 0 && acq_readable(1, 7)) || finished)) @(posedge clk);
+    wait_cycles(100);
+    reads_before = ar_count;
+
+    // blocks 7 and 0 in turn
+    for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+    jump_points = 0;
+    jump_stall_points = 0;
+    foreach (WHOLE_DELAYS[i]) begin
+      for (int ch = 0; ch < CHANNELS; ch++) jump_delay[ch] = 17'(16 * WHOLE_DELAYS[i]);
+      offer_jump(224);
+    end
+
+    // random jumps, near and far
+    for (int i = 0; i < WHOLE_JUMPS; i++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int f;
+        int roll;
+        f = int'(jump_delay[ch][16:4]);
+        roll = random_range(0, 2);
+        if (roll == 1) f = f + random_range(-12, 12);
+        if (roll == 2) f = random_range(0, 262);
+        if (f < 0) f = 0;
+        jump_delay[ch] = 17'(16 * f + random_range(0, 15));
+      end
+      offer_jump();
+    end
+    pt_enable = 0;
+    count_reads = 0;
+
+    $display("whole: %0d points, %0d read bursts after acquisition 1 was written, worst group block read %0d times",
+             jump_points, ar_count - reads_before, line_reads_worst);
+    $display("whole: slowest by the channels of a group that refill: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             jump_worst[0], jump_worst[1], jump_worst[2], jump_worst[3], jump_worst[4],
+             jump_worst[5], jump_worst[6], jump_worst[7], jump_worst[8]);
+    $display("FIGURE whole_read_bursts %0d", ar_count - reads_before);
+    if (line_reads_worst > 1) fail($sformatf("whole: a group's part of a block was read %0d times by bursts that name the group lowest or highest", line_reads_worst));
+    if (jump_points != 8 + WHOLE_JUMPS) fail($sformatf("whole: only %0d points were checked against the refill bound", jump_points));
+    if (jump_stall_points != jump_points) fail($sformatf("whole: %0d of %0d points were checked for their stall cycles", jump_stall_points, jump_points));
+    reg_expect(ADDR_POINTS_OUT, 8 + WHOLE_JUMPS, "POINTS_OUT");
+    reg_expect(ADDR_ERR, 0, "ERR");
+    check_writes_complete(100);
+    pattern = PATTERN_TRAIL;
+  endtask
+
+  // STORE SLOTS GIVEN UP
+  // With 256 samples and 24 points an acquisition, a group fetches block j of acquisition 1 once
+  // its lowest leading block is above j. Each round moves every channel into blocks 3 to 7, lets
+  // those fetches finish, and then takes some channels of each group back below the lowest, so
+  // the point waits for a fetch. The last point of acquisition 0 is followed at once by the first
+  // of acquisition 1 at the same indices, whose blocks could not be fetched ahead.
+  localparam int REFETCH_POINTS = 24;
+  localparam int REFETCH_ROUNDS = 11;
+
+  task automatic test_refetch();
+    mem_quiet();
+    read_latency = 20;
+    write_latency = 10;
+    latency_jitter = 40;
+    configure(32'h0370_0000, 255, REFETCH_POINTS - 1);
+    enable(1);
+    pattern = PATTERN_JUMP;
+    smp_limit = 512;
+    start_samples(1, 8);
+    while (!((acq_readable(0, 7) && acq_readable(1, 7) && writes_done()) || finished)) @(posedge clk);
+    wait_reads_settled(0);
+    for (int ch = 0; ch < CHANNELS; ch++) jump_held[ch] = '{-1, -1};
+    jump_points = 0;
+    wait_check = 1;
+
+    for (int round = 0; round < REFETCH_ROUNDS + 1; round++) begin
+      int lowest;
+      int moved;
+
+      // forward
+      lowest = 7;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int f;
+        f = random_range(96, 250);
+        if (f / 32 < lowest) lowest = f / 32;
+        jump_delay[ch] = 17'(16 * f + random_range(0, 15));
+      end
+      offer_jump(24, 0);
+      wait_reads_settled(0);
+      if (round == REFETCH_ROUNDS) break;
+
+      // back below the lowest leading block
+      moved = random_range(1, 8);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (ch % 8 < moved) jump_delay[ch] = 17'(16 * random_range(0, 32 * lowest - 2) + random_range(0, 15));
+      offer_jump(24, 0);
+    end
+
+    // last point of acquisition 0 and first of acquisition 1
+    if (model.points_taken != REFETCH_POINTS - 1)
+      fail($sformatf("refetch: %0d points taken before the change, expected %0d", model.points_taken, REFETCH_POINTS - 1));
+    pt_limit = model.points_taken + 2;
+    pt_enable = 1;
+    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+    wait_cycles(24);
+    pt_enable = 0;
+    wait_check = 0;
+
+    $display("refetch: %0d points, %0d waited for a fetch", wait_points, wait_fetched);
+    $display("FIGURE refetch_wait_after_fetch %0d", wait_worst[0]);
+    $display("FIGURE refetch_first_wait_after_fetch %0d", wait_worst[1]);
+    if (wait_points != REFETCH_POINTS + 1) fail($sformatf("refetch: only %0d points were checked against the bound after a fetch", wait_points));
+    if (wait_fetched < REFETCH_ROUNDS + 1)
+      fail($sformatf("refetch: only %0d points waited for a fetch, expected %0d that went back and the first of acquisition 1",
+                     wait_fetched, REFETCH_ROUNDS));
+    reg_expect(ADDR_POINTS_OUT, REFETCH_POINTS + 1, "POINTS_OUT");
+    reg_expect(ADDR_ERR, 0, "ERR");
+    check_writes_complete(100);
+    pattern = PATTERN_TRAIL;
   endtask
 
   task automatic test_join();
@@ -2927,6 +3190,8 @@ module lbf_tb;
     end
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin end
+    acqlen_length = 0;
+    if ($value$plusargs("len=%d", acqlen_length)) begin end
     debug = $test$plusargs("debug");
     rng = seed * 32'h9E37_79B9 + 32'h1;
     errors = 0;
@@ -3007,6 +3272,12 @@ module lbf_tb;
     anchor_block = 0;
     for (int g = 0; g < GROUPS; g++) swap_side[g] = 0;
     line_check = 0;
+    count_reads = 0;
+    line_figures = 1;
+    wait_check = 0;
+    wait_points = 0;
+    wait_fetched = 0;
+    wait_worst = '{-1000, -1000};
     line_changes = 0;
     line_change_worst = 0;
     line_missed = 0;
@@ -3076,11 +3347,14 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 135000; test_acq();       end
+      "acq":        begin max_cycles = 250000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "window_jumps": begin max_cycles = 9000; test_window_jumps(); end
       "lines":      begin max_cycles = 16000; test_lines();      end
       "lag":        begin max_cycles = 60000; test_lag();        end
+      "acqlen":     begin max_cycles = 60000; test_acqlen();     end
+      "whole":      begin max_cycles = 30000; test_whole();      end
+      "refetch":    begin max_cycles = 20000; test_refetch();    end
       // The dither misses on nearly every point (about 64 cycles a point at rest), so the
       // stream run needs a far later watchdog than the others.
       "stream":     begin max_cycles = 250000; test_stream();    end

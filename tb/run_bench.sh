@@ -36,6 +36,9 @@ runs=(
   "+test=join"
   "+test=stream +seed=2"
   "+test=lag"
+  "+test=acqlen"
+  "+test=whole"
+  "+test=refetch"
 )
 if [ -n "${BENCH_RUN:-}" ]; then
   runs=("$BENCH_RUN")
