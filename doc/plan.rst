@@ -1002,9 +1002,10 @@ model.
        while the buffer is still read, a partial last block, points at and
        beyond the last sample, the line of ``+test=lines``, then that line
        with local channel 0 of each group three blocks ahead and the points a
-       whole acquisition behind (each group's part of a block read once), and
+       whole acquisition behind (each group's part of a block read once),
        three acquisitions of which the third returns to a block that the
-       first left in the store
+       first left in the store, and the runs of ``+test=acqlen``,
+       ``+test=whole`` and ``+test=refetch``
    * - ``+test=join``
      - the four index valids raised in different cycles, a miss in one
        group, no index dropped or combined
@@ -1020,13 +1021,37 @@ model.
      - two acquisitions of 1,024 samples with the points a whole acquisition
        and 1,000 cycles behind, so that every block is readable long before
        it is needed, with the same checks
+   * - ``+test=acqlen``
+     - the line of ``+test=lines`` over two acquisitions of 261, 281, 523,
+       535, 256 and 200 samples (``+len=`` runs one), with the same checks.
+       At ``8k + 1`` blocks the last block of one acquisition and block 0
+       of the next share a store slot
+   * - ``+test=whole``
+     - 256 samples and ``ACQ_POINTS`` of ``2^20``, with acquisition 0
+       fetched and acquisition 1 written before the first point. Eight
+       points 224 cycles apart alternate between blocks 7 and 0, and 48 more
+       jump at random. Each is held to its refill bound and its exact stall
+       cycles, and no group reads a block twice
+   * - ``+test=refetch``
+     - 256 samples and 24 points, so that the store gives the slots below
+       the lowest leading block to acquisition 1. Points that go back below
+       it, and the first point of acquisition 1 taken right behind the last
+       of acquisition 0, are held to the bound after a fetch. It prints the
+       worst ``leave - t - 2 ceil((n + 2) / 2)`` as ``FIGURE
+       refetch_wait_after_fetch`` (bound 23) and ``FIGURE
+       refetch_first_wait_after_fetch`` (bound 20)
 
-The last two runs are beyond the twelve of the sign-off bench, which must stay
-within 40 seconds. ``+test=acq`` repeats ``+test=lines``, and
-``tb/run_bench.sh`` runs ``+test=lag`` after the twelve.
+The last five runs are beyond the twelve of the sign-off bench, which must
+stay within 40 seconds. ``+test=acq`` repeats ``+test=lines``,
+``+test=acqlen``, ``+test=whole`` and ``+test=refetch``, and
+``tb/run_bench.sh`` runs all but ``+test=lines`` after the twelve.
 
 Other checks:
 
+- The reference model fails a read of the next acquisition that the limit
+  on fetches ahead in Memory reads forbids with ``lo`` at 0, that is with
+  ``N`` at most 7 or with ``N`` of 8 and more than 256 points to go. It
+  judges up to the take of the last point of the current acquisition.
 - ``tb/run_bench_depth16.sh`` builds the bench with ``WINDOW_DEPTH`` 16 and
   runs the jumps of ``+test=returns`` alone (``+test=window_jumps``).
 - A short four-state simulation in Icarus shows that no control output is
