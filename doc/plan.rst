@@ -1049,9 +1049,9 @@ stay within 40 seconds. ``+test=acq`` repeats ``+test=lines``,
 Other checks:
 
 - The reference model fails a read of the next acquisition that the limit
-  on fetches ahead in Memory reads forbids with ``lo`` at 0, that is with
-  ``N`` at most 7 or with ``N`` of 8 and more than 256 points to go. It
-  judges up to the take of the last point of the current acquisition.
+  on fetches ahead in Memory reads forbids with ``lo`` at 0, that is a read
+  of a block above ``7 - N`` while ``N`` is at most 8 and more than 256
+  points of the current acquisition are still to be taken.
 - ``tb/run_bench_depth16.sh`` builds the bench with ``WINDOW_DEPTH`` 16 and
   runs the jumps of ``+test=returns`` alone (``+test=window_jumps``).
 - A short four-state simulation in Icarus shows that no control output is

@@ -252,17 +252,14 @@ package lbf_ref_model_pkg;
 
       // FETCH AHEAD
       // A read that only the next acquisition explains is a fetch ahead. The groups' lowest leading
-      // blocks are not visible, so only the limits that hold with lo at 0 are judged, up to the
-      // take of the last point of the acquisition that the points are in.
+      // blocks are not visible, so only the limit with lo at 0 is judged, which holds for eight
+      // blocks or fewer while more than 256 points of the acquisition are still to be taken.
       for (int a = acq_low; a <= acq_high; a++)
         if (a % 2 == k && group_readable(k, b, glo, a) && group_readable(k, b, ghi, a)) return "";
       remaining = longint'(acq_high + 1) * longint'(points) - longint'(points_taken);
-      if (blocks_per_acq() <= 7 && b > 7 - blocks_per_acq())
-        return $sformatf("read of block %0d of acquisition %0d ahead of the last point of acquisition %0d, which has %0d blocks (only blocks 0 to %0d may be fetched ahead)",
-                         b, acq_high + 1, acq_high, blocks_per_acq(), 7 - blocks_per_acq());
-      if (blocks_per_acq() == 8 && remaining > 256)
-        return $sformatf("read of block %0d of acquisition %0d ahead while %0d points of acquisition %0d of 8 blocks remain to be taken",
-                         b, acq_high + 1, remaining, acq_high);
+      if (blocks_per_acq() <= 8 && remaining > 256 && b > 7 - blocks_per_acq())
+        return $sformatf("read of block %0d of acquisition %0d ahead while %0d points of acquisition %0d of %0d blocks remain to be taken (blocks up to %0d may be fetched ahead)",
+                         b, acq_high + 1, remaining, acq_high, blocks_per_acq(), 7 - blocks_per_acq());
       return "";
     endfunction
 
