@@ -1706,7 +1706,8 @@ module lbf_tb;
   // WAIT FOR A FETCH
   // t is the last beat at the pins of the newest read of any block that the point needs, in
   // either tap of any channel after the clamp. A point whose bound runs from t + 18 rather than
-  // from its take (or its slot, for the first point of an acquisition) waited for a fetch.
+  // from its take (or its slot, for the first point of an acquisition) waited for a fetch. A
+  // burst for several groups may still be out when the point leaves, with its t to come.
   function automatic void note_wait_output(int unsigned number, logic [16:0] delay [CHANNELS], longint take_edge,
                                            int refills, longint out_edge, longint expected);
     longint fetched;
@@ -1715,9 +1716,11 @@ module lbf_tb;
     int     k;
     int     last;
     bit     first;
+    bit     pending;
     k = model.acq_of_point(number) % 2;
     last = model.samples - 1;
     fetched = -1000;
+    pending = 0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       int f;
       int low;
@@ -1727,11 +1730,16 @@ module lbf_tb;
       high = (f < last ? f + 1 : last) / 32;
       if (block_fetch_edge[k][low] > fetched) fetched = block_fetch_edge[k][low];
       if (block_fetch_edge[k][high] > fetched) fetched = block_fetch_edge[k][high];
+      for (int g = 0; g < GROUPS; g++)
+        if (reads_out[k][low][g] != 0 || reads_out[k][high][g] != 0) pending = 1;
     end
     first = number > 0 && number % unsigned'(model.points) == 0;
     start = first ? expected : take_edge;
     wait_points = wait_points + 1;
-    if (fetched + FETCH_WAIT > start) begin
+    if (pending) begin
+      wait_fetched = wait_fetched + 1;
+      limit = out_edge;
+    end else if (fetched + FETCH_WAIT > start) begin
       wait_fetched = wait_fetched + 1;
       start = fetched + FETCH_WAIT;
       limit = start + (first ? 2 : 5) + 2 * ((refills + 3) / 2);
@@ -1740,8 +1748,8 @@ module lbf_tb;
     end else begin
       limit = first ? expected + 2 + 2 * ((refills + 3) / 2) : take_edge + refill_latency(refills);
     end
-    if (debug) $display("%0d wait point %0d taken %0d, slot %0d, last fetch %0d, %0d refills, left %0d", cycle, number, take_edge,
-                        expected, fetched, refills, out_edge);
+    if (debug) $display("%0d wait point %0d taken %0d, slot %0d, last fetch %0d%s, %0d refills, left %0d", cycle, number, take_edge,
+                        expected, fetched, pending ? " and one out" : "", refills, out_edge);
     if (out_edge > limit)
       fail($sformatf("%s %0d left at cycle %0d, taken at %0d, slot %0d, last beat of its newest fetch at %0d, %0d channels of a group refilling one parity (bound %0d)",
                      first ? "first point" : "point", number, out_edge, take_edge, expected, fetched, refills, limit));
