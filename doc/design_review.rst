@@ -239,6 +239,35 @@ Later changes
        its slot. A fix needs slack in the point rate between acquisitions
        or a longer hit path, which the requirements rule out.
      - ``+test=acq`` (``FIGURE acq_lines_change_wait_cycles``)
+   * - L10
+     - Block ``b`` of every acquisition took store slot ``b mod 8``, and the
+       next acquisition could take a slot only where no block of the read
+       acquisition from the group's lowest window on used it. With
+       ``ceil(L / 32) = 8k + 1`` the last block kept slot 0 until the switch,
+       so block 0 of the next acquisition was fetched after it and the first
+       point waited for a four-group burst: 278 to 510 cycles after its slot
+       for ``L`` of 261, 281, 523 and 535 with ``P = 4L``.
+     - high
+     - Block ``b`` of acquisition ``a`` takes slot ``(b + a N) mod 8``, so
+       the slots are taken in turn across acquisitions, and a returned beat
+       finds its slot through the slot state. The first point leaves 12
+       cycles after its slot at every length tried.
+     - ``+test=acqlen`` (in ``+test=acq``)
+   * - L11
+     - The fix of L8 gave the next acquisition every slot below the group's
+       lowest window once that window reached the last block's row, which
+       for ``L <= 256`` is at once. A point that went back in such an
+       acquisition waited for its block to be fetched again, up to 4,553
+       cycles after its take. A channel whose slot waited for a block of the
+       next acquisition asked for its own block alone once that slot landed,
+       so a group read one block eight times.
+     - medium
+     - The store keeps an acquisition of at most eight blocks whole while
+       more than 256 of its points remain, and longer ones from the lowest
+       window on. A request waits while a channel that lacks its block has a
+       slot that waits for another block, so the channels ask together.
+     - ``+test=whole``, ``+test=refetch`` (in ``+test=acq``), message
+       model slot checks
 
 Partition macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

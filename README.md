@@ -69,7 +69,7 @@ not a sign-off reading.
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), b21e20d | met |
-| missed output slots, same workload; acquisitions back to back with the points a whole acquisition behind | 0 | 0 and 0; group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`); first point after a change of acquisition 12 cycles after its slot | bench `+test=workload`, `+test=acq`, `+test=lag`, b21e20d | met |
+| missed output slots, same workload; acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, 04c3b2e | missed at each change of acquisition |
 | testbench runs | 12 pass at each level | 12 pass at each level, and `+test=lag` and the `WINDOW_DEPTH` 16 build (`tb/run_bench.sh`, `tb/run_bench_depth16.sh`) | b21e20d | met |
 | gate-level simulation from random starts | every run passes | all 24 runs pass at each level: partition on f11eco2's netlists, top on t12eco's (sign-off gatesim) | sign-off runs lbf_group.f11eco2, lbf_top.t12eco | met |
 | coverage, lines and branches | 90% | partition 100% of 622 lines and 100% of 272 branches; top 100% of 1,030 lines and 99.8% of 445 branches (one arm of the reset synchronizer not reached) | CI dry run of b21e20d (`.ci/run` from a clean clone, empty HOME) | met |
