@@ -34,11 +34,11 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7520
 
 # FLOORPLAN
-# A 3:2 core sized from the measured cell area for 52% on the routed database. Die origin and
+# A 3:2 core sized from the measured cell area for 51% at placement (RTL 04c3b2e). Die origin and
 # height lie on the 1.68 um reserved-track pitch. The core starts 0.63 um above a reserved track,
 # so rails 0 and 1 of every four rows can take via stacks clear of the tracks.
-export DIE_AREA  = 0 0 1780.80 1191.12
-export CORE_AREA = 5.76 5.67 1775.04 1185.03
+export DIE_AREA  = 0 0 1831.20 1224.72
+export CORE_AREA = 5.76 5.67 1825.44 1218.63
 # Flops without a reset take their RESET_B from a tie cell. A single tie net of 4,502 pins spanned
 # the core in run f1, so every load now gets its own tie.
 export SKIP_REPAIR_TIE_FANOUT = 0

@@ -12,9 +12,8 @@
 #
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
-# counts are pinned to those of the recorded runs (f10 6 to its global route, f11's route 8, the
-# partition's ECO rounds 4, t11 5, the top's rounds 6, 6, 6, 8 and 8), since the router's results
-# depend on them. The global route of group-final runs at 8 threads, where f10's ran at 6.
+# counts are pinned to those of the recorded runs (f12 8 from synthesis to GDS, its ECO rounds 8,
+# t11 5, the top's rounds 6, 6, 6, 8 and 8), since the router's results depend on them.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
 SIGNOFF_SUBMAKE     = make --no-print-directory
@@ -25,9 +24,9 @@ SIGNOFF_GROUP_BASE  = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lb
 SIGNOFF_TOP_VIEW    = build/views/lbf_group_top
 SIGNOFF_TOP_RUN     = topeco
 SIGNOFF_TOP_WORK    = build/lbf_top_$(SIGNOFF_TOP_RUN)
-SIGNOFF_CORES_GROUP = 6
+SIGNOFF_CORES_GROUP = 8
 SIGNOFF_CORES_GROUP_ROUTE = 8
-SIGNOFF_CORES_GROUP_ECO = 4
+SIGNOFF_CORES_GROUP_ECO = 8
 SIGNOFF_CORES_TOP   = 5
 SIGNOFF_JOBS_GROUP  = 4
 SIGNOFF_JOBS_TOP    = 8

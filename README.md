@@ -13,46 +13,37 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top of the present RTL (run t12eco, drawn by the flow's final
+The picture shows the routed top t12eco (partitions of RTL 078ed44, drawn by the flow's final
 report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t12eco`):
 the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**Both levels sign off at the present RTL (078ed44): `SIGNOFF PASS
-lbf_group: 29 passed` on f11eco2 and `SIGNOFF PASS lbf_top: 30 passed` on
-t12eco, both run whole with `--record` (`runs/signoff.csv`).** Four defects
-of the read side (repeated reads of a block with the points far behind the
-samples, a wait of about 400 cycles at each change of acquisition, a
-prefetch claim dropped after a hit, and a late refill beside the last half)
-were mended in the RTL after the freeze, at commit 078ed44
-(`runs/rtl-fetch-ahead.rst`, Design review, Later changes), and both levels
-were laid out again.
+**Zaurak-LBF is not signed off.** The present RTL (04c3b2e, store slots
+taken in turn across acquisitions, `runs/rtl-store-slots.rst`) has a
+partition layout, f12eco, whose sign-off is given in the table below; the
+top has no layout on it. The last top, t12eco, gave `SIGNOFF PASS lbf_top:
+30 passed` with the partition of the earlier RTL 078ed44 (f11eco2, `SIGNOFF
+PASS lbf_group: 29 passed`), and a new partition layout moves the
+partition's pins, so t12eco cannot take f12eco without being routed again
+(`runs/lbf_group-f12.rst`). `make signoff` has not run whole on the present
+RTL, and the project's own scripts miss five targets (`signoff/pending`).
 
-The partition is f11 (the new RTL's run f10 routed again with its clock
-trunk kept on its rule), taken through two ECO rounds to f11eco2. The top
-t12, built on f11's clock-tree views with the clock trunk ruled all the way
-to each partition clock pin, took five ECO rounds on f11eco2's views
-(t12eco1 to t12eco5) and a step that tapers the trunk's stubs at the
-partition clock pins (t12eco, `runs/lbf_top-t12eco.rst`). Of the project's
-own scripts across both levels, flat timing and the stricter antenna check
-pass; the flat clock skew, the partition's IR drop and utilization, the
-trunk segments off Metal4 and Metal5 and one late input diode are misses,
-listed in `signoff/pending`. `make signoff` has not run whole on the
-present RTL (Open items).
+The partition f12 was laid out from synthesis with the flow of the RTL
+change and taken through two ECO rounds to f12eco. The top t12 was built on
+f11's clock-tree views and taken through five ECO rounds and a taper step
+to t12eco (`runs/lbf_top-t12eco.rst`); its own RTL did not change with the
+store-slot change.
 
-Each partition signal input now has a diode under its pin from placement on
-(`LBF_INPUT_DIODE_ROWS`, `runs/lbf_group-f10-f11.rst`), in place of the ECO
-rounds that added them after routing.
-
-RTL freeze was declared at commit 746739f. Two later changes are recorded:
-checks that wait for the first reset (`runs/rtl-check-enable.rst`) and the
-fetch path above (`runs/rtl-fetch-ahead.rst`). The state of each target is
-in the table below and the open items are listed after it.
+RTL freeze was declared at commit 746739f. Three later changes are recorded:
+checks that wait for the first reset (`runs/rtl-check-enable.rst`), the
+fetch ahead of the next acquisition (`runs/rtl-fetch-ahead.rst`) and the
+store slots taken in turn (`runs/rtl-store-slots.rst`). The state of each
+target is in the table below and the open items are listed after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
-The routed partition of run f11eco2 (`make image-group-routed
+The routed partition of run f11eco2 on RTL 078ed44 (`make image-group-routed
 GROUP_RUN=f11eco2`): the two fetched-burst SRAMs along the outer edge, the
 staging SRAM low in the middle, and the pins on the spine-facing edge at the
 bottom, with the input diodes and the focal registers in a band of rows
