@@ -29,8 +29,8 @@ Outline and pins
      - 2,204
      - ``VDD``, ``VSS`` on TopMetal1
    * - ``lbf_group``
-     - 1,780.80 x 1,191.12
-     - 2.121 mm2
+     - 1,831.20 x 1,224.72
+     - 2.243 mm2
      - 978, all on the south edge on Metal2 and Metal4
      - ``VDD``, ``VSS`` on TopMetal1
 

@@ -245,7 +245,8 @@ The outlines follow from the measured areas:
      - 807,368 um2 of cells and 279,542 um2 of macros on the routed run f4,
        52.09% of the 2,086,618 um2 core
      - 52% utilization, 3:2, height a multiple of 1.68 um
-     - 1,780.80 x 1,191.12 um, 2.121 mm2
+     - 1,831.20 x 1,224.72 um, 2.243 mm2 (1,780.80 x 1,191.12 um up to RTL
+       078ed44; the store-slot change placed at 54.0% on it)
    * - die
      - four partitions and the top's cells (run t8)
      - two partition columns 17 strap pairs apart, margins of 28.8 um,
@@ -816,8 +817,10 @@ They are placed symmetrically about both centre lines of the die, so the
 partitions' TopMetal1 straps line up with the top's. The top's strap pattern
 is mirrored about the vertical centre line to match the MY and R180 copies.
 
-The partition outline at the first placement is 1,780.80 x 1,191.12 um (die),
-sized from the first RTL's area, and is kept at RTL freeze (see RTL freeze). The partitions'
+The partition outline at the first placement was 1,780.80 x 1,191.12 um (die),
+sized from the first RTL's area and kept at RTL freeze (see RTL freeze). The
+store-slot change after the freeze took it to 1,831.20 x 1,224.72 um, since
+its cells placed at 54.0% on the old outline. The partitions'
 TopMetal1 straps repeat every 75.6 um, so the mirrored copies must stand a
 multiple of 151.2 um apart to keep straps and pins on the top's grid. The
 first floorplan stood the columns 14 x 151.2 = 2,116.80 um apart, with arms
@@ -873,7 +876,7 @@ uses 1,780.80 x 1,191.12 um from the first RTL's measured area (see Size).
   The join pins (``fidx_hit``, ``fidx_adv``, ``fidx_take``) sit at the arm
   end, nearest the join, then the memory pins, then the sample and focal pins,
   and the clock pin at the middle of the edge.
-- The height is a multiple of 1.68 um (1,191.12 um is 709 x 1.68) and the
+- The height is a multiple of 1.68 um (1,224.72 um is 729 x 1.68) and the
   origin is on 1.68 um in y.
 
 Reserved Metal5 tracks

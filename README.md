@@ -61,28 +61,28 @@ not a sign-off reading.
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), b21e20d | met |
 | missed output slots, same workload; acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, 04c3b2e | missed at each change of acquisition |
-| testbench runs | 12 pass at each level | 12 pass at each level, and `+test=lag` and the `WINDOW_DEPTH` 16 build (`tb/run_bench.sh`, `tb/run_bench_depth16.sh`) | b21e20d | met |
-| gate-level simulation from random starts | every run passes | all 24 runs pass at each level: partition on f11eco2's netlists, top on t12eco's (sign-off gatesim) | sign-off runs lbf_group.f11eco2, lbf_top.t12eco | met |
+| testbench runs | 12 pass at each level | 12 pass at each level; `tb/run_bench.sh` also runs `+test=lag`, `+test=acqlen`, `+test=whole` and `+test=refetch`, all pass, and the `WINDOW_DEPTH` 16 build passes (`tb/run_bench_depth16.sh`) | a96a80b (RTL 04c3b2e) | met |
+| gate-level simulation from random starts | every run passes | partition f12eco: 24 of 24 (sign-off gatesim); top: 24 of 24 on t12eco's netlists (RTL 078ed44) | lbf_group.f12eco, lbf_top.t12eco | partition met; top not run on the present RTL |
 | coverage, lines and branches | 90% | partition 100% of 622 lines and 100% of 272 branches; top 100% of 1,030 lines and 99.8% of 445 branches (one arm of the reset synchronizer not reached) | CI dry run of b21e20d (`.ci/run` from a clean clone, empty HOME) | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 30 of 30 and 18 of 20; top 26 of 30 (at its bar) and 20 of 20 | CI dry run of b21e20d | met |
-| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | +0.20 ns (f10) | f10, 078ed44 | met |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 28 of 30 and 17 of 20; top 26 of 30 (at its bar) and 20 of 20 | CI dry run of 2135f3a | met |
+| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | +0.20 ns (f10, RTL 078ed44); f12 read -2.27 ns after the clock tree before its repair, against f10's -2.03 ns | f10, f12 | f12's placed figure not read |
 | placed setup, top | -0.38 ns | -0.396 ns after the global route's repair (t12, on f11's clock-tree views); the frozen RTL's t11 read -0.08 ns at placement | t12, 078ed44 | missed by 0.016 ns at the global route; the ECO rounds close it at sign-off |
-| partition setup, sign-off | 0 ns | +0.112 ns slow, +0.716 ns typical, +1.051 ns fast; recovery +2.335 ns (f11eco2, two ECO rounds on f11); f10 read -0.208 ns on one endpoint | sign-off run lbf_group.f11eco2, 078ed44 | met |
-| partition hold, sign-off, every corner and mode | 0 ns | +0.135 ns slow, +0.093 ns typical, +0.049 ns fast, in func and shift | lbf_group.f11eco2 | met |
-| partition electrical, sign-off, slow | 0 pins | 0 slew, capacitance and fanout pins | lbf_group.f11eco2 | met |
+| partition setup, sign-off | 0 ns | f12eco (RTL 04c3b2e): -0.204 ns slow (output `fidx_hit`), -0.168 ns into registers; f11eco2 (RTL 078ed44): +0.112 ns slow | lbf_group.f12eco, lbf_group.f11eco2 | missed |
+| partition hold, sign-off, every corner and mode | 0 ns | f12eco: +0.016 ns (fast), in func and shift | lbf_group.f12eco | met |
+| partition electrical, sign-off, slow | 0 pins | f12eco: 0 slew, capacitance and fanout pins (electrical 19 of 19) | lbf_group.f12eco | met |
 | top setup, hold and electrical, sign-off | 0 ns, 0 pins | setup +0.098 ns slow, hold +0.050 ns; 0 slew, capacitance and fanout pins; flat timing across both levels (own script): setup +0.161 ns slow, hold +0.032 ns fast, in func and shift | lbf_top.t12eco, f5281c0 (RTL 078ed44) | met |
-| partition outline and utilization | 3:2, 52% | die 1,780.80 x 1,191.12 um (2.12 mm2); 55.60% on f11eco2 (own script, `make signoff-utilization`); 46,580 cells in synthesis against the frozen RTL's 42,999 | f11eco2 | 3.6 points over |
+| partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2) for RTL 04c3b2e: 51.1% at placement (CI's floorplan check); f12eco on the old 1,780.80 x 1,191.12 um die: 60.49% routed (own script, `make signoff-utilization`); 43,094 cells in synthesis after the ABC buffers (f10: 36,909) | gpnew (99e446b), f12eco | routed figure 8.5 points over on the old die; the new die has no routed run |
 | top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um | t8, t12 | met |
 | scan chains | 8 per partition, 8 through the top | 8 chains of 3,744 flops through the top (612) and the four partitions (783 each), 29,920 scan flops, shift simulation passes on t12eco; partition alone 8 chains, 6,257 flops, passes on f11eco2 | t12eco, f11eco2 (`make scan-top`, `make scan-group`) | met |
-| partition routing | no overflow, 0 markers, antennas | f11: no overflow, 0 markers, 0 antenna nets, 2 trunk nets open that sign-off's parasitics check found; f11eco2: 0 markers, 0 antenna nets, the open net routed again; sign-off routing, parasitics and antenna pass | f11, f11eco2 | met |
+| partition routing | no overflow, 0 markers, antennas | f12: no overflow, 0 markers, 0 antenna nets; its fill stage found 2 nets open and routed them again (0 open after); f12eco: 0 markers after each round; sign-off routing, parasitics and antenna on f12eco below | f12, f12eco | met |
 | top routing | no overflow, 0 markers, antennas | t12: global route without overflow, 0 router violations; t12eco: 0 markers, sign-off routing, antenna and parasitics pass (six Metal4 shorts of a ruled trunk stub at two partition clock pins on t12eco1 and t12eco3 removed by the taper step) | t12, t12eco | met |
 | clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels (own script) on t12eco: insertion at most 4.097 ns at slow, skew 1.513 ns at slow and 0.686 ns at fast; sign-off clocks 16 of 16 (port skew, tree slew) | t12eco with f11eco2 | insertion met; flat skew open |
 | static IR drop | 1.5% per level | partition f11eco2: sign-off ir passes; own script VDD 2.529%, VSS 1.484%; top t12eco: VDD 0.989%, VSS 1.076% | f11eco2, t12eco (`make signoff-ir`) | partition open |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f11eco2: 26 trunk nets all on the rule, 30 segments off the layers; top t12eco: 66 trunk nets all on the rule, 69 segments off the layers; both: 0 reserved, 0 width or spacing faults, 0 padding faults | f11eco2, t12eco (own script `make signoff-rules`) | open (segments off the layers) |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f12eco: 27 trunk nets all on the rule, 103 segments off the layers, 0 reserved, 0 width or spacing, 0 padding faults; top t12eco (RTL 078ed44): 66 trunk nets all on the rule, 69 segments off the layers, 0 reserved, 0 width, spacing or padding faults | f12eco, t12eco (own script `make signoff-rules`) | open (segments off the layers) |
 | antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f11eco2 alone: 0 nets over outside the kit's SRAM layout; top t12eco merged with f11eco2: 0 nets over 220, 1 within the margin; input diode join check: 551 of 552 inputs in time, 1 late (`scan_in[6]`) | f11eco2, t12eco | met but for one late diode |
-| DRC, LVS | clean | partition f11eco2: DRC 3 of 3, LVS 10 of 10; top t12eco: DRC 3 of 3, LVS 11 of 11 (partitions as black boxes vouched for by their own run) | lbf_group.f11eco2, lbf_top.t12eco | met |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF PASS lbf_group: 29 passed` on f11eco2 (run lbf_group.f11eco2r, bench of b21e20d, 4 threads, 80 min); top: `SIGNOFF PASS lbf_top: 30 passed` on t12eco (run lbf_top.t12eco, bench of f5281c0, 8 threads, 56 min); both with `--record` into `runs/signoff.csv` | lbf_group.f11eco2r, lbf_top.t12eco, RTL 078ed44 | met |
-| cells | 34,000 partition, 27,000 top (locked) | 46,580 partition and 29,541 top in synthesis of the present RTL | f10, t12 (sign-off size figures) | over: 1.37 and 1.09 times |
+| DRC, LVS | clean | partition f12eco (RTL 04c3b2e): DRC 3 of 3, LVS 10 of 10; top t12eco (RTL 078ed44): DRC 3 of 3, LVS 11 of 11 (partitions as black boxes vouched for by their own run) | lbf_group.f12eco, lbf_top.t12eco | partition met; top not run on the present RTL |
+| sign-off | SIGNOFF PASS at both levels | partition on RTL 04c3b2e: `SIGNOFF FAIL lbf_group (not signed off): 27 passed; failed: slack, clocks` on f12eco (run lbf_group.f12eco, 6 threads, 69 min): output `fidx_hit` -0.204 ns at slow, `fidx_delay[110]` into its register -0.168 ns (3 endpoints), clock slew 330 ps at `fidx_hit`'s register at typical against 150 ps; top: `SIGNOFF PASS lbf_top: 30 passed` on t12eco with the partitions of RTL 078ed44 | lbf_group.f12eco (04c3b2e), lbf_top.t12eco (078ed44) | partition failed; top not run on the present RTL |
+| cells | 34,000 partition, 27,000 top (locked) | partition 43,094 in synthesis of RTL 04c3b2e with the ABC buffers removed (46,583 in the sign-off size figure of f10 on RTL 078ed44); top 29,541 (t12eco) | f12, t12 | over |
 
 ## Open items
 
@@ -90,91 +90,74 @@ not a sign-off reading.
 figure, under a key without a colon. Those misses, the review's open rows
 and what has not been run follow.
 
-- `make signoff` has not run whole on the present RTL: the top chain is
-  about 10 h on this machine (top flow 4.5 h, five ECO rounds about 4 h with
-  the taper, sign-off 1 h), and t12eco was reached stage by stage with the
-  same targets and thread counts (`runs/lbf_top-t12eco.rst`). The fifth
-  round and the taper step (`make taper-top`) were added for t12eco and
-  have run once. Rounds t12eco1 to t12eco4 ran before the rounds began to
-  size port nets' drivers (f5281c0), so `make signoff` with the present flow
-  would size `output2220` in an earlier round and not repeat t12eco exactly.
-  Release 1.0 has not been made.
-- Partition, own scripts on f11eco2 (`runs/lbf_group-f10-f11.rst`):
-  utilization 55.60% against 52% (the fetch mend added 8% of cells), static
-  IR drop on VDD 2.529% against 1.5% with the chip's grid fed every 151.2
-  um (VSS 1.484%; sign-off's ir check passes), 30 clock trunk segments off
-  Metal4 and Metal5 (jogs at buffer pins; every trunk net carries the rule,
-  and none is off its width or spacing), and one input whose diode joins
-  after its first gate (`scan_in[6]`).
+- Top on the present RTL: not laid out. Each partition layout moves the
+  partition's pins within their regions of the south edge, since the pin
+  placer orders them by the placement, so t12eco could not take f12eco's
+  layout (`make merge-top` stopped on the abstract), and the partition die
+  has since grown to 1,831.20 x 1,224.72 um, which the top's outline follows
+  (`runs/lbf_group-f12.rst`). The top figures in the table are t12eco's,
+  with the partitions of RTL 078ed44. Pins fixed from the abstract that a
+  routed top was built on would let a later partition layout merge without
+  a new top.
+- Partition on the present RTL: f12eco is laid out on the old die and its
+  sign-off fails on slack (table). The output `fidx_hit` misses its port
+  budget by 0.204 ns at slow, with only 0.18 ns into its register, so the
+  hit loop (Design review, M12) has no margin left at 60% utilization;
+  three `fidx_delay` inputs miss by up to 0.168 ns. No partition has been
+  laid out on the new die.
+- `make signoff` has not run whole on the present RTL. Release 1.0 has not
+  been made.
+- Own scripts: on f12eco, utilization 60.49% and 103 trunk segments off
+  Metal4 and Metal5 (0 width, spacing, reserved-track and padding faults);
+  its IR drop, input diode join and stricter antenna check were not run. On
+  t12eco with f11eco2 (RTL 078ed44): flat clock skew 1.513 ns at slow
+  against 0.7 ns, partition IR drop on VDD 2.529% against 1.5%, one input
+  diode that joins after its first gate (`scan_in[6]`).
 - Flow: the detailed router ends a trunk net on a partition's 0.2 um clock
   pin at the trunk rule's 0.4 um on some nets (`net14286` on t12 and its
   rounds), which touches the partition's obstruction; `make taper-top`
   rewrites those stubs on the last round's database, and the router's own
   choice is not changed. Each top ECO round's route also leaves one to four
-  trunk nets open, which the round's extraction finds and routes again.
-- Flow: the fill stage's detailed route, which routes the diodes moved off
-  supply connectors again, left trunk nets open without a marker: two on
-  f11 (`clknet_2_0_0_clk_regs`, `clknet_1_0_2_clk_regs`) and eight on t12,
-  found by sign-off's parasitics check, while the databases before that
-  stage extract with every net joined (`runs/lbf_group-f10-f11.rst`, Open
-  trunk nets traced to the fill stage). The fill stage now extracts its
-  routed database and routes open nets again (run f11fill, on f11's route:
-  2 open, then 0); f11, t12 and their ECO rounds ran before that change,
-  and the rounds routed the open nets again from their extraction. The fill
-  stage also leaves two antenna nets on f11, which the ECO rounds repair.
+  trunk nets open, which the round's extraction finds and routes again. The
+  fill stage's route leaves trunk nets open (two on f11, two on f12), which
+  the stage now finds by extraction and routes again.
 - Partition, review rows still open (Design review, sections Partition macro
-  placement and Focal registers at the pins): the refill broadcast to eight
-  windows (M1), the refill claim across the north edge (M2), beat write data
-  across the die (M3), the focal pins under the staging SRAM (M9), the index
-  inputs' hold delay cells (M10), the hit check across the staging SRAM
-  (M11) and the hit loop's margin (M12). f10's one setup miss at sign-off
-  (-0.208 ns) ran from a window's copy of the last sample to its refill
-  claim, 25 cells deep; the ECO rounds closed it.
-- Clock spread: the flat clock script reads 1.513 ns of skew at slow on
-  t12eco with f11eco2 against 0.7 ns (0.686 ns at fast); the SRAM clock
-  pins are tapped early by design at both levels and the AXI slice
-  registers are clocked late for the ready inputs. Sign-off's clocks check
-  (port skew and tree slew) passes.
-- Mutants: the top's draw is caught 26 of 30, at its bar. The four
-  survivors are not caught by any bench run and were not proved equivalent.
-  Two registers (`last_point` of one partition and `point_last` in the
-  point pipeline of another) lose their reset, but they load from reset
-  registers in every cycle, so one edge inside the shortest core reset
-  restores them. The core's copy of the register reset with its first stage
-  stuck high releases one `clk` cycle early, while a request needs at least
-  three `reg_clk` edges after the release. A slot half marked as written by
-  either beat matters only if half 1 of a channel arrives before half 0,
-  which the beat order of a burst rules out. In the partition's draw, the
-  index-stage guard of the even half in two windows (control mutants 94 and
-  106) survives.
+  placement and Focal registers at the pins): M1, M2, M3, M9, M10, M11 and
+  the hit loop's margin (M12), which f12eco misses.
+- Mutants: in the partition's draw, survivors 10 and 13 (all) are the two
+  guards that keep two waiting slots of a channel apart (a fetch of the next
+  acquisition while one of the read acquisition is out, and a read request
+  while the next acquisition waits for the same block number). No bench run
+  reaches the case, and the request generator's `one_slot_per_block`
+  assertion would fail if one did. Survivor 94 (control) captures the read
+  acquisition's slot base outside the scan stage, which differs only in the
+  cycles around a switch; survivors 96 and 107 (control) are the index-stage
+  guard of the even half in two windows. None was proved equivalent. The
+  top's draw is caught 26 of 30, at its bar; its four survivors are argued
+  in `runs/lbf_top-t12eco.rst`, not proved.
+- Missed output slots: the first point after every change of acquisition
+  leaves 12 cycles after its slot (Design review, L9), listed as missed in
+  the table.
 - Bench: at `WINDOW_DEPTH` 16 the refill bound is checked with `n` taken
   from the parity with more lacking halves, which is stricter than the
   Interface specification's count over both parities; the jumps whose
   lacking halves share a parity with halves fetched ahead therefore run at
-  `WINDOW_DEPTH` 8 only. The first point after a change of acquisition
-  leaves 12 cycles after its slot, since every window is emptied at the
-  switch (Interface specification, Refill after a jump); with points at one
-  every two cycles and no slack, that wait adds up over back-to-back
-  acquisitions.
-- Size: the flow's synthesis gives 46,580 cells per partition against the
-  locked 34,000 (1.37 times), and 29,541 at the top (sign-off's count on
-  t12eco) against 27,000. The plan gives the reason.
-- The hand-off views of both levels (`make views`) are built from f11eco2
-  and t12eco, and their agreement check passes; they are not kept in the
-  repository.
+  `WINDOW_DEPTH` 8 only. The reference model judges the fetch-ahead limit
+  only while more than 256 points remain and `ACQ_SAMPLES` is at most 256,
+  since the leading blocks are not seen at the ports.
+- Size: the partition is 43,094 cells in synthesis against the locked
+  34,000, and the top 29,541 against 27,000. The plan gives the reason.
+- The hand-off views in `build/views` are f12eco's for the partition; the
+  top's hand-off views were built from t12eco with f11eco2 and have not been
+  rebuilt.
 
-What does pass on the present commit: the twelve testbench runs and the
-runs beyond them, coverage and mutants at both levels, the sign-off of both
-levels (f11eco2 and t12eco), flat timing across both levels, scan shift at
-both levels, the views check, the bench's two bad cases
-(`tb/run_bench_cases.sh`, each failing its run as it must), the taper
-step's bad case (`make taper-top-cases`), and CI's flow steps (partition
-flow through global placement with its constraint, macro, supply and
-floorplan checks, scan shift through the placed partition, `signoff run
---early` at both levels; CI dry run of f5281c0 from a clean clone with an
-empty HOME, 1,781 s). The bad cases of the flat timing on negative slack
-and of an unruled trunk net were each seen to fail
-(`runs/lbf_top-trk-clock-trunk.rst`).
+What does pass on the present commit: the testbench runs listed above,
+coverage and mutants at both levels, the message model (`make model`), the
+four-state check, the bench's two bad cases (`tb/run_bench_cases.sh`), and
+CI's flow steps on the new die (partition flow through global placement
+with its constraint, macro, supply and floorplan checks, scan shift through
+the placed partition, `signoff run --early` at both levels; CI dry run named
+in the table).
 
 ## Layout of the repository
 
@@ -204,7 +187,7 @@ models, and the `signoff` command, which is the project's sign-off. Only
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
 | `make bench` | `signoff run ... --only lock,design,bench` at both levels, about 9 minutes; each level ends in `SIGNOFF PARTIAL`, since `--only` leaves the other checks out |
-| `tb/run_bench.sh` | the twelve testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
+| `tb/run_bench.sh` | the sixteen testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
 | `tb/run_bench_depth16.sh` | the bench built with `WINDOW_DEPTH` 16 in a copy of the group, running the window jumps (`+test=window_jumps`) with a verdict |
 | `tb/run_bench_cases.sh` | the bench's bad cases: each `tests/cases/bench_*.patch` puts one defect into a copy of the RTL, and the named run must fail on it |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
