@@ -276,7 +276,9 @@ remain (from the first when ``ACQ_POINTS`` is 256 or less), the store keeps
 only the blocks from the group's lowest leading block on and takes the slots
 below it for the next acquisition (see Memory reads), so that acquisitions
 back to back keep their rate, and a point that goes back below that block
-waits for a fetch (bound below).
+waits for a fetch (bound below). A channel's leading point is the point in the
+check stage, or in the index stage while the check stage is empty, and else the
+last point that left.
 
 In a longer acquisition a channel fetches only the blocks from its leading point's block to
 seven blocks beyond it (from block 0 while no point of the acquisition has
@@ -314,8 +316,9 @@ the new acquisition refills its halves in the same way. The read side
 switches two cycles after the last point of the old acquisition has left the
 check stage, later only while a fetch of the old acquisition is still out or a
 request for one is under way. When the blocks that the first point needs were
-fetched ahead (see Memory reads), it leaves at most ``2 + 2 ceil((n + 2) / 2)``
-cycles after its slot, where its slot is the cycle in which it would leave
+fetched ahead (see Memory reads) and their last beat was taken at least 18
+cycles before its slot, it leaves at most ``2 + 2 ceil((n + 2) / 2)`` cycles
+after its slot, where its slot is the cycle in which it would leave
 with no miss. Every channel lacks at least one half, so that point never
 leaves in its slot.
 

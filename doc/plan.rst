@@ -59,7 +59,8 @@ Partition
      - flops
 
 The macros hold block ``b`` of local channel ``c`` at staging address
-``{c, b mod 4, word}`` and at store address ``{c, b mod 8, quarter}``.
+``{c, b mod 4, word}``, and block ``b`` of acquisition ``a`` (``N`` blocks an
+acquisition) at store address ``{c, (b + a N) mod 8, quarter}``.
 
 Top
 ~~~
@@ -1039,8 +1040,9 @@ model.
    * - ``+test=acqlen``
      - the line of ``+test=lines`` over two acquisitions of 261, 281, 523,
        535, 256 and 200 samples (``+len=`` runs one), with the same checks.
-       At ``8k + 1`` blocks the last block of one acquisition and block 0
-       of the next share a store slot
+       At ``8k + 1`` blocks the last block of acquisition 0 is the only one
+       of its row of eight, and at 8 and 7 blocks acquisition 0 stays whole
+       in the store while more than 256 of its points remain
    * - ``+test=whole``
      - 256 samples and ``ACQ_POINTS`` of ``2^20``, with acquisition 0
        fetched and acquisition 1 written before the first point. Eight

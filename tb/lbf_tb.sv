@@ -2891,7 +2891,8 @@ module lbf_tb;
 
   // LENGTHS AT A CHANGE OF ACQUISITION
   // The line of +test=lines over two acquisitions, at lengths of 8k + 1 blocks, where the last
-  // block of acquisition 0 and block 0 of acquisition 1 share a store slot, and at 8 and 7 blocks.
+  // block of acquisition 0 is the only one of its row of eight, and at 8 and 7 blocks, where
+  // acquisition 0 stays whole in the store while more than 256 of its points remain.
   localparam int ACQLEN_LENGTHS [6] = '{261, 281, 523, 535, 256, 200};
 
   task automatic test_acqlen();
