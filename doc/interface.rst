@@ -345,8 +345,9 @@ acquisition is fetched ahead only while ``(N - lo) + j <= 7``, so that it
 takes a slot that no block of the read acquisition from ``lo`` on uses, and
 once the last point of the read acquisition has passed the select stage
 blocks 0 to 7 may all be fetched. A channel asks for a block of the next
-acquisition only when it wants no block of the read acquisition and has no
-fetch of it out.
+acquisition only when it wants no block of the read acquisition, and for block
+``j`` only while it has no fetch of block ``j`` of the read acquisition out,
+since a returned beat names only its block.
 
 A channel asks for a block more than one beyond its leading point's block only
 once the block lies within seven blocks of the lowest leading block of its

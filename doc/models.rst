@@ -262,8 +262,10 @@ specification must state.
   acquisition is open, and it clears only that acquisition's slots. Fetches
   of the next acquisition may be open at the switch and keep their slots.
 - A channel asks for a block of the next acquisition only when it lacks no
-  readable block of the window and has no fetch of the read acquisition out,
-  and only within the fetch-ahead limit. A beat finds its slot from its block
+  readable block of the window, and only within the fetch-ahead limit. Its
+  request for block ``j`` waits while its slot for block ``j`` of the read
+  acquisition waits, as any request waits while another slot of a named
+  channel waits for the same block number. A beat finds its slot from its block
   alone, and it is checked against the acquisition recorded in that slot, not
   against the read acquisition.
 - The burst to be issued is read from the table in the cycle in which it

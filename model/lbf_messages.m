@@ -357,7 +357,7 @@ end;
 
 -- Lowest block that the channel lacks: k for block k of the window of the read acquisition,
 -- BLOCKS + j for block j of the next, 2 * BLOCKS for none. The next acquisition counts only
--- when no fetch of the read acquisition is out.
+-- when the channel lacks no readable block of the window of the read acquisition.
 function lack(g: group_t; c: chan_t): 0 .. 2 * BLOCKS;
 var a: acq_t;
 begin
@@ -369,10 +369,6 @@ begin
       end;
     end;
   end;
-  for s: slot_t do
-    if group[g].slot[c][s].state = pending & group[g].slot[c][s].acq = a then return 2 * BLOCKS; end;
-  end;
-
   a := next_acq(a);
   for j: block_t do
     if ahead_allowed(g, j) & readable(g, a, j) & lacks(g, c, a, j) then return BLOCKS + j; end;

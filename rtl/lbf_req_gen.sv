@@ -296,7 +296,8 @@ module lbf_req_gen (
   // from the group's lowest window to the last block, and the whole acquisition while it has at
   // most eight blocks and more than 256 of its points remain to be taken. Block j of the next
   // acquisition then fits while kept blocks + j <= 7. Once the last point has passed, every slot
-  // is free.
+  // is free. A channel's request for block j of the next acquisition waits while its slot for
+  // block j of the read acquisition waits, since a returned beat names only its block.
   logic [3:0] next_count;       // readable blocks of the next acquisition, at most eight
   logic [3:0] next_count_q;
   logic [7:0] next_allowed;
@@ -341,9 +342,15 @@ module lbf_req_gen (
   for (genvar c = 0; c < 8; c++) begin : g_next
     logic [7:0] next_lacking;
     logic [7:0] next_blocked;
-    logic       read_out;       // a fetch of the read acquisition is out
+    logic [7:0] read_waiting;   // the read acquisition's slot waits for a block below 8
+    logic [7:0] twin_read;      // ... for the block number that the slot takes in the next one
 
-    assign read_out = |(pending[c] & current[c]);
+    for (genvar s = 0; s < 8; s++) begin : g_read_low
+      assign read_waiting[s] = pending[c][s] & current[c][s] & (store_tag[c][s][7:3] == 5'd0);
+    end
+
+    // The read acquisition's slot for block j lies N slots before the next acquisition's.
+    assign twin_read = 8'({read_waiting, read_waiting} >> (~last_block[2:0]));
 
     for (genvar s = 0; s < 8; s++) begin : g_slot
       logic match;
@@ -353,7 +360,7 @@ module lbf_req_gen (
       assign coming = pending[c][s] & match;
 
       assign next_lacking[s] = next_allowed[s] & !coming & !((&slot_written[c][s]) & match);
-      assign next_blocked[s] = (pending[c][s] & !coming) | read_out;
+      assign next_blocked[s] = (pending[c][s] & !coming) | twin_read[s];
     end
 
     always_ff @(posedge clk) begin
