@@ -45,8 +45,10 @@ set_output_delay {*}$outside -max 5.8 $focal_out
 set_output_delay {*}$outside -min 0.0 $focal_out
 
 # The hit flag goes to the AND of the four groups in the top and returns as fidx_adv in the
-# same cycle: 1.29 ns here to the pin, 1.9 ns in the top, 4.09 ns for the advance enables.
-set_output_delay {*}$outside -max 6.0 [get_ports fidx_hit]
+# same cycle: 1.54 ns here to the pin, 1.65 ns in the top, 4.09 ns for the advance enables. The
+# split follows measured legs: the routed top t12eco timed the whole loop at +0.705 ns at slow,
+# while the partition's leg to the pin missed its 1.29 ns by 0.204 ns on f12eco.
+set_output_delay {*}$outside -max 5.75 [get_ports fidx_hit]
 set_output_delay {*}$outside -min 0.0 [get_ports fidx_hit]
 set_input_delay {*}$outside -max 3.2 [get_ports fidx_adv]
 set_input_delay {*}$outside -min 0.0 [get_ports fidx_adv]

@@ -717,7 +717,7 @@ through global placement.
        missed by 0.69 ns with 1.2 (run t8eco); the last register stands at
        the pin
    * - ``fidx_hit``, out
-     - 6.0
+     - 5.75
      - join loop, below
    * - ``fidx_adv``, in
      - 3.2
@@ -730,10 +730,14 @@ through global placement.
      - high fanout inside the partition
 
 The join loop has a single period for partition, top and partition again. With
-the 6.0 ns output budget ``fidx_hit`` must reach the pin by 7.52 - 0.23 - 6.0 =
-1.29 ns after the clock. The top has about 1.9 ns for the wire to the join, the
-AND of four and the wire back, so ``fidx_adv`` arrives at 3.2 ns, and the
-enables in the partition get 7.52 - 0.23 - 3.2 = 4.09 ns.
+the 5.75 ns output budget ``fidx_hit`` must reach the pin by 7.52 - 0.23 - 5.75
+= 1.54 ns after the clock. The top has about 1.65 ns for the wire to the join,
+the AND of four and the wire back, so ``fidx_adv`` arrives at 3.2 ns, and the
+enables in the partition get 7.52 - 0.23 - 3.2 = 4.09 ns. The split rests on
+measured legs: the routed top t12eco timed the whole loop from the partition's
+views at +0.705 ns at slow (group 1 to group 0), and the partition f12eco's leg
+to the pin took 0.204 ns more than 1.29 ns. The top's sign-off times the whole
+loop from the partition's views, so it judges the split.
 
 Paths to watch
 ~~~~~~~~~~~~~~

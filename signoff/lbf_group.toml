@@ -52,7 +52,7 @@ load_ff = 10
 [[timing.port]]
 name = "fidx_hit"
 modes = ["func", "shift"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 5.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
