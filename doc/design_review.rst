@@ -268,6 +268,19 @@ Later changes
        slot that waits for another block, so the channels ask together.
      - ``+test=whole``, ``+test=refetch`` (in ``+test=acq``), message
        model slot checks
+   * - L12
+     - The fix of L10 let a channel ask for no block of the next acquisition
+       while any fetch of the read acquisition was out for it. Near the end
+       of an acquisition each group then asked for block 0 of the next only
+       once its own beats of the last block had landed, and the first point
+       of the new acquisition waited for that late burst: 102 to 146 cycles
+       after its slot where the last block's reads came late.
+     - medium
+     - A request for block ``j`` of the next acquisition waits only while
+       the channel's slot for block ``j`` of the read acquisition waits,
+       which is all that one slot per block number needs. The first point
+       leaves 12 cycles after its slot in those runs.
+     - ``+test=ahead`` (in ``+test=acq``), message model slot checks
 
 Partition macro placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1025,7 +1025,7 @@ model.
        whole acquisition behind (each group's part of a block read once),
        three acquisitions of which the third returns to a block that the
        first left in the store, and the runs of ``+test=acqlen``,
-       ``+test=whole`` and ``+test=refetch``
+       ``+test=whole``, ``+test=refetch`` and ``+test=ahead``
    * - ``+test=join``
      - the four index valids raised in different cycles, a miss in one
        group, no index dropped or combined
@@ -1061,10 +1061,18 @@ model.
        worst ``leave - t - 2 ceil((n + 2) / 2)`` as ``FIGURE
        refetch_wait_after_fetch`` (bound 23) and ``FIGURE
        refetch_first_wait_after_fetch`` (bound 20)
+   * - ``+test=ahead``
+     - three acquisitions of 523 and of 835 samples back to back, the
+       channels 0 to 2 samples apart, the points 1,150 and 1,200 cycles
+       behind, due reads answered in address order, and the reads of
+       acquisition 0's last block due 300 cycles late, still in time for the
+       last points. The fetch ahead of block 0 of the next acquisition must
+       not wait for them: the first point of each new acquisition leaves 12
+       cycles after its slot, and no other point misses its slot
 
-The last five runs are beyond the twelve of the sign-off bench, which must
+The last six runs are beyond the twelve of the sign-off bench, which must
 stay within 40 seconds. ``+test=acq`` repeats ``+test=lines``,
-``+test=acqlen``, ``+test=whole`` and ``+test=refetch``, and
+``+test=acqlen``, ``+test=whole``, ``+test=refetch`` and ``+test=ahead``, and
 ``tb/run_bench.sh`` runs all but ``+test=lines`` after the twelve.
 
 Other checks:

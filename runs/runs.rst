@@ -618,6 +618,56 @@ flow's own, with both corners loaded in one session.
      - 0
      - not run
      - die 4,408.80 x 3,528.00 um
+   * - f12
+     - lbf_group
+     - 04c3b2e / flow of that commit, die 1,780.80 x 1,191.12 um, 8 threads (80 min)
+     - GDS
+     - -2.27 after the tree before its repair; -0.47 flow final (``fidx_hit``)
+     - not read
+     - 274 endpoints in the flow's final report
+     - 0
+     - 0 violations, 0 antenna nets; fill stage routed 2 open nets again
+     - 59% after the tree, 60% final
+   * - f12eco1, f12eco
+     - lbf_group
+     - 04c3b2e / two ECO rounds (``make eco-final-group``, 76 min)
+     - GDS; whole sign-off run of f12eco (6 threads, 69 min): ``SIGNOFF FAIL``, slack and clocks fail
+     - -0.374, then -0.243 (rounds' extraction); sign-off -0.204 (output ``fidx_hit``), -0.168 (``fidx_delay[110]``)
+     - not read
+     - +0.001, then +0.016 at fast; sign-off met
+     - not run
+     - 0 markers after each round; sign-off routing, antenna, DRC and LVS pass
+     - 60.49% (own script)
+   * - gpnew
+     - lbf_group
+     - 04c3b2e / die 1,831.20 x 1,224.72 um (99e446b)
+     - global placement; floorplan check passes
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 51.1% at placement
+   * - f13
+     - lbf_group
+     - 84c4517 / die 1,831.20 x 1,224.72 um, ``fidx_hit`` output budget 5.75 ns (df681f7), 8 threads (111 min)
+     - GDS
+     - +0.09 after the tree's repair (0.15 ns margin); +0.043 after the global route's repair; -0.02 flow final
+     - not read
+     - +0.05 after the tree; +0.052 after the global route's repair
+     - 0
+     - routed; fill stage and final report ran
+     - 53% placed, 56% after the tree, 57% final
+   * - t13
+     - lbf_top
+     - 84c4517 / f13's clock-tree views, die 4,459.20 x 3,568.32 um from f13's abstract, 6 threads
+     - global route; detailed route stopped by hand after 8 minutes
+     - -0.601 after the global route's repair (306 endpoints, ``m_axi_wready`` into the AXI write slice's 256 data registers, 260 of them); -0.93 on a placement estimate of the same database
+     - -91.9 after the global route's repair
+     - +0.050 after the global route's repair
+     - 0 (11,124,712 um of wire)
+     - not run
+     - die 4,459.20 x 3,568.32 um (aspect 1.250)
 
 ``signoff.csv`` holds the figures of the recorded sign-off runs, written by
 ``signoff run --record`` (f8eco).
@@ -628,7 +678,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``lbf_group-f12.rst`` (f12, f12eco1, f12eco, gpnew), ``rtl-store-slots.rst`` and ``rtl-fetch-ahead-wait.rst`` (RTL changes after the freeze, with their scratch runs), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -65,6 +65,10 @@ module lbf_axi_mem (
   input  int           read_latency,
   input  int           read_gap,             // idle cycles at the pins between read bursts
   input  int           latency_jitter,
+  input  int           write_jitter,         // for write responses; below 0: latency_jitter
+  input  logic [31:0]  slow_base,            // reads from slow_base on, for slow_bytes, are due
+  input  int           slow_bytes,           // slow_extra cycles later
+  input  int           slow_extra,
   input  logic         out_of_order,
   input  int           burst_batch,
   input  int           bresp_error_pct,
@@ -136,6 +140,12 @@ module lbf_axi_mem (
   function automatic int jitter();
     if (latency_jitter <= 0) return 0;
     return int'(random() % (latency_jitter + 1));
+  endfunction
+
+  function automatic int write_jitter_cycles();
+    if (write_jitter < 0) return jitter();
+    if (write_jitter == 0) return 0;
+    return int'(random() % (write_jitter + 1));
   endfunction
 
   function automatic logic [1:0] error_code();
@@ -238,7 +248,7 @@ module lbf_axi_mem (
         wr_done <= 1;
         wr_addr <= burst.addr;
         wr_data <= data;
-        burst.due = now + write_latency + jitter();
+        burst.due = now + write_latency + write_jitter_cycles();
         if (bresp_injected != bresp_inject_count) begin
           burst.resp = bresp_inject_code;
           bresp_injected = bresp_injected + 1;
@@ -273,6 +283,7 @@ module lbf_axi_mem (
         burst.addr = araddr;
         burst.len = int'(arlen);
         burst.due = now + read_latency + jitter();
+        if (araddr >= slow_base && araddr - slow_base < 32'(slow_bytes)) burst.due = burst.due + slow_extra;
         burst.resp = 0;
         r_queue.push_back(burst);
       end

@@ -167,6 +167,10 @@ module lbf_tb;
   int           read_latency;
   int           read_gap;
   int           latency_jitter;
+  int           write_jitter = -1;
+  logic [31:0]  slow_base = '0;
+  int           slow_bytes = 0;
+  int           slow_extra = 0;
   logic         out_of_order;
   int           burst_batch;
   int           bresp_error_pct;
@@ -240,6 +244,10 @@ module lbf_tb;
     .read_latency      (read_latency),
     .read_gap          (read_gap),
     .latency_jitter    (latency_jitter),
+    .write_jitter      (write_jitter),
+    .slow_base         (slow_base),
+    .slow_bytes        (slow_bytes),
+    .slow_extra        (slow_extra),
     .out_of_order      (out_of_order),
     .burst_batch       (burst_batch),
     .bresp_error_pct   (bresp_error_pct),
@@ -412,10 +420,12 @@ module lbf_tb;
   int           line_asked [int];        // the same, counting only the lowest and highest group of each burst
   int           line_reads_worst;
   bit           line_spread;             // local channels lead the line by LINE_LEAD blocks
+  bit           line_flat;               // the channels start 0 to 2 samples in, not on the profile
   localparam int LINE_LEAD [8] = '{3, 0, 1, 2, 0, 1, 2, 0};
 
   bit           count_reads;             // line_reads and line_asked count every read burst
   bit           line_figures;
+  bit           line_in_order;   // the memory answers due reads in the order of their addresses
 
   // waits for a fetch
   localparam int FETCH_WAIT = 18;       // cycles from the last beat of a fetch at the pins to its use
@@ -425,6 +435,10 @@ module lbf_tb;
   int           wait_fetched;            // points whose bound ran from a fetch
   longint       wait_worst [2];          // leave - t - 2 ceil((n + 2) / 2), other points and first points
   int           acqlen_length;
+  int           ahead_start;
+  int           ahead_read [2];   // first and last cycle after its address at which a read is due
+  int           ahead_write [2];  // ... and a write response
+  int           ahead_slow;       // extra cycles before a read of buffer 0's last block is due
 
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
@@ -777,7 +791,7 @@ module lbf_tb;
       PATTERN_LINES: begin
         // one line per acquisition, a quarter sample a point from the aperture profile
         q = int'(p % unsigned'(points));
-        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index(profile(ch) + 4 * q + (line_spread ? 512 * LINE_LEAD[ch % 8] : 0)));
+        for (int ch = 0; ch < CHANNELS; ch++) pt_delay[ch] = 17'(clamp_index((line_flat ? (3 * ch) % 33 : profile(ch)) + 4 * q + (line_spread ? 512 * LINE_LEAD[ch % 8] : 0)));
       end
       PATTERN_REVISIT: begin
         // block 3 half 0, then block 0, then block 3 half 0 again, one acquisition each
@@ -1566,6 +1580,8 @@ module lbf_tb;
     read_latency = 40;
     read_gap = 0;
     latency_jitter = 8;
+    write_jitter = -1;
+    slow_bytes = 0;
     out_of_order = 1;
     burst_batch = 0;
     bresp_error_pct = 0;
@@ -1582,6 +1598,8 @@ module lbf_tb;
     read_latency = 20;
     read_gap = 0;
     latency_jitter = jitter;
+    write_jitter = -1;
+    slow_bytes = 0;
     out_of_order = 1;
   endtask
 
@@ -2706,7 +2724,7 @@ module lbf_tb;
     wait_cycles(4);
     run_revisit(128, 12, 32'h0FA0_0000);
 
-    // The sign-off bench takes twelve runs, so these three are repeated here.
+    // The sign-off bench takes twelve runs, so these four are repeated here.
     pt_enable = 0;
     pulse_core_reset(200.0);
     wait_cycles(4);
@@ -2719,6 +2737,10 @@ module lbf_tb;
     pulse_core_reset(200.0);
     wait_cycles(4);
     test_refetch();
+    pt_enable = 0;
+    pulse_core_reset(200.0);
+    wait_cycles(4);
+    test_ahead();
   endtask
 
   // REVISITED STORE SLOT
@@ -2836,10 +2858,20 @@ module lbf_tb;
     line_asked.delete();
     line_reads_worst = 0;
     mem_quiet();
+    out_of_order = !line_in_order;
     aw_ready_pct = 80;
     read_latency = 20;
     write_latency = 20;
     latency_jitter = 60;
+    if (line_in_order) begin
+      read_latency = ahead_read[0];
+      latency_jitter = ahead_read[1] - ahead_read[0];
+      write_latency = ahead_write[0];
+      write_jitter = ahead_write[1] - ahead_write[0];
+      slow_base = base + 32'(((samples + 31) / 32 - 1) * 2048);
+      slow_bytes = 2048;
+      slow_extra = ahead_slow;
+    end
     configure(base, samples - 1, points - 1);
     enable(1);
     start_samples(1, 8);
@@ -2908,6 +2940,50 @@ module lbf_tb;
       end
       run_lines($sformatf("acqlen%0d", lengths[i]), lengths[i], 2, 1100, 32'h0380_0000 + 32'(i) * 32'h0010_0000);
     end
+    line_figures = 1;
+  endtask
+
+  // FETCH AHEAD WHILE THE LAST BLOCK RETURNS
+  // Three acquisitions back to back, the 32 channels 0 to 2 samples apart, every index rising a
+  // quarter sample a point, and the points 1,150 and 1,200 cycles behind the samples. A read is
+  // due 20 to 80 cycles after its address and a write response 20 to 100 after its data, and due
+  // reads are answered in the order of their addresses, except that reads of the last block of
+  // acquisitions 0 and 2 are due 300 cycles later, still before the last points need them. A
+  // channel's fetch ahead of block 0 of the next acquisition may not wait for those reads, since
+  // its slot for block 0 of the read acquisition waits for nothing, so the first point of each new
+  // acquisition leaves 12 cycles after its slot. Each pair is a length and the cycle after the
+  // enable at which the points start; +len and +start run one pair, and +read_from, +read_to,
+  // +write_from, +write_to and +slow change the memory.
+  localparam int AHEAD_CASES [2][2] = '{'{523, 1150}, '{835, 1200}};
+
+  task automatic test_ahead();
+    int lengths [$];
+    int starts [$];
+    if (acqlen_length > 0) begin
+      lengths.push_back(acqlen_length);
+      starts.push_back(ahead_start > 0 ? ahead_start : 1008);
+    end else begin
+      foreach (AHEAD_CASES[i]) begin
+        lengths.push_back(AHEAD_CASES[i][0]);
+        starts.push_back(AHEAD_CASES[i][1]);
+      end
+    end
+    line_figures = 0;
+    line_in_order = 1;
+    line_flat = 1;
+    foreach (lengths[i]) begin
+      if (i > 0) begin
+        pt_enable = 0;
+        pulse_core_reset(200.0);
+        wait_cycles(4);
+      end
+      run_lines($sformatf("ahead%0d_%0d", lengths[i], starts[i]), lengths[i], 3, starts[i],
+                32'h0390_0000 + 32'(i) * 32'h0010_0000);
+    end
+    line_in_order = 0;
+    line_flat = 0;
+    write_jitter = -1;
+    slow_bytes = 0;
     line_figures = 1;
   endtask
 
@@ -3201,6 +3277,16 @@ module lbf_tb;
     if ($value$plusargs("seed=%d", seed)) begin end
     acqlen_length = 0;
     if ($value$plusargs("len=%d", acqlen_length)) begin end
+    ahead_start = 0;
+    if ($value$plusargs("start=%d", ahead_start)) begin end
+    ahead_read = '{20, 80};
+    ahead_write = '{20, 100};
+    if ($value$plusargs("read_from=%d", ahead_read[0])) begin end
+    if ($value$plusargs("read_to=%d", ahead_read[1])) begin end
+    if ($value$plusargs("write_from=%d", ahead_write[0])) begin end
+    if ($value$plusargs("write_to=%d", ahead_write[1])) begin end
+    ahead_slow = 300;
+    if ($value$plusargs("slow=%d", ahead_slow)) begin end
     debug = $test$plusargs("debug");
     rng = seed * 32'h9E37_79B9 + 32'h1;
     errors = 0;
@@ -3356,7 +3442,7 @@ module lbf_tb;
       "reset_core": begin max_cycles = 9000;  test_reset_core(); end
       "reset_reg":  begin max_cycles = 14000; test_reset_reg();  end
       "reset_both": begin max_cycles = 14000; test_reset_both(); end
-      "acq":        begin max_cycles = 250000; test_acq();       end
+      "acq":        begin max_cycles = 300000; test_acq();       end
       "join":       begin max_cycles = 9000;  test_join();       end
       "window_jumps": begin max_cycles = 9000; test_window_jumps(); end
       "lines":      begin max_cycles = 16000; test_lines();      end
@@ -3364,6 +3450,7 @@ module lbf_tb;
       "acqlen":     begin max_cycles = 60000; test_acqlen();     end
       "whole":      begin max_cycles = 30000; test_whole();      end
       "refetch":    begin max_cycles = 20000; test_refetch();    end
+      "ahead":      begin max_cycles = 60000; test_ahead();      end
       // The dither misses on nearly every point (about 64 cycles a point at rest), so the
       // stream run needs a far later watchdog than the others.
       "stream":     begin max_cycles = 250000; test_stream();    end

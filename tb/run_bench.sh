@@ -39,6 +39,7 @@ runs=(
   "+test=acqlen"
   "+test=whole"
   "+test=refetch"
+  "+test=ahead"
 )
 if [ -n "${BENCH_RUN:-}" ]; then
   runs=("$BENCH_RUN")
