@@ -658,6 +658,16 @@ flow's own, with both corners loaded in one session.
      - 0
      - routed; fill stage and final report ran
      - 53% placed, 56% after the tree, 57% final
+   * - f13eco1, f13eco
+     - lbf_group
+     - 84c4517 / two ECO rounds (``make eco-final-group``, 59 min at 8 threads), on f13's sign-off parasitics and on f13eco1's extraction
+     - GDS; whole sign-off run of f13eco (``--record``, 10 threads): `SIGNOFF FAIL`, 28 passed, goals fails (die area)
+     - -0.113 at the start; +0.095, then +0.116 (rounds' extraction); sign-off +0.116
+     - not read
+     - +0.018 at the start, +0.050 at fast after each round; sign-off +0.049
+     - not run
+     - 0 markers after each round; no output register moved up the clock tree
+     - 57.19% (own script)
    * - t13
      - lbf_top
      - 84c4517 / f13's clock-tree views, die 4,459.20 x 3,568.32 um from f13's abstract, 6 threads

@@ -13,31 +13,33 @@ lbf_group,bench_acqlen261_change_wait_cycles,12
 lbf_group,bench_acqlen281_change_wait_cycles,12
 lbf_group,bench_acqlen523_change_wait_cycles,12
 lbf_group,bench_acqlen535_change_wait_cycles,12
+lbf_group,bench_ahead523_1150_change_wait_cycles,12
+lbf_group,bench_ahead835_1200_change_wait_cycles,12
 lbf_group,bench_merge_ar_hold_cycles,4288
 lbf_group,bench_merge_close_ack_pairs,90
 lbf_group,bench_merge_merged_bursts,20
 lbf_group,bench_merge_repeated_bursts,189
 lbf_group,bench_missed_slots,0
 lbf_group,bench_point_interval_cycles,2
-lbf_group,bench_refetch_first_wait_after_fetch,11
-lbf_group,bench_refetch_wait_after_fetch,15
+lbf_group,bench_refetch_first_wait_after_fetch,-1000
+lbf_group,bench_refetch_wait_after_fetch,21
 lbf_group,bench_returns_back_to_back_bursts,19
 lbf_group,bench_returns_step1_points,2500
 lbf_group,bench_returns_step2_extra_latency,46
 lbf_group,bench_returns_step2_stall_cycles,35
 lbf_group,bench_whole_read_bursts,0
-lbf_group,cell_area_um2,982723
-lbf_group,core_area_um2,2.08662e+06
-lbf_group,die_area_um2,2.12115e+06
+lbf_group,cell_area_um2,979217
+lbf_group,core_area_um2,2.20108e+06
+lbf_group,die_area_um2,2.24271e+06
 lbf_group,excepted_endpoints,0
 lbf_group,exceptions,4
-lbf_group,hold_slack_ns,0.016448
+lbf_group,hold_slack_ns,0.048882
 lbf_group,period_ns,7.52
-lbf_group,power_mw,62.9203
-lbf_group,setup_slack_ns,-0.203916
-lbf_group,synth_cells,87126
+lbf_group,power_mw,62.9366
+lbf_group,setup_slack_ns,0.11626
+lbf_group,synth_cells,88127
 lbf_group,timed_endpoints,30502
-lbf_group,wire_length_um,4.26331e+06
+lbf_group,wire_length_um,4.33583e+06
 lbf_top,bench_acq_lines_change_wait_cycles,12
 lbf_top,bench_acq_lines_group_reads_per_block,1
 lbf_top,bench_acq_lines_missed_slots,0

@@ -19,32 +19,29 @@ the four partitions as blocks around the spine and arms, the AXI port at the
 north arm, the pending-table SRAMs at the spine's east end and the register
 port in the south arm.
 
-**Zaurak-LBF is not signed off.** The present RTL (04c3b2e, store slots
-taken in turn across acquisitions, `runs/rtl-store-slots.rst`) has a
-partition layout, f12eco, whose sign-off is given in the table below; the
-top has no layout on it. The last top, t12eco, gave `SIGNOFF PASS lbf_top:
-30 passed` with the partition of the earlier RTL 078ed44 (f11eco2, `SIGNOFF
-PASS lbf_group: 29 passed`), and a new partition layout moves the
-partition's pins, so t12eco cannot take f12eco without being routed again
-(`runs/lbf_group-f12.rst`). `make signoff` has not run whole on the present
-RTL, and the project's own scripts miss five targets (`signoff/pending`).
+**Zaurak-LBF is not signed off.** On the present RTL (84c4517) the partition layout f13eco passes every sign-off check but one: `SIGNOFF FAIL lbf_group (not signed off): 28 passed; failed: goals`, its die of 2.2427 mm2 over the goal of 2.1212 mm2 (run lbf_group.f13eco, recorded in `runs/signoff.csv`). The die was enlarged from 1,780.80 x 1,191.12 um so that placement meets CI's 52% floorplan check; the two limits are not met together by this RTL. The top has no layout on the present RTL. `make signoff` has not run whole, and the project's own scripts miss five targets (`signoff/pending`).
 
-The partition f12 was laid out from synthesis with the flow of the RTL
-change and taken through two ECO rounds to f12eco. The top t12 was built on
-f11's clock-tree views and taken through five ECO rounds and a taper step
-to t12eco (`runs/lbf_top-t12eco.rst`); its own RTL did not change with the
-store-slot change.
+The partition f13 was laid out from synthesis with the flow of df681f7 on the
+1,831.20 x 1,224.72 um die and taken through two ECO rounds to f13eco
+(`runs/runs.rst`). The top t13 was started on f13's clock-tree views and
+stopped after its global route (-0.601 ns at slow after the route's repair,
+on the AXI write slice behind `m_axi_wready`); its detailed route was not
+run. The top t12eco, which signed off with the partitions of RTL 078ed44,
+cannot take a partition of the present RTL, whose die and pins differ
+(`runs/lbf_group-f12.rst`); its own RTL did not change after 078ed44.
 
-RTL freeze was declared at commit 746739f. Three later changes are recorded:
+RTL freeze was declared at commit 746739f. Four later changes are recorded:
 checks that wait for the first reset (`runs/rtl-check-enable.rst`), the
-fetch ahead of the next acquisition (`runs/rtl-fetch-ahead.rst`) and the
-store slots taken in turn (`runs/rtl-store-slots.rst`). The state of each
-target is in the table below and the open items are listed after it.
+fetch ahead of the next acquisition (`runs/rtl-fetch-ahead.rst`), the store
+slots taken in turn (`runs/rtl-store-slots.rst`) and the fetch ahead that
+waits only for the same block number (`runs/rtl-fetch-ahead-wait.rst`). The
+state of each target is in the table below and the open items are listed
+after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
-The routed partition of run f11eco2 on RTL 078ed44 (`make image-group-routed
-GROUP_RUN=f11eco2`): the two fetched-burst SRAMs along the outer edge, the
+The routed partition of run f13eco on RTL 84c4517 (`make image-group-routed
+GROUP_RUN=f13eco`): the two fetched-burst SRAMs along the outer edge, the
 staging SRAM low in the middle, and the pins on the spine-facing edge at the
 bottom, with the input diodes and the focal registers in a band of rows
 along it.
@@ -59,30 +56,30 @@ not a sign-off reading.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), b21e20d | met |
-| missed output slots, same workload; acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, 04c3b2e | missed at each change of acquisition |
-| testbench runs | 12 pass at each level | 12 pass at each level; `tb/run_bench.sh` also runs `+test=lag`, `+test=acqlen`, `+test=whole` and `+test=refetch`, all pass, and the `WINDOW_DEPTH` 16 build passes (`tb/run_bench_depth16.sh`) | a96a80b (RTL 04c3b2e) | met |
-| gate-level simulation from random starts | every run passes | partition f12eco: 24 of 24 (sign-off gatesim); top: 24 of 24 on t12eco's netlists (RTL 078ed44) | lbf_group.f12eco, lbf_top.t12eco | partition met; top not run on the present RTL |
-| coverage, lines and branches | 90% | partition 100% of 622 lines and 100% of 272 branches; top 100% of 1,030 lines and 99.8% of 445 branches (one arm of the reset synchronizer not reached) | CI dry run of b21e20d (`.ci/run` from a clean clone, empty HOME) | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition 28 of 30 and 17 of 20; top 26 of 30 (at its bar) and 20 of 20 | CI dry run of 2135f3a | met |
-| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | +0.20 ns (f10, RTL 078ed44); f12 read -2.27 ns after the clock tree before its repair, against f10's -2.03 ns | f10, f12 | f12's placed figure not read |
-| placed setup, top | -0.38 ns | -0.396 ns after the global route's repair (t12, on f11's clock-tree views); the frozen RTL's t11 read -0.08 ns at placement | t12, 078ed44 | missed by 0.016 ns at the global route; the ECO rounds close it at sign-off |
-| partition setup, sign-off | 0 ns | f12eco (RTL 04c3b2e): -0.204 ns slow (output `fidx_hit`), -0.168 ns into registers; f11eco2 (RTL 078ed44): +0.112 ns slow | lbf_group.f12eco, lbf_group.f11eco2 | missed |
-| partition hold, sign-off, every corner and mode | 0 ns | f12eco: +0.016 ns (fast), in func and shift | lbf_group.f12eco | met |
-| partition electrical, sign-off, slow | 0 pins | f12eco: 0 slew, capacitance and fanout pins (electrical 19 of 19) | lbf_group.f12eco | met |
-| top setup, hold and electrical, sign-off | 0 ns, 0 pins | setup +0.098 ns slow, hold +0.050 ns; 0 slew, capacitance and fanout pins; flat timing across both levels (own script): setup +0.161 ns slow, hold +0.032 ns fast, in func and shift | lbf_top.t12eco, f5281c0 (RTL 078ed44) | met |
-| partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2) for RTL 04c3b2e: 51.1% at placement (CI's floorplan check); f12eco on the old 1,780.80 x 1,191.12 um die: 60.49% routed (own script, `make signoff-utilization`); 43,094 cells in synthesis after the ABC buffers (f10: 36,909) | gpnew (99e446b), f12eco | routed figure 8.5 points over on the old die; the new die has no routed run |
-| top outline | aspect at most 1.25, margins at most 50 um | 4,408.80 x 3,528.00 um (15.554 mm2), 1.250, margins 28.8 um | t8, t12 | met |
-| scan chains | 8 per partition, 8 through the top | 8 chains of 3,744 flops through the top (612) and the four partitions (783 each), 29,920 scan flops, shift simulation passes on t12eco; partition alone 8 chains, 6,257 flops, passes on f11eco2 | t12eco, f11eco2 (`make scan-top`, `make scan-group`) | met |
-| partition routing | no overflow, 0 markers, antennas | f12: no overflow, 0 markers, 0 antenna nets; its fill stage found 2 nets open and routed them again (0 open after); f12eco: 0 markers after each round; sign-off routing, parasitics and antenna on f12eco below | f12, f12eco | met |
-| top routing | no overflow, 0 markers, antennas | t12: global route without overflow, 0 router violations; t12eco: 0 markers, sign-off routing, antenna and parasitics pass (six Metal4 shorts of a ruled trunk stub at two partition clock pins on t12eco1 and t12eco3 removed by the taper step) | t12, t12eco | met |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels (own script) on t12eco: insertion at most 4.097 ns at slow, skew 1.513 ns at slow and 0.686 ns at fast; sign-off clocks 16 of 16 (port skew, tree slew) | t12eco with f11eco2 | insertion met; flat skew open |
-| static IR drop | 1.5% per level | partition f11eco2: sign-off ir passes; own script VDD 2.529%, VSS 1.484%; top t12eco: VDD 0.989%, VSS 1.076% | f11eco2, t12eco (`make signoff-ir`) | partition open |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f12eco: 27 trunk nets all on the rule, 103 segments off the layers, 0 reserved, 0 width or spacing, 0 padding faults; top t12eco (RTL 078ed44): 66 trunk nets all on the rule, 69 segments off the layers, 0 reserved, 0 width, spacing or padding faults | f12eco, t12eco (own script `make signoff-rules`) | open (segments off the layers) |
-| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f11eco2 alone: 0 nets over outside the kit's SRAM layout; top t12eco merged with f11eco2: 0 nets over 220, 1 within the margin; input diode join check: 551 of 552 inputs in time, 1 late (`scan_in[6]`) | f11eco2, t12eco | met but for one late diode |
-| DRC, LVS | clean | partition f12eco (RTL 04c3b2e): DRC 3 of 3, LVS 10 of 10; top t12eco (RTL 078ed44): DRC 3 of 3, LVS 11 of 11 (partitions as black boxes vouched for by their own run) | lbf_group.f12eco, lbf_top.t12eco | partition met; top not run on the present RTL |
-| sign-off | SIGNOFF PASS at both levels | partition on RTL 04c3b2e: `SIGNOFF FAIL lbf_group (not signed off): 27 passed; failed: slack, clocks` on f12eco (run lbf_group.f12eco, 6 threads, 69 min): output `fidx_hit` -0.204 ns at slow, `fidx_delay[110]` into its register -0.168 ns (3 endpoints), clock slew 330 ps at `fidx_hit`'s register at typical against 150 ps; top: `SIGNOFF PASS lbf_top: 30 passed` on t12eco with the partitions of RTL 078ed44 | lbf_group.f12eco (04c3b2e), lbf_top.t12eco (078ed44) | partition failed; top not run on the present RTL |
-| cells | 34,000 partition, 27,000 top (locked) | partition 43,094 in synthesis of RTL 04c3b2e with the ABC buffers removed (46,583 in the sign-off size figure of f10 on RTL 078ed44); top 29,541 (t12eco) | f12, t12 | over |
+| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), 3becbd2 (RTL 84c4517) | met |
+| missed output slots, same workload; acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, 3becbd2 (RTL 84c4517) | missed at each change of acquisition |
+| testbench runs | 12 pass at each level | partition: 15 of 15 items pass (sign-off bench on f13eco); top: 16 of 16 items pass (CI dry run of 3becbd2); `tb/run_bench.sh`: all 17 runs pass, `+test=lag`, `+test=acqlen`, `+test=whole`, `+test=refetch` and `+test=ahead` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`): passes | lbf_group.f13eco; CI dry run of 3becbd2 (`.ci/run` from a clean clone, empty HOME, CI PASSED in 3,904 s); 3becbd2 (RTL 84c4517) | met |
+| gate-level simulation from random starts | every run passes | partition f13eco: 24 of 24 (sign-off gatesim); top: not run on RTL 84c4517 (no top layout) | lbf_group.f13eco | partition met; top not run |
+| coverage, lines and branches | 90% | partition: sign-off coverage 3 of 3 on f13eco; top: coverage 3 of 3 in the CI dry run of 3becbd2 | lbf_group.f13eco; CI dry run of 3becbd2 | met |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off mutants 2 of 2 on f13eco, 4 survivors listed below; top: mutants 2 of 2 in the CI dry run of 3becbd2 | lbf_group.f13eco; CI dry run of 3becbd2 | met |
+| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | f13: -0.07 ns after the placement's repair, +0.09 ns after the clock tree's (0.15 ns margin), +0.043 ns after the global route's | f13, 84c4517 | met |
+| placed setup, top | -0.38 ns | t13 (f13's clock-tree views): -0.601 ns after the global route's repair, 260 of its 306 failing endpoints the AXI write slice's data registers behind `m_axi_wready`; t12 (RTL 078ed44) read -0.396 ns there | t13, 84c4517 | missed by 0.22 ns at the global route; detailed route not run |
+| partition setup, sign-off | 0 ns | f13eco: +0.116 ns (slack 42 of 42) | lbf_group.f13eco, 84c4517 | met |
+| partition hold, sign-off, every corner and mode | 0 ns | f13eco: +0.049 ns | lbf_group.f13eco | met |
+| partition electrical, sign-off, slow | 0 pins | f13eco: 0 pins (electrical 19 of 19) | lbf_group.f13eco | met |
+| top setup, hold and electrical, sign-off | 0 ns, 0 pins | not run on RTL 84c4517 (t13 stopped after its global route); t12eco with the partitions of RTL 078ed44 read setup +0.098 ns, hold +0.050 ns, 0 electrical pins | t13; lbf_top.t12eco (078ed44) | not run |
+| partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2, 1.495:1); f13eco 57.19% routed (own script, `make signoff-utilization`), f13 53% placed and 56% after the clock tree (flow); 43,496 cells after synthesis with the ABC buffers removed (f13) | f13, f13eco | outline met; utilization 5.2 points over |
+| top outline | aspect at most 1.25, margins at most 50 um | t13: 4,459.20 x 3,568.32 um (15.912 mm2), 1.2497, core margins 28.8 um in x and 30.24 um in y, from f13's abstract | t13 | met (floorplan of a top that has not been routed) |
+| scan chains | 8 per partition, 8 through the top | partition f13eco: 8 chains, 6,440 scan flops, shift simulation passes (`make scan-group`); top: not run on RTL 84c4517 | f13eco | partition met; top not run |
+| partition routing | no overflow, 0 markers, antennas | f13: global route without overflow, detailed route 0 violations and 0 antenna nets; its fill stage found 1 trunk net open (`clknet_2_1_0_clk_regs`) and routed it again (0 open after); f13eco: 0 markers after each round; sign-off routing, parasitics and antenna: pass | f13, f13eco | met |
+| top routing | no overflow, 0 markers, antennas | t13: global route without overflow (0 on every layer); detailed route not run | t13 | not run |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 84c4517 (no top layout); partition f13eco sign-off clocks 10 of 10 | lbf_group.f13eco | not run across both levels |
+| static IR drop | 1.5% per level | partition f13eco: sign-off ir 2 of 2; own script VDD 2.068%, VSS 3.983% (`make signoff-ir`, the chip's grid fed at each TopMetal1 strap); top not run on RTL 84c4517 | lbf_group.f13eco, f13eco | partition open (own script); top not run |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f13eco: 0 reserved, 0 trunk nets off the rule, 23 trunk segments off the layers, 0 width or spacing faults, 0 padding faults (f13 before the rounds: 25 segments, 16 padding faults); top not run on RTL 84c4517 | f13eco, f13 (own script `make signoff-rules`) | open (segments off the layers) |
+| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f13eco alone: check passed (2 nets inside the kit's macros listed only, worst 212.2); input diode join check: 551 of 552 inputs in time, 1 late (`rret_block[3]`); top not run on RTL 84c4517 | f13eco | partition met but for one late diode; top not run |
+| DRC, LVS | clean | partition f13eco: DRC 3 of 3, LVS 10 of 10; top not run on RTL 84c4517 | lbf_group.f13eco | partition met; top not run |
+| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF FAIL lbf_group (not signed off): 28 passed; failed: goals` on f13eco (die area 2.2427 mm2 against 2.1212 mm2; 10 threads, 66 min); top: not run on RTL 84c4517 | lbf_group.f13eco (84c4517) | partition failed on die area; top not run |
+| cells | 34,000 partition, 27,000 top (locked) | partition 43,496 after synthesis with the ABC buffers removed (f13; 88,130 with them); top 29,547 instances in t13's synthesis netlist | f13, t13 | over |
 
 ## Open items
 
@@ -90,54 +87,59 @@ not a sign-off reading.
 figure, under a key without a colon. Those misses, the review's open rows
 and what has not been run follow.
 
-- Top on the present RTL: not laid out. Each partition layout moves the
-  partition's pins within their regions of the south edge, since the pin
-  placer orders them by the placement, so t12eco could not take f12eco's
-  layout (`make merge-top` stopped on the abstract), and the partition die
-  has since grown to 1,831.20 x 1,224.72 um, which the top's outline follows
-  (`runs/lbf_group-f12.rst`). The top figures in the table are t12eco's,
-  with the partitions of RTL 078ed44. Pins fixed from the abstract that a
-  routed top was built on would let a later partition layout merge without
-  a new top.
-- Partition on the present RTL: f12eco is laid out on the old die and its
-  sign-off fails on slack (table). The output `fidx_hit` misses its port
-  budget by 0.204 ns at slow, with only 0.18 ns into its register, so the
-  hit loop (Design review, M12) has no margin left at 60% utilization;
-  three `fidx_delay` inputs miss by up to 0.168 ns. No partition has been
-  laid out on the new die.
+- Top on the present RTL: not laid out. t13 was built on f13's clock-tree
+  views and stopped after its global route at -0.601 ns slow, against
+  t12's -0.396 ns at the same stage: 260 of the 306 failing endpoints are
+  the AXI write slice's data registers, whose enable fans out from
+  `m_axi_wready` over about 2.1 ns against its 4.9 ns input budget. The
+  top's ECO rounds clock those registers later (t12eco closed from
+  -0.396 ns); with the larger partitions the slice sits further from them.
+  Its detailed route (2.5 h for t12), five ECO rounds and sign-off have not
+  run, so every top figure of the present RTL is missing, and the top
+  figures given are t12eco's, with the partitions of RTL 078ed44.
+- Partition on the present RTL: f13eco fails sign-off on the die-area goal alone (2.2427 against 2.1212 mm2). At the goal's die, f12eco placed at 54% (over CI's 52%) and missed slack; meeting both needs fewer cells (the partition is 43,496 against the locked 34,000).
+- The join loop's split moved 0.25 ns from the top's leg to the
+  partition's (`fidx_hit` output budget 5.75 ns, Design plan, Timing
+  budget). t12eco timed the whole loop at +0.705 ns; the top's leg of the
+  present RTL has not been timed.
 - `make signoff` has not run whole on the present RTL. Release 1.0 has not
   been made.
-- Own scripts: on f12eco, utilization 60.49% and 103 trunk segments off
-  Metal4 and Metal5 (0 width, spacing, reserved-track and padding faults);
-  its IR drop, input diode join and stricter antenna check were not run. On
-  t12eco with f11eco2 (RTL 078ed44): flat clock skew 1.513 ns at slow
-  against 0.7 ns, partition IR drop on VDD 2.529% against 1.5%, one input
-  diode that joins after its first gate (`scan_in[6]`).
+- Own scripts on f13eco: utilization 57.19%, static IR drop VDD 2.068% and
+  VSS 3.983% against 1.5%, 23 trunk segments off Metal4 and Metal5, and
+  one input diode that joins after its first gate (`rret_block[3]`, read
+  since the store-slot change). Flat clock skew was last read on t12eco with
+  f11eco2 (1.513 ns at slow against 0.7 ns).
 - Flow: the detailed router ends a trunk net on a partition's 0.2 um clock
   pin at the trunk rule's 0.4 um on some nets (`net14286` on t12 and its
   rounds), which touches the partition's obstruction; `make taper-top`
   rewrites those stubs on the last round's database, and the router's own
   choice is not changed. Each top ECO round's route also leaves one to four
   trunk nets open, which the round's extraction finds and routes again. The
-  fill stage's route leaves trunk nets open (two on f11, two on f12), which
-  the stage now finds by extraction and routes again.
+  fill stage's route leaves trunk nets open (two on f11 and on f12, one on
+  f13), which the stage finds by extraction and routes again.
+- Scripts kept for earlier layouts, outside CI and, but for the taper step,
+  outside `make signoff`: `make merge-top` (added at 5eed538, last used on
+  t12eco with f12eco, where it stopped on the abstract), `make eco-join-group`
+  (33ce283, f8join), the top's five ECO rounds and `make taper-top` (t12eco,
+  f5281c0), which the next top layout is expected to need again, and the
+  output-register clock move in the partition's ECO round (766c77b), which
+  f13eco's rounds did not use (0 registers moved).
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): M1, M2, M3, M9, M10, M11 and
-  the hit loop's margin (M12), which f12eco misses.
-- Mutants: in the partition's draw, survivors 10 and 13 (all) are the two
-  guards that keep two waiting slots of a channel apart (a fetch of the next
-  acquisition while one of the read acquisition is out, and a read request
-  while the next acquisition waits for the same block number). No bench run
-  reaches the case, and the request generator's `one_slot_per_block`
-  assertion would fail if one did. Survivor 94 (control) captures the read
-  acquisition's slot base outside the scan stage, which differs only in the
-  cycles around a switch; survivors 96 and 107 (control) are the index-stage
-  guard of the even half in two windows. None was proved equivalent. The
-  top's draw is caught 26 of 30, at its bar; its four survivors are argued
-  in `runs/lbf_top-t12eco.rst`, not proved.
+  M12 (the hit loop's margin, now split from measured legs).
+- Mutants: in the partition's draw on f13eco, four survivors (one all, the rest control); survivor 12 (all) is the next-acquisition waiting term of the read request's twin guard, which no bench run reaches. None was proved equivalent. The top's draw passes in CI.
 - Missed output slots: the first point after every change of acquisition
   leaves 12 cycles after its slot (Design review, L9), listed as missed in
   the table.
+- Bench: with the line memory answering due reads in random order, 300
+  random runs of three acquisitions gave nine failing runs on RTL 84c4517
+  against one before it: points within an acquisition that waited behind a
+  burst the memory passed over for about 600 cycles, which the fetches ahead
+  that now overlap the read acquisition's make more likely. The Interface
+  specification bounds such points from the cycle their last beat is taken,
+  which the bench's line check does not read (`runs/rtl-fetch-ahead-wait.rst`).
+  `+test=ahead` shows the first point's wait only with the last block's reads
+  made late on purpose; in 571 random runs without that, both RTLs gave 12.
 - Bench: at `WINDOW_DEPTH` 16 the refill bound is checked with `n` taken
   from the parity with more lacking halves, which is stricter than the
   Interface specification's count over both parities; the jumps whose
@@ -145,19 +147,12 @@ and what has not been run follow.
   `WINDOW_DEPTH` 8 only. The reference model judges the fetch-ahead limit
   only while more than 256 points remain and `ACQ_SAMPLES` is at most 256,
   since the leading blocks are not seen at the ports.
-- Size: the partition is 43,094 cells in synthesis against the locked
-  34,000, and the top 29,541 against 27,000. The plan gives the reason.
-- The hand-off views in `build/views` are f12eco's for the partition; the
-  top's hand-off views were built from t12eco with f11eco2 and have not been
-  rebuilt.
+- Size: the partition is 43,496 cells after synthesis against the locked
+  34,000, and the top 29,547 against 27,000. The plan gives the reason.
+- Hand-off views of the present RTL have not been built (`make views`); the
+  partition's view in `build/views` was last built from f12eco.
 
-What does pass on the present commit: the testbench runs listed above,
-coverage and mutants at both levels, the message model (`make model`), the
-four-state check, the bench's two bad cases (`tb/run_bench_cases.sh`), and
-CI's flow steps on the new die (partition flow through global placement
-with its constraint, macro, supply and floorplan checks, scan shift through
-the placed partition, `signoff run --early` at both levels; CI dry run named
-in the table).
+What does pass on the present commit: the seventeen testbench runs, the `WINDOW_DEPTH` 16 build, the four-state check, the message model (`make model`), coverage and mutants at both levels, every partition sign-off check on f13eco but the die-area goal, scan shift on f13eco, and CI (dry run of 3becbd2, CI PASSED).
 
 ## Layout of the repository
 
@@ -187,7 +182,7 @@ models, and the `signoff` command, which is the project's sign-off. Only
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
 | `make bench` | `signoff run ... --only lock,design,bench` at both levels, about 9 minutes; each level ends in `SIGNOFF PARTIAL`, since `--only` leaves the other checks out |
-| `tb/run_bench.sh` | the sixteen testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
+| `tb/run_bench.sh` | the seventeen testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
 | `tb/run_bench_depth16.sh` | the bench built with `WINDOW_DEPTH` 16 in a copy of the group, running the window jumps (`+test=window_jumps`) with a verdict |
 | `tb/run_bench_cases.sh` | the bench's bad cases: each `tests/cases/bench_*.patch` puts one defect into a copy of the RTL, and the named run must fail on it |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
