@@ -71,7 +71,8 @@ module lbf_req_gen (
   // The read side moves on once the last point has left the select stage and no fetch of the
   // acquisition is out. Fetches of the next acquisition may still be out and keep their slots.
   // The windows need no wait, because no point of the acquisition leads from the cycle after the
-  // last one left the check stage, and the clear stops a refill under way before it writes.
+  // last one left the check stage, and the clear stops a refill under way before it writes and
+  // drops a request that stands for a half of the old acquisition.
   // Once the last point has passed, Pick and Choose drop the blocks of the old acquisition that
   // an earlier scan found. The switch may then be made in any scan stage, and in a request stage
   // only while the request is of the next acquisition, which carries its own buffer. The switch

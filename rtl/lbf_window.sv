@@ -161,6 +161,8 @@ module lbf_window #(
   // accepted request is not repeated because the countdown has started. A request stands with
   // its half while no point is in the index or check stage, because a point that hits passes
   // those stages in two cycles and the store grants at most two requests of a group a cycle.
+  // The clear drops a standing request, since the store would grant it with the slots of the
+  // next acquisition.
   logic [1:0] in_use;
   logic [1:0] accept;
 
@@ -196,7 +198,7 @@ module lbf_window #(
     if (!rst_n) begin
       want_q <= '0;
     end else begin
-      want_q <= (lead_valid ? want_next : want_q) & ~accept & ~in_use;
+      want_q <= (lead_valid ? want_next : want_q) & ~accept & ~in_use & ~{2{clear}};
     end
   end
 
