@@ -294,7 +294,7 @@ WINDOW_DEPTH / 2 - 1``, and the window holds one half of even and one of odd
 point needs another half of that parity. This fetch is asked for while the
 point is in the index stage and stands until the store takes it, also after
 the point has left, but never later than 3 cycles after the point's
-``fout_valid``.
+``fout_valid``. A change of acquisition drops it.
 
 Each group refills one half of each parity a cycle. Let ``n`` be the largest
 number of channels of one group that lack a half of one parity. A point that
@@ -311,7 +311,8 @@ point adds exactly ``n + 2`` to ``STALL_CYCLES``, and nothing when ``n`` is 0.
 At ``WINDOW_DEPTH`` 16 a refill reads both macros, so a group refills one half
 a cycle and ``n`` counts the halves of both parities that its channels lack.
 
-At a change of acquisition every window is emptied, and the first point of
+At a change of acquisition every window is emptied and its standing fetch
+dropped, and the first point of
 the new acquisition refills its halves in the same way. The read side
 switches two cycles after the last point of the old acquisition has left the
 check stage, later only while a fetch of the old acquisition is still out or a

@@ -454,8 +454,9 @@ An acquisition is ``L`` samples per channel (``ACQ_SAMPLES``) and ``P`` points
   for another block, so the channels that lack a block ask for it together.
 - The read side of a group moves from acquisition ``r`` to ``r + 1`` only when
   the last point of ``r`` has passed the select stage and the group holds
-  every beat that it asked for ``r``. It then clears its window valid bits
-  and the slots of ``r``, and keeps the slots of ``r + 1``. A point of
+  every beat that it asked for ``r``. It then clears its window valid bits,
+  the windows' standing refill requests and the slots of ``r``, and keeps the
+  slots of ``r + 1``. A point of
   ``r + 1`` misses until all four groups have moved.
 
 Taken together, a group writes a buffer again only once it holds every beat
@@ -507,12 +508,16 @@ read and write data channels.
   then read them again for themselves. Reads are therefore 8 to 12 bytes a
   cycle: 8 when each group's part is read once, and 12 when every block goes
   as a burst for groups 0 to 3 and another for groups 1 to 2, which is the
-  most.
+  most. The workload misses no output slot, and one at each change of
+  acquisition, with every index at least 144 samples (1,152 cycles) below the
+  last sample taken, reads answered within 80 cycles of their address and
+  write responses within 100 cycles of their data.
 
-A group takes at most one beat every two cycles, and a burst feeds one group at
-a time, so the read return carries at most 16 bytes a cycle in all. The
-workload needs at most 12, a margin of 1.33. This is the binding figure for
-reads. Write bursts leave round robin between the groups at burst boundaries,
+A group takes a beat of a channel that asked every three cycles, and a burst
+feeds one group at a time, so the read return carries about 11 bytes a cycle
+(46 cycles for a group's part of a burst). The workload reads 8 to 12, and the
+lag of the points behind the samples absorbs the stretches where it reads more
+than the return carries. This is the binding figure for reads. Write bursts leave round robin between the groups at burst boundaries,
 and each group's bursts leave in its own order.
 
 Merge and issue

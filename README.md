@@ -57,7 +57,7 @@ not a sign-off reading.
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), 3becbd2 (RTL 84c4517) | met |
-| missed output slots, same workload; acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, 3becbd2 (RTL 84c4517) | missed at each change of acquisition |
+| missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, 3becbd2 (RTL 84c4517) | missed at each change of acquisition |
 | testbench runs | 12 pass at each level | partition: 15 of 15 items pass (sign-off bench on f13eco); top: 16 of 16 items pass (CI dry run of 3becbd2); `tb/run_bench.sh`: all 17 runs pass, `+test=lag`, `+test=acqlen`, `+test=whole`, `+test=refetch` and `+test=ahead` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`): passes | lbf_group.f13eco; CI dry run of 3becbd2 (`.ci/run` from a clean clone, empty HOME, CI PASSED in 3,904 s); 3becbd2 (RTL 84c4517) | met |
 | gate-level simulation from random starts | every run passes | partition f13eco: 24 of 24 (sign-off gatesim); top: not run on RTL 84c4517 (no top layout) | lbf_group.f13eco | partition met; top not run |
 | coverage, lines and branches | 90% | partition: sign-off coverage 3 of 3 on f13eco; top: coverage 3 of 3 in the CI dry run of 3becbd2 | lbf_group.f13eco; CI dry run of 3becbd2 | met |
