@@ -440,6 +440,13 @@ module lbf_tb;
   int           ahead_write [2];  // ... and a write response
   int           ahead_slow;       // extra cycles before a read of buffer 0's last block is due
 
+  // wrong outputs and requests standing at a change of acquisition
+  longint       wrong_samples;           // output samples, of any channel, that differ from the model's
+  bit           claim_watch;
+  int           claim_clears;            // clears of the read side seen in a group
+  int           claim_clears_held;       // ... with a window's refill request standing in that cycle
+  int           claim_windows;           // windows with a request standing at a clear, over all clears
+
   // merge evidence
   int           group_ack_acq  [2][BLOCKS][GROUPS];
   longint       group_ack_edge [2][BLOCKS][GROUPS];
@@ -1074,6 +1081,8 @@ module lbf_tb;
           if (got !== point.expected) begin
             int shown;
             shown = 0;
+            for (int ch = 0; ch < CHANNELS; ch++)
+              if (got[14 * ch +: 14] !== point.expected[14 * ch +: 14]) wrong_samples = wrong_samples + 1;
             for (int ch = 0; ch < CHANNELS && shown < 3; ch++) begin
               if (got[14 * ch +: 14] !== point.expected[14 * ch +: 14]) begin
                 fail($sformatf("point %0d channel %0d delay %0d+%0d/16: output %h, expected %h",
@@ -3145,6 +3154,157 @@ module lbf_tb;
     pattern = PATTERN_TRAIL;
   endtask
 
+  // REQUESTS AT THE CLEAR
+  // A build of the RTL with LBF_RTL_PROBES defined (tb/run_bench.sh) looks into each group at the
+  // read side's clear and at the windows' registered refill requests, in the cycle of the clear.
+  // A gate-level build has no such nets, so there the observation is left out.
+`ifdef LBF_RTL_PROBES
+  localparam bit RTL_PROBES = 1;
+  logic [GROUPS-1:0]      probe_clear;
+  logic [GROUPS-1:0][7:0] probe_claim;
+
+  assign probe_clear = {dut.u_group3.clear, dut.u_group2.clear, dut.u_group1.clear, dut.u_group0.clear};
+  for (genvar c = 0; c < 8; c++) begin : g_probe
+    assign probe_claim[0][c] = |dut.u_group0.refill_claim[c];
+    assign probe_claim[1][c] = |dut.u_group1.refill_claim[c];
+    assign probe_claim[2][c] = |dut.u_group2.refill_claim[c];
+    assign probe_claim[3][c] = |dut.u_group3.refill_claim[c];
+  end
+`else
+  localparam bit RTL_PROBES = 0;
+  logic [GROUPS-1:0]      probe_clear = '0;
+  logic [GROUPS-1:0][7:0] probe_claim = '0;
+`endif
+
+  always @(posedge clk) begin : claim_probe
+    if (claim_watch && rst_n)
+      for (int g = 0; g < GROUPS; g++)
+        if (probe_clear[g]) begin
+          claim_clears = claim_clears + 1;
+          if (probe_claim[g] != 0) claim_clears_held = claim_clears_held + 1;
+          claim_windows = claim_windows + $countones(probe_claim[g]);
+          if (debug) $display("%0d clear in group %0d, requests standing %b", cycle, g, probe_claim[g]);
+        end
+  end
+
+  // STANDING REQUEST AT A CHANGE OF ACQUISITION
+  // Acquisitions of 323 samples (11 blocks) and 40 points, each written in full before the read
+  // side switches to it, with every point offered alone 8 to 60 cycles after the one before left,
+  // all 32 channels at one index, and reads due 8 to 60 cycles after their address. The last point of an
+  // acquisition steps up one half, so every window asks ahead for the half above while the read
+  // side switches, and the first point of the next acquisition lies in that half, in a block whose
+  // new store slot still holds a block of the old acquisition. A request that outlives the clear
+  // is granted with the new slots and loads old samples, which the output check sees. Two rounds
+  // of three acquisitions; the indices follow the window depth.
+  localparam int STALE_SAMPLES = 323;
+  localparam int STALE_POINTS  = 40;
+  localparam int STALE_ACQS    = 3;
+  localparam int STALE_ROUNDS  = 2;
+  localparam int STALE_ROUND_POINTS = (STALE_ACQS - 1) * STALE_POINTS + 1;   // the last acquisition stops at its first
+  localparam int STALE_BEFORE  = WINDOW_DEPTH == 8 ? 16 * 84 + 8 : 16 * 80 + 8;   // points 0 to 38
+  localparam int STALE_LAST    = 16 * 88;                                         // point 39
+  localparam int STALE_AFTER   = WINDOW_DEPTH == 8 ? 16 * 94 + 8 : 16 * 100 + 8;  // first of the next
+
+  // Offers the point in jump_delay alone, gap cycles after the one before left, and waits until it
+  // leaves.
+  task automatic offer_alone(input int gap);
+    wait_cycles(gap);
+    pt_limit = model.points_taken + 1;
+    pt_enable = 1;
+    while (!(model.points_out >= pt_limit || finished)) @(posedge clk);
+  endtask
+
+  task automatic run_stale(input logic [31:0] base, inout int changes);
+    int last_block;
+    int count;
+    int clears_before;
+    int held_before;
+    mem_quiet();
+    read_latency = 8;
+    latency_jitter = 52;
+    configure(base, STALE_SAMPLES - 1, STALE_POINTS - 1);
+    enable(1);
+    pattern = PATTERN_JUMP;
+    smp_limit = STALE_ACQS * STALE_SAMPLES;
+    start_samples(2, 1);
+    last_block = model.blocks_per_acq() - 1;
+    count = 0;
+    for (int a = 0; a < STALE_ACQS; a++) begin
+      for (int q = 0; q < STALE_POINTS; q++) begin
+        longint wrong_before;
+        int index;
+
+        // The acquisition and the next one are written in full, and no read is out. The next one is
+        // written once the points of the one before are taken, so from acquisition 1 on this waits
+        // after the first point.
+        if (q == (a == 0 ? 0 : 1) && a + 1 < STALE_ACQS) begin
+          while (!((acq_readable(a, last_block) && acq_readable(a + 1, last_block) && writes_done()) || finished)) @(posedge clk);
+          wait_reads_settled(0);
+        end
+        index = q == STALE_POINTS - 1 ? STALE_LAST : (q == 0 && a > 0 ? STALE_AFTER : STALE_BEFORE);
+        for (int ch = 0; ch < CHANNELS; ch++) jump_delay[ch] = 17'(index);
+        wrong_before = wrong_samples;
+        if (q == STALE_POINTS - 1) begin
+          clears_before = claim_clears;
+          held_before = claim_clears_held;
+        end
+        offer_alone(random_range(8, 60));
+        count = count + 1;
+        if (q == 0 && a > 0) begin
+          changes = changes + 1;
+          if (wrong_samples != wrong_before)
+            fail($sformatf("stale: wrong samples in first point %0d of acquisition %0d (%0d channels), index %0d+%0d/16",
+                           model.points_out - 1, a, wrong_samples - wrong_before, index / 16, index % 16));
+          if (RTL_PROBES && claim_clears - clears_before != GROUPS)
+            fail($sformatf("stale: %0d clears of the read side seen before acquisition %0d, expected %0d",
+                           claim_clears - clears_before, a, GROUPS));
+          if (RTL_PROBES && claim_clears_held == held_before)
+            fail($sformatf("stale: no window held a refill request at the clear before acquisition %0d", a));
+        end
+
+        // the last acquisition ends after its first point
+        if (a == STALE_ACQS - 1) break;
+      end
+    end
+    pt_enable = 0;
+    if (count != STALE_ROUND_POINTS) fail($sformatf("stale: %0d points offered, expected %0d", count, STALE_ROUND_POINTS));
+    reg_expect(ADDR_POINTS_OUT, count, "POINTS_OUT");
+    reg_expect(ADDR_ERR, 0, "ERR");
+    check_writes_complete(100);
+  endtask
+
+  task automatic test_stale();
+    int changes;
+    changes = 0;
+    claim_watch = 1;
+    wait_check = 1;
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      if (round > 0) begin
+        pt_enable = 0;
+        pulse_core_reset(200.0);
+        wait_cycles(4);
+      end
+      run_stale(32'h03A0_0000 + 32'(round) * 32'h0010_0000, changes);
+    end
+    wait_check = 0;
+    claim_watch = 0;
+    $display("stale: %0d points checked, %0d first points after a change of acquisition at %0d+%0d/16 (the last points at %0d+%0d/16)",
+             outputs_total, changes, STALE_AFTER / 16, STALE_AFTER % 16, STALE_LAST / 16, STALE_LAST % 16);
+    if (RTL_PROBES)
+      $display("stale: %0d of %0d clears with a window's refill request standing, %0d windows in all",
+               claim_clears_held, claim_clears, claim_windows);
+    else
+      $display("stale: requests at the clear not observed, the build has no RTL probes");
+    $display("stale: %0d points checked against the bound after a fetch, %0d waited for one", wait_points, wait_fetched);
+    if (outputs_total != longint'(STALE_ROUNDS * STALE_ROUND_POINTS))
+      fail($sformatf("stale: %0d points output, expected %0d", outputs_total, STALE_ROUNDS * STALE_ROUND_POINTS));
+    if (changes != STALE_ROUNDS * (STALE_ACQS - 1))
+      fail($sformatf("stale: %0d changes of acquisition checked, expected %0d", changes, STALE_ROUNDS * (STALE_ACQS - 1)));
+    if (longint'(wait_points) != outputs_total)
+      fail($sformatf("stale: %0d of %0d points were checked against the bound after a fetch", wait_points, outputs_total));
+    pattern = PATTERN_TRAIL;
+  endtask
+
   task automatic test_join();
     mem_quiet();
     join_late_max = 3;
@@ -3373,6 +3533,11 @@ module lbf_tb;
     wait_points = 0;
     wait_fetched = 0;
     wait_worst = '{-1000, -1000};
+    wrong_samples = 0;
+    claim_watch = 0;
+    claim_clears = 0;
+    claim_clears_held = 0;
+    claim_windows = 0;
     line_changes = 0;
     line_change_worst = 0;
     line_missed = 0;
@@ -3450,6 +3615,7 @@ module lbf_tb;
       "acqlen":     begin max_cycles = 60000; test_acqlen();     end
       "whole":      begin max_cycles = 30000; test_whole();      end
       "refetch":    begin max_cycles = 20000; test_refetch();    end
+      "stale":      begin max_cycles = 40000; test_stale();      end
       "ahead":      begin max_cycles = 60000; test_ahead();      end
       // The dither misses on nearly every point (about 64 cycles a point at rest), so the
       // stream run needs a far later watchdog than the others.

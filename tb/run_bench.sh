@@ -8,8 +8,10 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # BUILD
+# LBF_RTL_PROBES lets a run look into the RTL's hierarchy (+test=stale watches the windows'
+# requests at the clear); a gate-level build leaves it out.
 # shellcheck disable=SC2086
-verilator --binary --timing -Wno-fatal -j 4 --top-module lbf_tb +define+FUNCTIONAL ${BENCH_FLAGS:-} -Mdir "$build/obj" \
+verilator --binary --timing -Wno-fatal -j 4 --top-module lbf_tb +define+FUNCTIONAL +define+LBF_RTL_PROBES ${BENCH_FLAGS:-} -Mdir "$build/obj" \
   "$rtl_dir"/*.sv \
   tb/lbf_ref_model.sv tb/lbf_axi_mem.sv tb/lbf_tb.sv \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -40,9 +42,11 @@ runs=(
   "+test=whole"
   "+test=refetch"
   "+test=ahead"
+  "+test=stale"
 )
+# BENCH_RUN picks one run, or several separated by commas.
 if [ -n "${BENCH_RUN:-}" ]; then
-  runs=("$BENCH_RUN")
+  IFS=',' read -r -a runs <<< "$BENCH_RUN"
 fi
 failed=0
 total=0

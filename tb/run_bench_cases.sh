@@ -9,6 +9,7 @@ build=${BUILD_DIR:-build/tb_cases}
 cases=(
   "tests/cases/bench_steer_lost_cycle.patch|+test=samples|read burst of 4 groups took"
   "tests/cases/bench_clamped_prefetch.patch|+test=returns|cycles after its take, with at most"
+  "tests/cases/bench_standing_claim.patch|+test=stale|stale: wrong samples in first point"
 )
 
 failed=0

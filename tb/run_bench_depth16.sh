@@ -17,5 +17,7 @@ if ! grep -q "^\s*parameter int WINDOW_DEPTH = 16$" "$build/rtl/lbf_group.sv"; t
   exit 1
 fi
 
-# RUN
-RTL_DIR=$build/rtl BUILD_DIR=$build BENCH_FLAGS="-GWINDOW_DEPTH=16" BENCH_RUN="+test=window_jumps" tb/run_bench.sh
+# RUNS
+# Both must pass: the jumps at the window's halves, and the request standing at a change of
+# acquisition, whose indices follow the depth.
+RTL_DIR=$build/rtl BUILD_DIR=$build BENCH_FLAGS="-GWINDOW_DEPTH=16" BENCH_RUN="+test=window_jumps,+test=stale" tb/run_bench.sh
