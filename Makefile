@@ -143,6 +143,9 @@ ECO_PIN_DIODE_NETS ?=
 # ECO_PIN_DIODE_STUB=1 gives those inputs a second diode on free sites instead, moving no cell; their
 # wires are not destroyed, though the router routes those nets again (f8stub).
 ECO_PIN_DIODE_STUB ?=
+# ECO_PULL=D moves a gate on a failing path whose only load lies more than D um away to that load,
+# with its buffers (lbf_pull_gates).
+ECO_PULL          ?=
 # ECO_ROUTE_LIFT_RULES=1 routes the edits globally with no net under a non-default rule.
 ECO_ROUTE_LIFT_RULES ?= $(if $(ECO_INPUT_DIODES)$(ECO_PIN_DIODE_NETS),1)
 ECO_START          = $(if $(ECO_ROUTE_FROM),route,$(if $(ECO_ANTENNA_FROM),antenna,edits))
@@ -165,7 +168,7 @@ eco-round-group: group-views
 	cp $(addprefix $(ECO_SOURCE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc mem.json clock_period.txt) $(ECO_RESULTS)/
 	ECO_ODB=$(ECO_START_ODB) ECO_SPEF_DIR=$(ECO_START_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
 	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) \
-	  ECO_INPUT_DIODES=$(ECO_INPUT_DIODES) ECO_ROUTE_LIFT_RULES=$(ECO_ROUTE_LIFT_RULES) \
+	  ECO_INPUT_DIODES=$(ECO_INPUT_DIODES) ECO_ROUTE_LIFT_RULES=$(ECO_ROUTE_LIFT_RULES) ECO_PULL_DISTANCE=$(ECO_PULL) \
 	  ECO_PIN_DIODE_NETS=$(if $(ECO_PIN_DIODE_NETS),$(abspath $(ECO_PIN_DIODE_NETS))) ECO_PIN_DIODE_STUB=$(ECO_PIN_DIODE_STUB) \
 	  ECO_REROUTE_NETS="$(if $(ECO_RESUME),,$(ECO_REROUTE))" ECO_START=$(ECO_START) \
 	  ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \

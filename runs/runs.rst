@@ -678,7 +678,36 @@ flow's own, with both corners loaded in one session.
      - 0 (11,124,712 um of wire)
      - not run
      - die 4,459.20 x 3,568.32 um (aspect 1.250)
-
+   * - f14
+     - lbf_group
+     - 008a05a / flow of df681f7, die 1,831.20 x 1,224.72 um, 8 threads (211 min, 148 of them in detailed routing)
+     - GDS
+     - +0.10 after placement; -0.04 after the tree's repair; -1.21 after the global route's repair (8 endpoints, ``fidx_delay[14]`` to ``u_points.s1_delay[14]``: the register's enable gates 200 and 400 um from it and a repair buffer 400 um aside); -1.37 flow final
+     - -2.80 flow final
+     - +0.04 after the tree; +0.050 after the global route's repair
+     - 0
+     - detailed route 0 violations after 64 passes (Metal4 spacing at the ``clk`` pin until then) and three antenna passes; fill stage routed 1 open trunk net again
+     - 88,116 cells after synthesis, 43,467 with the ABC buffers removed
+   * - f14eco1
+     - lbf_group
+     - 008a05a / one ECO round (``make eco-round-group ECO_ROUNDS=1 ECO_PULL=100``, 8 threads, 60 min with the parasitics run before it), on sign-off's parasitics of f14
+     - GDS; SIGNOFF_ROW
+     - -1.404 at the start; -0.590 after 36 gates moved to their loads; -0.058 on the global route after two repair passes; -0.074 on the round's extraction
+     - not read
+     - -0.080 at slow at the start; +0.049 at fast on the extraction
+     - not run
+     - 0 markers in the round's detailed route
+     - 57.51% (own script)
+   * - t14
+     - lbf_top
+     - 008a05a / f14's clock-tree views, die 4,459.20 x 3,568.32 um from f14's abstract, f14's layout merged, 6 threads (208 min)
+     - GDS (``make final-top``); no ECO round
+     - -0.27 after placement; -0.52 after the tree's repair; -0.472 after the global route's (339 endpoints, the AXI write slice behind ``m_axi_wready``); routed and extracted +0.113 (``make timing-top``)
+     - -95.5 after the global route's repair; 0 routed
+     - +0.05 after the tree; routed and extracted -0.101 at slow (8 endpoints), -0.054 at fast (42 endpoints)
+     - 0
+     - detailed route 0 violations; fill stage routed 2 open nets again
+     - 29,547 instances after synthesis
 ``signoff.csv`` holds the figures of the recorded sign-off runs, written by
 ``signoff run --record`` (f8eco).
 
@@ -688,7 +717,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``lbf_group-f12.rst`` (f12, f12eco1, f12eco, gpnew), ``rtl-store-slots.rst`` and ``rtl-fetch-ahead-wait.rst`` (RTL changes after the freeze, with their scratch runs), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``lbf_group-f12.rst`` (f12, f12eco1, f12eco, gpnew), ``rtl-store-slots.rst``, ``rtl-fetch-ahead-wait.rst`` and ``rtl-standing-claim.rst`` (RTL changes after the freeze, with their scratch runs), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

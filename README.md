@@ -13,35 +13,38 @@ and register block).
 
 ![Routed top](runs/lbf_top_routed.png)
 
-The picture shows the routed top t12eco (partitions of RTL 078ed44, drawn by the flow's final
-report and reduced by `make image-top-routed TOP_IMAGE_WORK=build/lbf_top_t12eco`):
-the four partitions as blocks around the spine and arms, the AXI port at the
-north arm, the pending-table SRAMs at the spine's east end and the register
-port in the south arm.
+The picture shows the routed top t14 (f14's clock-tree views and f14's layout merged, RTL
+008a05a, drawn by the flow's final report and reduced by `make image-top-routed
+TOP_IMAGE_WORK=build/lbf_top_t14`): the four partitions as blocks around the spine and arms, the
+AXI port at the north arm, the pending-table SRAMs at the spine's east end and the register port
+in the south arm.
 
-**Zaurak-LBF is not signed off.** On the present RTL (84c4517) the partition layout f13eco passes every sign-off check but one: `SIGNOFF FAIL lbf_group (not signed off): 28 passed; failed: goals`, its die of 2.2427 mm2 over the goal of 2.1212 mm2 (run lbf_group.f13eco, recorded in `runs/signoff.csv`). The die was enlarged from 1,780.80 x 1,191.12 um so that placement meets CI's 52% floorplan check; the two limits are not met together by this RTL. The top has no layout on the present RTL. `make signoff` has not run whole, and the project's own scripts miss five targets (`signoff/pending`).
+**Zaurak-LBF is not signed off.** The present RTL (008a05a) drops a window's standing refill
+request at the change of acquisition (`runs/rtl-standing-claim.rst`). Every earlier layout,
+f13eco and t12eco among them, has that fault: the first point of a new acquisition can leave with
+samples of the old one. On the present RTL the partition f14 was laid out from synthesis with the
+flow of df681f7 and taken through one ECO round to f14eco1, and the top t14 was laid out to GDS
+on f14's clock-tree views. The partition's sign-off run of f14eco1 had not finished at this commit, and no figure of it is given; its round's own extraction read setup -0.074 ns at slow, so the partition is not expected to meet slack without a second round.
 
-The partition f13 was laid out from synthesis with the flow of df681f7 on the
-1,831.20 x 1,224.72 um die and taken through two ECO rounds to f13eco
-(`runs/runs.rst`). The top t13 was started on f13's clock-tree views and
-stopped after its global route (-0.601 ns at slow after the route's repair,
-on the AXI write slice behind `m_axi_wready`); its detailed route was not
-run. The top t12eco, which signed off with the partitions of RTL 078ed44,
-cannot take a partition of the present RTL, whose die and pins differ
-(`runs/lbf_group-f12.rst`); its own RTL did not change after 078ed44.
+The top t14 has had no ECO round and no sign-off run. Its own timing of the routed database
+(`make timing-top`, extracted, f14's clock-tree views) reads setup +0.113 ns at slow, hold
+-0.101 ns at slow (8 endpoints, the pending table's `A_DIN`) and -0.054 ns at fast (42 endpoints,
+the partitions' `fidx_delay` inputs), and three pins over the fanout limit of 8. The last top that
+finished its rounds and signed off is t12eco, with the partitions of RTL 078ed44.
 
-RTL freeze was declared at commit 746739f. Four later changes are recorded:
+RTL freeze was declared at commit 746739f. Five later changes are recorded:
 checks that wait for the first reset (`runs/rtl-check-enable.rst`), the
 fetch ahead of the next acquisition (`runs/rtl-fetch-ahead.rst`), the store
-slots taken in turn (`runs/rtl-store-slots.rst`) and the fetch ahead that
-waits only for the same block number (`runs/rtl-fetch-ahead-wait.rst`). The
-state of each target is in the table below and the open items are listed
+slots taken in turn (`runs/rtl-store-slots.rst`), the fetch ahead that
+waits only for the same block number (`runs/rtl-fetch-ahead-wait.rst`) and
+the standing refill request dropped at the clear (`runs/rtl-standing-claim.rst`).
+The state of each target is in the table below and the open items are listed
 after it.
 
 ![Routed partition](runs/lbf_group_routed.png)
 
-The routed partition of run f13eco on RTL 84c4517 (`make image-group-routed
-GROUP_RUN=f13eco`): the two fetched-burst SRAMs along the outer edge, the
+The routed partition of run f14eco1 on RTL 008a05a (`make image-group-routed
+GROUP_RUN=f14eco1`): the two fetched-burst SRAMs along the outer edge, the
 staging SRAM low in the middle, and the pins on the spine-facing edge at the
 bottom, with the input diodes and the focal registers in a band of rows
 along it.
@@ -56,30 +59,30 @@ not a sign-off reading.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), 3becbd2 (RTL 84c4517) | met |
-| missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, 3becbd2 (RTL 84c4517) | missed at each change of acquisition |
-| testbench runs | 12 pass at each level | partition: 15 of 15 items pass (sign-off bench on f13eco); top: 16 of 16 items pass (CI dry run of 3becbd2); `tb/run_bench.sh`: all 17 runs pass, `+test=lag`, `+test=acqlen`, `+test=whole`, `+test=refetch` and `+test=ahead` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`): passes | lbf_group.f13eco; CI dry run of 3becbd2 (`.ci/run` from a clean clone, empty HOME, CI PASSED in 3,904 s); 3becbd2 (RTL 84c4517) | met |
-| gate-level simulation from random starts | every run passes | partition f13eco: 24 of 24 (sign-off gatesim); top: not run on RTL 84c4517 (no top layout) | lbf_group.f13eco | partition met; top not run |
-| coverage, lines and branches | 90% | partition: sign-off coverage 3 of 3 on f13eco; top: coverage 3 of 3 in the CI dry run of 3becbd2 | lbf_group.f13eco; CI dry run of 3becbd2 | met |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off mutants 2 of 2 on f13eco, 4 survivors listed below; top: mutants 2 of 2 in the CI dry run of 3becbd2 | lbf_group.f13eco; CI dry run of 3becbd2 | met |
-| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | f13: -0.07 ns after the placement's repair, +0.09 ns after the clock tree's (0.15 ns margin), +0.043 ns after the global route's | f13, 84c4517 | met |
-| placed setup, top | -0.38 ns | t13 (f13's clock-tree views): -0.601 ns after the global route's repair, 260 of its 306 failing endpoints the AXI write slice's data registers behind `m_axi_wready`; t12 (RTL 078ed44) read -0.396 ns there | t13, 84c4517 | missed by 0.22 ns at the global route; detailed route not run |
-| partition setup, sign-off | 0 ns | f13eco: +0.116 ns (slack 42 of 42) | lbf_group.f13eco, 84c4517 | met |
-| partition hold, sign-off, every corner and mode | 0 ns | f13eco: +0.049 ns | lbf_group.f13eco | met |
-| partition electrical, sign-off, slow | 0 pins | f13eco: 0 pins (electrical 19 of 19) | lbf_group.f13eco | met |
-| top setup, hold and electrical, sign-off | 0 ns, 0 pins | not run on RTL 84c4517 (t13 stopped after its global route); t12eco with the partitions of RTL 078ed44 read setup +0.098 ns, hold +0.050 ns, 0 electrical pins | t13; lbf_top.t12eco (078ed44) | not run |
-| partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2, 1.495:1); f13eco 57.19% routed (own script, `make signoff-utilization`), f13 53% placed and 56% after the clock tree (flow); 43,496 cells after synthesis with the ABC buffers removed (f13) | f13, f13eco | outline met; utilization 5.2 points over |
-| top outline | aspect at most 1.25, margins at most 50 um | t13: 4,459.20 x 3,568.32 um (15.912 mm2), 1.2497, core margins 28.8 um in x and 30.24 um in y, from f13's abstract | t13 | met (floorplan of a top that has not been routed) |
-| scan chains | 8 per partition, 8 through the top | partition f13eco: 8 chains, 6,440 scan flops, shift simulation passes (`make scan-group`); top: not run on RTL 84c4517 | f13eco | partition met; top not run |
-| partition routing | no overflow, 0 markers, antennas | f13: global route without overflow, detailed route 0 violations and 0 antenna nets; its fill stage found 1 trunk net open (`clknet_2_1_0_clk_regs`) and routed it again (0 open after); f13eco: 0 markers after each round; sign-off routing, parasitics and antenna: pass | f13, f13eco | met |
-| top routing | no overflow, 0 markers, antennas | t13: global route without overflow (0 on every layer); detailed route not run | t13 | not run |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 84c4517 (no top layout); partition f13eco sign-off clocks 10 of 10 | lbf_group.f13eco | not run across both levels |
-| static IR drop | 1.5% per level | partition f13eco: sign-off ir 2 of 2; own script VDD 2.068%, VSS 3.983% (`make signoff-ir`, the chip's grid fed at each TopMetal1 strap); top not run on RTL 84c4517 | lbf_group.f13eco, f13eco | partition open (own script); top not run |
-| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f13eco: 0 reserved, 0 trunk nets off the rule, 23 trunk segments off the layers, 0 width or spacing faults, 0 padding faults (f13 before the rounds: 25 segments, 16 padding faults); top not run on RTL 84c4517 | f13eco, f13 (own script `make signoff-rules`) | open (segments off the layers) |
-| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | partition f13eco alone: check passed (2 nets inside the kit's macros listed only, worst 212.2); input diode join check: 551 of 552 inputs in time, 1 late (`rret_block[3]`); top not run on RTL 84c4517 | f13eco | partition met but for one late diode; top not run |
-| DRC, LVS | clean | partition f13eco: DRC 3 of 3, LVS 10 of 10; top not run on RTL 84c4517 | lbf_group.f13eco | partition met; top not run |
-| sign-off | SIGNOFF PASS at both levels | partition: `SIGNOFF FAIL lbf_group (not signed off): 28 passed; failed: goals` on f13eco (die area 2.2427 mm2 against 2.1212 mm2; 10 threads, 66 min); top: not run on RTL 84c4517 | lbf_group.f13eco (84c4517) | partition failed on die area; top not run |
-| cells | 34,000 partition, 27,000 top (locked) | partition 43,496 after synthesis with the ABC buffers removed (f13; 88,130 with them); top 29,547 instances in t13's synthesis netlist | f13, t13 | over |
+| focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), fe270b4 (RTL 008a05a) | met |
+| missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, fe270b4 (RTL 008a05a) | missed at each change of acquisition |
+| testbench runs | 12 pass at each level | partition: 15 of 15 items pass (`signoff run --only lock,design,bench`, RTL); top: `signoff run --only lock,design,bench` started, not finished at this commit (last: 16 of 16 in the CI dry run of 3becbd2, RTL 84c4517); `tb/run_bench.sh`: all 18 runs pass, `+test=stale` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`, `+test=window_jumps` and `+test=stale`): passes | fe270b4 (RTL 008a05a); CI not run on it | met |
+| gate-level simulation from random starts | every run passes | partition f14eco1: sign-off run not finished; top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.f14eco1 | not finished |
+| coverage, lines and branches | 90% | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.f14eco1 | not finished |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.f14eco1 | not finished |
+| placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | f14: +0.10 ns after the placement's repair, -0.04 ns after the clock tree's (0.15 ns margin), -1.21 ns after the global route's (8 endpoints, `fidx_delay[14]` to `u_points.s1_delay[14]`, its enable gates 200 to 400 um from the register and a repair buffer 400 um aside) | f14, 008a05a | met at placement; missed at the global route by 0.83 ns |
+| placed setup, top | -0.38 ns | t14 (f14's clock-tree views): -0.52 ns after the clock tree's repair, -0.472 ns after the global route's (339 endpoints, the AXI write slice's data registers behind `m_axi_wready`); routed and extracted, +0.113 ns (`make timing-top`) | t14, 008a05a | missed by 0.09 ns at the global route; met once routed |
+| partition setup, sign-off | 0 ns | f14eco1: sign-off run not finished; f14 flow final -1.37 ns, round 1 of f14eco1 -1.404 ns at its start and -0.074 ns on its extraction | lbf_group.f14eco1, 008a05a | missed on the round's extraction |
+| partition hold, sign-off, every corner and mode | 0 ns | f14eco1: sign-off run not finished (round 1's extraction: +0.049 ns at fast) | lbf_group.f14eco1 | not finished |
+| partition electrical, sign-off, slow | 0 pins | f14eco1: sign-off run not finished | lbf_group.f14eco1 | not finished |
+| top setup, hold and electrical, sign-off | 0 ns, 0 pins | not run on RTL 008a05a; t14's own timing, routed and extracted on f14's clock-tree views: setup +0.113 ns, hold -0.101 ns at slow and -0.054 ns at fast, 3 pins over the fanout limit; t12eco with the partitions of RTL 078ed44 read setup +0.098 ns, hold +0.050 ns, 0 electrical pins | t14; lbf_top.t12eco (078ed44) | not run |
+| partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2, 1.495:1); f14eco1 57.51% routed (own script, `make signoff-utilization`); 43,467 cells after synthesis with the ABC buffers removed (f14) | f14, f14eco1 | outline met; utilization 5.5 points over |
+| top outline | aspect at most 1.25, margins at most 50 um | t14: 4,459.20 x 3,568.32 um (15.912 mm2), 1.2497, core margins 28.8 um in x and 30.24 um in y, from f14's abstract | t14 | met |
+| scan chains | 8 per partition, 8 through the top | not run on RTL 008a05a (`make scan-group`, `make scan-top`); f13eco (RTL 84c4517): 8 chains, 6,440 scan flops, shift simulation passes | f13eco | not run |
+| partition routing | no overflow, 0 markers, antennas | f14: global route without overflow, detailed route 0 violations after its 64 passes and its antenna passes; its fill stage found 1 trunk net open (`clknet_2_0_0_clk_regs`) and routed it again; f14eco1: 0 markers after the round; sign-off routing, parasitics and antenna: sign-off run not finished | f14, f14eco1 | met in the flow; sign-off not finished |
+| top routing | no overflow, 0 markers, antennas | t14: global route without overflow (0 on every layer), detailed route 0 violations after its antenna passes; its fill stage found 2 nets open (`clknet_2_0_3_clk_regs`, `net14334`) and routed them again (0 open after); no sign-off run | t14 | met in the flow; sign-off not run |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 008a05a; partition f14eco1 sign-off clocks: sign-off run not finished | lbf_group.f14eco1 | not run across both levels |
+| static IR drop | 1.5% per level | partition f14eco1: sign-off ir sign-off run not finished; own script not run on f14eco1 (f13eco: VDD 2.068%, VSS 3.983%, `make signoff-ir`); top not run on RTL 008a05a | lbf_group.f14eco1, f13eco | partition open (own script, f13eco); top not run |
+| rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f14eco1: 0 reserved, 0 trunk nets off the rule, 23 trunk segments off the layers, 0 width or spacing faults, 0 padding faults; top t14 (no ECO round): 0 reserved, 0 off the rule, 49 trunk segments off the layers, 30 padded cells with a logic cell closer than one site | f14eco1, t14 (own script `make signoff-rules`) | open (segments off the layers at both levels, padding at the top) |
+| antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | kit's stricter deck not run on RTL 008a05a (f13eco: passed); input diode join check on f14eco1: 552 of 552 inputs with the diode joined no later than a gate | f14eco1 | input diodes met; stricter deck not run |
+| DRC, LVS | clean | partition f14eco1: sign-off run not finished; top not run on RTL 008a05a | lbf_group.f14eco1 | not finished |
+| sign-off | SIGNOFF PASS at both levels | partition: sign-off run of f14eco1 not finished at this commit; top: not run on RTL 008a05a | lbf_group.f14eco1 (008a05a) | not signed off |
+| cells | 34,000 partition, 27,000 top (locked) | partition 43,467 after synthesis with the ABC buffers removed (f14; 88,116 with them); top 29,547 instances in t14's synthesis netlist | f14, t14 | over |
 
 ## Open items
 
@@ -87,28 +90,33 @@ not a sign-off reading.
 figure, under a key without a colon. Those misses, the review's open rows
 and what has not been run follow.
 
-- Top on the present RTL: not laid out. t13 was built on f13's clock-tree
-  views and stopped after its global route at -0.601 ns slow, against
-  t12's -0.396 ns at the same stage: 260 of the 306 failing endpoints are
-  the AXI write slice's data registers, whose enable fans out from
-  `m_axi_wready` over about 2.1 ns against its 4.9 ns input budget. The
-  top's ECO rounds clock those registers later (t12eco closed from
-  -0.396 ns); with the larger partitions the slice sits further from them.
-  Its detailed route (2.5 h for t12), five ECO rounds and sign-off have not
-  run, so every top figure of the present RTL is missing, and the top
-  figures given are t12eco's, with the partitions of RTL 078ed44.
-- Partition on the present RTL: f13eco fails sign-off on the die-area goal alone (2.2427 against 2.1212 mm2). At the goal's die, f12eco placed at 54% (over CI's 52%) and missed slack; meeting both needs fewer cells (the partition is 43,496 against the locked 34,000).
+- Top on the present RTL: t14 is routed to GDS on f14's clock-tree views
+  with f14's layout merged, and has had no ECO round and no sign-off run.
+  Its own timing reads setup +0.113 ns, hold -0.101 ns at slow (the pending
+  table's `A_DIN`) and -0.054 ns at fast (the partitions' `fidx_delay`
+  inputs, on clock-tree views), and three pins over the fanout limit. The
+  top's five ECO rounds on the routed partition's views, the taper step,
+  flat timing and sign-off have not run, so the top figures of sign-off
+  given are t12eco's, with the partitions of RTL 078ed44, which have the
+  standing-request fault.
+- Partition on the present RTL: f14eco1 took one ECO round
+  (`make eco-round-group ECO_FROM=f14 ECO_RUN=f14eco1 ECO_ROUNDS=1
+  ECO_PULL=100` on sign-off's parasitics of f14), which moved 36 gates on
+  failing paths to their loads and repaired setup from -1.404 to -0.074 ns
+  on its extraction. The second round that f13eco had was not run. The die
+  (2.2427 mm2) stays over the goal of 2.1212 mm2: at the goal's die,
+  f12eco placed at 54% (over CI's 52%) and missed slack, and meeting both
+  needs fewer cells (43,467 against the locked 34,000).
 - The join loop's split moved 0.25 ns from the top's leg to the
   partition's (`fidx_hit` output budget 5.75 ns, Design plan, Timing
   budget). t12eco timed the whole loop at +0.705 ns; the top's leg of the
   present RTL has not been timed.
 - `make signoff` has not run whole on the present RTL. Release 1.0 has not
   been made.
-- Own scripts on f13eco: utilization 57.19%, static IR drop VDD 2.068% and
-  VSS 3.983% against 1.5%, 23 trunk segments off Metal4 and Metal5, and
-  one input diode that joins after its first gate (`rret_block[3]`, read
-  since the store-slot change). Flat clock skew was last read on t12eco with
-  f11eco2 (1.513 ns at slow against 0.7 ns).
+- Own scripts on f14eco1: utilization 57.51%, 23 trunk segments off Metal4 and Metal5, every input diode in time (552 of 552); on t14, 49 trunk segments off the layers and 30 padding faults, before the rounds that f13eco's top t12eco needed. Static IR drop was not run on
+  f14eco1 (f13eco: VDD 2.068% and VSS 3.983% against 1.5%). Flat clock
+  skew was last read on t12eco with f11eco2 (1.513 ns at slow against
+  0.7 ns).
 - Flow: the detailed router ends a trunk net on a partition's 0.2 um clock
   pin at the trunk rule's 0.4 um on some nets (`net14286` on t12 and its
   rounds), which touches the partition's obstruction; `make taper-top`
@@ -121,13 +129,21 @@ and what has not been run follow.
   outside `make signoff`: `make merge-top` (added at 5eed538, last used on
   t12eco with f12eco, where it stopped on the abstract), `make eco-join-group`
   (33ce283, f8join), the top's five ECO rounds and `make taper-top` (t12eco,
-  f5281c0), which the next top layout is expected to need again, and the
+  f5281c0), which the next top layout is expected to need again, the
   output-register clock move in the partition's ECO round (766c77b), which
-  f13eco's rounds did not use (0 registers moved).
+  f13eco's rounds did not use (0 registers moved), and `make eco-final-group`
+  (f13eco's two rounds, df681f7), which f14eco1 did not use.
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): M1, M2, M3, M9, M10, M11 and
   M12 (the hit loop's margin, now split from measured legs).
-- Mutants: in the partition's draw on f13eco, four survivors (one all, the rest control); survivor 12 (all) is the next-acquisition waiting term of the read request's twin guard, which no bench run reaches. None was proved equivalent. The top's draw passes in CI.
+- Mutants: the partition's draw on RTL 008a05a is in the sign-off run of f14eco1, which had not finished at this commit; on f13eco (RTL 84c4517) four survived (one all, the rest control), survivor 12 (all) the next-acquisition waiting term of the read request's twin guard, which no bench run reaches, and none was proved equivalent. The top's draw was last run in the CI dry run of
+  3becbd2 (RTL 84c4517), where it passed.
+- Bench: `+test=stale` runs in `tb/run_bench.sh` and the depth-16 script
+  only. Sign-off allows 12 runs a level, and its 12 are taken, so the
+  layout's netlist has not been simulated with it. In that run the first
+  point of each new acquisition waits about 600 cycles for block 2, which
+  is fetched after blocks 0 and 1 of the new acquisition; that is within
+  the bench's bound after a fetch.
 - Missed output slots: the first point after every change of acquisition
   leaves 12 cycles after its slot (Design review, L9), listed as missed in
   the table.
@@ -147,12 +163,12 @@ and what has not been run follow.
   `WINDOW_DEPTH` 8 only. The reference model judges the fetch-ahead limit
   only while more than 256 points remain and `ACQ_SAMPLES` is at most 256,
   since the leading blocks are not seen at the ports.
-- Size: the partition is 43,496 cells after synthesis against the locked
+- Size: the partition is 43,467 cells after synthesis against the locked
   34,000, and the top 29,547 against 27,000. The plan gives the reason.
 - Hand-off views of the present RTL have not been built (`make views`); the
   partition's view in `build/views` was last built from f12eco.
 
-What does pass on the present commit: the seventeen testbench runs, the `WINDOW_DEPTH` 16 build, the four-state check, the message model (`make model`), coverage and mutants at both levels, every partition sign-off check on f13eco but the die-area goal, scan shift on f13eco, and CI (dry run of 3becbd2, CI PASSED).
+What does pass on the present commit: the eighteen testbench runs, the `WINDOW_DEPTH` 16 build with `+test=stale`, the bench's three bad cases, and the sign-off bench at the partition level (15 of 15 items).  The four-state check, the message model (`make model`), scan shift and CI were not run on it.
 
 ## Layout of the repository
 
@@ -182,15 +198,15 @@ models, and the `signoff` command, which is the project's sign-off. Only
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, partition flow through global placement with its checks, scan shift through the placed partition, early sign-off of both levels |
 | `make bench` | `signoff run ... --only lock,design,bench` at both levels, about 9 minutes; each level ends in `SIGNOFF PARTIAL`, since `--only` leaves the other checks out |
-| `tb/run_bench.sh` | the seventeen testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one) |
-| `tb/run_bench_depth16.sh` | the bench built with `WINDOW_DEPTH` 16 in a copy of the group, running the window jumps (`+test=window_jumps`) with a verdict |
+| `tb/run_bench.sh` | the eighteen testbench runs in Verilator, with a verdict per run (`BENCH_RUN=...` for one, or several separated by commas) |
+| `tb/run_bench_depth16.sh` | the bench built with `WINDOW_DEPTH` 16 in a copy of the group, running the window jumps (`+test=window_jumps`) and the standing request at a change of acquisition (`+test=stale`) with a verdict |
 | `tb/run_bench_cases.sh` | the bench's bad cases: each `tests/cases/bench_*.patch` puts one defect into a copy of the RTL, and the named run must fail on it |
 | `tb/run_xcheck.sh` | four-state Icarus check of the control outputs after reset |
 | `make model` | Murphi models (outside CI), about four minutes at 4 threads |
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
 | `make final-group`, `views-final-group` | partition to GDS, and its hand-off LEF and Liberty one corner a session |
 | `make eco-group`, `make eco-top` | ECO on a routed run from its sign-off parasitics, into a run folder of its own (`GROUP_ECO_RESUME=1` or `TOP_ECO_RESUME=1` goes on from the ECO's routed database) |
-| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N); `ECO_INPUT_DIODES=pin` gives each signal input a diode at its pin (`=gate` one beside each of its gates), `ECO_PIN_DIODE_NETS=list` moves the diodes of the listed inputs onto their pins (the list that `make signoff-input-diodes` writes), and `ECO_REPAIR_PASSES=0` leaves out the repairs |
+| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N); `ECO_INPUT_DIODES=pin` gives each signal input a diode at its pin (`=gate` one beside each of its gates), `ECO_PIN_DIODE_NETS=list` moves the diodes of the listed inputs onto their pins (the list that `make signoff-input-diodes` writes), and `ECO_REPAIR_PASSES=0` leaves out the repairs, and `ECO_PULL=D` moves a gate on a failing path whose only load lies more than D um away to that load |
 | `make merge-top` | a routed top (`TOP_MERGE_FROM`) with a changed partition layout (`GROUP_RUN`) merged into its GDS, in a work folder of its own (`TOP_MERGE_RUN`); it stops if the partition's abstract (`TOP_VIEWS`) differs from the one the top was routed on beyond its `ANTENNA` lines |
 | `make spef-timing-group` | a routed partition timed with sign-off's parasitics one corner a session, WNS and ten worst endpoints compared with sign-off's (`SPEF_TIMING_RUN`; `spef-timing-group-cases` for the bad cases) |
 | `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
