@@ -61,7 +61,7 @@ not a sign-off reading.
 |---|---|---|---|---|
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), fe270b4 (RTL 008a05a) | met |
 | missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, fe270b4 (RTL 008a05a) | missed at each change of acquisition |
-| testbench runs | 12 pass at each level | partition: 15 of 15 items pass (`signoff run --only lock,design,bench`, RTL); top: `signoff run --only lock,design,bench` started, not finished at this commit (last: 16 of 16 in the CI dry run of 3becbd2, RTL 84c4517); `tb/run_bench.sh`: all 18 runs pass, `+test=stale` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`, `+test=window_jumps` and `+test=stale`): passes | fe270b4 (RTL 008a05a); CI not run on it | met |
+| testbench runs | 12 pass at each level | partition: 15 of 15 items pass (`signoff run --only lock,design,bench`, RTL); top: 16 of 16 items pass (`signoff run --only lock,design,bench`, RTL); `tb/run_bench.sh`: all 18 runs pass, `+test=stale` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`, `+test=window_jumps` and `+test=stale`): passes | fe270b4 (RTL 008a05a); CI not run on it | met |
 | gate-level simulation from random starts | every run passes | partition f14eco1: sign-off run not finished; top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.f14eco1 | not finished |
 | coverage, lines and branches | 90% | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.f14eco1 | not finished |
 | mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.f14eco1 | not finished |
