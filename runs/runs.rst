@@ -691,7 +691,7 @@ flow's own, with both corners loaded in one session.
    * - f14eco1
      - lbf_group
      - 008a05a / one ECO round (``make eco-round-group ECO_ROUNDS=1 ECO_PULL=100``, 8 threads, 60 min with the parasitics run before it), on sign-off's parasitics of f14
-     - GDS; whole sign-off run of f14eco1 (``--record``, 12 threads) started
+     - GDS; whole sign-off run of f14eco1 (``--record``, 12 threads) not ended at the commit: slack fails (-0.074 at slow, 2 endpoints), equiv, LVS, bench, electrical and routing pass
      - -1.404 at the start; -0.590 after 36 gates moved to their loads; -0.058 on the global route after two repair passes; -0.074 on the round's extraction
      - not read
      - -0.080 at slow at the start; +0.049 at fast on the extraction

@@ -24,7 +24,7 @@ request at the change of acquisition (`runs/rtl-standing-claim.rst`). Every earl
 f13eco and t12eco among them, has that fault: the first point of a new acquisition can leave with
 samples of the old one. On the present RTL the partition f14 was laid out from synthesis with the
 flow of df681f7 and taken through one ECO round to f14eco1, and the top t14 was laid out to GDS
-on f14's clock-tree views. The partition's sign-off run of f14eco1 had not finished at this commit, and no figure of it is given; its round's own extraction read setup -0.074 ns at slow, so the partition is not expected to meet slack without a second round.
+on f14's clock-tree views. The partition's sign-off run of f14eco1 (`--record`, 12 threads) had not ended when this commit was made. Its finished checks so far: lock, design, placement, size, structure, antenna, equiv (the routed netlist against the RTL, 6 of 6), crossings, grid, macros, LVS 10 of 10, bench 15 of 15, parasitics, electrical 19 of 19, corners and routing pass. Slack fails 41 of 42: setup -0.074 ns at slow, `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints, the refill request's path that the mend lengthened. The die-area goal fails as on f13eco. Gate-level simulation, coverage, mutants, DRC, clocks, IR and power had not reported.
 
 The top t14 has had no ECO round and no sign-off run. Its own timing of the routed database
 (`make timing-top`, extracted, f14's clock-tree views) reads setup +0.113 ns at slow, hold
@@ -62,26 +62,26 @@ not a sign-off reading.
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), fe270b4 (RTL 008a05a) | met |
 | missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, fe270b4 (RTL 008a05a) | missed at each change of acquisition |
 | testbench runs | 12 pass at each level | partition: 15 of 15 items pass (`signoff run --only lock,design,bench`, RTL); top: 16 of 16 items pass (`signoff run --only lock,design,bench`, RTL); `tb/run_bench.sh`: all 18 runs pass, `+test=stale` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`, `+test=window_jumps` and `+test=stale`): passes | fe270b4 (RTL 008a05a); CI not run on it | met |
-| gate-level simulation from random starts | every run passes | partition f14eco1: sign-off run not finished; top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.f14eco1 | not finished |
-| coverage, lines and branches | 90% | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.f14eco1 | not finished |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off run not finished on f14eco1; top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.f14eco1 | not finished |
+| gate-level simulation from random starts | every run passes | partition f14eco1: sign-off gatesim not finished when this commit was made; top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.f14eco1 | not finished |
+| coverage, lines and branches | 90% | partition: sign-off coverage not finished when this commit was made on f14eco1; top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.f14eco1 | not finished |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off mutants not finished when this commit was made on f14eco1; top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.f14eco1 | not finished |
 | placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | f14: +0.10 ns after the placement's repair, -0.04 ns after the clock tree's (0.15 ns margin), -1.21 ns after the global route's (8 endpoints, `fidx_delay[14]` to `u_points.s1_delay[14]`, its enable gates 200 to 400 um from the register and a repair buffer 400 um aside) | f14, 008a05a | met at placement; missed at the global route by 0.83 ns |
 | placed setup, top | -0.38 ns | t14 (f14's clock-tree views): -0.52 ns after the clock tree's repair, -0.472 ns after the global route's (339 endpoints, the AXI write slice's data registers behind `m_axi_wready`); routed and extracted, +0.113 ns (`make timing-top`) | t14, 008a05a | missed by 0.09 ns at the global route; met once routed |
-| partition setup, sign-off | 0 ns | f14eco1: sign-off run not finished; f14 flow final -1.37 ns, round 1 of f14eco1 -1.404 ns at its start and -0.074 ns on its extraction | lbf_group.f14eco1, 008a05a | missed on the round's extraction |
-| partition hold, sign-off, every corner and mode | 0 ns | f14eco1: sign-off run not finished (round 1's extraction: +0.049 ns at fast) | lbf_group.f14eco1 | not finished |
-| partition electrical, sign-off, slow | 0 pins | f14eco1: sign-off run not finished | lbf_group.f14eco1 | not finished |
+| partition setup, sign-off | 0 ns | f14eco1: -0.074 ns (slack 41 of 42; `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints); f14 flow final -1.37 ns, round 1 of f14eco1 -1.404 ns at its start and -0.074 ns on its extraction | lbf_group.f14eco1, 008a05a | missed by 0.074 ns |
+| partition hold, sign-off, every corner and mode | 0 ns | f14eco1: +0.067 ns at fast (sign-off's hold reports, both modes) (round 1's extraction: +0.049 ns at fast) | lbf_group.f14eco1 | met |
+| partition electrical, sign-off, slow | 0 pins | f14eco1: 0 pins (electrical 19 of 19) | lbf_group.f14eco1 | met |
 | top setup, hold and electrical, sign-off | 0 ns, 0 pins | not run on RTL 008a05a; t14's own timing, routed and extracted on f14's clock-tree views: setup +0.113 ns, hold -0.101 ns at slow and -0.054 ns at fast, 3 pins over the fanout limit; t12eco with the partitions of RTL 078ed44 read setup +0.098 ns, hold +0.050 ns, 0 electrical pins | t14; lbf_top.t12eco (078ed44) | not run |
 | partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2, 1.495:1); f14eco1 57.51% routed (own script, `make signoff-utilization`); 43,467 cells after synthesis with the ABC buffers removed (f14) | f14, f14eco1 | outline met; utilization 5.5 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | t14: 4,459.20 x 3,568.32 um (15.912 mm2), 1.2497, core margins 28.8 um in x and 30.24 um in y, from f14's abstract | t14 | met |
 | scan chains | 8 per partition, 8 through the top | not run on RTL 008a05a (`make scan-group`, `make scan-top`); f13eco (RTL 84c4517): 8 chains, 6,440 scan flops, shift simulation passes | f13eco | not run |
-| partition routing | no overflow, 0 markers, antennas | f14: global route without overflow, detailed route 0 violations after its 64 passes and its antenna passes; its fill stage found 1 trunk net open (`clknet_2_0_0_clk_regs`) and routed it again; f14eco1: 0 markers after the round; sign-off routing, parasitics and antenna: sign-off run not finished | f14, f14eco1 | met in the flow; sign-off not finished |
+| partition routing | no overflow, 0 markers, antennas | f14: global route without overflow, detailed route 0 violations after its 64 passes and its antenna passes; its fill stage found 1 trunk net open (`clknet_2_0_0_clk_regs`) and routed it again; f14eco1: 0 markers after the round; sign-off routing, parasitics and antenna: routing 6 of 6, parasitics 3 of 3, antenna 1 of 1 | f14, f14eco1 | met |
 | top routing | no overflow, 0 markers, antennas | t14: global route without overflow (0 on every layer), detailed route 0 violations after its antenna passes; its fill stage found 2 nets open (`clknet_2_0_3_clk_regs`, `net14334`) and routed them again (0 open after); no sign-off run | t14 | met in the flow; sign-off not run |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 008a05a; partition f14eco1 sign-off clocks: sign-off run not finished | lbf_group.f14eco1 | not run across both levels |
-| static IR drop | 1.5% per level | partition f14eco1: sign-off ir sign-off run not finished; own script not run on f14eco1 (f13eco: VDD 2.068%, VSS 3.983%, `make signoff-ir`); top not run on RTL 008a05a | lbf_group.f14eco1, f13eco | partition open (own script, f13eco); top not run |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 008a05a; partition f14eco1 sign-off clocks: not finished when this commit was made | lbf_group.f14eco1 | not run across both levels |
+| static IR drop | 1.5% per level | partition f14eco1: sign-off ir not finished when this commit was made; own script not run on f14eco1 (f13eco: VDD 2.068%, VSS 3.983%, `make signoff-ir`); top not run on RTL 008a05a | lbf_group.f14eco1, f13eco | partition open (own script, f13eco); top not run |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f14eco1: 0 reserved, 0 trunk nets off the rule, 23 trunk segments off the layers, 0 width or spacing faults, 0 padding faults; top t14 (no ECO round): 0 reserved, 0 off the rule, 49 trunk segments off the layers, 30 padded cells with a logic cell closer than one site | f14eco1, t14 (own script `make signoff-rules`) | open (segments off the layers at both levels, padding at the top) |
 | antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | kit's stricter deck not run on RTL 008a05a (f13eco: passed); input diode join check on f14eco1: 552 of 552 inputs with the diode joined no later than a gate | f14eco1 | input diodes met; stricter deck not run |
-| DRC, LVS | clean | partition f14eco1: sign-off run not finished; top not run on RTL 008a05a | lbf_group.f14eco1 | not finished |
-| sign-off | SIGNOFF PASS at both levels | partition: sign-off run of f14eco1 not finished at this commit; top: not run on RTL 008a05a | lbf_group.f14eco1 (008a05a) | not signed off |
+| DRC, LVS | clean | partition f14eco1: LVS 10 of 10, equivalence 6 of 6; DRC not finished when this commit was made; top not run on RTL 008a05a | lbf_group.f14eco1 | LVS met; DRC not finished |
+| sign-off | SIGNOFF PASS at both levels | partition: the sign-off run of f14eco1 had not ended when this commit was made; slack fails (-0.074 ns) and the die-area goal fails (2.2427 against 2.1212 mm2); top: not run on RTL 008a05a | lbf_group.f14eco1 (008a05a) | not signed off (slack and die area) |
 | cells | 34,000 partition, 27,000 top (locked) | partition 43,467 after synthesis with the ABC buffers removed (f14; 88,116 with them); top 29,547 instances in t14's synthesis netlist | f14, t14 | over |
 
 ## Open items
