@@ -24,7 +24,7 @@ request at the change of acquisition (`runs/rtl-standing-claim.rst`). Every earl
 f13eco and t12eco among them, has that fault: the first point of a new acquisition can leave with
 samples of the old one. On the present RTL the partition f14 was laid out from synthesis with the
 flow of df681f7 and taken through one ECO round to f14eco1, and the top t14 was laid out to GDS
-on f14's clock-tree views. The partition's sign-off run of f14eco1 (`--record`, 12 threads) had not ended when this commit was made. Its finished checks so far: lock, design, placement, size, structure, antenna, equiv (the routed netlist against the RTL, 6 of 6), crossings, grid, macros, LVS 10 of 10, bench 15 of 15, parasitics, electrical 19 of 19, corners and routing pass. Slack fails 41 of 42: setup -0.074 ns at slow, `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints, the refill request's path that the mend lengthened. The die-area goal fails as on f13eco. Gate-level simulation, coverage, mutants, DRC, clocks, IR and power had not reported.
+on f14's clock-tree views. The partition's sign-off run of f14eco1 (`--record`, 12 threads) had not ended when this commit was made. Its finished checks so far: lock, design, placement, size, structure, antenna, equiv (the routed netlist against the RTL, 6 of 6), crossings, grid, macros, LVS 10 of 10, bench 15 of 15, parasitics, electrical 19 of 19, corners and routing pass. Slack fails 41 of 42: setup -0.074 ns at slow, `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints, into the refill request register that the mend changed. The die is f13eco's, which failed the die-area goal; that goal had not reported. Gate-level simulation, coverage, mutants, DRC, clocks, IR and power had not reported.
 
 The top t14 has had no ECO round and no sign-off run. Its own timing of the routed database
 (`make timing-top`, extracted, f14's clock-tree views) reads setup +0.113 ns at slow, hold
