@@ -146,6 +146,10 @@ ECO_PIN_DIODE_STUB ?=
 # ECO_PULL=D moves a gate on a failing path whose only load lies more than D um away to that load,
 # with its buffers (lbf_pull_gates).
 ECO_PULL          ?=
+# ECO_UPSIZE=S sizes up a driver on a path under ECO_EDIT_MARGIN ns of slack whose output slew
+# exceeds S ns, or gives it a buffer (lbf_upsize_drivers); both are empty unless set.
+ECO_UPSIZE        ?=
+ECO_EDIT_MARGIN   ?=
 # ECO_ROUTE_LIFT_RULES=1 routes the edits globally with no net under a non-default rule.
 ECO_ROUTE_LIFT_RULES ?= $(if $(ECO_INPUT_DIODES)$(ECO_PIN_DIODE_NETS),1)
 ECO_START          = $(if $(ECO_ROUTE_FROM),route,$(if $(ECO_ANTENNA_FROM),antenna,edits))
@@ -169,6 +173,7 @@ eco-round-group: group-views
 	ECO_ODB=$(ECO_START_ODB) ECO_SPEF_DIR=$(ECO_START_SPEF) ECO_SDC=constraints/lbf_group_func.sdc \
 	  ECO_SCRIPTS=flow/common ECO_ROUNDS=$(ECO_ROUNDS) ECO_FIRST_ROUND=$(ECO_FIRST_ROUND) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) \
 	  ECO_INPUT_DIODES=$(ECO_INPUT_DIODES) ECO_ROUTE_LIFT_RULES=$(ECO_ROUTE_LIFT_RULES) ECO_PULL_DISTANCE=$(ECO_PULL) \
+	  ECO_UPSIZE_SLEW=$(ECO_UPSIZE) ECO_EDIT_MARGIN=$(ECO_EDIT_MARGIN) \
 	  ECO_PIN_DIODE_NETS=$(if $(ECO_PIN_DIODE_NETS),$(abspath $(ECO_PIN_DIODE_NETS))) ECO_PIN_DIODE_STUB=$(ECO_PIN_DIODE_STUB) \
 	  ECO_REROUTE_NETS="$(if $(ECO_RESUME),,$(ECO_REROUTE))" ECO_START=$(ECO_START) \
 	  ECO_ANTENNA_PASSES=$(ECO_ANTENNA_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
@@ -320,16 +325,17 @@ early: placed-group
 # parasitics check alone is no sign-off, so its verdict is not read here: the ECO stops on a
 # missing file.
 .PHONY: eco-final-group eco-final-top
-# The partition takes two rounds of repairs, as f11eco and f11eco2 did from f11: one on sign-off's
-# parasitics, then one on the first round's own extraction. Its inputs have their diodes from
-# placement on (LBF_INPUT_DIODE_ROWS), so the round of pin diodes that f8pin took is left out.
+# The partition takes two rounds of repairs, as f14eco1 and f14eco2 did from f14: one on sign-off's
+# parasitics, then one on the first round's own extraction, each moving the gates of failing paths
+# more than 100 um from their single load to it. Its inputs have their diodes from placement on
+# (LBF_INPUT_DIODE_ROWS), so the round of pin diodes that f8pin took is left out.
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
 	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_FIRST) \
-	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE=
+	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= ECO_PULL=100
 	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FIRST) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
-	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= \
+	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= ECO_PULL=100 \
 	  ECO_SOURCE_SPEF=build/lbf_group/$(SIGNOFF_GROUP_FIRST)/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1
 
 # JOIN ROUND
