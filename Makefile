@@ -271,6 +271,24 @@ check-group-cases: placed-group
 	  echo "check_flow rejects tests/cases/flow_bad_constraints.sdc:"; grep "^FAIL" $(GROUP_WORK)/check_flow_bad.log | sed 's/^/  /'; \
 	else echo "check_flow did not run on the bad case"; tail -5 $(GROUP_WORK)/check_flow_bad.log; exit 1; fi
 
+# Port wires put back after a reroute, checked on a routed partition, and a net drawn along one.
+PORT_WIRES_ODB ?= $(GROUP_RESULTS)/6_final.odb
+PORT_WIRES_WORK = $(GROUP_WORK)/port_wires
+.PHONY: check-port-wires
+check-port-wires:
+	@test -f $(PORT_WIRES_ODB) || { echo "$(PORT_WIRES_ODB) is missing"; exit 1; }
+	@mkdir -p $(PORT_WIRES_WORK)
+	@PORT_WIRES_ODB=$(PORT_WIRES_ODB) PORT_WIRES_REPORT=$(PORT_WIRES_WORK)/routed.rpt NUM_CORES=$(NUM_CORES) \
+	  openroad -no_splash -threads $(NUM_CORES) -exit tests/check_port_wires.tcl >$(PORT_WIRES_WORK)/routed.log 2>&1; \
+	  grep "^PORT WIRE CHECK" $(PORT_WIRES_WORK)/routed.log; grep -q "^PORT WIRE CHECK PASSED" $(PORT_WIRES_WORK)/routed.log
+	@if PORT_WIRES_ODB=$(PORT_WIRES_ODB) PORT_WIRES_REPORT=$(PORT_WIRES_WORK)/short.rpt NUM_CORES=$(NUM_CORES) \
+	   CHECK_EDIT=tests/cases/port_wire_short.tcl openroad -no_splash -threads $(NUM_CORES) -exit tests/check_port_wires.tcl \
+	   >$(PORT_WIRES_WORK)/short.log 2>&1; then \
+	  echo "the port wire check passed tests/cases/port_wire_short.tcl"; exit 1; \
+	elif grep -q "^PORT WIRE CHECK FAILED: .* nets meet" $(PORT_WIRES_WORK)/short.log; then \
+	  echo "the port wire check rejects tests/cases/port_wire_short.tcl:"; grep "^PORT WIRE CHECK" $(PORT_WIRES_WORK)/short.log | sed 's/^/  /'; \
+	else echo "the port wire check did not run on tests/cases/port_wire_short.tcl"; tail -5 $(PORT_WIRES_WORK)/short.log; exit 1; fi
+
 ci-group:
 	$(MAKE) --no-print-directory gp-group
 	$(MAKE) --no-print-directory check-group check-group-cases check-floorplan check-floorplan-cases

@@ -1444,8 +1444,9 @@ proc lbf_strong_drivers {} {
 
 # DETAILED ROUTING
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched;
-# that net's wire is destroyed and the router runs again. Markers that the router leaves are not
-# accepted: the nets in them lose their wires and are routed afresh, up to three times. The
+# that net's wire is destroyed and the router runs again. Markers that the router leaves, and
+# nets that meet a port wire put back, are not accepted: those nets lose their wires and are
+# routed afresh, up to three times. The
 # router can sit on a few markers for dozens of iterations (2 markers from the 8th to the 64th in
 # run f5's antenna round), so ECO_ROUTE_ITERATIONS may end each attempt early and hand its
 # markers to the next.
@@ -1478,7 +1479,7 @@ proc lbf_detailed_route {report} {
   for {set attempt 1} {1} {incr attempt} {
     set saved [lbf_save_port_wires]
     set failed [catch { detailed_route -output_drc $report -verbose 1 {*}$limit } message]
-    lbf_restore_port_wires $saved
+    set restored [lbf_restore_port_wires $saved]
     if { $failed } {
       if { $attempt > 4 || ![string match *DRT-1231* $message] } { error $message }
       set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
@@ -1496,9 +1497,13 @@ proc lbf_detailed_route {report} {
     }
     set markers [lbf_marker_count $report]
     puts "Detailed routing attempt $attempt: $markers markers"
+    set names [lbf_marker_nets $report]
+    if { $markers == 0 } {
+      set names [lbf_port_wire_faults $restored [file rootname $report]_port_wires.rpt]
+      set markers [llength $names]
+    }
     if { $markers == 0 } { return }
     if { $attempt > 3 } { utl::error FLW 951 "detailed routing left $markers markers after $attempt attempts" }
-    set names [lbf_marker_nets $report]
     puts "Nets in markers, routed afresh: $names"
     lbf_clear_routes $names
     global_route -allow_congestion -congestion_iterations 30

@@ -44,7 +44,6 @@ proc lbf_fill_unpad { } {
 }
 
 if { [llength $moved] > 0 } {
-  set saved [lbf_save_port_wires]
   set ruled [lbf_lift_rules]
   global_route -start_incremental
 
@@ -74,8 +73,7 @@ if { [llength $moved] > 0 } {
   # The router stops after 8 iterations. On the top, markers that it cannot clear kept it going
   # for all 64, at up to 15 minutes each (run t8), while the new diodes' nets were clean by the
   # third.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
-  lbf_restore_port_wires $saved
+  lbf_route_keeping_port_wires $::env(REPORTS_DIR)/5_3_fill_eco_drc.rpt -droute_end_iter 8 -verbose 1
 } else {
   lbf_fill_unpad
 }

@@ -61,9 +61,7 @@ proc lbf_route_open_nets { work report } {
       global_route -allow_congestion -congestion_iterations 30
     }
     lbf_restore_rules $ruled
-    set saved [lbf_save_port_wires]
-    detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
-    lbf_restore_port_wires $saved
+    lbf_route_keeping_port_wires $report -droute_end_iter 8 -verbose 1
   }
 }
 

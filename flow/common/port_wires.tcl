@@ -16,11 +16,117 @@ proc lbf_save_port_wires { } {
   return $saved
 }
 
+proc lbf_same_wire { wire copy } {
+  if { [$wire length] != [$copy length] } { return 0 }
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if { [$wire getOpcode $index] != [$copy getOpcode $index] || [$wire getData $index] != [$copy getData $index] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A wire is put back only where the router rewrote it, and the nets put back are returned.
 proc lbf_restore_port_wires { saved } {
+  set restored {}
   foreach pair $saved {
     lassign $pair net copy
-    if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+    set wire [$net getWire]
+    if { $wire ne "NULL" && [lbf_same_wire $wire $copy] } {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
     [odb::dbWire_create $net] append $copy
     odb::dbWire_destroy $copy
+    lappend restored $net
+  }
+  if { [llength $restored] } { puts "Port net wires put back: [join [lmap net $restored { $net getName }]]" }
+  return $restored
+}
+
+# CHECK OF THE WIRES PUT BACK
+# A wire put back runs where the router may since have placed other nets, which its own markers
+# do not show (a Metal4 short between clk and g_window[2].u_window.tag[9] at sign-off). The
+# router's checker reads the box of the wires put back, and the nets that meet them are returned.
+# It runs in a session of its own, because in the router's session it reads the router's copy of
+# the wires and not the ones put back. A marker between port nets alone stops the stage, since
+# rerouting neither would clear it.
+proc lbf_port_wire_faults { restored report } {
+  file delete $report
+  if { ![llength $restored] } { return {} }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  set decoder [odb::new_dbWireDecoder]
+  foreach net $restored {
+    $decoder begin [$net getWire]
+    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      if { $op == $::odb::dbWireDecoder_POINT } {
+        lassign [$decoder getPoint] x y
+      } elseif { $op == $::odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  # 2 um around the centre lines takes in the widest trunk wire, its vias and their spacing.
+  set margin [expr { 2 * $dbu }]
+  set box [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
+                [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+  set odb [file rootname $report]_drc.odb
+  set log [file rootname $report]_drc.log
+  write_db $odb
+  if { [catch { exec env CHECK_ODB=$odb CHECK_BOX=$box CHECK_REPORT=$report \
+                  openroad -no_splash -threads $::env(NUM_CORES) -exit $::lbf_port_wire_check >& $log } message] } {
+    utl::error FLW 974 "the check of the port wires put back stopped ($message), see $log"
+  }
+  file delete $odb
+  set stream [open $log]
+  set finished [regexp -line {^PORT WIRE DRC FINISHED$} [read $stream]]
+  close $stream
+  if { !$finished || ![file exists $report] } { utl::error FLW 977 "the check of the port wires put back did not finish, see $log" }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  # Only markers between a wire put back and another net count. Others in the box, and those of
+  # a port wire alone, are left to sign-off's routing check.
+  set ports [lmap net $restored { $net getName }]
+  set markers 0
+  set names {}
+  foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set sources [lsort -unique [lmap {line name} [regexp -all -inline {net:(\S+)} $marker] { set name }]]
+    set others [lmap name $sources { expr { $name in [list VDD VSS {*}$ports] ? [continue] : $name } }]
+    if { [llength $others] == [llength $sources] || [llength $sources] < 2 } { continue }
+    incr markers
+    if { ![llength $others] } { utl::error FLW 975 "a port wire put back meets a supply or another port wire, see $report" }
+    lappend names {*}$others
+  }
+  set names [lsort -unique $names]
+  puts "Port wires put back: $markers markers on them, nets against them: [llength $names]"
+  return $names
+}
+
+# A detailed route that keeps the port wires, for the flow's reroutes after routing. Nets that meet
+# a wire put back lose their wires and are routed again, up to twice.
+proc lbf_route_keeping_port_wires { report args } {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set saved [lbf_save_port_wires]
+    detailed_route -output_drc $report {*}$args
+    set names [lbf_port_wire_faults [lbf_restore_port_wires $saved] [file rootname $report]_port_wires.rpt]
+    if { ![llength $names] } { return }
+    if { $attempt > 2 } { utl::error FLW 976 "nets still meet the port wires put back: $names" }
+    puts "Nets against a port wire put back, routed again: $names"
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+    }
   }
 }
+
+set ::lbf_port_wire_check [file join [file dirname [file normalize [info script]]] port_wire_check.tcl]
