@@ -1444,9 +1444,8 @@ proc lbf_strong_drivers {} {
 
 # DETAILED ROUTING
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched;
-# that net's wire is destroyed and the router runs again. Markers that the router leaves, and
-# nets that meet a port wire put back, are not accepted: those nets lose their wires and are
-# routed afresh, up to three times. The
+# that net's wire is destroyed and the router runs again. Markers that the router leaves are not
+# accepted: the nets in them lose their wires and are routed afresh, up to three times. The
 # router can sit on a few markers for dozens of iterations (2 markers from the 8th to the 64th in
 # run f5's antenna round), so ECO_ROUTE_ITERATIONS may end each attempt early and hand its
 # markers to the next.
@@ -1497,12 +1496,11 @@ proc lbf_detailed_route {report} {
     }
     set markers [lbf_marker_count $report]
     puts "Detailed routing attempt $attempt: $markers markers"
-    set names [lbf_marker_nets $report]
     if { $markers == 0 } {
-      set names [lbf_port_wire_faults $restored [file rootname $report]_port_wires.rpt]
-      set markers [llength $names]
+      lbf_settle_port_wires [lbf_port_wire_faults $restored [file rootname $report]_port_wires.rpt]
+      return
     }
-    if { $markers == 0 } { return }
+    set names [lbf_marker_nets $report]
     if { $attempt > 3 } { utl::error FLW 951 "detailed routing left $markers markers after $attempt attempts" }
     puts "Nets in markers, routed afresh: $names"
     lbf_clear_routes $names

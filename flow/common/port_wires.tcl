@@ -26,8 +26,10 @@ proc lbf_same_wire { wire copy } {
   return 1
 }
 
-# A wire is put back only where the router rewrote it, and the nets put back are returned.
+# A wire is put back only where the router rewrote it, and the nets put back are returned. The
+# router's own wire of each is kept aside in turn, for lbf_settle_port_wires.
 proc lbf_restore_port_wires { saved } {
+  lbf_settle_port_wires {}
   set restored {}
   foreach pair $saved {
     lassign $pair net copy
@@ -36,7 +38,12 @@ proc lbf_restore_port_wires { saved } {
       odb::dbWire_destroy $copy
       continue
     }
-    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+    if { $wire ne "NULL" } {
+      set router [odb::dbWire_create [ord::get_db_block]]
+      $router append $wire
+      lappend ::lbf_router_port_wires [list $net $router]
+      odb::dbWire_destroy $wire
+    }
     [odb::dbWire_create $net] append $copy
     odb::dbWire_destroy $copy
     lappend restored $net
@@ -44,6 +51,24 @@ proc lbf_restore_port_wires { saved } {
   if { [llength $restored] } { puts "Port net wires put back: [join [lmap net $restored { $net getName }]]" }
   return $restored
 }
+
+# Where a wire put back meets other nets, the router's own wire of the net is used instead. The
+# router rewrites the port net again on every pass, so rerouting the nets that it meets moves them
+# back onto the same place (clk and g_window[2].u_window.tag[9] in four attempts of run floweco).
+# A router's wire that leaves the net open is found by the extraction that follows every route.
+proc lbf_settle_port_wires { faults } {
+  foreach pair $::lbf_router_port_wires {
+    lassign $pair net router
+    if { [llength $faults] } {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net] append $router
+      puts "Router's own wire kept: [$net getName]"
+    }
+    odb::dbWire_destroy $router
+  }
+  set ::lbf_router_port_wires {}
+}
+set ::lbf_router_port_wires {}
 
 # CHECK OF THE WIRES PUT BACK
 # A wire put back runs where the router may since have placed other nets, which its own markers
@@ -111,22 +136,11 @@ proc lbf_port_wire_faults { restored report } {
   return $names
 }
 
-# A detailed route that keeps the port wires, for the flow's reroutes after routing. Nets that meet
-# a wire put back lose their wires and are routed again, up to twice.
+# A detailed route that keeps the port wires, for the flow's reroutes after routing.
 proc lbf_route_keeping_port_wires { report args } {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set saved [lbf_save_port_wires]
-    detailed_route -output_drc $report {*}$args
-    set names [lbf_port_wire_faults [lbf_restore_port_wires $saved] [file rootname $report]_port_wires.rpt]
-    if { ![llength $names] } { return }
-    if { $attempt > 2 } { utl::error FLW 976 "nets still meet the port wires put back: $names" }
-    puts "Nets against a port wire put back, routed again: $names"
-    foreach name $names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
-    }
-  }
+  set saved [lbf_save_port_wires]
+  detailed_route -output_drc $report {*}$args
+  lbf_settle_port_wires [lbf_port_wire_faults [lbf_restore_port_wires $saved] [file rootname $report]_port_wires.rpt]
 }
 
 set ::lbf_port_wire_check [file join [file dirname [file normalize [info script]]] port_wire_check.tcl]
