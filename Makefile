@@ -343,18 +343,17 @@ early: placed-group
 # parasitics check alone is no sign-off, so its verdict is not read here: the ECO stops on a
 # missing file.
 .PHONY: eco-final-group eco-final-top
-# The partition takes two rounds of repairs, as f14eco1 and f14eco2 did from f14: one on sign-off's
-# parasitics, then one on the first round's own extraction, each moving the gates of failing paths
-# more than 100 um from their single load to it. Its inputs have their diodes from placement on
-# (LBF_INPUT_DIODE_ROWS), so the round of pin diodes that f8pin took is left out.
+# The partition takes one round of repairs on sign-off's parasitics, as f14eco1 did from f14,
+# moving the gates of failing paths more than 100 um from their single load to it. A second round
+# on its extraction (f14eco2, -0.009 ns) is left out: on the present flow its route meets the clk
+# pin's trunk spacing to wbst_data[4] and wbst_data[10], which the router does not clear
+# (runs/lbf_group-f14.rst). Its inputs have their diodes from placement on (LBF_INPUT_DIODE_ROWS),
+# so the round of pin diodes that f8pin took is left out.
 eco-final-group:
 	-signoff run signoff/lbf_group.toml --only parasitics -D group_run=$(SIGNOFF_GROUP_FLOW) -j $(NUM_CORES) \
 	  --out build/signoff/lbf_group.$(SIGNOFF_GROUP_FLOW)
-	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_FIRST) \
+	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FLOW) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
 	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= ECO_PULL=100
-	$(MAKE) --no-print-directory eco-round-group ECO_FROM=$(SIGNOFF_GROUP_FIRST) ECO_RUN=$(SIGNOFF_GROUP_RUN) \
-	  ECO_ROUNDS=1 ECO_ROUTE_ITERATIONS=20 ECO_REROUTE= ECO_PULL=100 \
-	  ECO_SOURCE_SPEF=build/lbf_group/$(SIGNOFF_GROUP_FIRST)/results/ihp-sg13g2/lbf_group/base/eco_rounds/round_1
 
 # JOIN ROUND
 # The input diode join check on a routed partition (JOIN_FROM), then a round that only moves the

@@ -2,7 +2,7 @@
 # Every stage from a clean checkout to both levels' sign-off, as a graph of stages, so that stages
 # whose inputs are ready run side by side: the top is built on the clock-tree views of the
 # partition's flow run (as t11 was on f8's) while the partition is routed, taken through its ECO
-# rounds and signed off; the top's four ECO rounds then run on the partition's routed views.
+# round and signed off; the top's five ECO rounds then run on the partition's routed views.
 #
 #   group-cts ──> group-final ──> group-eco ──> group-views ──┐
 #      │                 │            ├──> group-signoff      │
@@ -12,13 +12,13 @@
 #
 # Each stage is a stamp in SIGNOFF_RUN_DIR, written once its command passes, so a stopped run goes
 # on from its unfinished stages; stage.sh keeps each stage's log and its time in times.txt. Thread
-# counts are pinned to those of the recorded runs (f12 8 from synthesis to GDS, its ECO rounds 8,
-# t11 5, the top's rounds 6, 6, 6, 8 and 8), since the router's results depend on them.
+# counts are pinned to those of the recorded runs (the partition 8 from synthesis to GDS and in its
+# ECO round, as f14 and f14eco1; the top flow 5, its rounds 6, 6, 6, 8 and 8), since the router's
+# results depend on them.
 SIGNOFF_RUN_DIR    ?= build/make_signoff
 SIGNOFF_STAGE       = flow/signoff/stage.sh $(SIGNOFF_RUN_DIR)
 SIGNOFF_SUBMAKE     = make --no-print-directory
 SIGNOFF_GROUP_FLOW  = flow
-SIGNOFF_GROUP_FIRST = floweco1
 SIGNOFF_GROUP_RUN   = floweco
 SIGNOFF_GROUP_BASE  = build/lbf_group/$(SIGNOFF_GROUP_RUN)/results/ihp-sg13g2/lbf_group/base
 SIGNOFF_TOP_VIEW    = build/views/lbf_group_top
