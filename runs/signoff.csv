@@ -28,18 +28,18 @@ lbf_group,bench_returns_step1_points,2500
 lbf_group,bench_returns_step2_extra_latency,46
 lbf_group,bench_returns_step2_stall_cycles,35
 lbf_group,bench_whole_read_bursts,0
-lbf_group,cell_area_um2,979217
+lbf_group,cell_area_um2,986337
 lbf_group,core_area_um2,2.20108e+06
 lbf_group,die_area_um2,2.24271e+06
 lbf_group,excepted_endpoints,0
 lbf_group,exceptions,4
-lbf_group,hold_slack_ns,0.048882
+lbf_group,hold_slack_ns,0.050075
 lbf_group,period_ns,7.52
-lbf_group,power_mw,62.9366
-lbf_group,setup_slack_ns,0.11626
-lbf_group,synth_cells,88127
+lbf_group,power_mw,63.2901
+lbf_group,setup_slack_ns,-0.073982
+lbf_group,synth_cells,88113
 lbf_group,timed_endpoints,30502
-lbf_group,wire_length_um,4.33583e+06
+lbf_group,wire_length_um,4.22184e+06
 lbf_top,bench_acq_lines_change_wait_cycles,12
 lbf_top,bench_acq_lines_group_reads_per_block,1
 lbf_top,bench_acq_lines_missed_slots,0
