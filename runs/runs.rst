@@ -698,6 +698,46 @@ flow's own, with both corners loaded in one session.
      - not run
      - 0 markers in the round's detailed route
      - 57.51% (own script)
+   * - f14eco2
+     - lbf_group
+     - 008a05a / second ECO round on f14eco1's extraction (``ECO_PULL=100``, 8 threads, about 40 min)
+     - GDS; no sign-off run
+     - -0.074 at the start; +0.024 on the global route after 5 gates moved; -0.009 on the round's extraction (``g_window[6].u_window.refill_claim[0]``)
+     - not read
+     - +0.050 at fast on the extraction
+     - not run
+     - 0 markers; 1 trunk net open after the route, routed again
+     - not read
+   * - f14eco
+     - lbf_group
+     - 008a05a / third ECO round on f14eco2's extraction (``ECO_PULL=100 ECO_UPSIZE=0.35 ECO_EDIT_MARGIN=0.1``, 8 threads, about 55 min)
+     - GDS; not kept
+     - -0.009 at the start; +0.053 on the global route; -0.149 on the round's extraction (``u_store.mem_addr[10]``, after two gates moved about 1 mm)
+     - not read
+     - +0.051 at fast on the extraction
+     - not run
+     - 0 markers
+     - not read
+   * - flow, floweco
+     - lbf_group
+     - 008a05a / make signoff's partition stages (``group-cts``, ``group-final``, 8 threads, 121 min), then sign-off's parasitics and one ECO round (``ECO_PULL=100``, 8 threads, 28 min), as f14 and f14eco1; ``runs/lbf_group-f14.rst``
+     - GDS; whole sign-off run of floweco (``--record``, 12 threads, 58 min): `SIGNOFF FAIL`, 27 passed, slack fails (-0.074 at slow, 2 endpoints), goals open (die area)
+     - flow: -1.203 after the global route's repair, -1.37 final; floweco: -1.404 at the start, -0.074 on the round's extraction; sign-off -0.074 (typ +0.552, fast +0.855)
+     - not read
+     - sign-off +0.050 at fast, +0.110 typ, +0.186 slow
+     - 0
+     - sign-off DRC 0, routing 6 of 6, LVS 10 of 10; ``clk``'s wire put back on each of the round's three routes, clear of other nets
+     - 57.51% (sign-off); die 2.2427 mm2
+   * - floweco2
+     - lbf_group
+     - 008a05a / second round on floweco1's extraction (``ECO_PULL=100``, and beside it the same with ``ECO_UPSIZE=0.35 ECO_EDIT_MARGIN=0.1``), 8 threads each
+     - stopped in the route: ``clk`` put back over ``g_window[2].u_window.tag[9]`` (Metal4 short at 618.7, 562 um) on four attempts (FLW-0951); with the router's ``clk`` kept, ``clk`` open at its pin and, routed afresh, 8 and 14 (6 and 6) markers against ``wbst_data[4]`` and ``wbst_data[10]``
+     - +0.024 on the global route (both)
+     - not read
+     - +0.051 at fast on the global route
+     - not run
+     - not finished
+     - not read
    * - t14
      - lbf_top
      - 008a05a / f14's clock-tree views, die 4,459.20 x 3,568.32 um from f14's abstract, f14's layout merged, 6 threads (208 min)
@@ -717,7 +757,7 @@ by class and by reader, are in ``burndown.rst``.
 Records: ``lbf_group-first-placement.rst`` (r2, r4),
 ``lbf_group-f1-f3-routing.rst`` (f1 to f3), ``lbf_group-f4-route.rst`` (f4), ``lbf_top-t4-clock-tree.rst`` (t4),
 ``lbf_top-t5-t6-floorplan.rst`` (t5, t6), ``lbf_top-t7-t8-route.rst`` (t7, t8),
-``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco and the make signoff run), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``lbf_group-f12.rst`` (f12, f12eco1, f12eco, gpnew), ``rtl-store-slots.rst``, ``rtl-fetch-ahead-wait.rst`` and ``rtl-standing-claim.rst`` (RTL changes after the freeze, with their scratch runs), ``rtl-check-enable.rst``
+``lbf_group-f4eco.rst`` (f4eco), ``lbf_top-t8eco.rst`` (t8eco), ``lbf_top-t9-placement.rst`` (t9), ``lbf_group-f5-route.rst`` (f5), ``lbf_group-f5eco.rst`` (f5eco), ``lbf_group-f6-f7-floorplan.rst`` (f6r, f6s, f6, f7), ``lbf_group-f7eco.rst`` (f7eco), ``lbf_group-f8.rst`` (f8, f8eco, f9), ``lbf_top-t8full-offgrid.rst`` (t8full's DRC), ``lbf_top-t11eco.rst`` (t11full, t11eco to t11eco8), ``lbf_top-antenna-strict.rst`` (t11eco8's stricter antenna check, t11eco9), ``make-signoff.rst`` (floweco of f8 and the make signoff run), ``lbf_group-f14.rst`` (f14eco1, f14eco2, f14eco, flow, floweco, floweco2), ``lbf_group-input-diodes.rst`` (f8dio, f8pin, t11dio, t11pin, f8join, t11join, f8join2, t11join2, f8stub), ``lbf_group-ir-f8eco.rst`` (f8eco's IR drop), ``lbf_top-trk-clock-trunk.rst`` (trk at both levels), ``lbf_group-f10-f11.rst`` (d1, f10, f10eco, f11, f11fill, f11eco, f11eco2), ``lbf_top-t12eco.rst`` (t12eco1 to t12eco5, t12eco3q, t12eco3tap, t12eco), ``lbf_group-f12.rst`` (f12, f12eco1, f12eco, gpnew), ``rtl-store-slots.rst``, ``rtl-fetch-ahead-wait.rst`` and ``rtl-standing-claim.rst`` (RTL changes after the freeze, with their scratch runs), ``rtl-check-enable.rst``
 (the RTL change after the freeze),
 ``lbf_group-timing-rounds.rst`` (timing1 to timing4),
 ``lbf_group-p1-clock-tree.rst`` (p1), ``lbf_top-first-placement.rst`` (t1),

@@ -22,9 +22,16 @@ in the south arm.
 **Zaurak-LBF is not signed off.** The present RTL (008a05a) drops a window's standing refill
 request at the change of acquisition (`runs/rtl-standing-claim.rst`). Every earlier layout,
 f13eco and t12eco among them, has that fault: the first point of a new acquisition can leave with
-samples of the old one. On the present RTL the partition f14 was laid out from synthesis with the
-flow of df681f7 and taken through one ECO round to f14eco1, and the top t14 was laid out to GDS
-on f14's clock-tree views. The partition's sign-off run of f14eco1 (`--record`, 12 threads) had not ended when this commit was made. Its finished checks so far: lock, design, placement, size, structure, antenna, equiv (the routed netlist against the RTL, 6 of 6), crossings, grid, macros, LVS 10 of 10, bench 15 of 15, parasitics, electrical 19 of 19, corners and routing pass. Slack fails 41 of 42: setup -0.074 ns at slow, `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints, into the refill request register that the mend changed. The die is f13eco's, which failed the die-area goal; that goal had not reported. Gate-level simulation, coverage, mutants, DRC, clocks, IR and power had not reported.
+samples of the old one. On the present RTL the partition was laid out from synthesis by the
+partition stages of `make signoff` (run `flow`, the same figures as f14) and taken through the one
+ECO round of that target to floweco (as f14eco1), and the top t14 was laid out to GDS on f14's
+clock-tree views. The partition's sign-off run of floweco (`--record`, 12 threads, commit 6b543ad)
+read `SIGNOFF FAIL` with 27 checks passed: equivalence, LVS 10 of 10, routing 6 of 6, DRC,
+gate-level simulation 24 of 24, coverage, mutants, clocks, electrical and IR drop pass. Slack fails
+41 of 42 on setup, -0.074 ns at slow, `u_points.s1_delay[48]` to
+`g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints, and the die-area goal is open
+(2.2427 against 2.1212 mm2). Both now stand in `signoff/pending` with their figures
+(`runs/lbf_group-f14.rst`).
 
 The top t14 has had no ECO round and no sign-off run. Its own timing of the routed database
 (`make timing-top`, extracted, f14's clock-tree views) reads setup +0.113 ns at slow, hold
@@ -62,33 +69,34 @@ not a sign-off reading.
 | focal-point rate, full-aperture workload | 2.0 cycles a point | 2.000 | bench `+test=workload` (`tb/run_bench.sh`), fe270b4 (RTL 008a05a) | met |
 | missed output slots, same workload (every index at least 144 samples below the last sample taken, reads answered within 80 cycles of their address and write responses within 100 cycles of their data); acquisitions back to back | 0 | workload: 0; acquisitions back to back (`+test=acq` lines and spread, `+test=lag`, `+test=ahead`): one missed slot at each change of acquisition, the first point of the new acquisition 12 cycles after its slot; with `ACQ_POINTS = 4 ACQ_SAMPLES` the points fall that much further behind at every change until the buffer rule holds `smp_ready` low (Design review, L9: about 70 acquisitions of 256 samples that start 1,100 cycles behind); group reads per block 1.000 (`+test=acq`), 1.009 (`+test=lag`) | bench `+test=workload`, `+test=acq`, `+test=lag`, `+test=ahead`, fe270b4 (RTL 008a05a) | missed at each change of acquisition |
 | testbench runs | 12 pass at each level | partition: 15 of 15 items pass (`signoff run --only lock,design,bench`, RTL); top: 16 of 16 items pass (`signoff run --only lock,design,bench`, RTL); `tb/run_bench.sh`: all 18 runs pass, `+test=stale` among them; `WINDOW_DEPTH` 16 build (`tb/run_bench_depth16.sh`, `+test=window_jumps` and `+test=stale`): passes | fe270b4 (RTL 008a05a); CI not run on it | met |
-| gate-level simulation from random starts | every run passes | partition f14eco1: sign-off gatesim not finished when this commit was made; top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.f14eco1 | not finished |
-| coverage, lines and branches | 90% | partition: sign-off coverage not finished when this commit was made on f14eco1; top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.f14eco1 | not finished |
-| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition: sign-off mutants not finished when this commit was made on f14eco1; top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.f14eco1 | not finished |
+| gate-level simulation from random starts | every run passes | partition floweco: 24 of 24 (sign-off gatesim); top: not run on RTL 008a05a (t14 has no sign-off run); `+test=stale` is not among the 12 sign-off runs | lbf_group.floweco (008a05a) | partition met; top not run |
+| coverage, lines and branches | 90% | partition floweco: lines 100%, branches 100% (sign-off coverage 3 of 3); top: not run on RTL 008a05a (last: 3 of 3 in the CI dry run of 3becbd2, RTL 84c4517) | lbf_group.floweco | partition met; top not run |
+| mutants caught (all, control) | 26 and 14 of 30 and 20 | partition floweco: 29 of 30 and 17 of 20 (survivors 12, 94, 96 and 107); top: not run on RTL 008a05a (last: 2 of 2 in the CI dry run of 3becbd2) | lbf_group.floweco | partition met; top not run |
 | placed setup, partition (flow's repair at placement) | -0.38 ns (5% of the period) | f14: +0.10 ns after the placement's repair, -0.04 ns after the clock tree's (0.15 ns margin), -1.21 ns after the global route's (8 endpoints, `fidx_delay[14]` to `u_points.s1_delay[14]`, its enable gates 200 to 400 um from the register and a repair buffer 400 um aside) | f14, 008a05a | met at placement; missed at the global route by 0.83 ns |
 | placed setup, top | -0.38 ns | t14 (f14's clock-tree views): -0.52 ns after the clock tree's repair, -0.472 ns after the global route's (339 endpoints, the AXI write slice's data registers behind `m_axi_wready`); routed and extracted, +0.113 ns (`make timing-top`) | t14, 008a05a | missed by 0.09 ns at the global route; met once routed |
-| partition setup, sign-off | 0 ns | f14eco1: -0.074 ns (slack 41 of 42; `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints); f14 flow final -1.37 ns, round 1 of f14eco1 -1.404 ns at its start and -0.074 ns on its extraction | lbf_group.f14eco1, 008a05a | missed by 0.074 ns |
-| partition hold, sign-off, every corner and mode | 0 ns | f14eco1: +0.067 ns at fast (sign-off's hold reports, both modes) (round 1's extraction: +0.049 ns at fast) | lbf_group.f14eco1 | met |
-| partition electrical, sign-off, slow | 0 pins | f14eco1: 0 pins (electrical 19 of 19) | lbf_group.f14eco1 | met |
+| partition setup, sign-off | 0 ns | floweco: -0.074 ns at slow (slack 41 of 42; `u_points.s1_delay[48]` to `g_window[2].u_window.refill_claim[0]`, 2 of 13,129 endpoints), +0.552 ns typical, +0.855 ns fast; flow final -1.37 ns, the ECO round -1.404 ns at its start and -0.074 ns on its extraction | lbf_group.floweco, 008a05a | missed by 0.074 ns (pending) |
+| partition hold, sign-off, every corner and mode | 0 ns | floweco: +0.050 ns at fast, +0.110 ns typical, +0.186 ns slow, both modes | lbf_group.floweco | met |
+| partition electrical, sign-off, slow | 0 pins | floweco: 0 pins (electrical 19 of 19) | lbf_group.floweco | met |
 | top setup, hold and electrical, sign-off | 0 ns, 0 pins | not run on RTL 008a05a; t14's own timing, routed and extracted on f14's clock-tree views: setup +0.113 ns, hold -0.101 ns at slow and -0.054 ns at fast, 3 pins over the fanout limit; t12eco with the partitions of RTL 078ed44 read setup +0.098 ns, hold +0.050 ns, 0 electrical pins | t14; lbf_top.t12eco (078ed44) | not run |
 | partition outline and utilization | 3:2, 52% | die 1,831.20 x 1,224.72 um (2.243 mm2, 1.495:1); f14eco1 57.51% routed (own script, `make signoff-utilization`); 43,467 cells after synthesis with the ABC buffers removed (f14) | f14, f14eco1 | outline met; utilization 5.5 points over |
 | top outline | aspect at most 1.25, margins at most 50 um | t14: 4,459.20 x 3,568.32 um (15.912 mm2), 1.2497, core margins 28.8 um in x and 30.24 um in y, from f14's abstract | t14 | met |
 | scan chains | 8 per partition, 8 through the top | not run on RTL 008a05a (`make scan-group`, `make scan-top`); f13eco (RTL 84c4517): 8 chains, 6,440 scan flops, shift simulation passes | f13eco | not run |
-| partition routing | no overflow, 0 markers, antennas | f14: global route without overflow, detailed route 0 violations after its 64 passes and its antenna passes; its fill stage found 1 trunk net open (`clknet_2_0_0_clk_regs`) and routed it again; f14eco1: 0 markers after the round; sign-off routing, parasitics and antenna: routing 6 of 6, parasitics 3 of 3, antenna 1 of 1 | f14, f14eco1 | met |
+| partition routing | no overflow, 0 markers, antennas | flow: global route without overflow, detailed route 0 violations after its antenna passes; its fill stage found 1 trunk net open (`clknet_2_0_0_clk_regs`) and routed it again; floweco: 0 markers after the round, `clk`'s wire put back clear of other nets (`make check-port-wires` passes on flow); sign-off routing 6 of 6, parasitics 3 of 3, antenna 1 of 1 | flow, floweco | met |
 | top routing | no overflow, 0 markers, antennas | t14: global route without overflow (0 on every layer), detailed route 0 violations after its antenna passes; its fill stage found 2 nets open (`clknet_2_0_3_clk_regs`, `net14334`) and routed them again (0 open after); no sign-off run | t14 | met in the flow; sign-off not run |
-| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 008a05a; partition f14eco1 sign-off clocks: not finished when this commit was made | lbf_group.f14eco1 | not run across both levels |
-| static IR drop | 1.5% per level | partition f14eco1: sign-off ir not finished when this commit was made; own script not run on f14eco1 (f13eco: VDD 2.068%, VSS 3.983%, `make signoff-ir`); top not run on RTL 008a05a | lbf_group.f14eco1, f13eco | partition open (own script, f13eco); top not run |
+| clock insertion delay, skew | 5.1 ns, 0.7 ns | flat across both levels: not run on RTL 008a05a; partition floweco sign-off clocks 10 of 10 (2.23 ns latency at slow, port skew 0.450 ns against 0.5 ns) | lbf_group.floweco | not run across both levels |
+| static IR drop | 1.5% per level | partition floweco: sign-off ir 0.32% (ideal supplies at the TopMetal1 pins); own script not run on floweco (f13eco: VDD 2.068%, VSS 3.983%, `make signoff-ir`); top not run on RTL 008a05a | lbf_group.floweco, f13eco | partition open (own script, f13eco); top not run |
 | rule report: reserved Metal5 tracks, trunk off Metal4/Metal5 or its rule, padding | 0, 0, 0 | partition f14eco1: 0 reserved, 0 trunk nets off the rule, 23 trunk segments off the layers, 0 width or spacing faults, 0 padding faults; top t14 (no ECO round): 0 reserved, 0 off the rule, 49 trunk segments off the layers, 30 padded cells with a logic cell closer than one site | f14eco1, t14 (own script `make signoff-rules`) | open (segments off the layers at both levels, padding at the top) |
 | antenna ratios across the partition edge (own `make signoff-antenna`, a diode counted from the layer at which it joins) | 200, the kit's bound | kit's stricter deck not run on RTL 008a05a (f13eco: passed); input diode join check on f14eco1: 552 of 552 inputs with the diode joined no later than a gate | f14eco1 | input diodes met; stricter deck not run |
-| DRC, LVS | clean | partition f14eco1: LVS 10 of 10, equivalence 6 of 6; DRC not finished when this commit was made; top not run on RTL 008a05a | lbf_group.f14eco1 | LVS met; DRC not finished |
-| sign-off | SIGNOFF PASS at both levels | partition: the sign-off run of f14eco1 had not ended when this commit was made; slack fails (-0.074 ns) and the die-area goal fails (2.2427 against 2.1212 mm2); top: not run on RTL 008a05a | lbf_group.f14eco1 (008a05a) | not signed off (slack and die area) |
+| DRC, LVS | clean | partition floweco: DRC 0 violations (3 of 3), LVS 10 of 10 with no short, equivalence 6 of 6; top not run on RTL 008a05a | lbf_group.floweco | partition met; top not run |
+| sign-off | SIGNOFF PASS at both levels | partition floweco: `SIGNOFF FAIL`, 27 passed, slack fails (-0.074 ns), the die-area goal open (2.2427 against 2.1212 mm2), both now in `signoff/pending`; top: not run on RTL 008a05a | lbf_group.floweco (008a05a, commit 6b543ad) | not signed off (slack and die area) |
 | cells | 34,000 partition, 27,000 top (locked) | partition 43,467 after synthesis with the ABC buffers removed (f14; 88,116 with them); top 29,547 instances in t14's synthesis netlist | f14, t14 | over |
 
 ## Open items
 
-`signoff/pending` lists each miss of the project's own scripts with its
-figure, under a key without a colon. Those misses, the review's open rows
-and what has not been run follow.
+`signoff/pending` lists each miss with its figure: the partition's setup and
+die-area misses at sign-off under their sign-off keys, and those of the
+project's own scripts under a key without a colon. Those misses, the
+review's open rows and what has not been run follow.
 
 - Top on the present RTL: t14 is routed to GDS on f14's clock-tree views
   with f14's layout merged, and has had no ECO round and no sign-off run.
@@ -99,20 +107,24 @@ and what has not been run follow.
   flat timing and sign-off have not run, so the top figures of sign-off
   given are t12eco's, with the partitions of RTL 078ed44, which have the
   standing-request fault.
-- Partition on the present RTL: f14eco1 took one ECO round
-  (`make eco-round-group ECO_FROM=f14 ECO_RUN=f14eco1 ECO_ROUNDS=1
-  ECO_PULL=100` on sign-off's parasitics of f14), which moved 36 gates on
-  failing paths to their loads and repaired setup from -1.404 to -0.074 ns
-  on its extraction. The second round that f13eco had was not run. The die
-  (2.2427 mm2) stays over the goal of 2.1212 mm2: at the goal's die,
-  f12eco placed at 54% (over CI's 52%) and missed slack, and meeting both
-  needs fewer cells (43,467 against the locked 34,000).
+- Partition on the present RTL: floweco, the one ECO round of `make
+  signoff` (`ECO_PULL=100` on sign-off's parasitics of the flow run), moved
+  36 gates on failing paths to their loads and repaired setup from -1.404
+  to -0.074 ns. A second round (f14eco2 read -0.009 ns) no longer routes:
+  once `clk`'s wire can no longer be put back over other nets, the router's
+  `clk` is open at its pin, and routed afresh its trunk rule meets the
+  neighbouring pins `wbst_data[4]` and `wbst_data[10]`
+  (`runs/lbf_group-f14.rst`). The die (2.2427 mm2) stays over the goal of
+  2.1212 mm2: at the goal's die, f12eco placed at 54% (over CI's 52%) and
+  missed slack, and meeting both needs fewer cells (43,467 against the
+  locked 34,000).
 - The join loop's split moved 0.25 ns from the top's leg to the
   partition's (`fidx_hit` output budget 5.75 ns, Design plan, Timing
   budget). t12eco timed the whole loop at +0.705 ns; the top's leg of the
   present RTL has not been timed.
-- `make signoff` has not run whole on the present RTL. Release 1.0 has not
-  been made.
+- `make signoff` has not run whole on the present RTL: its partition stages
+  ran to floweco and its sign-off, its top stages did not. Release 1.0 has
+  not been made.
 - Own scripts on f14eco1: utilization 57.51%, 23 trunk segments off Metal4 and Metal5, every input diode in time (552 of 552); on t14, 49 trunk segments off the layers and 30 padding faults, before the rounds that f13eco's top t12eco needed. Static IR drop was not run on
   f14eco1 (f13eco: VDD 2.068% and VSS 3.983% against 1.5%). Flat clock
   skew was last read on t12eco with f11eco2 (1.513 ns at slow against
@@ -124,19 +136,22 @@ and what has not been run follow.
   choice is not changed. Each top ECO round's route also leaves one to four
   trunk nets open, which the round's extraction finds and routes again. The
   fill stage's route leaves trunk nets open (two on f11 and on f12, one on
-  f13), which the stage finds by extraction and routes again.
+  f13), which the stage finds by extraction and routes again. Around every
+  reroute the wire of `clk` is kept aside and put back where the router
+  rewrote it, and the wire put back is checked against the nets around it;
+  where it meets one, the router's own wire is kept and the extraction
+  decides (`flow/common/port_wires.tcl`).
 - Scripts kept for earlier layouts, outside CI and, but for the taper step,
   outside `make signoff`: `make merge-top` (added at 5eed538, last used on
   t12eco with f12eco, where it stopped on the abstract), `make eco-join-group`
   (33ce283, f8join), the top's five ECO rounds and `make taper-top` (t12eco,
   f5281c0), which the next top layout is expected to need again, the
   output-register clock move in the partition's ECO round (766c77b), which
-  f13eco's rounds did not use (0 registers moved), and `make eco-final-group`
-  (f13eco's two rounds, df681f7), which f14eco1 did not use.
+  f13eco's rounds did not use (0 registers moved).
 - Partition, review rows still open (Design review, sections Partition macro
   placement and Focal registers at the pins): M1, M2, M3, M9, M10, M11 and
   M12 (the hit loop's margin, now split from measured legs).
-- Mutants: the partition's draw on RTL 008a05a is in the sign-off run of f14eco1, which had not finished at this commit; on f13eco (RTL 84c4517) four survived (one all, the rest control), survivor 12 (all) the next-acquisition waiting term of the read request's twin guard, which no bench run reaches, and none was proved equivalent. The top's draw was last run in the CI dry run of
+- Mutants: on floweco (RTL 008a05a) four survived, survivor 12 (all) the next-acquisition waiting term of the read request's twin guard, which no bench run reaches, and 94, 96 and 107 (control: the scan read base's phase test and two terms of a window's `even_before` at the clear); none was proved equivalent. The top's draw was last run in the CI dry run of
   3becbd2 (RTL 84c4517), where it passed.
 - Bench: `+test=stale` runs in `tb/run_bench.sh` and the depth-16 script
   only. Sign-off allows 12 runs a level, and its 12 are taken, so the
@@ -168,7 +183,7 @@ and what has not been run follow.
 - Hand-off views of the present RTL have not been built (`make views`); the
   partition's view in `build/views` was last built from f12eco.
 
-What does pass on the present commit: the eighteen testbench runs, the `WINDOW_DEPTH` 16 build with `+test=stale`, the bench's three bad cases, and the sign-off bench at the partition level (15 of 15 items).  The four-state check, the message model (`make model`), scan shift and CI were not run on it.
+What does pass on the present commit: the eighteen testbench runs, the `WINDOW_DEPTH` 16 build with `+test=stale`, the bench's three bad cases, the sign-off bench at the partition level (15 of 15 items), and `make check-port-wires` on the routed partition `flow` with its bad case. The partition's sign-off run of floweco was made at 6b543ad. The four-state check, the message model (`make model`), scan shift and CI were not run on the present commit.
 
 ## Layout of the repository
 
@@ -180,7 +195,7 @@ What does pass on the present commit: the eighteen testbench runs, the `WINDOW_D
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hooks: floorplan, macros, pins, grid, scan, clock |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration; the locked limits |
-| `tests/` | the floorplan and flow checks' bad cases |
+| `tests/` | the floorplan, flow and port wire checks and their bad cases |
 | `doc/` | specification (plan, interface), design review, integration notes, models |
 | `runs/` | runs table, run records, burn-down by class (`runs/burndown.rst`), layout pictures |
 
