@@ -221,18 +221,19 @@ models, and the `signoff` command, which is the project's sign-off. Only
 | `make gp-group`, `place-group`, `cts-group` | partition flow stages |
 | `make final-group`, `views-final-group` | partition to GDS, and its hand-off LEF and Liberty one corner a session |
 | `make eco-group`, `make eco-top` | ECO on a routed run from its sign-off parasitics, into a run folder of its own (`GROUP_ECO_RESUME=1` or `TOP_ECO_RESUME=1` goes on from the ECO's routed database) |
-| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N); `ECO_INPUT_DIODES=pin` gives each signal input a diode at its pin (`=gate` one beside each of its gates), `ECO_PIN_DIODE_NETS=list` moves the diodes of the listed inputs onto their pins (the list that `make signoff-input-diodes` writes), and `ECO_REPAIR_PASSES=0` leaves out the repairs, and `ECO_PULL=D` moves a gate on a failing path whose only load lies more than D um away to that load |
+| `make eco-round-group` | ECO rounds on a routed partition (`ECO_FROM`, `ECO_RUN`): repairs on extracted parasitics, the changed nets timed on their global route, routing, antennas, fill and extraction, while a round improves (`ECO_RESUME=N`, `ECO_ROUTE_FROM=N`, `ECO_ANTENNA_FROM=N` go on from round N); `ECO_INPUT_DIODES=pin` gives each signal input a diode at its pin (`=gate` one beside each of its gates), `ECO_PIN_DIODE_NETS=list` moves the diodes of the listed inputs onto their pins (the list that `make signoff-input-diodes` writes), and `ECO_REPAIR_PASSES=0` leaves out the repairs, `ECO_PULL=D` moves a gate on a failing path whose only load lies more than D um away to that load, and `ECO_UPSIZE=S` with `ECO_EDIT_MARGIN=M` sizes up or buffers drivers over S ns of slew on paths under M ns of slack |
 | `make merge-top` | a routed top (`TOP_MERGE_FROM`) with a changed partition layout (`GROUP_RUN`) merged into its GDS, in a work folder of its own (`TOP_MERGE_RUN`); it stops if the partition's abstract (`TOP_VIEWS`) differs from the one the top was routed on beyond its `ANTENNA` lines |
 | `make spef-timing-group` | a routed partition timed with sign-off's parasitics one corner a session, WNS and ten worst endpoints compared with sign-off's (`SPEF_TIMING_RUN`; `spef-timing-group-cases` for the bad cases) |
 | `make image-top-routed` | the routed top's picture for `runs/` from the flow's final report (ImageMagick `convert`) |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | top flow stages (`TOP_VIEWS=DIR` for the routed partition's views) |
 | `make views-group-top` | the partition view that the top is built on and judged with: the hand-off abstract with its antenna areas and the reserved Metal5 tracks closed, and the hand-off Liberty (`build/views/lbf_group_top`) |
 | `make eco-round-top` | an ECO round on a routed top (`TOP_ROUND_FROM`, `TOP_ROUND_RUN`, `TOP_ROUND_SPEF`): the top's partition view swapped in, gates moved to distant loads, later clocks for the registers behind failing input ports, slow drivers sized up (`TOP_ROUND_UPSIZE`), edits on paths under a slack margin (`TOP_ROUND_EDIT_MARGIN`), nets over the slew limit buffered (`TOP_ROUND_SLEW_NETS=1`), diodes moved off padded cells, hold repair, routing, antennas and extraction (`TOP_ROUND_ANTENNA_FROM=N` goes on with round N's antenna passes from its last routed database, `TOP_ROUND_OPENS_FROM=N` after them) |
+| `make check-port-wires` | on a routed partition (`GROUP_RUN`), the port nets' wires against the nets around them, as the flow checks a wire put back after a reroute, and the bad case `tests/cases/port_wire_short.tcl` rejected |
 | `make scan-group`, `scan-top`, `check-scan-top` | scan shift simulation and chain walk |
 | `make signoff-scripts` | own checks: flat timing, clock insertion and skew, utilization, rule report, IR drop, the stricter antenna check and the input diode join check |
 | `make views` | both levels' hand-off views for chip integration from the final databases, and their agreement check (`make check-views`; `make check-views-cases` shows its bad case rejected) |
 | `make taper-top` | on a top's last ECO round (`TOP_TAPER_FROM`), trunk stubs that end on a partition clock pin at the rule's width are rewritten at the default width, into a work folder of its own (`TOP_TAPER_RUN`) that takes the final report and GDS; `make taper-top-cases` shows its check stop on a wire written back with its rule |
-| `make signoff` | both levels from a clean checkout to GDS, two ECO rounds on the partition and five on the top (the four of t11eco5 to t11eco8 and t12eco5's), the taper step, `signoff run` at both levels and the own checks, as stages side by side with their logs and times in `build/make_signoff` (outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, one ECO round on the partition and five on the top (the four of t11eco5 to t11eco8 and t12eco5's), the taper step, `signoff run` at both levels and the own checks, as stages side by side with their logs and times in `build/make_signoff` (outside CI) |
 | `make signoff-antenna` | the kit's antenna deck on each level's GDS with a diode counted from the layer at which it joins (part of `signoff-scripts`; `ANTENNA_RUNS=level:gds`) |
 | `make signoff-input-diodes` | on a routed partition, each signal input's diode must join the pin no later than the first gate, stage by stage from Metal1 (part of `signoff-scripts`; `INPUT_DIODE_ODBS`); writes the late inputs' list for `ECO_PIN_DIODE_NETS` |
 | `make early` | `signoff run --early` at both levels |
